@@ -1,0 +1,176 @@
+Catmint-FRU design review
+=========================
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the statement of work and the plan. They worked concrete cases through
+it and reported the faults they could show. Findings 1 to 12 come from that
+review. Findings 13 to 17 come from a second reading of the plan with worked
+cases. Every one held for the plan, and the fix is now part of the
+specification.
+
+A finding is serious when it loses or corrupts a datagram, hangs the block or
+misses a target, and minor otherwise. A run named ``test=NAME`` is the
+testbench run selected by that plusarg. The table names the run that covers
+each finding. It does not say that the run has passed, and results are kept
+with the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The first two fragments of a new datagram arrive back to back. The
+       second finds the new way at D3 but reads the address pair one cycle
+       before the first writes it, so D4 sees the previous owner's key and
+       drops it as a collision. The datagram can only expire.
+     - serious
+     - D4 compares with the key of the op at D6 when that op allocated the way.
+     - test=order, with no collision counted and every datagram delivered
+   * - 2
+     - The signature row was read at D2 and written at D6, so the write met the
+       read of the op two behind, which could take a second way for the same
+       key. Without a write mask, two allocations, or an allocation and a
+       release, in one bucket undid each other.
+     - serious
+     - Way-valid bits in flops, so a release never writes the row. Row
+       written at D5 (the other parity), built from the row read at D2 with
+       the change of the op ahead applied.
+     - test=review, new keys in one bucket back to back and a third fragment
+       four cycles behind the first
+   * - 3
+     - Releases and stale expiry checks took fragment slots. With every slot
+       full of fragments the workload came to 2,400 to 2,800 cycles per
+       kilofragment and 1,200 to 1,400 per kilobeat.
+     - serious
+     - Releases use no pipeline slot. Expiring rows are masked with the open
+       contexts, so only real expiries take slots.
+     - test=workload, both figures
+   * - 4
+     - A completed context waits behind egress backpressure, reaches its timer
+       slot and expires as well. Two records and two releases follow, and the
+       second release splices a chain that is already free. A dropped context
+       could also still complete.
+     - serious
+     - Valid and closed flags. Completion, drop and expiry act only on an open
+       context. Valid clears only when the release has finished.
+     - test=expiry (expiry while a completion waits behind out_ready low),
+       test=errors (fragments after an overflow drop)
+   * - 5
+     - A 64-byte fragment at offset 8 within a row needs three row writes for
+       two beats. Over the workload's mix that is about 2.4 writes a fragment
+       and 1,190 cycles per kilobeat.
+     - serious
+     - Writes by 16-byte word with an address for each bank. A beat writes the
+       two or three words it completes, with an 8-byte carry.
+     - test=workload, cycles_per_kilobeat with misaligned offsets in the mix
+   * - 6
+     - One free page is reserved for a queued fragment, and a new datagram
+       takes it as its anchor outside the reservation. The queued payload then
+       finds the free list empty.
+     - serious
+     - The anchor is taken at D5 inside the same reservation (worst case plus
+       one). A new key that cannot get it is not allocated and is counted.
+     - test=backpressure, filling the buffer while reserved payload is held
+       back
+   * - 7
+     - A timeout write during a tick leaves contexts in the insertion row whose
+       records name another slot. A tick shorter than the expiries of a full
+       row lets the next read and clear overwrite pending bits. Such contexts
+       never expire and their pages leak.
+     - serious
+     - TIMEOUT latched at each tick for both record and row. The next tick
+       waits until every expiry of the previous row has been taken into the
+       pipeline and has reached D5.
+     - test=expiry, a timeout write in mid-traffic and the shortest tick with
+       a full row of expiries
+   * - 8
+     - Two ring writes on consecutive ring cycles. The node holds the first
+       through the crossing and drops the second silently. A read would leave
+       its master waiting for ever.
+     - serious
+     - Every request gets a response. A busy node, or one whose core side is in
+       reset, answers retry.
+     - test=ring (back-to-back reads and writes), test=reset_core (requests
+       during core reset)
+   * - 9
+     - Descriptors taken before a core-only reset leave their payload in the
+       parser, to be paired with the first descriptors after it.
+     - minor
+     - core_rst_n also resets the parser and the flow-analysis engine, as the
+       specification states.
+     - test=reset_core, in mid-traffic
+   * - 10
+     - Narrowing the signature mask while contexts are open lets two ways match
+       one lookup.
+     - minor
+     - The written mask takes effect only in a cycle with no context valid.
+     - test=errors, the collision path under a narrowed mask
+   * - 11
+     - Column A was drawn 33 um wide for macros 33.25 um wide, with no halo on
+       the pin side.
+     - minor
+     - Column A is 33.25 um plus a 2 um halo, and the channels follow.
+     - CI floorplan check
+   * - 12
+     - The buffer manager estimate was too low. The page table alone, 128
+       entries with two lookup ports and an owner match, is about 14,500
+       cells.
+     - minor
+     - Buffer manager estimated at 20,000 cells and the block at about 56,000.
+       The first synthesis count sets HOLES and the outline.
+     - first synthesis run record
+   * - 13
+     - Datagrams of one 56-byte and seven 64-byte fragments, 16 open. Each
+       64-byte fragment starts halfway through an odd word, so a drain reading
+       rows in order is blocked on both beats and reaches about 0.56 rows a
+       cycle against 1.0 arriving. The buffer fills, contexts are dropped as
+       buffer overflows, their payload is still taken at full rate, and both
+       workload figures pass.
+     - serious
+     - Drain reads are queued per bank with a reorder buffer of 8 rows. The
+       workload run fails on any drop record.
+     - test=bank_conflict, test=workload
+   * - 14
+     - Short datagrams complete while out_ready is low, and the drain's record
+       queue fills. The next record blocks the head of the job queue and
+       fragment jobs fill it behind. When out_ready rises the drain's release
+       needs a job queue slot, which waits for the drain, which waits for its
+       release. The block hangs.
+     - serious
+     - The drain sends releases on a path of their own, never through the job
+       queue.
+     - test=backpressure
+   * - 15
+     - Under first-wins a final fragment on units 40 to 49 sets the total to 50
+       units. A second final fragment on units 100 to 109 meets no hole but
+       moves the total to 110 units. When units 0 to 39 arrive the context
+       completes with 880 bytes, and the drain reads pages that were never
+       written or do not exist.
+     - serious
+     - The first valid total is kept. A later fragment ending past it, a final
+       fragment with another end, and a first final fragment ending below data
+       already held are dropped and counted as conflict.
+     - test=errors
+   * - 16
+     - Two IPv6 fragments share addresses and identification, but the
+       offset-zero one has Next Header 17 and the other 60. With proto in the
+       key they get two contexts (or a collision), neither completes, and the
+       datagram is lost to timeout.
+     - serious
+     - The IPv6 key and hash leave out proto. The record keeps the
+       offset-zero fragment's value for out_meta_proto. IPv4 keeps proto in
+       the key.
+     - test=review
+   * - 17
+     - A tick reads out a row of 100 expiries. Before context 77's turn, it
+       completes, drains and is released, and a new datagram reopens it. The
+       pending expiry still finds it open and drops the new datagram at once.
+     - serious
+     - An expiry acts only when the record's slot equals the expiring slot,
+       and a release clears the bit in the pending row as well.
+     - test=expiry

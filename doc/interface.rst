@@ -1,0 +1,795 @@
+Catmint-FRU interface
+=====================
+
+Catmint-FRU sits between the header parser (west) and the flow-analysis
+engine (east). The parser hands us every IPv4 or IPv6 fragment as a descriptor
+and a stream of 256-bit payload beats. We send each reassembled datagram east
+as a record of beats in offset order, and every context that is given up as a
+one-beat drop record on the same port. Configuration and counters are reached
+over the register ring on the south edge.
+
+This document gives what can be seen at the ports and registers. The internal
+design is in the Catmint-FRU specification, which also holds the register map.
+
+Conventions
+-----------
+
+Byte 0 of a beat or word is in bits 7:0. A transfer happens on a rising edge of
+the port's clock at which both valid and ready are high. A pulse or a flag
+"in a cycle" means the value sampled at the rising edge that ends the cycle.
+Offsets and hole bounds are counted in 8-byte units. For a fragment with offset
+``o`` and length ``L`` bytes we write:
+
+* ``a = o`` for its first unit and ``b = o + ceil(L/8) - 1`` for its last unit,
+* ``E = 8*o + L`` for its end in bytes (one past its last byte),
+* ``ceil(L/32)`` for its number of payload beats.
+
+Ports
+-----
+
+Ingress descriptor (west edge):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 15 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - in_desc_valid
+     - in
+     - 1
+     - core_clk
+     - a descriptor is offered
+   * - in_desc_ready
+     - out
+     - 1
+     - core_clk
+     - the block takes the descriptor on this edge
+   * - in_desc_port
+     - in
+     - 3
+     - core_clk
+     - ingress port, selects the overlap policy
+   * - in_desc_ipv6
+     - in
+     - 1
+     - core_clk
+     - 1 for IPv6, 0 for IPv4
+   * - in_desc_src
+     - in
+     - 128
+     - core_clk
+     - source address, IPv4 zero-extended in bits 31:0
+   * - in_desc_dst
+     - in
+     - 128
+     - core_clk
+     - destination address, IPv4 zero-extended in bits 31:0
+   * - in_desc_ident
+     - in
+     - 32
+     - core_clk
+     - identification, IPv4 zero-extended in bits 15:0
+   * - in_desc_proto
+     - in
+     - 8
+     - core_clk
+     - IPv4 protocol or IPv6 Next Header of the fragment
+   * - in_desc_offset
+     - in
+     - 13
+     - core_clk
+     - fragment offset in 8-byte units
+   * - in_desc_more
+     - in
+     - 1
+     - core_clk
+     - more-fragments flag
+   * - in_desc_length
+     - in
+     - 16
+     - core_clk
+     - fragment payload length in bytes
+   * - in_desc_time
+     - in
+     - 32
+     - core_clk
+     - arrival time, carried to the egress record
+
+The block uses every bit of in_desc_src, in_desc_dst and in_desc_ident as
+given. The parser must zero the bits that an IPv4 fragment does not use, or
+two fragments of one datagram will not meet.
+
+Ingress payload (west edge):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 15 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - in_pay_valid
+     - in
+     - 1
+     - core_clk
+     - a payload beat is offered
+   * - in_pay_ready
+     - out
+     - 1
+     - core_clk
+     - the block takes the beat on this edge
+   * - in_pay_data
+     - in
+     - 256
+     - core_clk
+     - 32 payload bytes, byte 0 in bits 7:0
+   * - in_pay_last
+     - in
+     - 1
+     - core_clk
+     - last beat of the fragment
+
+Egress (east edge):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 15 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - out_valid
+     - out
+     - 1
+     - core_clk
+     - a beat is offered
+   * - out_ready
+     - in
+     - 1
+     - core_clk
+     - the engine takes the beat on this edge
+   * - out_data
+     - out
+     - 256
+     - core_clk
+     - 32 datagram bytes, byte 0 in bits 7:0
+   * - out_first
+     - out
+     - 1
+     - core_clk
+     - first beat of a record
+   * - out_last
+     - out
+     - 1
+     - core_clk
+     - last beat of a record
+   * - out_empty
+     - out
+     - 5
+     - core_clk
+     - unused bytes at the top of the last beat, 0 on other beats
+   * - out_drop
+     - out
+     - 1
+     - core_clk
+     - the record is a drop record
+   * - out_meta_reason
+     - out
+     - 3
+     - core_clk
+     - drop reason, 0 for a datagram
+   * - out_meta_port
+     - out
+     - 3
+     - core_clk
+     - ingress port of the context
+   * - out_meta_ipv6
+     - out
+     - 1
+     - core_clk
+     - IPv6 flag of the context
+   * - out_meta_src
+     - out
+     - 128
+     - core_clk
+     - source address of the context
+   * - out_meta_dst
+     - out
+     - 128
+     - core_clk
+     - destination address of the context
+   * - out_meta_ident
+     - out
+     - 32
+     - core_clk
+     - identification of the context
+   * - out_meta_proto
+     - out
+     - 8
+     - core_clk
+     - protocol of the context (see `IPv6 Next Header`_)
+   * - out_meta_length
+     - out
+     - 16
+     - core_clk
+     - datagram length in bytes, or bytes received for a drop record
+   * - out_meta_time
+     - out
+     - 32
+     - core_clk
+     - in_desc_time of the fragment that opened the context
+
+Register ring (south edge):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 15 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ring_in_valid
+     - in
+     - 1
+     - ring_clk
+     - the slot from upstream holds a flit
+   * - ring_in_data
+     - in
+     - 48
+     - ring_clk
+     - flit from upstream
+   * - ring_out_valid
+     - out
+     - 1
+     - ring_clk
+     - the slot to downstream holds a flit
+   * - ring_out_data
+     - out
+     - 48
+     - ring_clk
+     - flit to downstream
+
+Scan (south edge):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 15 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - scan_en
+     - in
+     - 1
+     - both
+     - shift enable for every chain, and test enable of every clock gate
+   * - scan_in
+     - in
+     - 17
+     - per chain
+     - chain inputs, chains 0 to 15 on core_clk, chain 16 on ring_clk
+   * - scan_out
+     - out
+     - 17
+     - per chain
+     - chain outputs, same numbering
+
+Clocks and resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 15 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - core_clk
+     - in
+     - 1
+     - clock
+     - 900 MHz core clock, west edge
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - asynchronous core reset, active low, west edge
+   * - ring_clk
+     - in
+     - 1
+     - clock
+     - 125 MHz ring clock, asynchronous to core_clk, south edge
+   * - ring_rst_n
+     - in
+     - 1
+     - async
+     - asynchronous ring reset, active low, south edge
+
+Every output is driven by a flop. in_desc_ready and in_pay_ready do not depend
+on in_desc_valid or in_pay_valid in the same cycle, and out_ready reaches only
+a flop.
+
+.. list-table:: Port timing
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - ports
+     - clock
+     - func mode
+     - shift mode
+   * - in_* inputs, in_*_ready
+     - core_clk
+     - 450 ps in, 450 ps out
+     - not timed
+   * - out_* outputs, out_ready
+     - core_clk
+     - 500 ps out, 500 ps in
+     - not timed
+   * - ring_in_*, ring_out_*
+     - ring_clk
+     - 3.6 ns in, 4.0 ns out
+     - not timed
+   * - scan_in, scan_out
+     - own chain clock
+     - not used
+     - 3.0 ns in, 3.0 ns out
+   * - scan_en
+     - both
+     - tied 0
+     - tied 1
+
+Ingress
+-------
+
+Handshake
+~~~~~~~~~
+
+The descriptor and payload ports are independent valid/ready ports. Once the
+parser raises in_desc_valid it must keep it high, and keep every in_desc_*
+field unchanged, until the cycle in which in_desc_ready is also high. The same
+holds for in_pay_valid, in_pay_data and in_pay_last. The block may raise ready
+with valid low, and may lower ready without a transfer. The parser must not wait
+for ready before raising valid.
+
+The block takes at most one descriptor every 2 cycles over any long stretch. It
+can take two in consecutive cycles into its input queue. It takes at most one
+payload beat a cycle, and in_pay_ready is high only while the block expects a
+beat of a descriptor it has already taken.
+
+Payload order
+~~~~~~~~~~~~~
+
+Every descriptor that is taken is followed on the payload port by exactly
+``ceil(L/32)`` beats, in descriptor order, and a fragment of length 0 has none.
+Byte 0 of the fragment is byte 0 of its first beat. Bytes past ``L`` in the last
+beat are ignored. in_pay_last must be set on the last beat and only there. The
+block counts beats by in_desc_length. A beat whose in_pay_last disagrees with
+that count increments the ``framing`` counter, and the stream is still split by
+the count.
+
+A payload beat is never taken before its descriptor. Most beats are taken some
+cycles after it, once the descriptor has passed the context pipeline, so the
+parser must let descriptors run ahead of their payload. It must be able to
+offer a new descriptor while the payload of up to 12 earlier descriptors is
+still untaken, and it must never hold a descriptor back until earlier payload
+has been taken. The block never takes a descriptor while 12 taken descriptors
+still have payload outstanding, so a parser whose descriptors can run 12
+fragments ahead of its payload never deadlocks.
+
+Checks at ingress
+~~~~~~~~~~~~~~~~~
+
+A fragment is dropped before lookup, and its payload taken and discarded, when
+its length is 0, or when in_desc_more is set and the length is not a multiple
+of 8. It counts as ``malformed``.
+
+A fragment with ``E`` greater than MAXLEN (see `Registers`_) counts as
+``oversize`` and its payload is discarded. It is still looked up. If it finds an
+open context of its own datagram, that context is dropped with reason OVERSIZE.
+It never opens a context.
+
+Egress
+------
+
+Datagram record
+~~~~~~~~~~~~~~~
+
+A datagram of ``T`` bytes leaves as ``ceil(T/32)`` beats, bytes ``32n`` to
+``32n + 31`` in beat ``n``. out_first is set on the first beat and out_last on
+the last (both on a datagram of one beat). out_empty is ``32*ceil(T/32) - T`` on
+the last beat and 0 on every other beat. Bytes of the last beat at or past
+``T`` are undefined. out_drop and out_meta_reason are 0 and out_meta_length is
+``T``.
+
+For every byte the datagram carries the data of the fragment that won that
+byte under the port's overlap policy. Under first-wins that is the first
+applied fragment that covered the byte. Under last-wins it is the last applied
+fragment that covered it. Fragments that are dropped write nothing.
+
+Drop record
+~~~~~~~~~~~
+
+A drop record is one beat with out_first, out_last and out_drop set, out_data
+zero and out_empty zero. out_meta_reason gives the reason and out_meta_length
+the bytes received so far (the bytes of the datagram that some fragment has
+covered, each counted once).
+
+.. list-table:: Drop reasons
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - code
+     - name
+     - cause
+   * - 0
+     - none
+     - a datagram record
+   * - 1
+     - EXPIRED
+     - the context timed out before completing
+   * - 2
+     - HOLE_OVERFLOW
+     - a fragment would have left more than HOLES (8) holes
+   * - 3
+     - BUFFER_OVERFLOW
+     - a fragment of the context could not reserve its pages
+   * - 4
+     - OVERSIZE
+     - a fragment of the context ended past MAXLEN
+
+Codes 5 to 7 are never sent.
+
+Metadata and handshake
+~~~~~~~~~~~~~~~~~~~~~~
+
+out_meta_* hold the same values on every beat of a record. port, ipv6, src,
+dst and ident are those of the key. time is in_desc_time of the fragment that
+opened the context. Once out_valid is high it stays high, and out_* stay
+unchanged, until out_ready is high. The engine may change out_ready at any
+time. Records follow one another with no idle cycle when the next one is ready.
+
+Every context that is opened leaves exactly one record, a datagram or a drop
+record. Records leave in the order in which their contexts were closed in the
+context pipeline. A datagram's context is closed by the fragment that completes
+it, and a dropped context by the fragment or expiry that drops it.
+
+Egress backpressure never loses a record. When out_ready stays low, the
+block's queues fill and in_desc_ready falls. Contexts still open can expire in
+the meantime, and their drop records queue behind the others.
+
+IPv6 Next Header
+~~~~~~~~~~~~~~~~
+
+An IPv6 datagram is identified by port, source, destination and
+identification (RFC 8200, section 4.5), so fragments that differ only in
+in_desc_proto belong to one context. out_meta_proto is the in_desc_proto of
+the fragment that opened the context, replaced by that of every fragment that
+writes unit 0 under the port's policy. When the offset-zero fragment arrives
+once, its value is reported. For IPv4 the protocol is part of the key, and
+fragments with different protocols are different datagrams.
+
+Fragment outcomes
+-----------------
+
+Each taken fragment ends in the first row below whose condition holds. "Open"
+means a context that has been opened and not yet closed. "Closed" means a
+context that is closed but whose pages are not yet released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - step
+     - condition
+     - result
+   * - 1
+     - malformed
+     - dropped, ``malformed``
+   * - 2
+     - ``E`` > MAXLEN
+     - ``oversize``, an open context of the key is dropped with OVERSIZE
+   * - 3
+     - signature matches a context whose full key differs
+     - dropped, ``collision``
+   * - 4
+     - key matches a closed context
+     - dropped, ``closed``
+   * - 5
+     - key matches an open context and the total length rules reject it
+     - dropped, ``conflict``, the context stays open
+   * - 6
+     - new key and the bucket has no free way
+     - dropped, ``no_context``
+   * - 7
+     - new key and the pages cannot be reserved
+     - dropped, ``buffer_overflow``, nothing opened and no record
+   * - 8
+     - more than HOLES holes would remain
+     - context dropped with HOLE_OVERFLOW, ``hole_overflow``
+   * - 9
+     - open context and the pages cannot be reserved
+     - context dropped with BUFFER_OVERFLOW, ``buffer_overflow``
+   * - 10
+     - otherwise
+     - applied, ``duplicate`` when it meets no hole, ``completed`` when no
+       hole is left
+
+A fragment that is applied writes its payload as its policy allows. A
+duplicate under first-wins writes nothing. A duplicate under last-wins writes
+its whole range. A duplicate that is a valid final fragment can still complete
+the context.
+
+Total length rules
+~~~~~~~~~~~~~~~~~~
+
+The first valid final fragment (in_desc_more clear) fixes the datagram length
+``T = E``. After that, a fragment is rejected as a ``conflict`` when:
+
+* its ``E`` is greater than ``T``, or
+* it is a final fragment whose ``E`` differs from ``T``.
+
+A final fragment that arrives while ``T`` is unknown is rejected as a
+``conflict`` when ``b + 1`` is below the first unit of the open-ended hole,
+because data past its end has already been received. Rejected fragments write
+nothing and change nothing.
+
+Some examples under first-wins follow. A final fragment on units 40 to 49 (``E``
+= 400) sets ``T`` = 400. A second final fragment on units 100 to 109 is a
+conflict. So is a non-final fragment on units 45 to 52. A fragment on units 0 to
+39 then completes a datagram of 400 bytes. If instead units 60 to 69 had arrived
+first as a non-final fragment, the final fragment on units 40 to 49 would be a
+conflict because unit 69 lies past its end.
+
+Timeouts
+--------
+
+Every context gets an expiry slot when it is opened and is dropped with
+reason EXPIRED if it is still open when the timer wheel reaches that slot. A
+tick lasts at least TICK core_clk cycles. A context opened while the wheel is
+at slot ``c`` gets slot ``c + TIMEOUT`` (modulo 64), with TIMEOUT as latched
+at the last tick. It therefore expires between ``TIMEOUT - 1`` and ``TIMEOUT``
+ticks after it was opened, later if expiries or egress backpressure delay the
+wheel. A context that is completed or dropped first never expires.
+
+Registers
+---------
+
+Registers are 32 bits wide and reached over the ring. The addresses, fields and
+reset values are in the register map of the Catmint-FRU specification. The
+rules below hold for all of them.
+
+* A read returns the stored field in the low bits and zero above it. A read of
+  an unmapped address returns 0.
+* A write stores the low bits of the data that fit the field. A write to an
+  unmapped address is ignored. Both get a response.
+* Values outside a field's working range are stored as written and act as the
+  nearest limit. TICK below 64 acts as 64, TIMEOUT below 2 acts as 2, and
+  MAXLEN above 16,384 acts as 16,384.
+* A POLICY or MAXLEN write applies to every fragment that reaches its check
+  after the write, including fragments of contexts already open.
+* TIMEOUT is latched at each tick. A write applies to contexts opened after
+  the next tick, and contexts already open keep their slot.
+* TICK is compared with the tick's cycle count in every cycle. A write changes
+  the tick in progress, which ends when its count reaches the new value, or in
+  the next cycle if the count has already passed it.
+* The signature mask (SIGMASK_LO, SIGMASK_HI) is copied to the working mask in
+  every cycle in which no context is valid (open or closed). While contexts
+  exist, a new mask waits. Write both halves while the block is idle, or the
+  working mask can hold one new half until the next idle cycle.
+
+Counters
+~~~~~~~~
+
+Counters are 32 bits and wrap. A write of any value clears a counter. An event
+in the same core_clk cycle as the clearing write is kept, so the counter then
+reads 1. A read returns the
+value in the core_clk cycle in which the crossing samples it, so events in
+flight may or may not be included. Every taken descriptor counts once in
+``accepted``. Apart from ``framing`` and ``egress_beats``, every other counter
+counts one fragment outcome or one closed context, as listed in the
+specification.
+
+Once the block is quiet (no descriptor or payload outstanding and the egress
+empty), the counters match the ports exactly:
+
+* ``accepted`` equals the descriptors taken,
+* ``egress_beats`` equals the beats transferred on the egress,
+* ``completed`` equals the datagram records sent,
+* ``expired`` and ``hole_overflow`` equal the drop records with reasons
+  EXPIRED and HOLE_OVERFLOW.
+
+``buffer_overflow`` and ``oversize`` count fragments, so they can exceed the
+drop records with those reasons.
+
+Register ring
+-------------
+
+Flits
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - bits
+     - meaning
+   * - kind
+     - 47:46
+     - 0 read, 1 write, 2 response, 3 retry
+   * - hop
+     - 45:42
+     - nodes still to pass before the addressed one
+   * - address
+     - 41:32
+     - register address
+   * - data
+     - 31:0
+     - write data, read data, or the request's data in a retry
+
+ring_in_valid low is an empty slot, and ring_in_data is then ignored. The node
+is one ring_clk register. A flit on ring_in in cycle ``n`` leaves on ring_out
+in cycle ``n + 1``, changed as follows.
+
+A read or write with hop 0 is a request for us. Every other flit, including
+responses and retries of any hop, is forwarded with hop decreased by one modulo
+16. The crossing is at rest when the node holds no request and has seen the
+acknowledgement low. A response can still be waiting for a slot then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - flit in
+     - node
+     - flit out
+   * - empty slot
+     - response waiting
+     - the response (or retry, see `Resets`_)
+   * - empty slot
+     - no response waiting
+     - empty slot
+   * - request for us
+     - crossing at rest, core side running
+     - the waiting response, or else an empty slot, and the crossing starts
+   * - request for us
+     - crossing busy, or core side in reset or clearing its memories
+     - ``{3, hop 0, address, data of the request}`` (retry)
+   * - any other flit
+     - any
+     - the flit with hop decreased
+
+The response is ``{2, hop 0, address, data}``, where data is the read value or,
+for a write, the written data. A retried request has no effect, and the master
+must send it again. Every request for us gets exactly one response or one
+retry. A crossing takes about five ring_clk cycles, so two requests on
+consecutive ring cycles give a response to the first and a retry to the
+second.
+
+Resets
+------
+
+core_rst_n and ring_rst_n are asynchronous. Each is synchronized in its own
+domain by two flops, so the block enters and leaves reset two cycles of that
+clock after the pin changes. A transfer in those two cycles after the pin falls
+can still be taken, and is then lost in the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - reset
+     - minimum low
+     - what the ports show
+   * - core_rst_n
+     - 32 core_clk cycles
+     - in_desc_ready, in_pay_ready and out_valid low during reset and the
+       64-cycle memory clear after it. Ring requests get retry over the same
+       time. ring_out keeps forwarding flits.
+   * - ring_rst_n
+     - 4 ring_clk cycles
+     - ring_out_valid low and ring_in ignored. Core ports carry on as before.
+
+After core_rst_n rises, in_desc_ready stays low for at least 64 core_clk cycles
+and rises no later than 80 cycles after the rising edge. A descriptor offered in
+the first cycle that in_desc_ready is high is taken. in_pay_ready stays low
+until the first descriptor after the reset has been taken. After ring_rst_n
+rises, flits that arrive before the synchronized reset ends
+are ignored, and every flit from then on is handled.
+
+A core reset clears every context, page, queue and counter and returns the
+registers to their reset values. core_rst_n also resets the parser and the
+flow-analysis engine, so the parser holds no payload of a descriptor taken
+before the reset, and the engine drops a record it was receiving. A datagram
+cut by the reset is not sent again.
+
+A request whose crossing is cut by a core reset is answered in the next empty
+slot, with a response when its acknowledgement reached the ring side first,
+and with retry otherwise. A write answered with retry may or may not have taken
+effect before the reset, which clears it anyway.
+
+A ring reset forgets any request in progress and sends no response for it. The
+core side finishes or drops its half of the crossing, so a write may or may not
+have taken effect. The master must send again every request that had no
+response when it reset the ring.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one context,
+address or resource, or states that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - Fragments of one context two cycles apart
+     - Each sees the hole list, record and total that the one ahead left.
+       Outcomes are as if they were handled one at a time in the order taken.
+   * - First two fragments of a new datagram back to back
+     - The second finds the context opened by the first and is applied to it.
+       It is not counted as a collision.
+   * - New keys in one bucket back to back
+     - Ways are given in the order the fragments are taken, lowest free way
+       first. A way being opened is never given to a second key.
+   * - Signature of a new key equals that of an open context in the bucket
+     - The fragment is a ``collision`` and is dropped. It never opens a
+       second way.
+   * - Fragment and expiry on one context
+     - They take effect in pipeline order. An expiry ahead closes the context,
+       and the fragment is then counted ``closed``. A fragment ahead is applied
+       first. If it completes or drops the context, the expiry does nothing.
+       An expiry waiting for the pipeline goes ahead of a waiting fragment.
+   * - Expiry already read out of the wheel when its context is released and
+       opened again
+     - The expiry does nothing. It acts only when the context's own expiry
+       slot equals the slot being expired, and a reopened context always has
+       another slot.
+   * - Fragment two cycles behind an allocation of its own key whose
+       reservation fails
+     - The second fragment is dropped and counted ``buffer_overflow``. A new
+       key in the same bucket behind the failed allocation does not get that
+       way, and counts ``no_context`` if no other way is free.
+   * - Release of a context and a new key for its way
+     - The way stays taken until the release has finished. A fragment of the
+       old key in the meantime is counted ``closed``. A new key takes another
+       way or, with none free, counts ``no_context``.
+   * - Drain reads and payload writes
+     - Order is free between contexts. A datagram is read only after every
+       payload write of its context has finished, and its pages are freed only
+       after the last read.
+   * - Ring request while a crossing is busy
+     - Retry. The request has no effect.
+   * - Ring request during core reset or the memory clear
+     - Retry. The request has no effect.
+   * - TIMEOUT or TICK write while contexts are open
+     - Open contexts keep their slots. A new TIMEOUT applies to contexts
+       opened after the next tick. A new TICK applies to the tick in
+       progress.
+   * - Signature mask write while contexts are open
+     - The new mask waits until no context is valid.
+   * - POLICY write while contexts are open
+     - Fragments checked after the write use the new policy. The hole list is
+       the same under both.
+   * - Conflicting final fragments
+     - The first valid total is kept. Later conflicting fragments are dropped
+       and counted as ``conflict``.
+   * - IPv6 fragments with different Next Header
+     - One context. The offset-zero fragment's value is reported.
+   * - Counter clear and a counter event in one cycle
+     - The event is kept, and the counter reads 1 after the write.

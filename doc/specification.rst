@@ -1,0 +1,1171 @@
+Catmint-FRU specification
+=========================
+
+Catmint-FRU reassembles IPv4 and IPv6 fragments for one 200 Gb/s ingress pipe
+of the appliance's ingress ASIC, which carries four of them. The header parser
+hands us each fragment as a descriptor and a 256-bit payload stream. We keep up
+to 256 datagrams in reassembly and send each completed datagram, in offset
+order, to the flow-analysis engine. Contexts that time out or overflow leave as
+drop records on the same egress.
+
+The block is one hardened level, ``catmint_fru``, in ASAP7 with 13 SRAM macros
+and about 56,000 standard cells. It runs on core_clk at 900 MHz (1.111 ns at
+SS, 0.63 V, 100 C), with a register ring on its own 125 MHz ring_clk. The ports,
+record formats and register behaviour as seen from outside are given in the
+Catmint-FRU interface document.
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - figure
+   * - descriptors
+     - one every 2 core_clk cycles, sustained
+   * - payload
+     - one 256-bit beat a cycle, in and out
+   * - fragment accepted to hole list written back
+     - 6 cycles, 10 at most without contention
+   * - contexts
+     - 256, in 64 buckets of 4 ways, context index = {bucket, way}
+   * - hole descriptors a context
+     - HOLES = 8 (6 to 8 accepted, set at first synthesis)
+   * - payload buffer
+     - 128 pages of 256 bytes in eight 256x128 banks (32 KB)
+   * - largest datagram
+     - 16,384 bytes (64 pages), lowered by the MAXLEN register
+   * - timer wheel
+     - 64 slots, timeout 2 to 63 ticks
+   * - fragments ahead of payload
+     - up to JOB_DEPTH + 4 = 12
+
+Latency is counted from D0, the first cycle in which the descriptor is in the
+ingress output register, to D6, the cycle in which the hole-list write is
+presented to the macro. Without contention the descriptor reaches D0 in the
+cycle after it is taken at the port. Contention here means an expiry taking
+the slot ahead of the fragment, or a full job or metadata queue. The 10-cycle
+limit leaves room for a descriptor that waits in D0 for its two-cycle slot.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 44 14 12
+
+   * - unit
+     - module
+     - job
+     - macros
+     - est. cells
+   * - ingress
+     - fru_ingress
+     - descriptor skid and queue, fragment checks, payload intake
+     -
+     - 3,000
+   * - hash
+     - fru_hash
+     - bucket index and 64-bit signature, one stage
+     -
+     - 3,000
+   * - context unit
+     - fru_context
+     - lookup, key compare, allocation with in-flight bypass, valid and
+       closed flags, expiry, page reservation
+     - signature, address pair, context record
+     - 9,000
+   * - hole-list engine
+     - fru_holes
+     - one-cycle trim-and-insert over HOLES descriptors, overlap policy,
+       total length, completion and overflow
+     - hole list
+     - 8,000
+   * - buffer manager
+     - fru_buffer
+     - payload aligner, page table, free list and chains, edge merge, bank
+       arbiter, job queue, release
+     - banks 0 to 7
+     - 20,000
+   * - timer wheel
+     - fru_timer
+     - tick prescaler, insertion row, expiry scan
+     - timer wheel
+     - 2,500
+   * - drain unit
+     - fru_drain
+     - metadata and record queues, page reads in offset order, egress skid
+       buffer
+     -
+     - 6,500
+   * - register ring
+     - fru_ring, fru_regs
+     - ring node in ring_clk, crossing, configuration and counters in
+       core_clk
+     -
+     - 4,000
+
+The estimates add up to about 56,000 cells. The count at first synthesis
+decides HOLES and replaces this column. SRAMs, clock gates and synchronizers sit
+behind wrappers: fru_sram_64x256, fru_sram_256x256 and fru_sram_256x128 around
+the kit's fakeram7_64x256, fakeram7_256x256 and fakeram_256x128, fru_clock_gate
+around ICGx1_ASAP7_75t_L, and fru_sync and fru_reset_sync. Every wrapper gives
+read data in the cycle after the read and only then. Types and constants are in
+the package fru_pkg.
+
+Context pipeline
+----------------
+
+Every fragment and every expiry goes through the context pipeline as one
+operation (op). The pipeline starts at most one op every two cycles, and only
+on cycles of one parity, kept by a free-running phase flop. The spacing between
+ops is therefore always even, which the slot parity below depends on. An expiry
+waiting for a slot goes ahead of a waiting fragment. A fragment that
+failed the ingress checks still takes a slot, but only to queue the job that
+discards its payload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - cycle
+     - work
+   * - D0
+     - Descriptor in the ingress output register. The context unit takes it
+       when it holds a job credit and a metadata credit, and a slot is free.
+   * - D1
+     - Hash gives the bucket and the signature.
+   * - D2
+     - Signature row of the bucket read.
+   * - D3
+     - 4-way masked compare of the row, corrected by the op at D5 when it
+       allocates in the same bucket, and qualified by the way-valid flops.
+       Way chosen (the hit, or the lowest free way). Address pair, context
+       record and hole list read at {bucket, way}.
+   * - D4
+     - Full key compare. Key, record and hole list taken from the op at D6
+       instead of the macros when that op is on the same context. Fragment
+       compared with every hole.
+   * - D5
+     - Trim-and-insert completed, total length checks, completion, overflow,
+       page reservation (with the anchor page on allocation), expiry check.
+       Signature row written on allocation.
+   * - D6
+     - Hole list and record written, address pair too on allocation. Valid
+       and closed flags updated. Job and metadata pushed, timer insertion on
+       allocation.
+
+Slot parity
+~~~~~~~~~~~
+
+Every macro is single-ported. Because ops are two cycles apart, each macro on
+the pipeline is read on one parity of cycle and written on the other, and a read
+never meets a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - macro
+     - read
+     - write
+     - parity (cycle of the op, from D0)
+   * - signature
+     - D2
+     - D5
+     - reads even, writes odd
+   * - address pair
+     - D3
+     - D6 (allocation only)
+     - reads odd, writes even
+   * - context record
+     - D3
+     - D6
+     - reads odd, writes even
+   * - hole list
+     - D3
+     - D6
+     - reads odd, writes even
+
+The timer wheel and the eight banks are not on the pipeline. Each has its own
+scheduler, described below.
+
+Forwarding
+~~~~~~~~~~
+
+An op two cycles behind another (B behind A) reads its macros one cycle before A
+writes them, so B can see stale data in exactly two places. The design handles
+both, and one level of forwarding is enough everywhere because an op four
+cycles behind reads after the write.
+
+* The signature row. B reads it at D2 while A is at D4, and A writes it at D5.
+  B's compare at D3 therefore applies A's allocation, which is at D5 in that
+  cycle. The row that B writes at D5 is the row it read, with A's change
+  applied, because the macro has no write mask.
+* The address pair, record and hole list. B reads them at D3 while A is at D5.
+  At D4, when A sits in its D6 register on the same context index, B takes
+  A's key, record and hole list from that register instead of the read data.
+
+The hole-list engine registers the compares of the fragment with every hole at
+the end of D4 and builds the new list at D5 into the D6 register. The D6
+register feeds the D4 mux of the next op, so a same-context fragment two cycles
+behind trims the list that its predecessor left, and each half of the trim is
+one cycle from a register that forwards its own result. The valid and closed
+flags are flops updated at D6, so an op at D5 always sees the flags left by the
+op ahead.
+
+An expiry op does not use the hash or the signature row. It reads the record at
+D3 at its own context index and goes through the same D4 forwarding, so it sees
+the slot of an allocation just ahead of it.
+
+Lookup and allocation
+~~~~~~~~~~~~~~~~~~~~~
+
+A way hits at D3 when its way-valid flop is set (or the op at D5 is allocating
+it) and ``(signature & mask) == (row signature & mask)``. The mask is the
+working signature mask. At most one way can hit, because a new key is only
+allocated when no valid way of the bucket matches its masked signature, and the
+mask changes only while no context is valid. A way being allocated by the op at
+D5 is never offered to a second key.
+
+On a hit the op compares its full key at D4 with the address pair and the
+record's port, ipv6, ident and, for IPv4, proto, or with the key of the op at D6
+when that op allocated the way. Equal keys put the op on that context. A
+different key is a ``collision`` and the fragment is dropped. The collision path
+can be exercised on purpose by narrowing the signature mask.
+
+With no hit the op allocates the lowest way that is neither valid nor being
+allocated. With none free the fragment is dropped as ``no_context``. Allocation
+is final only when the reservation at D5 succeeds. Then the signature row is
+written at D5, and at D6 the valid flag is set, the closed flag cleared, the
+record and address pair written and the context inserted in the timer wheel.
+A released way keeps its old signature in the row. The cleared valid flag hides
+it, so a release never writes the signature macro.
+
+The correction at D3 takes an op at D5 as allocating whenever it is a fragment
+that passed the ingress checks, found no hit and chose a free way, because its
+reservation result is only known late in D5. If that reservation then fails, an
+op behind it that hit the way finds the context not valid at D5 and is dropped
+as ``buffer_overflow``. An op of another key that avoided the way keeps its
+choice, and counts ``no_context`` when it found no other way.
+
+Key and hash
+~~~~~~~~~~~~
+
+The key of an IPv4 fragment is {port, ipv6 = 0, src, dst, ident, proto}. The
+key of an IPv6 fragment leaves out proto, because RFC 8200, section 4.5,
+identifies the datagram by addresses and identification alone. The hash uses
+exactly the key bits through a 300-bit key vector ``K``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits of K
+     - content
+   * - 7:0
+     - proto for IPv4, zero for IPv6
+   * - 39:8
+     - ident
+   * - 167:40
+     - dst
+   * - 295:168
+     - src
+   * - 296
+     - ipv6
+   * - 299:297
+     - port
+
+The bucket is the XOR of the fifty 6-bit groups of ``K``::
+
+    bucket[5:0] = XOR over i = 0 .. 49 of K[6i+5 : 6i]
+
+The signature folds ``K``, padded to 320 bits, in five 64-bit chunks with
+distinct rotations (rotl rotates left within 64 bits)::
+
+    Kp = {20'b0, K}
+    C_i = Kp[64i+63 : 64i]                      for i = 0 .. 4
+    signature[63:0] = C0 ^ rotl(C1, 13) ^ rotl(C2, 26) ^ rotl(C3, 39) ^ rotl(C4, 52)
+
+Two examples, for checking the model against the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - key
+     - bucket
+     - signature
+   * - port 1, IPv4, src 192.168.0.1, dst 10.0.0.2, ident 0x1234, proto 17
+     - 4
+     - 0x0000620022b37415
+   * - port 2, IPv6, src 2001:db8::1, dst 2001:db8::2, ident 0xdeadbeef
+     - 3
+     - 0x0004343effbeffdf
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 30 24
+
+   * - macro
+     - kit cell
+     - address
+     - word
+     - accesses
+   * - signature
+     - fakeram7_64x256
+     - bucket
+     - 4 signatures
+     - read D2, written D5 on allocation
+   * - address pair
+     - fakeram7_256x256
+     - context
+     - {src, dst}
+     - read D3, written D6 on allocation
+   * - context record
+     - fakeram_256x128
+     - context
+     - record_t
+     - read D3, written D6
+   * - hole list
+     - fakeram7_256x256
+     - context
+     - HOLES descriptors
+     - read D3, written D6
+   * - timer wheel
+     - fakeram7_64x256
+     - slot
+     - one bit a context
+     - merge, expiry and release clears
+   * - banks 0 to 7
+     - fakeram_256x128
+     - 2p + w/8
+     - 16 payload bytes
+     - payload writes, edge reads, drain reads
+
+Word formats
+~~~~~~~~~~~~
+
+Signature row (64 bits a way, way-valid bits in flops):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - field
+   * - 64w+63 : 64w
+     - signature of way w, for w = 0 to 3
+
+Address pair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - field
+   * - 255:128
+     - src, IPv4 in bits 159:128
+   * - 127:0
+     - dst, IPv4 in bits 31:0
+
+Context record (``record_t``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - bits
+     - field
+     - content
+   * - 31:0
+     - ident
+     - identification
+   * - 39:32
+     - proto
+     - protocol reported at egress
+   * - 42:40
+     - port
+     - ingress port
+   * - 43
+     - ipv6
+     - IPv6 flag
+   * - 75:44
+     - first_arrival
+     - in_desc_time of the allocating fragment
+   * - 91:76
+     - total
+     - datagram length ``T`` in bytes
+   * - 92
+     - total_valid
+     - ``T`` is known
+   * - 108:93
+     - received
+     - bytes received, saturating
+   * - 115:109
+     - anchor
+     - chain anchor page
+   * - 121:116
+     - slot
+     - expiry slot
+   * - 122
+     - complete
+     - set by the fragment that completes the context
+   * - 127:123
+     - spare
+     - written as zero
+
+Hole list (``hole_list_t``, entry i = ``hole_t``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - field
+   * - 32i+31 : 32i+16
+     - first unit of hole i (13 bits used, upper 3 zero)
+   * - 32i+15 : 32i
+     - last unit of hole i (13 bits used, upper 3 zero)
+
+Entries are sorted ascending and compacted to the low entries. An entry with
+first greater than last is empty, and the RTL writes empty entries as first =
+8191, last = 0. With HOLES below 8 the upper bits of the word are zero.
+
+A timer row holds bit c for context c.
+
+A bank word holds 16 bytes of one page, byte j in bits 8j+7 : 8j.
+
+Hole list
+---------
+
+A context starts with one hole, [0, 8191]. Unit 8191 (UNIT_OPEN) marks the
+open-ended hole, which stands for "everything past the data seen so far" until
+the datagram length is known. Because MAXLEN is at most 16,384 bytes, a real
+fragment never reaches unit 2048, so the open-ended hole always exists while the
+length is unknown.
+
+Trim and insert
+~~~~~~~~~~~~~~~
+
+A fragment covers units ``a`` to ``b`` (see the interface document for the
+conventions). At D5 it is compared with every hole [f, l] at once, and each hole
+is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - condition
+     - action
+     - result
+   * - b < f or a > l
+     - kept
+     - [f, l]
+   * - a <= f and b >= l
+     - removed
+     -
+   * - a <= f <= b < l
+     - cut at its start
+     - [b+1, l]
+   * - f < a <= l <= b
+     - cut at its end
+     - [f, a-1]
+   * - f < a and b < l
+     - split
+     - [f, a-1] and [b+1, l]
+
+Only one hole can split, so the new list has at most HOLES + 1 entries, and
+HOLES + 1 is an overflow. A valid final fragment then cuts every hole to
+``last <= b`` and removes holes that become empty. The result is compacted and
+sorted, and written back at D6.
+
+The units written are the parts of [a, b] that lay inside a hole under
+first-wins, and all of [a, b] under last-wins. The hole list comes out the same
+under both. POLICY bit ``port`` picks the policy at D5.
+
+A fragment that meets no hole is a ``duplicate``. It adds no data but is
+otherwise applied. The received count grows by 8 bytes for every unit of [a, b]
+that lay inside a hole, less ``8(b+1) - E`` when the fragment is final and unit
+b lay inside a hole. A completed datagram therefore has received equal to ``T``.
+The record's proto is written at allocation and rewritten by every fragment
+that writes unit 0, so for IPv6 the offset-zero fragment's Next Header is
+reported.
+
+Total length
+~~~~~~~~~~~~
+
+The first valid final fragment sets ``total = E`` and ``total_valid``. The
+rules that reject a fragment as a ``conflict`` are given in the interface
+document, under the total length rules. In the pipeline they are three compares
+at D5: ``E > total`` when total_valid, ``E != total`` for a final fragment when
+total_valid, and ``b + 1 < f`` of the open-ended hole for a final fragment
+otherwise. A rejected fragment leaves the record and hole list as they were.
+These rules make sure that every unit below ``T`` has been written when the list
+becomes empty, so the drain only reads pages that exist.
+
+The context is complete when the list is empty after the trim, which needs
+``T`` known because the open-ended hole is removed only by a final fragment.
+
+Examples
+~~~~~~~~
+
+Overlap under both policies. The context holds units 5 to 9, so its list is
+[0, 4], [10, 8191]. A non-final fragment arrives at offset 3 with 40 bytes
+(units 3 to 7). Hole [0, 4] is cut at its end to [0, 2], and [10, 8191] is kept.
+The new list is [0, 2], [10, 8191] under either policy. First-wins writes units
+3 and 4 only and keeps the old data of units 5 to 7. Last-wins writes units 3
+to 7. Received grows by 16 bytes.
+
+A split. A new context gets a non-final fragment on units 10 to 15. Hole
+[0, 8191] splits into [0, 9] and [16, 8191].
+
+A final fragment. The list is [0, 9], [16, 8191] and a final fragment arrives at
+offset 20 with 30 bytes, so ``a`` = 20, ``b`` = 23 and ``E`` = 190. ``b + 1`` =
+24 is not below 16, so the fragment is valid. The trim splits [16, 8191] into
+[16, 19] and [24, 8191], and the cut to ``last <= 23`` removes [24, 8191]. The
+list is [0, 9], [16, 19] and ``T`` = 190 bytes.
+
+An overflow. With HOLES = 8 the list is [0, 0], [2, 2], [4, 4], [6, 6], [8, 8],
+[10, 10], [12, 12], [14, 8191]. A non-final fragment on units 20 to 21 splits
+the last hole into [14, 19] and [22, 8191], which makes nine holes. The context
+is dropped with reason HOLE_OVERFLOW and the fragment is discarded.
+
+Context states
+--------------
+
+Each context has two flags in flops, valid and closed. Together they give three
+states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - valid
+     - closed
+     - state
+     - meaning
+   * - 0
+     - x
+     - free
+     - the way can be allocated
+   * - 1
+     - 0
+     - open
+     - fragments are applied, the context can expire
+   * - 1
+     - 1
+     - closed
+     - its record is queued or draining, its pages are held
+
+Allocation opens a context. Completion, a drop (hole overflow, buffer overflow
+or oversize) and an expiry each close an open context and do nothing to a
+closed one. Every allocation therefore gives exactly one egress record and one
+release. The release clears valid, and only then can the way be allocated
+again, so a way is never reused under a release still in flight. A fragment
+that finds its context closed is dropped and counted ``closed``.
+
+An expiry op acts at D5 only when its context is open and the record's slot
+equals the slot being expired. A context that was released and allocated again
+while its expiry was in flight has a different slot, so the stale expiry does
+nothing.
+
+Payload buffer
+--------------
+
+Pages and banks
+~~~~~~~~~~~~~~~
+
+Pages are placed by datagram offset, so page index k of a context holds bytes
+256k to 256k + 255. Inside a physical page p, 16-byte word w (0 to 15) lies in
+bank ``w mod 8`` at address ``2p + w/8``. A 32-byte row r (0 to 7), which is one
+egress beat, is words 2r and 2r + 1, in banks ``2(r mod 4)`` and
+``2(r mod 4) + 1`` at address ``2p + r/4``. A stream of rows therefore walks the
+four bank pairs in turn, and any run of up to eight consecutive words touches
+each bank at most once.
+
+The page table is held in flops, 128 entries of {valid, owner context[7:0],
+page index[5:0], next[6:0]}. It maps {context, page index} to a physical page
+in one cycle, through one lookup port for writes and one for the drain. The
+free list is linked through next, and so is each context's chain, which is
+circular and starts at the anchor page.
+
+Reservation and anchor
+~~~~~~~~~~~~~~~~~~~~~~
+
+At D5 the context unit reserves, for every fragment that is to be applied and
+writes at least one unit, the pages spanned by its units,
+``floor(b/32) - floor(a/32) + 1``, plus one for the anchor when the fragment
+allocates. A duplicate under first-wins writes nothing and reserves nothing.
+The count does not look at pages the context already holds, so it is a worst
+case. It succeeds when it is no
+more than ``pages_avail``, which is the free pages less the reservations not yet
+used. On failure an open context is dropped with reason BUFFER_OVERFLOW, and a
+new key is not allocated. Either way the fragment counts as
+``buffer_overflow``, and in the second case no record is made.
+
+On a successful allocation the context unit takes ``anchor_page``, the head of
+the free list, with ``resv_anchor``, stores it in the record and passes it in
+every job of the context. The buffer manager enters the anchor in the page table
+for page index ``floor(a/32)`` of the allocating fragment. Every further page is
+taken from the free list when a job first writes a unit in that page index, and
+is linked in after the anchor, so the record is never written by the buffer
+manager. When a job's payload is done, the part of its reservation that it did
+not use is returned. Allocation can therefore never fail in the middle of a
+payload.
+
+Payload writes
+~~~~~~~~~~~~~~
+
+Payload beats are accepted only for the job at the head of the queue, whose
+trim is done. Writes go by 16-byte word with an address for each bank. A beat
+writes the two or three consecutive words that it completes, always in
+different banks, and keeps an 8-byte carry, so a misaligned fragment needs no
+cycle beyond its beats. The page lookup runs one beat early for a beat that
+crosses a page.
+
+Under first-wins only units that lay inside a hole are written. A word of which
+one 8-byte unit is written is merged with its old contents. The buffer manager
+reads the word ahead of the write (an edge read), and a word still in the write
+pipeline is forwarded instead. Payload writes have first claim on a bank, then
+edge reads, then drain reads.
+
+Example. A non-final fragment at offset 5 with 64 bytes covers datagram bytes
+40 to 103 in page index 0, held in physical page p. Its beats carry bytes 40 to
+71 and 72 to 103.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 40
+
+   * - beat
+     - words written
+     - banks
+     - note
+   * - 0
+     - w2 (bytes 40 to 47), w3
+     - 2, 3
+     - w2 is half written and merged, bytes 64 to 71 carried
+   * - 1
+     - w4, w5, w6 (bytes 96 to 103)
+     - 4, 5, 6
+     - w4 takes the carry, w6 is half written and merged
+
+All five words are at bank address 2p. The old contents of w2 and w6 are read
+ahead of their writes and merged with them.
+
+Jobs, records and release
+-------------------------
+
+Every fragment op pushes one job at D6 (``job_t``) into the buffer manager's job
+queue, JOB_DEPTH = 8 deep. The payload part says how many beats to take and
+whether to write them, with the context, anchor, offset, length, hole list
+before the trim, policy and reservation. The record part, when present, asks for
+a datagram or drop record after the payload. An expiry that closes a context
+pushes a record-only job, and one that does nothing pushes none. The metadata of
+each record (``meta_t``) is pushed at the same time into the drain's metadata
+queue, META_DEPTH = 8 deep.
+
+The context unit admits an op at D0 only with a job credit and a metadata credit
+in hand. The credits start at JOB_DEPTH and META_DEPTH. The buffer manager
+returns a job credit when it pops a job, and the drain returns a metadata
+credit when it pops an entry. An op that made no record returns its metadata
+credit at D6. Nothing stalls after D0.
+
+The buffer manager hands a record to the drain only after every earlier payload
+write in the queue has finished. The drain never reads a page that is still
+being written.
+
+After the last row of a datagram, or after a drop record, the drain asks the
+buffer manager to release the context on a path of its own, never through the
+job queue. This is safe because the record already followed all the context's
+writes, and a closed context gets no more. A release:
+
+#. splices the context's chain onto the free list,
+#. clears the context's page-table entries in one pass,
+#. asks the timer to clear the context's bit (context and slot) and waits for
+   it,
+#. pulses ``release_done`` with the context, which clears valid and closed.
+
+None of this uses a pipeline slot. Releases are served one at a time in the
+order the drain asks for them.
+
+Drain and egress
+----------------
+
+The drain takes records in the order in which the buffer manager hands them on,
+which is the order in which their contexts were closed. For a datagram it reads
+rows 0 to ``ceil(T/32) - 1`` in order, one row a beat. Row n is row n mod 8 of
+page index n/8.
+
+Drain reads are queued per bank, with a reorder buffer of 8 rows. A row is sent
+when both of its words have arrived, in row order, so one bank held by payload
+writes does not stall reads in the others. Back-to-back records leave no idle
+cycle between them. A two-entry skid buffer at the east edge registers
+out_ready, and every out_* port is a flop of that buffer.
+
+Timer wheel
+-----------
+
+A prescaler advances the current slot once a tick, every TICK core_clk cycles.
+It compares its count with TICK in every cycle, so a TICK write changes the tick
+in progress. TIMEOUT is latched at each tick. An allocation in a tick at current
+slot c goes into slot ``(c + TIMEOUT) mod 64``, which the timer presents as
+``insert_slot`` and the record keeps. Insertions collect in a 256-bit row
+register, which is merged into its row of the macro (read, OR, write) at the
+next tick. TIMEOUT is at least 2, so the row is merged before the slot comes
+round.
+
+At each tick the row of the new current slot is read and cleared, and masked
+with the open contexts. Each bit left is kept in a pending row register and
+offered as an expiry op (context, slot), lowest context first. The next tick
+waits until every expiry of the pending row has been taken, and then 5 more
+cycles, which brings the last one to D5. An allocation ahead of it therefore
+still gets its slot from the old current slot, never the slot being expired.
+
+A release clears its context's bit wherever it is, in the insertion row
+register, in the pending row register, or in the macro row by a read, modify and
+write. It then acknowledges. A release therefore removes a pending expiry that
+has not been taken yet, and the slot check at D5 covers one that has.
+
+The wheel macro has one port, so the merge, the tick's read and clear and the
+release clears take turns under a small scheduler. After core reset the wheel
+is cleared row by row in 64 cycles, alongside the signature macro.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes in ring_clk. Flits are 48 bits,
+{kind[1:0], hop[3:0], address[9:0], data[31:0]}, and the rules for taking,
+forwarding, responses and retry are in the interface document. Our node
+(fru_ring) is one ring_clk register with a request holder and a response
+holder.
+
+A request taken while the crossing is at rest goes to core_clk by a four-phase
+handshake with held data. The ring side raises ``cross_req`` with ``cross_write``,
+``cross_addr`` and ``cross_wdata`` held. The core side (fru_regs) sees the
+synchronized request, performs the access, and raises ``cross_ack`` with
+``cross_rdata`` held. The ring side sees the synchronized acknowledgement,
+captures the read data and lowers the request, and the core side then lowers the
+acknowledgement. The crossing is at rest again when the ring side has seen the
+acknowledgement low. The response leaves in the next empty slot, which can be
+the slot of the next request taken. Each direction has a two-flop synchronizer, so a
+crossing takes about five ring_clk cycles. Only the request and acknowledgement
+flags are synchronized. The data buses are held stable while the flag that
+covers them settles.
+
+The core side also drives ``core_in_reset``, high during core reset and the
+memory clear after it. The ring side synchronizes it and answers retry to every
+request while it is high. When it rises during a crossing, the ring side
+answers retry and lowers its request, unless the acknowledgement was seen first.
+
+Register map and counters
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 18 46
+
+   * - address
+     - name
+     - bits
+     - reset
+     - meaning
+   * - 0x000
+     - POLICY
+     - 7:0
+     - 0x00
+     - port p is last-wins when bit p is set and first-wins when it is clear
+   * - 0x001
+     - TIMEOUT
+     - 5:0
+     - 8
+     - ticks from allocation to expiry, acts as 2 below 2
+   * - 0x002
+     - TICK
+     - 23:0
+     - 0x100000
+     - core_clk cycles a tick, acts as 64 below 64
+   * - 0x003
+     - MAXLEN
+     - 14:0
+     - 0x4000
+     - largest fragment end E in bytes, acts as 16,384 above it
+   * - 0x004
+     - SIGMASK_LO
+     - 31:0
+     - 0xFFFFFFFF
+     - signature compare mask, bits 31:0
+   * - 0x005
+     - SIGMASK_HI
+     - 31:0
+     - 0xFFFFFFFF
+     - signature compare mask, bits 63:32
+   * - 0x010 to 0x01D
+     - counters
+     - 31:0
+     - 0
+     - see below
+
+At reset TICK is 1,048,576 cycles (1.17 ms) and TIMEOUT 8 ticks, so a context
+lives 8.2 to 9.3 ms. The longest setting is 63 ticks of 18.6 ms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - address
+     - counter
+     - increments once for each
+   * - 0x010
+     - accepted
+     - descriptor taken at the port
+   * - 0x011
+     - malformed
+     - fragment dropped by the ingress checks
+   * - 0x012
+     - no_context
+     - fragment of a new key that found no free way
+   * - 0x013
+     - collision
+     - fragment whose signature hit a context of another key
+   * - 0x014
+     - duplicate
+     - applied fragment that met no hole
+   * - 0x015
+     - completed
+     - context closed complete (datagram record)
+   * - 0x016
+     - expired
+     - context closed by expiry
+   * - 0x017
+     - hole_overflow
+     - context dropped for hole overflow
+   * - 0x018
+     - buffer_overflow
+     - fragment whose reservation failed, on an open context or a new key
+   * - 0x019
+     - oversize
+     - fragment with ``E`` > MAXLEN
+   * - 0x01A
+     - closed
+     - fragment that found its context closed
+   * - 0x01B
+     - conflict
+     - fragment rejected by the total length rules
+   * - 0x01C
+     - framing
+     - payload beat whose in_pay_last disagreed with the beat count
+   * - 0x01D
+     - egress_beats
+     - beat transferred on the egress
+
+The ingress counts ``accepted``, ``malformed`` and ``framing``, the context unit
+the fragment outcomes and closings, and the drain ``egress_beats``. Each unit
+pulses one bit of ``events_t`` in fru_regs, in the order above. Configuration
+and counters live in core_clk.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 24 38
+
+   * - clock
+     - func
+     - shift
+     - pin
+     - drives
+   * - core_clk
+     - 1.111 ns
+     - 10 ns
+     - west edge, mid-height
+     - everything but the ring node
+   * - ring_clk
+     - 8 ns
+     - 10 ns
+     - south edge
+     - ring node and its half of the crossing
+
+The two clocks are asynchronous. The only paths between them are the crossing
+flags and core_in_reset through fru_sync, and the held buses cross_write,
+cross_addr, cross_wdata and cross_rdata. The buses are constrained with a
+bounded delay of one core_clk period rather than cut, so they settle well before
+the flag that covers them.
+
+core_rst_n and ring_rst_n are asynchronous inputs. Each is synchronized by
+fru_reset_sync in its own domain and then used as a synchronous reset, and each
+domain can be reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - reset
+     - minimum low
+     - reason and effect on the other domain
+   * - core_rst_n
+     - 32 core_clk
+     - Covers the 2-flop synchronizer and is longer than 4 ring_clk cycles, so
+       the ring side sees core_in_reset even without the 64-cycle clear that
+       follows. Meanwhile the ring node keeps forwarding and answers retry to
+       every request for us.
+   * - ring_rst_n
+     - 4 ring_clk
+     - Covers the 2-flop synchronizer and 2 more cycles in which the core side
+       sees the request fall and lowers its acknowledgement. Core traffic is
+       unaffected.
+
+A core-only reset clears every context, page, queue, counter and
+configuration register. core_rst_n also resets the parser and the flow-analysis
+engine, which share core_clk, so no payload is left over from a descriptor taken
+before the reset, and the engine forgets a record cut in half. After the core
+reset the context unit and the timer clear the signature and timer macros row by
+row (64 cycles) with in_desc_ready and in_pay_ready low, and then raise them.
+
+The modes are func and shift. Scan is full, with SDFH flops and 17 chains kept
+within one clock domain, so no lockup latches are needed. Chains 0 to 15 hold
+the core_clk flops, balanced in length, and chain 16 the ring_clk flops. scan_en
+drives the test enable of every clock gate, so gated flops shift. In the RTL
+scan_in is unread and scan_out is tied to zero. The chains are stitched after
+the first global placement.
+
+Floorplan and clocking
+----------------------
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 22 16 20
+
+   * - macro
+     - count
+     - size (um)
+     - area (um²)
+     - total (um²)
+   * - fakeram7_64x256
+     - 2
+     - 33.25 x 46.8
+     - 1,556
+     - 3,112
+   * - fakeram7_256x256
+     - 2
+     - 33.25 x 84.0
+     - 2,793
+     - 5,586
+   * - fakeram_256x128
+     - 9
+     - 16.72 x 84.0
+     - 1,404
+     - 12,640
+   * - all macros
+     - 13
+     -
+     -
+     - 21,340
+
+Standard cells come to about 8,700 um². We expect 13,000 scan flops at 0.36 um²
+(SDFHx1), which make 4,680, and 43,000 other cells at 0.09 um², which make
+3,870. That is 8,550, and we round it up to allow for clock buffers. At 53%
+utilization the core needs (21,340 + 8,700) / 0.53 = 56,700 um². A 4:1 rectangle
+of that area is 119 x 476 um with the long side north-south. This is the
+starting floorplan. The outline is recomputed from the synthesized area and
+fixed at RTL freeze.
+
+Regions
+~~~~~~~
+
+Fakeram pins all lie on the macro's west edge on M4, and M1 to M4 are blocked
+over the macro. Every macro must therefore face a logic channel, and signals
+cross a macro only on M5 to M7, which leaves M6 for east-west crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - region
+     - x (um)
+     - contents
+   * - column A
+     - 0 to 33.25
+     - Mirrored so that pins face east, with a 2 um halo. From north to south
+       it holds the timer wheel, signature, address pair, hole list and
+       context record (345.6 um of macros).
+   * - centre channel
+     - 35 to 61
+     - Ingress registers, hash, context unit, the hole-list engine beside the
+       hole list macro, buffer manager write side and page table.
+   * - column B
+     - 61 to 94.5
+     - Four bank pairs of 33.4 x 84 um back to back (336 um). The west bank of
+       each pair faces the centre channel and the east bank the east strip.
+   * - east strip
+     - 94.5 to 119
+     - Drain unit and egress registers beside their pins.
+
+The columns are centred north-south, which leaves about 60 um at each end
+across the full width. The south end holds the ring node, the register file and
+the scan ports. Half of every row crosses column B on M6, as writes going east
+to the east-facing banks and drain reads coming east from the west-facing
+banks. Ingress pins alongside column A reach the centre over it on M6, and M4
+pins sit where the column leaves the edge free.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 45
+
+   * - edge
+     - layers
+     - pins
+     - ports
+   * - west
+     - M4, M6
+     - 625
+     - in_desc_*, in_pay_*, core_clk, core_rst_n
+   * - east
+     - M4, M6
+     - 617
+     - out_*
+   * - south
+     - M5
+     - 135
+     - ring_*, scan_*, ring_clk, ring_rst_n
+
+Power is delivered on M8 and M9, which carry nothing else, with block pins on
+M9. The macros' M4 supply stripes are strapped on M5. Signals use M1 to M7.
+
+Clocking
+~~~~~~~~
+
+core_clk enters at mid-height on the west edge, close to the centre of the
+register load, and ring_clk on the south edge next to the ring node. Wide
+register groups loaded under one enable (queue entries, the page table) are
+gated through fru_clock_gate. The macros are clocked slightly ahead of the
+flops that drive them. This spends input setup slack, which is plentiful, to
+save hold buffers on about 2,300 macro input pins with a 50 ps hold time.
+
+Budgets
+-------
+
+Figures in this section come from the kit's SS libraries and are estimates. The
+fakeram models are abstract and typical-only, so every SRAM figure is an
+estimate too.
+
+Trim-and-insert in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst case is the whole trim in one cycle, from a register through the
+forwarding mux and every compare to the built list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - core_clk period
+     - 1,111
+   * - setup uncertainty
+     - -30
+   * - clock to output of the launching flop (SDFHx1, LVT, SS, 6 fF)
+     - -90
+   * - setup of the capturing flop
+     - -30
+   * - 5% OCV on the rest
+     - -48
+   * - left for trim logic and wires
+     - 913
+
+The logic is four 13-bit compares per hole in parallel, the keep, cut or split
+choice, the final-fragment cut, a prefix count of the surviving entries over
+HOLES + 1 positions and a compaction mux, which is about 20 gate levels. At
+about 40 ps a level at SS that is 800 ps, leaving about 110 ps. That margin
+is thin, so the hole-list engine registers the compares at the end of D4 and
+builds the list at D5, which puts about half the levels in each cycle. The
+first synthesis will show whether HOLES = 8 holds. SLVT flops
+would save about 20 ps of clock to output but are not on the approved list.
+
+SRAM clock to output
+~~~~~~~~~~~~~~~~~~~~
+
+The fakeram clock to output is 218 ps and its setup and hold 50 ps. The tightest
+macro path is at D3: the signature row comes out of its macro, is compared, and
+chooses the way, whose two bits address the three context macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - core_clk period
+     - 1,111
+   * - setup uncertainty
+     - -30
+   * - signature macro clock to output
+     - -218
+   * - setup of the address pins of the context macros
+     - -50
+   * - wires, signature macro to centre and way bits to three macros
+     - -120
+   * - left for compare, correction and way choice
+     - 693
+
+The masked 64-bit compare of four ways, the correction by the op at D5 and the
+priority pick need about 10 gate levels (400 ps), which leaves close to 300 ps.
+Both ends are macros, so clocking the macros early does not change this path.
+Paths from a macro into flops (D4 key compare, forwarding mux) start 218 ps into
+the cycle and gain whatever early clock the macros get.
+
+Egress and bank bandwidth
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the sustained workload a fragment is 40 to 64 bytes (52 on average), always
+two ingress beats, and a datagram has 2 to 8 fragments (5 on average, 260
+bytes). A datagram leaves as ``ceil(T/32)`` beats, 1.72 a fragment on average.
+At one fragment per two cycles the egress must therefore carry 0.86 beats a
+cycle, which leaves the egress idle 14% of the time.
+
+Each cycle the banks see on average 1.87 word writes (3.75 a fragment), 0.5 edge
+reads and 1.72 drain word reads, 4.1 accesses out of 8 bank ports. The drain
+must sustain 0.86 rows a cycle while writes take the banks first. Reads in
+strict row order, stepping through the bank pairs, give only about 0.56 rows a
+cycle when fragments start in the middle of a word, because a row whose two
+words are both being written waits for both beats. That is why drain reads are
+queued per bank with a reorder buffer.
+
+Sustained workload
+------------------
+
+The sign-off limits hold the block to its two rates through the testbench's
+workload run, which prints ``FIGURE cycles_per_kilofragment`` and
+``FIGURE cycles_per_kilobeat``. The limits are 2,000 and 1,000.
+
+The workload offers descriptors and payload back to back with out_ready held
+high. Fragments are 40 to 64 bytes (two beats each), with lengths of non-final
+fragments a multiple of 8, and 2 to 8 make a datagram. The fragments of each
+datagram come in random order, and up to 16 datagrams are open at once. The
+measurement window leaves out the first and last 500 fragments. Over the
+window the testbench reports::
+
+    cycles_per_kilofragment = 1000 * (cycle of the last descriptor taken - cycle of the first) / (descriptors - 1)
+    cycles_per_kilobeat     = 1000 * (cycle of the last beat taken - cycle of the first) / (beats - 1)
+
+where the beats are the payload beats of the window's fragments. Every datagram
+must be delivered, so the run fails on any drop record.
+
+Both limits are exactly the design rates (one fragment per two cycles and two
+beats a fragment), so the steady state allows no lost slot on either port. The
+default TICK is far longer than the run, so no expiry takes a slot.
