@@ -1,0 +1,66 @@
+# Synthesis, simulation, layout and equivalence tools, and the recipes that run synthesis and the
+# equivalence check. The layout recipes are in tools/pnr.mk.
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+TOOL_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+CELLS_DIR = build/cells
+APPROVED_CELLS = $(CELLS_DIR)/approved.txt
+DONT_USE_CELLS_FILE = $(CELLS_DIR)/dont_use.txt
+
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/catmint_fru.v
+
+-include tools/pnr.mk
+
+.PHONY: cells synth equiv FORCE
+
+# Approved cells
+# The list is derived on every build. The script leaves its files alone when nothing changed,
+# so the netlist is not rebuilt for an unchanged kit.
+cells: $(APPROVED_CELLS)
+
+$(APPROVED_CELLS) $(DONT_USE_CELLS_FILE) &: FORCE
+	python3 scripts/approved_cells.py --out-dir $(CELLS_DIR)
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+	python3 scripts/cell_report.py --approved $(APPROVED_CELLS) --out $(SYNTH_DIR)/cell_report.txt synth=$(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/catmint_fru.func.sdc $(DONT_USE_CELLS_FILE) design.json \
+  $(wildcard rtl/*.sv)
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -n 20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	grep -E '^(Note|Warning): \[(FLOW-04[0-2]|PROOF-001)\]' $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/stats.txt
+
+# Equivalence of a netlist with the RTL
+# The synthesized netlist by default; the flow passes EQUIV_NETLIST and EQUIV_NAME for its own.
+# The checker refuses paths through symbolic links, and build is one, so it runs in the real folder.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_NAME ?= synth
+EQUIV_WORK = $(shell realpath -m build)/eqcheck/$(EQUIV_NAME)
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_WORK)
+	mkdir -p $(EQUIV_WORK)/in
+	$(SYNTH_EXE) ref --top catmint_fru $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_WORK)/in/ref.findings -o $(EQUIV_WORK)/in/ref.v $$(cat $(SYNTH_DIR)/rtl_files.txt) \
+	  > $(EQUIV_WORK)/ref.log 2>&1 || { tail -n 20 $(EQUIV_WORK)/ref.log; exit 1; }
+	python3 tools/eqcheck_job.py --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) --stages $(SYNTH_DIR)/stages \
+	  $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(TOOL_THREADS)
+	cd $(EQUIV_WORK) && start=$$(date +%s) && status=0 && \
+	  { $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || status=$$?; } && \
+	  grep 'Verdict' run.log; echo "equiv $(EQUIV_NAME): exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+FORCE:
