@@ -180,12 +180,25 @@ module fru_ingress import fru_pkg::*; (
   assign pay_accept = in_pay_valid && pay_ready_q;
 
   // Beats owed by descriptors taken at the port
+  // The count of a new descriptor is registered first, because in_desc_length arrives late in
+  // the cycle. in_pay_ready then rises one cycle later, which only delays a beat that would wait
+  // for its job anyway.
   logic [15:0] beats_owed;
   logic [15:0] beats_owed_next;
   logic [11:0] push_beats;
+  logic pushed;
 
-  assign push_beats = 12'((17'(in_desc_length) + 17'd31) >> 5);
-  assign beats_owed_next = beats_owed + (queue_push ? 16'(push_beats) : 16'd0) - (pay_accept ? 16'd1 : 16'd0);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pushed <= 1'b0;
+      push_beats <= 12'd0;
+    end else begin
+      pushed <= queue_push;
+      push_beats <= 12'((17'(in_desc_length) + 17'd31) >> 5);
+    end
+  end
+
+  assign beats_owed_next = beats_owed + (pushed ? 16'(push_beats) : 16'd0) - (pay_accept ? 16'd1 : 16'd0);
   assign main_free = !pay_valid || pay_ready;
   assign main_load = main_free && (skid_valid || pay_accept);
   assign skid_load = !main_free && pay_accept;

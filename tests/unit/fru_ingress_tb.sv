@@ -332,8 +332,14 @@ module fru_ingress_tb;
     pay_ready_percent = 100;
     wait_cycles(2);
     checks++;
-    if (!in_desc_ready || !in_pay_ready) begin
-      fail("ready not back one cycle after run");
+    if (!in_desc_ready) begin
+      fail("descriptor ready not back one cycle after run");
+    end
+    // payload ready waits for the first descriptor's registered beat count
+    wait_cycles(2);
+    checks++;
+    if (!in_pay_ready) begin
+      fail("payload ready not back once a descriptor owes beats");
     end
     wait_cycles(500);
     settle();
