@@ -334,21 +334,30 @@ def main():
         net = port_net.get(f"scan_in[{chain}]")
         scan_out = ("PIN", f"scan_out[{chain}]")
         for _ in range(len(scan_flops) + 2):
-            followers = loads(net)
-            shift = [inst for inst, pin in followers if pin == "SI"]
-            buffered = [pins_of[inst].get("Y") for inst, pin in followers
-                        if pin == "A" and re.match(r"(BUF|HB)", design["components"][inst]["master"])]
-            if shift:
-                traced.append(shift[0])
-                net = pins_of[shift[0]].get("QN")
-            elif any(scan_out in design["nets"].get(output, []) for output in buffered):
-                net = next(output for output in buffered if scan_out in design["nets"].get(output, []))
-            elif len(followers) == 1 and buffered:
-                net = buffered[0]
-            else:
+            # timing repair may put buffers or inverter pairs between two links of a chain
+            reached = {net}
+            frontier = [net]
+            shift = []
+            for _depth in range(6):
+                following = []
+                for current in frontier:
+                    for inst, pin in loads(current):
+                        if pin == "SI":
+                            shift.append(inst)
+                        elif pin == "A" and re.match(r"(BUF|HB|INV)", design["components"][inst]["master"]):
+                            output = pins_of[inst].get("Y")
+                            if output and output not in reached:
+                                reached.add(output)
+                                following.append(output)
+                frontier = following
+            ending = [candidate for candidate in reached if scan_out in design["nets"].get(candidate, [])]
+            if ending:
+                net = ending[0]
                 break
-            if scan_out in design["nets"].get(net, []):
+            if len(shift) != 1:
                 break
+            traced.append(shift[0])
+            net = pins_of[shift[0]].get("QN")
         ends = scan_out in design["nets"].get(net, [])
         if not traced or not ends:
             misses.append(f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
