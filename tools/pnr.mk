@@ -43,7 +43,7 @@ $(PNR_DEF) $(PNR_PLACED_NETLIST) &: $(PNR_BUILD)/floorplan.tcl $(PNR_NETLIST) $(
 	mkdir -p $(PNR_RESULTS) $(PNR_LOGS)
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
-	$(PNR_FLOW) $(abspath $(PNR_RESULTS))/3_3_place_gp.odb
+	$(PNR_FLOW) $(abspath $(PNR_RESULTS))/3_6_place_repair_timing.odb
 	$(PNR_FLOW) 2_floorplan.odb.def
 	@if grep -H -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(PNR_LOGS)/1_synth.log; then \
 	  echo "place: the constraints name objects that the netlist does not have"; exit 1; fi
@@ -52,6 +52,7 @@ $(PNR_DEF) $(PNR_PLACED_NETLIST) &: $(PNR_BUILD)/floorplan.tcl $(PNR_NETLIST) $(
 	  floorplan=$(PNR_RESULTS)/2_floorplan.odb.def place=$(PNR_DEF)
 	{ grep -h -E '^(wns|tns|hold_wns|unconstrained_endpoints) ' $(PNR_REPORTS)/placed_timing.rpt; \
 	  grep -h -E 'GPL-(0047|1014|1019)' $(PNR_LOGS)/3_3_place_gp.log | tail -n 3; \
+	  grep -h -E 'RSZ-00(51|62)|^ *final' $(PNR_LOGS)/3_6_place_repair_timing.log; \
 	  grep -h -E '^scan (swap|stitch): (.*replaced|scan_en)' $(PNR_LOGS)/*.log; \
 	  for log in $(PNR_LOGS)/[123]_*.log; do \
 	    echo "$$(basename $$log .log) $$(grep -h -o 'Elapsed time: [0-9:.]*' $$log)"; done; \
