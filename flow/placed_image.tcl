@@ -20,6 +20,8 @@ proc draw { } {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/names" visible true
   gui::fit
-  save_image -resolution 0.25 $::env(IMAGE_FILE)
+  set resolution 0.25
+  if { [info exists ::env(IMAGE_RESOLUTION)] } { set resolution $::env(IMAGE_RESOLUTION) }
+  save_image -resolution $resolution $::env(IMAGE_FILE)
 }
 gui::show draw false

@@ -1,0 +1,78 @@
+# Catmint-FRU build. Tool names and their own recipes are in tools/.
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+include tools/tools.mk
+
+SIGNOFF_CONFIG = signoff/catmint_fru.toml
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_MODELS = $(wildcard sim/*.sv)
+
+.PHONY: ci test model-test cases bench bench-mutants early xcheck xcheck-fail latency latency-fail picture \
+  unit signoff clean
+
+# Continuous integration
+# Front-end sign-off checks, the model's tests, our own simulations, then the flow through
+# global placement with its checks and the equivalence proof of its netlist.
+ci:
+	@python3 scripts/run_checks.py \
+	  "model tests=$(MAKE) --no-print-directory model-test" \
+	  "sign-off lock, design, bench and mutants=$(MAKE) --no-print-directory bench-mutants" \
+	  "four-state reset check=$(MAKE) --no-print-directory xcheck" \
+	  "latency=$(MAKE) --no-print-directory latency" \
+	  "synthesis and cell report=$(MAKE) --no-print-directory synth" \
+	  "placement and floorplan check=$(MAKE) --no-print-directory check-floorplan" \
+	  "early sign-off of the placed design=$(MAKE) --no-print-directory early" \
+	  "equivalence of the placed netlist=$(MAKE) --no-print-directory equiv-placed"
+
+test: ci
+
+# Reference model
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+cases:
+	python3 model/gen_cases.py
+
+# Sign-off front end
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/front
+
+early: $(PNR_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DEF) --out build/signoff/early
+
+# Our own checks
+xcheck:
+	python3 scripts/sim_check.py --name xcheck --pass-word "XCHECK PASS" -- \
+	  $(SIM_EXE) sim --top catmint_fru_xcheck_tb $(RTL_FILES) $(SIM_MODELS) tests/xcheck/catmint_fru_xcheck_tb.sv
+
+xcheck-fail:
+	python3 scripts/sim_check.py --name xcheck-fail --expect-fail --pass-word "XCHECK PASS" -- \
+	  $(SIM_EXE) sim --top catmint_fru_xcheck_tb $(RTL_FILES) $(SIM_MODELS) tests/xcheck/catmint_fru_xcheck_tb.sv +check_from_start
+
+latency:
+	python3 scripts/sim_check.py --name latency --pass-word "LATENCY PASS" -- \
+	  $(SIM_EXE) sim --top catmint_fru_latency_tb $(RTL_FILES) $(SIM_MODELS) tests/latency/catmint_fru_latency_tb.sv
+
+latency-fail:
+	python3 scripts/sim_check.py --name latency-fail --expect-fail --pass-word "LATENCY PASS" -- \
+	  $(SIM_EXE) sim --top catmint_fru_latency_tb $(RTL_FILES) $(SIM_MODELS) tests/latency/catmint_fru_latency_tb.sv +limit=5
+
+equiv-placed: $(PNR_DEF)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_BUILD)/catmint_fru.placed.v EQUIV_NAME=placed
+
+# Full sign-off, outside CI
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/*
+
+# Small layout picture for the README and run records
+picture: $(PNR_DEF)
+	klayout -zz -r flow/layout_picture.py -rd def_file=$(PNR_DEF) -rd out=doc/images/catmint_fru_placed.png \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7
