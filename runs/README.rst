@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. Stage is the last stage reached. Timing is func mode
+at the slow corner (SS, 0.63 V, 100 C) with 5% derate and both uncertainties; before the clock
+tree it is on ideal clocks, so hold figures there mean little. Area is the standard-cell area
+without macros. Runs marked est. rest on the fakeram macros' typical-only timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - `synth-1 <synth-1.rst>`_
+     - 452c7e0
+     - synthesis
+     - +1 (layout estimate), est.
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 85,732
+     - 12,236
+   * - `place-1 <place-1.rst>`_
+     - 452c7e0
+     - global placement
+     - -397.8, est.
+     - -5.60
+     - -1.7
+     - 0.099 (placer)
+     - not run
+     - 85,732
+     - 15,110
+   * - `place-2 <place-2.rst>`_
+     - 7f46044
+     - placement with timing repair
+     - +41.8, est.
+     - 0.00
+     - +1.6
+     - 0.100 (placer)
+     - not run
+     - 101,198
+     - 15,047
