@@ -60,7 +60,12 @@ module fru_buffer import fru_pkg::*; #(
 );
 
   localparam int QUEUE_BITS = $clog2(JOB_DEPTH);
-  localparam int PAGE_FIFO_DEPTH = 4;
+  // A new context's first job can hold the walker for four cycles (a pop clash with the context
+  // unit, the page allocation of the job ahead, the anchor set-up and the lookup). The planner
+  // meanwhile takes two jobs of one or two pages each, so four pages run dry. Eight let the walker
+  // build a lead between such jobs, and the sustained workload uses six.
+  localparam int PAGE_FIFO_DEPTH = 8;
+  localparam int PAGE_FIFO_BITS = $clog2(PAGE_FIFO_DEPTH);
   localparam int PLAN_DEPTH = 8;
   localparam int PLAN_BITS = $clog2(PLAN_DEPTH);
   localparam int SLOTS = 8;
@@ -214,7 +219,7 @@ module fru_buffer import fru_pkg::*; #(
   logic [PAGE_BITS-1:0] wk2_page;
   logic [PAGE_BITS:0] return_walk;
   logic [PAGE_BITS:0] return_skip;
-  logic [2:0] page_count;
+  logic [PAGE_FIFO_BITS:0] page_count;
 
   assign walk_job = queue[walk_ptr[QUEUE_BITS-1:0]];
   assign walk_pending = walk_ptr != write_ptr;
@@ -238,7 +243,7 @@ module fru_buffer import fru_pkg::*; #(
   assign anchor_unset = walk_pending && walk_owned && !walk_started && !query_valid;
   assign anchor_setup = anchor_unset && !walk_need;
   assign anchor_init = anchor_setup;
-  assign walk_room = ({1'b0, page_count} + {2'b00, wk2_valid}) < 4'(PAGE_FIFO_DEPTH);
+  assign walk_room = (page_count + (PAGE_FIFO_BITS+1)'(wk2_valid)) < (PAGE_FIFO_BITS+1)'(PAGE_FIFO_DEPTH);
   assign write_lookup = walk_pending && walk_write && !anchor_unset && walk_room && !walk_stall;
   assign walk_skip = walk_pending && !walk_write && !walk_stall && (!anchor_unset || anchor_setup);
   assign walk_done = walk_skip || (write_lookup && walk_key == walk_last);
@@ -320,14 +325,14 @@ module fru_buffer import fru_pkg::*; #(
 
   // page FIFO between walker and planner
   logic [PAGE_BITS-1:0] page_fifo [PAGE_FIFO_DEPTH];
-  logic [1:0] page_read;
-  logic [1:0] page_write;
+  logic [PAGE_FIFO_BITS-1:0] page_read;
+  logic [PAGE_FIFO_BITS-1:0] page_write;
   logic [1:0] page_pops;
   logic [PAGE_BITS-1:0] page_current;
   logic [PAGE_BITS-1:0] page_following;
 
   assign page_current = page_fifo[page_read];
-  assign page_following = page_fifo[page_read + 2'd1];
+  assign page_following = page_fifo[page_read + 1'b1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -335,9 +340,9 @@ module fru_buffer import fru_pkg::*; #(
       page_write <= '0;
       page_count <= '0;
     end else begin
-      if (wk2_done) page_write <= page_write + 2'd1;
-      page_read <= page_read + page_pops;
-      page_count <= page_count + {2'b00, wk2_done} - {1'b0, page_pops};
+      if (wk2_done) page_write <= page_write + 1'b1;
+      page_read <= page_read + PAGE_FIFO_BITS'(page_pops);
+      page_count <= page_count + (PAGE_FIFO_BITS+1)'(wk2_done) - (PAGE_FIFO_BITS+1)'(page_pops);
     end
   end
 
@@ -534,7 +539,7 @@ module fru_buffer import fru_pkg::*; #(
 
   assign emit = shape_valid
                 && plan_count < (PLAN_BITS+1)'(PLAN_DEPTH)
-                && {1'b0, page_count} >= {2'b00, shape.pages_needed}
+                && page_count >= (PAGE_FIFO_BITS+1)'(shape.pages_needed)
                 && (SLOT_INDEX_BITS+1)'(SLOTS) - slot_count >= (SLOT_INDEX_BITS+1)'(slots_needed)
                 && !(shape.record && record_credits == '0);
 

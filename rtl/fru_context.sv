@@ -112,7 +112,9 @@ module fru_context import fru_pkg::*; (
     end
   end
 
-  assign issue = init_done && issue_phase && (job_credits != '0) && (meta_credits != '0)
+  // The op at D6 is in the cycle of this slot. When it made no record, we use its metadata credit
+  // here rather than one slot later. meta_return is only a few gates from the D6 flops.
+  assign issue = init_done && issue_phase && (job_credits != '0) && ((meta_credits != '0) || meta_return)
               && (expire_valid || desc_valid);
   assign expire_take = issue && expire_valid;
   assign desc_take = issue && !expire_valid;
@@ -598,7 +600,13 @@ module fru_context import fru_pkg::*; (
         sig_write_row[SIG_BITS*w +: SIG_BITS] = d5_ahead_sig;
       end
     end
-    sig_write_row[SIG_BITS*d5_way +: SIG_BITS] = d5_sig;
+    // Fixed selects in a loop rather than a select at d5_way. The mutation check simulates the
+    // design as Yosys reads it, and Verilator gets the negative-base select written for the latter wrong.
+    for (int w = 0; w < WAYS; w++) begin
+      if (d5_way == WAY_BITS'(w)) begin
+        sig_write_row[SIG_BITS*w +: SIG_BITS] = d5_sig;
+      end
+    end
   end
 
   assign sig_write = alloc_ok;

@@ -121,9 +121,15 @@ module fru_drain import fru_pkg::*; #(
   } beat_t;
 
   // metadata FIFO
+  // META_DEPTH need not be a power of two, so the pointers wrap by compare.
+  function automatic logic [META_BITS-1:0] meta_next(input logic [META_BITS-1:0] index);
+    return index == META_BITS'(META_DEPTH - 1) ? '0 : index + 1'b1;
+  endfunction
+
   meta_t metas [META_DEPTH];
-  logic [META_BITS:0] meta_write;
-  logic [META_BITS:0] meta_read;
+  logic [META_BITS-1:0] meta_write;
+  logic [META_BITS-1:0] meta_read;
+  logic [META_BITS:0] meta_count;
   logic meta_pop;
   /* verilator lint_off UNUSEDSIGNAL */
   meta_t meta_head;
@@ -133,22 +139,24 @@ module fru_drain import fru_pkg::*; #(
   for (genvar i = 0; i < META_DEPTH; i++) begin : g_meta
     logic gclk;
     meta_t entry;
-    fru_clock_gate u_gate (.clk(clk), .enable(meta_push && meta_write[META_BITS-1:0] == META_BITS'(i)), .test_en(test_en), .gclk(gclk));
+    fru_clock_gate u_gate (.clk(clk), .enable(meta_push && meta_write == META_BITS'(i)), .test_en(test_en), .gclk(gclk));
     always_ff @(posedge gclk) entry <= meta;
     assign metas[i] = entry;
   end
 
-  assign meta_head = metas[meta_read[META_BITS-1:0]];
-  assign meta_valid = meta_read != meta_write;
+  assign meta_head = metas[meta_read];
+  assign meta_valid = meta_count != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       meta_write <= '0;
       meta_read <= '0;
+      meta_count <= '0;
       meta_credit <= 1'b0;
     end else begin
-      if (meta_push) meta_write <= meta_write + 1'b1;
-      if (meta_pop) meta_read <= meta_read + 1'b1;
+      if (meta_push) meta_write <= meta_next(meta_write);
+      if (meta_pop) meta_read <= meta_next(meta_read);
+      meta_count <= meta_count + (META_BITS+1)'(meta_push) - (META_BITS+1)'(meta_pop);
       meta_credit <= meta_pop;
     end
   end

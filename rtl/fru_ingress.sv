@@ -56,6 +56,7 @@ module fru_ingress import fru_pkg::*; (
   logic queue_push;
   logic queue_pop;
   logic d0_load;
+  logic ahead_room;
 
   assign port_desc.port = in_desc_port;
   assign port_desc.ipv6 = in_desc_ipv6;
@@ -103,7 +104,7 @@ module fru_ingress import fru_pkg::*; (
         read_pointer <= !read_pointer;
       end
       queue_count <= queue_count_next;
-      desc_ready_q <= run && (queue_count_next < 2'(QUEUE_DEPTH));
+      desc_ready_q <= run && (queue_count_next < 2'(QUEUE_DEPTH)) && ahead_room;
     end
   end
 
@@ -199,6 +200,52 @@ module fru_ingress import fru_pkg::*; (
   end
 
   assign beats_owed_next = beats_owed + (pushed ? 16'(push_beats) : 16'd0) - (pay_accept ? 16'd1 : 16'd0);
+
+  // Descriptors owed payload
+  // We promise never to take a descriptor while AHEAD_LIMIT taken ones still owe beats. The
+  // credits inside do not bound that on their own, because a job returns its credit once it is
+  // planned and not once its beats are in. So each descriptor's beat count is queued here, and the
+  // head retires with its last beat. A descriptor taken this cycle counts even if it has no beats,
+  // because its length is only registered next cycle.
+  localparam int AHEAD_LIMIT = JOB_DEPTH + 4;
+  localparam int AHEAD_BITS = $clog2(AHEAD_LIMIT);
+
+  logic [11:0] owed_beats [AHEAD_LIMIT];
+  logic [AHEAD_BITS-1:0] owed_write;
+  logic [AHEAD_BITS-1:0] owed_read;
+  logic [AHEAD_BITS:0] owed_count;
+  logic [AHEAD_BITS:0] owed_count_next;
+  logic [11:0] head_taken;
+  logic owed_push;
+  logic owed_pop;
+
+  function automatic logic [AHEAD_BITS-1:0] owed_next(input logic [AHEAD_BITS-1:0] index);
+    return index == AHEAD_BITS'(AHEAD_LIMIT - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  assign owed_push = pushed && (push_beats != 12'd0);
+  assign owed_pop = pay_accept && (head_taken + 12'd1 == owed_beats[owed_read]);
+  assign owed_count_next = owed_count + (AHEAD_BITS+1)'(owed_push) - (AHEAD_BITS+1)'(owed_pop);
+  assign ahead_room = (owed_count_next + (AHEAD_BITS+1)'(queue_push)) < (AHEAD_BITS+1)'(AHEAD_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed_write <= '0;
+      owed_read <= '0;
+      owed_count <= '0;
+      head_taken <= 12'd0;
+    end else begin
+      if (owed_push) owed_write <= owed_next(owed_write);
+      if (owed_pop) owed_read <= owed_next(owed_read);
+      owed_count <= owed_count_next;
+      if (owed_pop) head_taken <= 12'd0;
+      else if (pay_accept) head_taken <= head_taken + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (owed_push) owed_beats[owed_write] <= push_beats;
+  end
   assign main_free = !pay_valid || pay_ready;
   assign main_load = main_free && (skid_valid || pay_accept);
   assign skid_load = !main_free && pay_accept;

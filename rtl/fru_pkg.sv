@@ -1,7 +1,7 @@
 package fru_pkg;
 
   // sizes
-  localparam int HOLES = 8;
+  localparam int HOLES = 6;
   localparam int CTX_BITS = 8;
   localparam int CONTEXTS = 256;
   localparam int BUCKET_BITS = 6;
@@ -16,7 +16,13 @@ package fru_pkg;
   localparam int CHAINS = 17;
 
   localparam int JOB_DEPTH = 8;
-  localparam int META_DEPTH = 8;
+
+  // A metadata credit is taken at D0. An op without a record gives it back at D6, so it is held
+  // for 3 issue slots. A record keeps it until its first beat leaves. That is 6 cycles to D6,
+  // about 14 waiting behind the payload that JOB_DEPTH lets run ahead, 7 from the hand-off to the
+  // first beat and 2 for the return, so about 15 slots, plus any wait at the egress. The sustained
+  // workload has 13 credits out at its peak, and we keep one spare.
+  localparam int META_DEPTH = 14;
 
   localparam logic [UNIT_BITS-1:0] UNIT_OPEN = '1;
   localparam logic [15:0] MAX_DATAGRAM = 16'd16384;

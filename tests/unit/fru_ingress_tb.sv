@@ -93,6 +93,9 @@ module fru_ingress_tb;
     $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
+  // two-beat fragments while measuring the sustained rate
+  logic short_fragments = 1'b0;
+
   function automatic desc_t random_desc();
     desc_t d;
     d.port = 3'($urandom);
@@ -108,6 +111,9 @@ module fru_ingress_tb;
       2: d.length = 16'($urandom_range(1500));
       default: d.length = 16'($urandom_range(200, 1) * 8);
     endcase
+    if (short_fragments) begin
+      d.length = 16'($urandom_range(8, 5) * 8);
+    end
     if ($urandom_range(3) == 0) begin
       d.offset = 13'($urandom);
     end else begin
@@ -288,8 +294,12 @@ module fru_ingress_tb;
     run = 1'b1;
 
     // the sustained rates
+    // the block never runs more than 12 descriptors ahead of their payload, so the descriptor
+    // rate is measured with the workload's two-beat fragments
     take_every_other = 1'b1;
+    short_fragments = 1'b1;
     measure("descriptors at one every two cycles", 2000, 50, 100);
+    short_fragments = 1'b0;
     settle();
     check_empty("rates");
 
