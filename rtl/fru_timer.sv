@@ -104,10 +104,14 @@ module fru_timer import fru_pkg::*; (
 
   assign group_load = (group_bits == '0) && group_found;
 
+  // Fixed selects in a loop rather than a select at group_pick. The mutation check simulates the
+  // design as Yosys reads it, and Verilator gets the negative-base select written for the latter wrong.
   always_comb begin
     group_taken = '0;
-    if (group_load) begin
-      group_taken[group_pick*GROUP_SIZE +: GROUP_SIZE] = '1;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_load && group_pick == 4'(g)) begin
+        group_taken[g*GROUP_SIZE +: GROUP_SIZE] = '1;
+      end
     end
   end
 
