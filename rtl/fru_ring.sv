@@ -65,9 +65,25 @@ module fru_ring import fru_pkg::*; (
   logic response_valid;
   logic [47:0] response;
 
+  // Core state unknown after a ring reset
+  // The synchroniser comes out of ring reset saying the core runs. Until it has carried the
+  // real state across, two ring cycles, we answer requests as if the core were in reset.
+  logic [1:0] settle;
+  logic core_unknown;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      settle <= 2'd2;
+    end else if (settle != 2'd0) begin
+      settle <= settle - 2'd1;
+    end
+  end
+
+  assign core_unknown = (settle != 2'd0);
+
   assign busy = (state != S_IDLE);
-  assign start = in_taken && !busy && !core_reset_seen;
-  assign refuse = in_taken && (busy || core_reset_seen);
+  assign start = in_taken && !busy && !core_reset_seen && !core_unknown;
+  assign refuse = in_taken && (busy || core_reset_seen || core_unknown);
 
   // Crossing, ring side
   logic complete;
