@@ -442,7 +442,7 @@ covered, each counted once).
      - the context timed out before completing
    * - 2
      - HOLE_OVERFLOW
-     - a fragment would have left more than HOLES (8) holes
+     - a fragment would have left more than HOLES (6) holes
    * - 3
      - BUFFER_OVERFLOW
      - a fragment of the context could not reserve its pages

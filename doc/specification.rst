@@ -32,7 +32,8 @@ Rates and sizes
    * - contexts
      - 256, in 64 buckets of 4 ways, context index = {bucket, way}
    * - hole descriptors a context
-     - HOLES = 8 (6 to 8 accepted, set at first synthesis)
+     - HOLES = 6 (6 to 8 accepted; the first synthesis gave about 86,000 cells at 8, so the
+       smallest setting, nearest the planned 50,000, was taken)
    * - payload buffer
      - 128 pages of 256 bytes in eight 256x128 banks (32 KB)
    * - largest datagram
@@ -532,9 +533,9 @@ offset 20 with 30 bytes, so ``a`` = 20, ``b`` = 23 and ``E`` = 190. ``b + 1`` =
 [16, 19] and [24, 8191], and the cut to ``last <= 23`` removes [24, 8191]. The
 list is [0, 9], [16, 19] and ``T`` = 190 bytes.
 
-An overflow. With HOLES = 8 the list is [0, 0], [2, 2], [4, 4], [6, 6], [8, 8],
-[10, 10], [12, 12], [14, 8191]. A non-final fragment on units 20 to 21 splits
-the last hole into [14, 19] and [22, 8191], which makes nine holes. The context
+An overflow. With HOLES = 6 the list is [0, 0], [2, 2], [4, 4], [6, 6], [8, 8],
+[10, 8191]. A non-final fragment on units 20 to 21 splits the last hole into
+[10, 19] and [22, 8191], which makes seven holes. The context
 is dropped with reason HOLE_OVERFLOW and the fragment is discarded.
 
 Context states
@@ -616,9 +617,15 @@ every job of the context. The buffer manager enters the anchor in the page table
 for page index ``floor(a/32)`` of the allocating fragment. Every further page is
 taken from the free list when a job first writes a unit in that page index, and
 is linked in after the anchor, so the record is never written by the buffer
-manager. When a job's payload is done, the part of its reservation that it did
-not use is returned. Allocation can therefore never fail in the middle of a
-payload.
+manager. The buffer manager resolves a job's pages ahead of its payload, up to
+eight pages ahead of the writes. As soon as every page that the job spans has
+been found or taken, the part of its reservation that it did not use is
+returned, which can be well before the payload arrives. The extra page reserved
+for the anchor of an allocating fragment always comes back then, because the
+anchor itself becomes the fragment's first page. Allocation can therefore never
+fail in the middle of a payload, and ``pages_avail`` may rise while a job's
+payload is still held back. A test that fills the buffer must leave a margin of
+one page for each allocating job whose pages are resolved.
 
 Payload writes
 ~~~~~~~~~~~~~~
@@ -1093,8 +1100,8 @@ choice, the final-fragment cut, a prefix count of the surviving entries over
 HOLES + 1 positions and a compaction mux, which is about 20 gate levels. At
 about 40 ps a level at SS that is 800 ps, leaving about 110 ps. That margin
 is thin, so the hole-list engine registers the compares at the end of D4 and
-builds the list at D5, which puts about half the levels in each cycle. The
-first synthesis will show whether HOLES = 8 holds. SLVT flops
+builds the list at D5, which puts about half the levels in each cycle. At HOLES = 8
+the placed design met this path with margin, and HOLES = 6 shortens it. SLVT flops
 would save about 20 ps of clock to output but are not on the approved list.
 
 SRAM clock to output

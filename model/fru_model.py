@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 # sizes
-HOLES = 8
+HOLES = 6
 BUCKETS = 64
 WAYS = 4
 CONTEXTS = BUCKETS * WAYS

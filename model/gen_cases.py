@@ -453,15 +453,16 @@ def build_errors():
     case.settle()
 
     # hole list full but not overflowing, then overflowing
+    top = 2 * fru.HOLES - 1
     key = case.key(bucket=take())
-    content = case.data(15 * 8 + 5)
-    for unit in range(1, 14, 2):
+    content = case.data(top * 8 + 5)
+    for unit in range(1, top - 1, 2):
         case.piece(key, content, unit, 8, 1)
-    for unit in range(0, 15, 2):
+    for unit in range(0, top, 2):
         case.piece(key, content, unit, 8, 1)
-    case.piece(key, content, 15, 5, 0)
+    case.piece(key, content, top, 5, 0)
     key = case.key(bucket=take())
-    for unit in range(1, 16, 2):
+    for unit in range(1, top + 1, 2):
         case.fragment(key, unit, 8, 1, case.data(8))
     case.fragment(key, 0, 8, 1, case.data(8))
     case.settle()
@@ -591,11 +592,12 @@ def build_review():
     case.settle()
 
     # fragments after a hole-list overflow, with the dropped payload held back
+    top = 2 * fru.HOLES - 1
     key = case.key(bucket=take())
-    for unit in range(1, 15, 2):
+    for unit in range(1, top, 2):
         case.fragment(key, unit, 8, 1, case.data(8))
-    case.fragment(key, 15, 8, 1, case.data(8), pay_gap=0x100)
-    for unit in (0, 2, 17):
+    case.fragment(key, top, 8, 1, case.data(8), pay_gap=0x100)
+    for unit in (0, 2, top + 2):
         case.fragment(key, unit, 8, 1, case.data(8))
     case.settle()
 

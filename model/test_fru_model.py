@@ -140,22 +140,24 @@ def test_overflow_through_model(holes_max, seed):
         assert record.length == 8 * received
 
 
-def test_eight_holes_do_not_overflow_but_nine_do():
+def test_full_list_does_not_overflow_but_one_more_hole_does():
+    top = 2 * fru.HOLES - 1
     stimulus = Stimulus()
-    for unit in range(1, 14, 2):
+    for unit in range(1, top - 1, 2):
         stimulus.add(unit, 8, 1)
     assert counts(stimulus.run())["hole_overflow"] == 0
-    stimulus.add(15, 8, 1)
+    stimulus.add(top, 8, 1)
     result = stimulus.run()
     assert counts(result)["hole_overflow"] == 1
-    assert result.records[0].length == 56
+    assert result.records[0].length == 8 * (fru.HOLES - 1)
 
 
 def test_final_fragment_that_would_split_the_open_hole_does_not_overflow():
+    top = 2 * fru.HOLES - 1
     stimulus = Stimulus()
-    for unit in range(1, 14, 2):
+    for unit in range(1, top - 1, 2):
         stimulus.add(unit, 8, 1)
-    stimulus.add(20, 8, 0)
+    stimulus.add(top + 5, 8, 0)
     result = stimulus.run()
     assert counts(result)["hole_overflow"] == 0
     assert any("before its cut" in text for text in result.undetermined)

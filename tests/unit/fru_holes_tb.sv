@@ -2,7 +2,7 @@
 module fru_holes_tb;
   import fru_pkg::hole_t;
 
-  parameter int HOLES = 8;
+  parameter int HOLES = fru_pkg::HOLES;
   parameter int OPS = 100000;
   parameter int SEED = 1;
 
