@@ -17,14 +17,14 @@ SIM_MODELS = $(wildcard sim/*.sv)
 # global placement with its checks and the equivalence proof of its netlist.
 ci:
 	@python3 scripts/run_checks.py \
-	  "model tests=$(MAKE) --no-print-directory model-test" \
-	  "sign-off lock, design, bench and mutants=$(MAKE) --no-print-directory bench-mutants" \
-	  "four-state reset check=$(MAKE) --no-print-directory xcheck" \
+	  "model-tests=$(MAKE) --no-print-directory model-test" \
+	  "front=$(MAKE) --no-print-directory bench-mutants" \
+	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "latency=$(MAKE) --no-print-directory latency" \
-	  "synthesis and cell report=$(MAKE) --no-print-directory synth" \
-	  "placement and floorplan check=$(MAKE) --no-print-directory check-floorplan" \
-	  "early sign-off of the placed design=$(MAKE) --no-print-directory early" \
-	  "equivalence of the placed netlist=$(MAKE) --no-print-directory equiv-placed"
+	  "synth=$(MAKE) --no-print-directory synth" \
+	  "place=$(MAKE) --no-print-directory check-floorplan" \
+	  "early=$(MAKE) --no-print-directory early" \
+	  "equiv-placed=$(MAKE) --no-print-directory equiv-placed"
 
 test: ci
 
@@ -40,10 +40,10 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/front
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/front
 
 early: $(PNR_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DEF) -j 4 --out build/signoff/early
 
 # Our own checks
 xcheck:

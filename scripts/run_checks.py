@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Run named check commands in order and print one verdict line a check and a closing count."""
+"""Run named check commands in order and print one verdict line a check and a closing count.
+
+A failing check whose name stands as a key in signoff/pending is an open item: it is printed
+as such and does not fail the run. A listed check that passes fails, since its row must go."""
+import pathlib
 import subprocess
 import sys
 import time
@@ -17,21 +21,38 @@ def main():
         print("run_checks: no check given")
         return 2
 
+    pending = {}
+    pending_path = pathlib.Path("signoff/pending")
+    if pending_path.exists():
+        for line in pending_path.read_text().splitlines():
+            fields = line.split(None, 1)
+            if fields and not line.startswith("#") and ":" not in fields[0]:
+                pending[fields[0]] = fields[1] if len(fields) > 1 else ""
+
     results = []
     for name, command in checks:
         print(f"=== {name}: {command}", flush=True)
         start = time.monotonic()
         status = subprocess.run(command, shell=True).returncode
         seconds = time.monotonic() - start
-        verdict = "PASS" if status == 0 else f"FAIL (exit {status})"
+        if status == 0 and name in pending:
+            verdict = "FAIL (passes, but signoff/pending still lists it)"
+        elif status == 0:
+            verdict = "PASS"
+        elif name in pending:
+            verdict = f"OPEN (exit {status}, listed in signoff/pending: {pending[name]})"
+        else:
+            verdict = f"FAIL (exit {status})"
         print(f"=== {name}: {verdict} in {seconds:.0f} s", flush=True)
-        results.append((name, status, seconds))
+        results.append((name, verdict, seconds))
 
     print()
-    for name, status, seconds in results:
-        print(f"{'pass' if status == 0 else 'FAIL'}  {seconds:6.0f} s  {name}")
-    passed = sum(1 for _, status, _ in results if status == 0)
-    failed = len(results) - passed
+    for name, verdict, seconds in results:
+        print(f"{verdict.split()[0]:4}  {seconds:6.0f} s  {name}")
+    passed = sum(1 for _, verdict, _ in results if verdict == "PASS")
+    listed = sum(1 for _, verdict, _ in results if verdict.startswith("OPEN"))
+    failed = len(results) - passed - listed
+    print(f"{listed} open and listed in signoff/pending")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
