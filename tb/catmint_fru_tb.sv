@@ -1674,6 +1674,26 @@ module catmint_fru_tb;
     return datagram;
   endfunction
 
+  // Gives a datagram the IPv4 key given, in every fragment and in the book.
+  function automatic void rekey(Datagram datagram, logic [299:0] key);
+    book.delete(datagram.ident);
+    datagram.port = key[299:297];
+    datagram.ipv6 = 1'b0;
+    datagram.src = key[295:168];
+    datagram.dst = key[167:40];
+    datagram.ident = key[39:8];
+    datagram.proto = key[7:0];
+    foreach (datagram.fragments[i]) begin
+      datagram.fragments[i].port = datagram.port;
+      datagram.fragments[i].ipv6 = 1'b0;
+      datagram.fragments[i].src = datagram.src;
+      datagram.fragments[i].dst = datagram.dst;
+      datagram.fragments[i].ident = datagram.ident;
+      datagram.fragments[i].proto = datagram.proto;
+    end
+    book[datagram.ident] = datagram;
+  endfunction
+
   task automatic offer_fragment(Datagram datagram, int gap, int payload_gap = 0);
     descriptor_t desc = datagram.fragments.pop_front();
     int beats = beats_of(desc.length);
@@ -2231,6 +2251,24 @@ module catmint_fru_tb;
     end
     settle(scenario, 8000);
     repeat (1000) @(posedge core_clk);
+
+    // Every context and so every wheel bit expires once. A context needs a page and the last
+    // free page cannot take an anchor, so the 256 contexts go in three rounds.
+    begin_scenario("every context expires");
+    start_book(scenario);
+    expiry_upper_check = 1'b0;
+    set_wheel(2, 256);
+    for (int round = 0; round < 3; round++) begin
+      for (int bucket = 22 * round; bucket < 22 * round + 22 && bucket < 64; bucket++) begin
+        for (int way = 0; way < 4; way++) begin
+          Datagram datagram = make_datagram(16, 2, EXPECT_EXPIRY, bucket, "every context");
+          void'(datagram.fragments.pop_back());
+          offer_fragment(datagram, 8);
+        end
+      end
+      settle(scenario, 20000);
+    end
+    repeat (1000) @(posedge core_clk);
     counters_clean();
     counter_known[CNT_CLOSED] = 1'b0;
     check_counters("expiry", "generated traffic");
@@ -2570,6 +2608,53 @@ module catmint_fru_tb;
     counter_expect[CNT_NO_CONTEXT] = 32'(expected_no_context);
     counter_expect[CNT_COLLISION] = 32'(expected_collision);
     check_counters("finding 10", "generated traffic");
+
+    // Every key bit reaches the signature. Two IPv4 keys in one bucket differ in key bit k and
+    // in one identification bit of the same bucket lane, and the mask keeps only the signature
+    // bit that k lands on, so the two must open two contexts. A key bit lost or stuck on its way
+    // into the signature makes them collide.
+    begin_scenario("signature bits one at a time");
+    start_book(scenario);
+    for (int key_bit = 0; key_bit < 300; key_bit++) begin
+      Datagram owner;
+      Datagram other;
+      logic [299:0] key;
+      logic [299:0] twin;
+      int signature_bit = (key_bit % 64 + 13 * (key_bit / 64)) % 64;
+      int partner = -1;
+      logic [63:0] mask;
+      if (key_bit == 296) continue;
+      for (int candidate = 8; candidate < 40; candidate++) begin
+        if (candidate != key_bit && candidate % 6 == key_bit % 6 && partner < 0
+            && (candidate % 64 + 13 * (candidate / 64)) % 64 != signature_bit) begin
+          partner = candidate;
+        end
+      end
+      mask = 64'd1 << signature_bit;
+      repeat (20) @(posedge core_clk);
+      ring_write(REG_SIGMASK_LO, mask[31:0]);
+      ring_write(REG_SIGMASK_HI, mask[63:32]);
+      owner = make_datagram(64, 2, EXPECT_DATAGRAM, 9, "key bit owner");
+      key = key_vector(owner.port, 1'b0, owner.src, owner.dst, owner.ident, owner.proto);
+      rekey(owner, key);
+      twin = key;
+      twin[key_bit] = ~twin[key_bit];
+      twin[partner] = ~twin[partner];
+      other = make_datagram(64, 2, EXPECT_DATAGRAM, 9, "key bit twin");
+      rekey(other, twin);
+      offer_fragment(owner, 0);
+      send_whole(other, 0);
+      send_whole(owner, 0);
+      settle(scenario, 4000);
+    end
+    repeat (20) @(posedge core_clk);
+    ring_write(REG_SIGMASK_LO, 32'hffff_ffff);
+    ring_write(REG_SIGMASK_HI, 32'hffff_ffff);
+    ring_read_check(REG_SIGMASK_HI);
+    counters_clean();
+    counter_expect[CNT_NO_CONTEXT] = 32'(expected_no_context);
+    counter_expect[CNT_COLLISION] = 32'(expected_collision);
+    check_counters("signature bits", "generated traffic");
 
     begin_scenario("finding 16: IPv6 fragments with different Next Header");
     start_book(scenario);
