@@ -84,6 +84,8 @@ def main():
         "clock: [" + ", ".join(CLOCKS) + "]",
         "control_rule: off",
         "constants: {scan_en: 0}",
+        "reset: {core_rst_n: 0, ring_rst_n: 0}",
+        "reset_cycles: 4",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
         "report_json: report.json",

@@ -46,6 +46,7 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/catmint_fru.func.sdc $(DONT_USE_CE
 # The checker refuses paths through symbolic links, and build is one, so it runs in the real folder.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_NAME ?= synth
+EQUIV_WALL ?= 1200
 EQUIV_WORK = $(shell realpath -m build)/eqcheck/$(EQUIV_NAME)
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -58,7 +59,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  --findings $(EQUIV_WORK)/in/ref.findings -o $(EQUIV_WORK)/in/ref.v $$(cat $(SYNTH_DIR)/rtl_files.txt) \
 	  > $(EQUIV_WORK)/ref.log 2>&1 || { tail -n 20 $(EQUIV_WORK)/ref.log; exit 1; }
 	python3 tools/eqcheck_job.py --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) --stages $(SYNTH_DIR)/stages \
-	  $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(TOOL_THREADS)
+	  $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(TOOL_THREADS) --wall $(EQUIV_WALL)
 	cd $(EQUIV_WORK) && start=$$(date +%s) && status=0 && \
 	  { $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || status=$$?; } && \
 	  grep 'Verdict' run.log; echo "equiv $(EQUIV_NAME): exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
