@@ -49,3 +49,23 @@ without macros. Runs marked est. rest on the fakeram macros' typical-only timing
      - not run
      - 101,198
      - 15,047
+   * - `place-3 <place-3.rst>`_
+     - 3172c1a
+     - placement with timing repair
+     - +34.0, est.
+     - 0.00
+     - +2.1
+     - 0.099 (placer)
+     - not run
+     - 87,776
+     - 15,803
+   * - `front-1 <front-1.rst>`_
+     - 659d1be
+     - sign-off front end, early check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 87,776
+     - n/a

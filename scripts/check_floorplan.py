@@ -338,7 +338,7 @@ def main():
             reached = {net}
             frontier = [net]
             shift = []
-            for _depth in range(6):
+            for _depth in range(16):
                 following = []
                 for current in frontier:
                     for inst, pin in loads(current):

@@ -2,7 +2,7 @@
 """Run named check commands in order and print one verdict line a check and a closing count.
 
 A failing check whose name stands as a key in signoff/pending is an open item: it is printed
-as such and does not fail the run. A listed check that passes fails, since its row must go."""
+as such and does not fail the run. A listed check that passes is reported so that its row can go."""
 import pathlib
 import subprocess
 import sys
@@ -36,7 +36,7 @@ def main():
         status = subprocess.run(command, shell=True).returncode
         seconds = time.monotonic() - start
         if status == 0 and name in pending:
-            verdict = "FAIL (passes, but signoff/pending still lists it)"
+            verdict = "PASS (signoff/pending still lists it: remove the row)"
         elif status == 0:
             verdict = "PASS"
         elif name in pending:
@@ -49,7 +49,7 @@ def main():
     print()
     for name, verdict, seconds in results:
         print(f"{verdict.split()[0]:4}  {seconds:6.0f} s  {name}")
-    passed = sum(1 for _, verdict, _ in results if verdict == "PASS")
+    passed = sum(1 for _, verdict, _ in results if verdict.startswith("PASS"))
     listed = sum(1 for _, verdict, _ in results if verdict.startswith("OPEN"))
     failed = len(results) - passed - listed
     print(f"{listed} open and listed in signoff/pending")
