@@ -8,7 +8,7 @@ export DESIGN_NAME = catmint_fru
 export DESIGN_NICKNAME = catmint_fru
 export PLATFORM = asap7
 export WORK_HOME ?= $(FLOW_BUILD)
-export NUM_CORES = 6
+export NUM_CORES = 8
 
 # Inputs
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/catmint_fru.v
@@ -50,6 +50,23 @@ export SCAN_CHAINS_FILE = $(FLOW_BUILD)/scan_chains.txt
 export PLACED_DEF = $(FLOW_BUILD)/catmint_fru.placed.def
 export PLACED_NETLIST = $(FLOW_BUILD)/catmint_fru.placed.v
 
+# Clock tree. The constraints are read again after the tree (cts_post.tcl), so the flow's own
+# repair in this step is skipped. Both modes' constraints are handed on under names of their own.
+export FRU_FUNC_SDC = $(PROJECT_ROOT)/constraints/catmint_fru.func.sdc
+export FRU_SHIFT_SDC = $(PROJECT_ROOT)/constraints/catmint_fru.shift.sdc
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+# Margins for repair, in ps: sign-off reads each corner alone, and the SRAM inputs need 50 ps of
+# hold at every corner.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

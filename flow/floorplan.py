@@ -21,6 +21,11 @@ HALO = 2.0
 # global-route overflow fell by about a quarter and the placed WNS improved.
 BANK_GAP = 10.8
 
+# Stacked SRAMs are kept apart. Abutted, the wire into the lowest read-data pin, 48 nm above a
+# macro's bottom edge, ran into the obstruction of the macro below and left a short and a spacing
+# violation at every stacked pair after detailed routing.
+STACK_GAP = 0.96
+
 # Share of the free width that goes to the centre channel. The east strip takes the rest.
 CHANNEL_SHARE = 0.53
 
@@ -176,11 +181,13 @@ def place_macros(roles, sizes, core):
     core_x0, core_y0, core_x1, core_y1 = core
     placements = []
 
-    column_height = sum(sizes[roles[role][1]][1] for role in COLUMN_A)
+    column_height = sum(sizes[roles[role][1]][1] for role in COLUMN_A) + (len(COLUMN_A) - 1) * STACK_GAP
     y = snap(core_y0 + (core_y1 - core_y0 + column_height) / 2, MACRO_Y_STEP)
-    for role in COLUMN_A:
+    for index, role in enumerate(COLUMN_A):
         name, master = roles[role]
         width, height = sizes[master]
+        if index > 0:
+            y = round(y - STACK_GAP, 4)
         y = round(y - height, 4)
         placements.append({"role": role, "name": name, "master": master, "x": core_x0, "y": y,
                            "width": width, "height": height, "orient": "MY", "pins": "east"})
@@ -193,11 +200,13 @@ def place_macros(roles, sizes, core):
     x_west = snap(core_x0 + column_a_width + CHANNEL_SHARE * free_width, SITE_WIDTH)
     x_east = round(x_west + bank_width, 4)
 
-    column_height = len(BANK_PAIRS) * bank_height + BANK_GAP
+    column_height = len(BANK_PAIRS) * bank_height + BANK_GAP + (len(BANK_PAIRS) - 2) * STACK_GAP
     y = snap(core_y0 + (core_y1 - core_y0 + column_height) / 2, MACRO_Y_STEP)
     for index, (west_role, east_role) in enumerate(BANK_PAIRS):
         if index == len(BANK_PAIRS) // 2:
             y = round(y - BANK_GAP, 4)
+        elif index > 0:
+            y = round(y - STACK_GAP, 4)
         y = round(y - bank_height, 4)
         for role, x, orient, pins in ((west_role, x_west, "R0", "west"), (east_role, x_east, "MY", "east")):
             name, master = roles[role]

@@ -311,7 +311,7 @@ while { [llength $nodes] > $tree_fanout } {
     set group [lrange $order [expr { $index * $tree_fanout }] [expr { ($index + 1) * $tree_fanout - 1 }]]
     set name "scan_en_tree_${level}_$index"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_out"]
     [$buffer findITerm Y] connect $net
     set x 0.0
     set y 0.0

@@ -1,10 +1,14 @@
 include = "signoff/catmint_fru.limits.toml"
 design = "design.json"
 
+# the routed layout's folder; a kept copy of an earlier run can be named with -D layout=...
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/synth/catmint_fru.v"
-def = "build/flow/final/catmint_fru.def"
-gds = "build/flow/final/catmint_fru.gds"
+def = "$layout/catmint_fru.def"
+gds = "$layout/catmint_fru.gds"
 
 # modes
 [[mode]]
