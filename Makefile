@@ -48,19 +48,19 @@ early: $(PNR_DEF)
 # Our own checks
 xcheck:
 	python3 scripts/sim_check.py --name xcheck --pass-word "XCHECK PASS" -- \
-	  $(SIM_EXE) sim --top catmint_fru_xcheck_tb $(RTL_FILES) $(SIM_MODELS) tests/xcheck/catmint_fru_xcheck_tb.sv
+	  $(call SIM_RUN,catmint_fru_xcheck_tb) $(RTL_FILES) $(SIM_MODELS) tests/xcheck/catmint_fru_xcheck_tb.sv
 
 xcheck-fail:
 	python3 scripts/sim_check.py --name xcheck-fail --expect-fail --pass-word "XCHECK PASS" -- \
-	  $(SIM_EXE) sim --top catmint_fru_xcheck_tb $(RTL_FILES) $(SIM_MODELS) tests/xcheck/catmint_fru_xcheck_tb.sv +check_from_start
+	  $(call SIM_RUN,catmint_fru_xcheck_tb) $(RTL_FILES) $(SIM_MODELS) tests/xcheck/catmint_fru_xcheck_tb.sv +check_from_start
 
 latency:
 	python3 scripts/sim_check.py --name latency --pass-word "LATENCY PASS" -- \
-	  $(SIM_EXE) sim --top catmint_fru_latency_tb $(RTL_FILES) $(SIM_MODELS) tests/latency/catmint_fru_latency_tb.sv
+	  $(call SIM_RUN,catmint_fru_latency_tb) $(RTL_FILES) $(SIM_MODELS) tests/latency/catmint_fru_latency_tb.sv
 
 latency-fail:
 	python3 scripts/sim_check.py --name latency-fail --expect-fail --pass-word "LATENCY PASS" -- \
-	  $(SIM_EXE) sim --top catmint_fru_latency_tb $(RTL_FILES) $(SIM_MODELS) tests/latency/catmint_fru_latency_tb.sv +limit=5
+	  $(call SIM_RUN,catmint_fru_latency_tb) $(RTL_FILES) $(SIM_MODELS) tests/latency/catmint_fru_latency_tb.sv +limit=5
 
 equiv-placed: $(PNR_DEF)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_BUILD)/catmint_fru.placed.v EQUIV_NAME=placed

@@ -1,8 +1,15 @@
-# Floorplan and global placement with laypnr, through the OpenROAD-flow-scripts Makefile
+# Floorplan to GDS with laypnr, through the OpenROAD-flow-scripts Makefile
+#
+# Each stage keeps its database in the flow's results folder and reruns when the content of its
+# own inputs changes (scripts/stamp.py) or when the stage before it was rerun.
 
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
+
+# laypnr's own tree settings: 50 ps of skew at most (the sign-off bar on port registers is 5% of
+# the period) and 60 ps of slew at the slow corner (the bar is 60 ps at typical).
+export CTS_ARGS = -max_skew 50 -max_slew 60
 
 PNR_NETLIST ?= build/synth/catmint_fru.v
 PNR_SDC ?= constraints/catmint_fru.func.sdc
@@ -13,6 +20,8 @@ PNR_BUILD = build/flow
 PNR_RESULTS = $(PNR_BUILD)/results/asap7/catmint_fru/base
 PNR_LOGS = $(PNR_BUILD)/logs/asap7/catmint_fru/base
 PNR_REPORTS = $(PNR_BUILD)/reports/asap7/catmint_fru/base
+PNR_R = $(abspath $(PNR_RESULTS))
+PNR_FINAL = $(PNR_BUILD)/final
 PNR_DEF = $(PNR_BUILD)/catmint_fru.placed.def
 PNR_PLACED_NETLIST = $(PNR_BUILD)/catmint_fru.placed.v
 
@@ -27,7 +36,19 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(PNR_RESULTS))/1_2_yosys.v \
   -o $(abspath $(PNR_RESULTS))/1_2_yosys.sdc
 
-.PHONY: floorplan-tcl place place-image check-floorplan clean-place
+.PHONY: floorplan-tcl place cts groute route final clock-report place-image check-floorplan clean-place
+
+PLACE_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_DONT_USE) $(PNR_APPROVED) flow/config.mk \
+  flow/floorplan.py flow/pdn.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/placed.tcl \
+  flow/placed_report.tcl
+CTS_INPUTS = tools/pnr.mk flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl flow/clock_report.tcl \
+  constraints/catmint_fru.func.sdc constraints/catmint_fru.shift.sdc
+GROUTE_INPUTS = flow/grt_pre.tcl flow/grt_post.tcl flow/modes.tcl flow/clock_report.tcl
+ROUTE_INPUTS = flow/config.mk
+FINAL_INPUTS = flow/final_pre.tcl
+
+$(PNR_BUILD)/%.stamp: FORCE
+	@python3 scripts/stamp.py $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
 
 floorplan-tcl: $(PNR_BUILD)/floorplan.tcl
 
@@ -37,9 +58,8 @@ $(PNR_BUILD)/floorplan.tcl: $(PNR_NETLIST) flow/floorplan.py flow/pdn.tcl
 
 place: $(PNR_DEF)
 
-$(PNR_DEF) $(PNR_PLACED_NETLIST) &: $(PNR_BUILD)/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC) $(PNR_DONT_USE) $(PNR_APPROVED) \
-  flow/config.mk $(filter-out flow/placed_image.tcl,$(wildcard flow/*.tcl)) tools/pnr.mk
-	rm -rf $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS) $(PNR_DEF) $(PNR_PLACED_NETLIST)
+$(PNR_DEF) $(PNR_PLACED_NETLIST) &: $(PNR_BUILD)/floorplan.tcl $(PNR_BUILD)/place.stamp
+	rm -rf $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS) $(PNR_DEF) $(PNR_PLACED_NETLIST) $(PNR_BUILD)/*.done
 	mkdir -p $(PNR_RESULTS) $(PNR_LOGS)
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
@@ -58,6 +78,57 @@ $(PNR_DEF) $(PNR_PLACED_NETLIST) &: $(PNR_BUILD)/floorplan.tcl $(PNR_NETLIST) $(
 	    echo "$$(basename $$log .log) $$(grep -h -o 'Elapsed time: [0-9:.]*' $$log)"; done; \
 	} > $(PNR_REPORTS)/placed_summary.txt
 	cat $(PNR_REPORTS)/placed_summary.txt
+
+# Clock tree, global routing, detailed routing and the final stage (GDS merge), each from the
+# database of the stage before it.
+cts: $(PNR_BUILD)/cts.done
+groute: $(PNR_BUILD)/groute.done
+route: $(PNR_BUILD)/route.done
+final: $(PNR_FINAL)/catmint_fru.def
+
+$(PNR_BUILD)/cts.done: $(PNR_DEF) $(PNR_BUILD)/cts.stamp
+	rm -f $(PNR_RESULTS)/4_* $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_* $(PNR_BUILD)/*.done
+	$(PNR_FLOW) $(PNR_R)/4_cts.odb
+	python3 scripts/cell_report.py --approved $(PNR_APPROVED) --out $(PNR_REPORTS)/cell_report_cts.txt \
+	  cts=$(PNR_RESULTS)/4_cts.def
+	touch $@
+
+$(PNR_BUILD)/groute.done: $(PNR_BUILD)/cts.done $(PNR_BUILD)/groute.stamp
+	rm -f $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_* $(PNR_BUILD)/route.done
+	$(PNR_FLOW) $(PNR_R)/5_1_grt.odb
+	python3 scripts/cell_report.py --approved $(PNR_APPROVED) --out $(PNR_REPORTS)/cell_report_grt.txt \
+	  groute=$(PNR_RESULTS)/5_1_grt.def
+	touch $@
+
+$(PNR_BUILD)/route.done: $(PNR_BUILD)/groute.done $(PNR_BUILD)/route.stamp
+	rm -f $(PNR_RESULTS)/5_2_* $(PNR_RESULTS)/5_3_* $(PNR_RESULTS)/5_route* $(PNR_RESULTS)/6_*
+	$(PNR_FLOW) $(PNR_R)/5_route.odb
+	touch $@
+
+$(PNR_FINAL)/catmint_fru.def: $(PNR_BUILD)/route.done $(PNR_BUILD)/final.stamp
+	rm -f $(PNR_RESULTS)/6_*
+	$(PNR_FLOW) $(PNR_R)/6_final.gds
+	mkdir -p $(PNR_FINAL)
+	for ext in gds v sdc spef; do cp $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/catmint_fru.$$ext; done
+	python3 scripts/cell_report.py --approved $(PNR_APPROVED) --out $(PNR_REPORTS)/cell_report_route.txt \
+	  route=$(PNR_RESULTS)/6_final.def
+	cp $(PNR_RESULTS)/6_final.def $@
+
+# Clock tree of the routed design, one corner a session
+CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*))) \
+  $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+corner_clock = FRU_CORNER=$(1) FRU_LIBS="$(call CORNER_LIBS,$(1))" FRU_ODB=$(PNR_R)/6_final.odb \
+  FRU_FUNC_SDC=constraints/catmint_fru.func.sdc FRU_SPEF=$(PNR_FINAL)/catmint_fru.spef \
+  FRU_REPORT=$(PNR_REPORTS)/clock_tree_route_$(1).rpt \
+  $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit flow/corner_clock.tcl > $(PNR_LOGS)/clock_report_$(1).log 2>&1 || \
+  { tail -n 20 $(PNR_LOGS)/clock_report_$(1).log; exit 1; }
+
+clock-report: $(PNR_FINAL)/catmint_fru.def
+	$(call corner_clock,SS)
+	$(call corner_clock,FF)
+	cat $(PNR_REPORTS)/clock_tree_route_SS.rpt $(PNR_REPORTS)/clock_tree_route_FF.rpt
 
 place-image: $(PNR_REPORTS)/placed.png
 

@@ -18,6 +18,10 @@ SYNTH_NETLIST = $(SYNTH_DIR)/catmint_fru.v
 
 -include tools/pnr.mk
 
+# Simulation of a bench: $(call SIM_RUN,TOP) FILES... compiles and runs in one go, in four states,
+# and exits non-zero on an error or a failed assertion.
+SIM_RUN = $(SIM_EXE) sim --top $(1)
+
 .PHONY: cells synth equiv FORCE
 
 # Approved cells
