@@ -9,7 +9,7 @@ SIGNOFF_CONFIG = signoff/catmint_fru.toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_MODELS = $(wildcard sim/*.sv)
 
-.PHONY: ci test model-test cases bench bench-mutants early xcheck xcheck-fail latency latency-fail picture \
+.PHONY: ci test model-test cases bench bench-mutants early xcheck xcheck-fail latency latency-fail scan-shift scan-shift-fail picture \
   unit signoff clean
 
 # Continuous integration
@@ -61,6 +61,33 @@ latency:
 latency-fail:
 	python3 scripts/sim_check.py --name latency-fail --expect-fail --pass-word "LATENCY PASS" -- \
 	  $(call SIM_RUN,catmint_fru_latency_tb) $(RTL_FILES) $(SIM_MODELS) tests/latency/catmint_fru_latency_tb.sv +limit=5
+
+# Scan shift through every chain
+# The routed netlist by default. SCAN_NETLIST and SCAN_CHAINS take another netlist and its chain
+# list, for example build/flow/catmint_fru.placed.v with build/flow/scan_chains.txt. The final
+# stage copies the chain list beside the routed netlist, so the two come from one run.
+SCAN_NETLIST ?= build/flow/final/catmint_fru.v
+SCAN_CHAINS ?= build/flow/final/catmint_fru.scan_chains.txt
+SCAN_KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_TB = tests/scan/catmint_fru_scan_tb.sv
+SCAN_BUILD = build/scan
+SCAN_PREP = python3 tests/scan/scan_prep.py --chains $(SCAN_CHAINS) --kit-models $(SCAN_KIT_MODELS) \
+  --models $(SIM_MODELS)
+
+# The bad input cuts the link into flop 800 of chain 5, whose scan_out must then fail.
+SCAN_CUT_LINK ?= 5:800
+
+scan-shift:
+	$(SCAN_PREP) --netlist $(SCAN_NETLIST) --out $(SCAN_BUILD)/shift
+	python3 scripts/sim_check.py --name scan-shift --pass-word "SCAN PASS" -- \
+	  $(SIM_GATE) catmint_fru_scan_tb $(SCAN_BUILD)/shift/cells.v $(SIM_MODELS) $(SCAN_NETLIST) $(SCAN_TB) \
+	  +chains=$(SCAN_BUILD)/shift/chains.txt
+
+scan-shift-fail:
+	$(SCAN_PREP) --netlist $(SCAN_NETLIST) --out $(SCAN_BUILD)/shift_fail --cut-link $(SCAN_CUT_LINK)
+	python3 scripts/sim_check.py --name scan-shift-fail --expect-fail --pass-word "SCAN PASS" -- \
+	  $(SIM_GATE) catmint_fru_scan_tb $(SCAN_BUILD)/shift_fail/cells.v $(SIM_MODELS) \
+	  $(SCAN_BUILD)/shift_fail/netlist.v $(SCAN_TB) +chains=$(SCAN_BUILD)/shift_fail/chains.txt
 
 equiv-placed: $(PNR_DEF)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_BUILD)/catmint_fru.placed.v EQUIV_NAME=placed

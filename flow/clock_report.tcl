@@ -1,8 +1,9 @@
 # Clock tree report: insertion delay and skew by clock, for flops, SRAM macros and port registers
 #
-# For every register clock pin of each clock, the latest and earliest clock arrival (the timer's
-# arrival_max and arrival_min, with the constraints' derates; where several corners are loaded,
-# the latest is the slow corner's and the earliest the fast one's). Port registers are those whose
+# For every register clock pin of each clock, the latest and earliest arrival of the rising edge
+# (the timer's arrival_max_rise and arrival_min_rise, with the constraints' derates; where several
+# corners are loaded, the latest is the slow corner's and the earliest the fast one's). Every
+# register here is clocked on the rising edge. Port registers are those whose
 # data comes from an input port or reaches an output port of the clock's own interface.
 # The figures are written as 'name value' lines under a heading for each group.
 
@@ -10,8 +11,8 @@ proc fru_clock_stats { pins } {
   set late {}
   set early {}
   foreach pin $pins {
-    lappend late [get_property $pin arrival_max]
-    lappend early [get_property $pin arrival_min]
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
   }
   if { [llength $late] == 0 } {
     return {}
