@@ -7,9 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
 
-# laypnr's own tree settings: 50 ps of skew at most (the sign-off bar on port registers is 5% of
-# the period) and 60 ps of slew at the slow corner (the bar is 60 ps at typical).
-export CTS_ARGS = -max_skew 50 -max_slew 60
+include tools/pnr_settings.mk
 
 PNR_NETLIST ?= build/synth/catmint_fru.v
 PNR_SDC ?= constraints/catmint_fru.func.sdc
@@ -41,7 +39,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PLACE_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_DONT_USE) $(PNR_APPROVED) flow/config.mk \
   flow/floorplan.py flow/pdn.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/placed.tcl \
   flow/placed_report.tcl
-CTS_INPUTS = tools/pnr.mk flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl flow/clock_report.tcl \
+CTS_INPUTS = tools/pnr_settings.mk flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl flow/clock_report.tcl \
   constraints/catmint_fru.func.sdc constraints/catmint_fru.shift.sdc
 GROUTE_INPUTS = flow/grt_pre.tcl flow/grt_post.tcl flow/modes.tcl flow/clock_report.tcl
 ROUTE_INPUTS = flow/config.mk
@@ -110,6 +108,7 @@ $(PNR_FINAL)/catmint_fru.def: $(PNR_BUILD)/route.done $(PNR_BUILD)/final.stamp
 	$(PNR_FLOW) $(PNR_R)/6_final.gds
 	mkdir -p $(PNR_FINAL)
 	for ext in gds v sdc spef; do cp $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/catmint_fru.$$ext; done
+	cp $(PNR_BUILD)/scan_chains.txt $(PNR_FINAL)/catmint_fru.scan_chains.txt
 	python3 scripts/cell_report.py --approved $(PNR_APPROVED) --out $(PNR_REPORTS)/cell_report_route.txt \
 	  route=$(PNR_RESULTS)/6_final.def
 	cp $(PNR_RESULTS)/6_final.def $@

@@ -22,6 +22,12 @@ SYNTH_NETLIST = $(SYNTH_DIR)/catmint_fru.v
 # and exits non-zero on an error or a failed assertion.
 SIM_RUN = $(SIM_EXE) sim --top $(1)
 
+# Gate-level simulation
+# A netlist runs from X on the kit's cell models with their specify blocks off, since those
+# carry only zero delays and zero-width checks. Use as $(SIM_GATE) TOP FILES PLUSARGS.
+SIM_THREADS ?= 1
+SIM_GATE = $(SIM_EXE) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top
+
 .PHONY: cells synth equiv FORCE
 
 # Approved cells
