@@ -9,7 +9,7 @@ SIGNOFF_CONFIG = signoff/catmint_fru.toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_MODELS = $(wildcard sim/*.sv)
 
-.PHONY: ci test model-test cases bench bench-mutants early xcheck xcheck-fail latency latency-fail scan-shift scan-shift-fail picture \
+.PHONY: ci test model-test cases bench bench-mutants early xcheck xcheck-fail latency latency-fail scan-shift scan-shift-fail handoff picture \
   unit signoff clean
 
 # Continuous integration
@@ -91,6 +91,30 @@ scan-shift-fail:
 
 equiv-placed: $(PNR_DEF)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_BUILD)/catmint_fru.placed.v EQUIV_NAME=placed
+
+# Hand-off
+# The manifest gives each view's size, checksum and origin. HANDOFF_RUN names the run in runs/
+# that made the layout.
+HANDOFF_RUN ?= unnamed
+
+manifest_entry = printf '%s\t%s\t%s\t%s\n' $(1) $$(stat -c %s $(HANDOFF_DIR)/$(1)) \
+  $$(sha256sum $(HANDOFF_DIR)/$(1) | cut -d ' ' -f 1) '$(2)' >> $(HANDOFF_DIR)/manifest.tsv
+
+handoff: $(HANDOFF_VIEWS)
+	printf '# catmint_fru hand-off of run %s, from %s (%s, sha256 %s)\n' '$(HANDOFF_RUN)' $(HANDOFF_ODB) \
+	  "$$(date -u -r $(HANDOFF_ODB) '+%Y-%m-%d %H:%M UTC')" "$$(sha256sum $(HANDOFF_ODB) | cut -d ' ' -f 1)" \
+	  > $(HANDOFF_DIR)/manifest.tsv
+	printf 'file\tbytes\tsha256\tmade by\n' >> $(HANDOFF_DIR)/manifest.tsv
+	$(call manifest_entry,catmint_fru.gds,final stage of the flow (6_final.gds))
+	$(call manifest_entry,catmint_fru.lef,flow/handoff.tcl in the SS session)
+	$(call manifest_entry,catmint_fru_ss.lib,flow/handoff.tcl in the SS session)
+	$(call manifest_entry,catmint_fru_ff.lib,flow/handoff.tcl in the FF session)
+	$(call manifest_entry,catmint_fru.v,flow/handoff.tcl in the SS session)
+	$(call manifest_entry,catmint_fru.spef,final stage of the flow (6_final.spef))
+	$(call manifest_entry,catmint_fru.sdc,constraints/catmint_fru.func.sdc unchanged)
+	$(call manifest_entry,catmint_fru.pin_order,flow/handoff.tcl in the SS session)
+	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --def $(HANDOFF_LAYOUT)/catmint_fru.def \
+	  --planned-pins $(PNR_BUILD)/pin_order.txt
 
 # Full sign-off, outside CI
 signoff:

@@ -1,5 +1,5 @@
 # Small picture of a placed or routed DEF for the README and run records
-# Run as: klayout -zz -r flow/layout_picture.py -rd def=DEF -rd out=PNG -rd platform=DIR [-rd width=PIXELS]
+# Run as: klayout -zz -r flow/layout_picture.py -rd def_file=DEF -rd out=PNG -rd platform=DIR [-rd width=PIXELS] [-rd layers=M4,M5]
 import glob
 import os
 
@@ -18,6 +18,19 @@ options.lefdef_config.macro_resolution_mode = 1
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)  # noqa: F821, set by -rd as def_file
 view.max_hier()
+
+# A routed layout is a solid block of first-metal rails and wires: there, only the layers named in
+# -rd layers (for example M4,M5,M6,M7) are shown.
+shown = [name for name in globals().get("layers", "").split(",") if name]
+if shown:
+    layout = view.active_cellview().layout()
+    node = view.begin_layers()
+    while not node.at_end():
+        properties = node.current()
+        info = layout.get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
+        name = info.name if info is not None else ""
+        properties.visible = any(name == layer or name.startswith(layer + ".") for layer in shown)
+        node.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
