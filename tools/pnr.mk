@@ -145,3 +145,25 @@ clean-place:
 	rm -rf $(PNR_BUILD)/results $(PNR_BUILD)/logs $(PNR_BUILD)/reports $(PNR_BUILD)/objects \
 	  $(PNR_BUILD)/floorplan.* $(PNR_BUILD)/pin_order.txt $(PNR_BUILD)/scan_chains.txt $(PNR_DEF) \
 	  $(PNR_PLACED_NETLIST)
+
+# Hand-off views
+# flow/handoff.tcl runs once a corner through the flow's Makefile, which hands it the platform's
+# Liberty lists. Both corners in one session would give the fast model the slow clock-to-output.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_ODB ?= $(PNR_RESULTS)/6_final.odb
+HANDOFF_LAYOUT ?= $(PNR_FINAL)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/catmint_fru,.gds .lef _ss.lib _ff.lib .v .spef .sdc .pin_order)
+
+handoff_session = $(PNR_FLOW) NUM_CORES=$(TOOL_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
+  RUN_LOG_NAME_STEM=handoff_$(1) HANDOFF_CORNER=$(1) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+  HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_LAYOUT))/catmint_fru.spef \
+  > /dev/null || { tail -n 20 $(PNR_LOGS)/handoff_$(1).log; exit 1; }
+
+$(HANDOFF_VIEWS) &: $(HANDOFF_LAYOUT)/catmint_fru.def flow/handoff.tcl constraints/catmint_fru.func.sdc
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	$(call handoff_session,SS)
+	$(call handoff_session,FF)
+	grep -h '^handoff:' $(PNR_LOGS)/handoff_SS.log $(PNR_LOGS)/handoff_FF.log
+	cp $(HANDOFF_LAYOUT)/catmint_fru.gds $(HANDOFF_LAYOUT)/catmint_fru.spef $(HANDOFF_DIR)/
+	cp constraints/catmint_fru.func.sdc $(HANDOFF_DIR)/catmint_fru.sdc
