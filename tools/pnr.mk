@@ -34,7 +34,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(PNR_RESULTS))/1_2_yosys.v \
   -o $(abspath $(PNR_RESULTS))/1_2_yosys.sdc
 
-.PHONY: floorplan-tcl place cts groute route final clock-report place-image check-floorplan clean-place
+.PHONY: floorplan-tcl place cts groute route eco final clock-report place-image check-floorplan clean-place
 
 PLACE_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_DONT_USE) $(PNR_APPROVED) flow/config.mk \
   flow/floorplan.py flow/pdn.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/placed.tcl \
@@ -43,6 +43,8 @@ CTS_INPUTS = tools/pnr_settings.mk flow/cts_pre.tcl flow/cts_post.tcl flow/modes
   constraints/catmint_fru.func.sdc constraints/catmint_fru.shift.sdc
 GROUTE_INPUTS = flow/grt_pre.tcl flow/grt_post.tcl flow/modes.tcl flow/clock_report.tcl
 ROUTE_INPUTS = flow/config.mk
+ECO_INPUTS = tools/eco.tcl tools/pnr_settings.mk flow/modes.tcl flow/dont_use.tcl constraints/catmint_fru.func.sdc \
+  constraints/catmint_fru.shift.sdc
 FINAL_INPUTS = flow/final_pre.tcl
 
 $(PNR_BUILD)/%.stamp: FORCE
@@ -99,13 +101,26 @@ $(PNR_BUILD)/groute.done: $(PNR_BUILD)/cts.done $(PNR_BUILD)/groute.stamp
 	touch $@
 
 $(PNR_BUILD)/route.done: $(PNR_BUILD)/groute.done $(PNR_BUILD)/route.stamp
-	rm -f $(PNR_RESULTS)/5_2_* $(PNR_RESULTS)/5_3_* $(PNR_RESULTS)/5_route* $(PNR_RESULTS)/6_*
-	$(PNR_FLOW) $(PNR_R)/5_route.odb
+	rm -f $(PNR_RESULTS)/5_2_* $(PNR_RESULTS)/5_3_* $(PNR_RESULTS)/5_route* $(PNR_RESULTS)/6_* $(PNR_BUILD)/eco.done
+	$(PNR_FLOW) $(PNR_R)/5_2_route.odb
+	cp $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_route_pre_eco.odb
 	touch $@
 
-$(PNR_FINAL)/catmint_fru.def: $(PNR_BUILD)/route.done $(PNR_BUILD)/final.stamp
+# ECO on the routed database: repairs from extracted parasitics in both modes, then the
+# database goes on to fill as 5_2_route.odb; the router's own result stays as 5_2_route_pre_eco.odb.
+eco: $(PNR_BUILD)/eco.done
+
+$(PNR_BUILD)/eco.done: $(PNR_BUILD)/route.done $(PNR_BUILD)/eco.stamp
+	rm -f $(PNR_RESULTS)/5_3_* $(PNR_RESULTS)/5_route* $(PNR_RESULTS)/6_*
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_2_eco FRU_FLOW_DIR=$(CURDIR)/flow \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null || \
+	  { tail -n 30 $(PNR_LOGS)/5_2_eco.log; exit 1; }
+	grep '^eco ' $(PNR_LOGS)/5_2_eco.log
+	touch $@
+
+$(PNR_FINAL)/catmint_fru.def: $(PNR_BUILD)/eco.done $(PNR_BUILD)/final.stamp
 	rm -f $(PNR_RESULTS)/6_*
-	$(PNR_FLOW) $(PNR_R)/6_final.gds
+	$(PNR_FLOW) -o $(PNR_R)/5_2_route.odb $(PNR_R)/6_final.gds
 	mkdir -p $(PNR_FINAL)
 	for ext in gds v sdc spef; do cp $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/catmint_fru.$$ext; done
 	cp $(PNR_BUILD)/scan_chains.txt $(PNR_FINAL)/catmint_fru.scan_chains.txt
