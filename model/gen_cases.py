@@ -609,10 +609,34 @@ def build_review():
     case.piece(key, content, 0, 64, 1)
     case.piece(key, content, 8, 56, 0)
     completed += 1
+    case.settle()
+
+    # Every page held, then a drop whose release meets an empty free list. A new key
+    # reserves one page more than it uses until its payload is in, so the fourth context
+    # grows in three steps to take the last page.
+    full = [case.key(bucket=take()) for _ in range(4)]
+    contents = [case.data(8200) for _ in full]
+    for key, content in zip(full[:3], contents):
+        case.piece(key, content, 0, 8192, 1)
+        case.settle()
+    for offset, length in ((0, 256), (32, 7680), (992, 256)):
+        case.piece(full[3], contents[3], offset, length, 1)
+        case.settle()
+    case.piece(full[0], contents[0], 1024, 8, 0)
+    case.settle()
+
+    # the pages of the dropped context serve a new datagram, then the others complete
+    key = case.key(bucket=take())
+    case.send(key, case.data(1000), case.split(1000, [512, 488]))
+    completed += 1
+    case.settle()
+    for key, content in zip(full[1:], contents[1:]):
+        case.piece(key, content, 1024, 8, 0)
+    completed += 3
 
     result = case.run()
     check(case, result, completed=completed, collision=0, no_context=0, closed=5,
-          hole_overflow=1)
+          hole_overflow=1, buffer_overflow=1)
     case.write_files(result)
     return case, result
 
@@ -746,7 +770,7 @@ SUMMARY = {
                "under POLICY 0x02.",
     "review": "Back-to-back first fragments, four new keys in one bucket back to back (twice), "
               "three fragments of a new datagram in four cycles, fragments after an overflow "
-              "drop and after a completion.",
+              "drop and after a completion, and a buffer overflow drop with every page held.",
     "bank_conflict": "Datagrams of one 56-byte and seven 64-byte fragments, each 64-byte "
                      "fragment starting half-way through an odd 16-byte word, 16 open.",
     "expiry": "TICK 0x100, TIMEOUT 3, four phases with incomplete datagrams, a key reopened "
