@@ -9,7 +9,7 @@ SIGNOFF_CONFIG = signoff/catmint_fru.toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_MODELS = $(wildcard sim/*.sv)
 
-.PHONY: ci test model-test cases bench bench-mutants early xcheck xcheck-fail latency latency-fail scan-shift scan-shift-fail handoff picture \
+.PHONY: ci test model-test cases bench bench-mutants early xcheck xcheck-fail latency latency-fail latency-routed scan-shift scan-shift-fail handoff check-routed picture \
   unit signoff clean
 
 # Continuous integration
@@ -40,7 +40,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/front
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/front
 
 early: $(PNR_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DEF) -j 4 --out build/signoff/early
@@ -61,6 +61,13 @@ latency:
 latency-fail:
 	python3 scripts/sim_check.py --name latency-fail --expect-fail --pass-word "LATENCY PASS" -- \
 	  $(call SIM_RUN,catmint_fru_latency_tb) $(RTL_FILES) $(SIM_MODELS) tests/latency/catmint_fru_latency_tb.sv +limit=5
+
+# The same latency test on the routed netlist, with the kit's cell models
+latency-routed:
+	$(SCAN_PREP) --netlist $(SCAN_NETLIST) --out $(SCAN_BUILD)/latency
+	python3 scripts/sim_check.py --name latency-routed --pass-word "LATENCY PASS" -- \
+	  $(SIM_GATE) catmint_fru_latency_tb -DGATE_NETLIST $(SCAN_BUILD)/latency/cells.v $(SIM_MODELS) $(SCAN_NETLIST) \
+	  tests/latency/catmint_fru_latency_tb.sv
 
 # Scan shift through every chain
 # The routed netlist by default. SCAN_NETLIST and SCAN_CHAINS take another netlist and its chain
@@ -117,8 +124,25 @@ handoff: $(HANDOFF_VIEWS)
 	  --planned-pins $(PNR_BUILD)/pin_order.txt
 
 # Full sign-off, outside CI
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The layout from the committed files to GDS, the sign-off command on it, then our own checks of the
+# routed design and the hand-off views. The sign-off command's verdict decides; the own checks are
+# counted after it.
+signoff: $(PNR_FINAL)/catmint_fru.def
+	@python3 scripts/run_checks.py \
+	  "signoff=signoff run $(SIGNOFF_CONFIG) -j 2 > build/signoff.log 2>&1; status=\$$?; cat build/signoff.log; \
+	    test \$$status -eq 0 && tail -n 1 build/signoff.log | grep -q 'SIGNOFF PASS'" \
+	  "scan-shift=$(MAKE) --no-print-directory scan-shift" \
+	  "scan-shift-fail=$(MAKE) --no-print-directory scan-shift-fail" \
+	  "latency-routed=$(MAKE) --no-print-directory latency-routed" \
+	  "check-routed=$(MAKE) --no-print-directory check-routed" \
+	  "clock-report=$(MAKE) --no-print-directory clock-report" \
+	  "xcheck=$(MAKE) --no-print-directory xcheck" \
+	  "handoff=$(MAKE) --no-print-directory handoff"
+
+# Floorplan, pin, keep-out and scan-chain targets held against the routed DEF
+check-routed: $(PNR_FINAL)/catmint_fru.def
+	python3 scripts/check_floorplan.py --def $(PNR_FINAL)/catmint_fru.def --floorplan-def $(PNR_RESULTS)/2_floorplan.odb.def \
+	  --config flow/config.mk --chains $(PNR_FINAL)/catmint_fru.scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
 
 clean:
 	rm -rf build/*

@@ -86,7 +86,9 @@ def read_def(path):
 
     for item in statements(text, "NETS"):
         name = unescape(re.match(r"- (\S+)", item).group(1))
-        design["nets"][name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", item)]
+        # connections come before the first '+'; a routed net's wiring points follow it
+        connections = item.split(" + ", 1)[0]
+        design["nets"][name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
         for layer in re.findall(r"(?:ROUTED|NEW) (M\d)", item):
             design["signal_layers"][layer].add(name)
 

@@ -53,8 +53,13 @@ module catmint_fru_latency_tb;
   always #0.5555 core_clk = ~core_clk;
   always #4.0 ring_clk = ~ring_clk;
 
-  // hole list writes, seen at the macro wrapper
-  wire hole_write = dut.u_context.u_hole_list.ce && dut.u_context.u_hole_list.we;
+  // hole list writes, seen at the macro's pins
+  // In a layout netlist the hierarchy is flattened into escaped instance names.
+`ifdef GATE_NETLIST
+  wire hole_write = dut.\u_context.u_hole_list.u_macro .ce_in && dut.\u_context.u_hole_list.u_macro .we_in;
+`else
+  wire hole_write = dut.u_context.u_hole_list.u_macro.ce_in && dut.u_context.u_hole_list.u_macro.we_in;
+`endif
 
   int unsigned limit = 10;
   int unsigned core_cycle = 0;
