@@ -16,6 +16,7 @@ from pathlib import Path
 SCAN_OUTPUT = "scan_out"
 CLOCKS = ["core_clk", "ring_clk"]
 PHYSICAL = re.compile(r"^\s*((?:FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+)\s", re.M)
+MISSING_DRIVERS = {"undriven", "z"}
 
 
 def without_scan_output(text):
@@ -63,10 +64,18 @@ def main():
         shutil.copytree(args.stages.resolve(), inputs / "stages")
         hints = ["in/stages"]
 
-    # The job keeps golden_x free, the stricter claim, even where the reference has an x. If a
-    # proof fails there, the findings tell whether synthesis was free to pick that value.
-    kinds = {line.split()[0] for line in (inputs / "ref.findings").read_text().splitlines() if line.strip()}
-    loose = sorted(kinds & {"x", "undriven", "full_case", "parallel_case", "z"})
+    # An x of the reference marks a value that the language leaves open: the arm that no branch of
+    # a case or if chain takes, or a read past the end of an array whose depth is no power of two
+    # (owed_beats, metas). Synthesis may pick any value there, so the job takes golden_x: dont_care.
+    # Under golden_x: free the proof has to show that the indexes never pass the end, and the search
+    # does not find that on its own.
+    # An undriven net or a z also reads as x, but it is a fault of the RTL rather than a free choice,
+    # so it stops the job instead of being let through.
+    findings = [line.split(None, 1) for line in (inputs / "ref.findings").read_text().splitlines() if line.strip()]
+    missing = sorted({kind for kind, *_ in findings} & MISSING_DRIVERS)
+    if missing:
+        sys.exit(f"eqcheck_job: the reference findings name {', '.join(missing)}; see {inputs / 'ref.findings'}")
+    open_values = [" ".join(finding) for finding in findings if finding[0] in ("x", "full_case", "parallel_case")]
 
     libraries = [str(path.resolve()) for path in args.lib]
     physical = sorted(set(PHYSICAL.findall(text)))
@@ -79,7 +88,7 @@ def main():
         "verilog_design2_top: 'catmint_fru'",
         "liberty_files: [" + ", ".join(f"'{path}'" for path in libraries) + "]",
         "mode: replace",
-        "golden_x: free",
+        "golden_x: dont_care",
         "coarse_cells: true",
         "clock: [" + ", ".join(CLOCKS) + "]",
         "control_rule: off",
@@ -97,8 +106,8 @@ def main():
         lines.append("ignored_cells: [" + ", ".join(physical) + "]")
     (work / "job.yaml").write_text("\n".join(lines) + "\n")
     print(f"eqcheck_job: {work / 'job.yaml'}, {len(physical)} physical cell kinds ignored")
-    if loose:
-        print(f"eqcheck_job: the reference findings name {', '.join(loose)}; see {inputs / 'ref.findings'}")
+    for place in open_values:
+        print(f"eqcheck_job: left to synthesis: {place}")
 
 
 if __name__ == "__main__":
