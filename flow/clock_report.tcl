@@ -51,7 +51,7 @@ proc fru_clock_pins_of { cells clock_pins } {
 proc fru_clock_report { file parasitics } {
   set out [open $file w]
   puts $out "Clock tree report, parasitics from $parasitics, times in ps"
-  puts $out "late: arrival_max (slow corner where two are loaded); early: arrival_min (fast corner)"
+  puts $out "rising edge; late: arrival_max_rise (slow corner where two are loaded); early: arrival_min_rise (fast corner)"
   set interfaces {
     core_clk {in_* out_*}
     ring_clk {ring_in_* ring_out_*}

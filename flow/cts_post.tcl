@@ -9,7 +9,7 @@ source [file join $flow_dir dont_use.tcl]
 source [file join $flow_dir modes.tcl]
 
 fru_read_mode func
-estimate_parasitics -placement
+fru_repair_scan_enable placement
 repair_timing_helper
 fru_repair_shift_hold placement
 detailed_placement

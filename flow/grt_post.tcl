@@ -4,6 +4,7 @@ source [file join $flow_dir dont_use.tcl]
 source [file join $flow_dir modes.tcl]
 
 global_route -start_incremental
+fru_repair_scan_enable global_routing
 fru_repair_shift_hold global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt

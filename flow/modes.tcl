@@ -25,3 +25,15 @@ proc fru_repair_shift_hold { parasitics } {
   fru_read_mode func
   estimate_parasitics -$parasitics
 }
+
+# scan_en is a constant in both modes, so no repair looks at its buffer tree, while sign-off still
+# holds every pin of it to the slew limit. Its slew and load are repaired here with the case
+# analysis taken off.
+proc fru_repair_scan_enable { parasitics } {
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -$parasitics
+  puts "modes: slew and load repair with scan_en free"
+  repair_design -verbose
+  fru_read_mode func
+  estimate_parasitics -$parasitics
+}
