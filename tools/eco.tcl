@@ -18,6 +18,12 @@ proc eco_summary { label } {
     hold [sta::format_time [sta::worst_slack_cmd min] 2] ps"
 }
 
+# scan_en is constant in both modes, so its tree is repaired for slew and load with the case
+# analysis taken off, before the timing repairs.
+fru_read_mode func
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -extract_args $extract_args -skip_hold
+
 fru_read_mode func
 extract_parasitics {*}$extract_args
 eco_summary "func before"

@@ -43,7 +43,7 @@ CTS_INPUTS = tools/pnr_settings.mk flow/cts_pre.tcl flow/cts_post.tcl flow/modes
   constraints/catmint_fru.func.sdc constraints/catmint_fru.shift.sdc
 GROUTE_INPUTS = flow/grt_pre.tcl flow/grt_post.tcl flow/modes.tcl flow/clock_report.tcl
 ROUTE_INPUTS = flow/config.mk
-ECO_INPUTS = tools/eco.tcl tools/pnr_settings.mk flow/modes.tcl flow/dont_use.tcl constraints/catmint_fru.func.sdc \
+ECO_INPUTS = tools/eco.tcl tools/eco_corner.tcl tools/pnr_settings.mk flow/modes.tcl flow/dont_use.tcl constraints/catmint_fru.func.sdc \
   constraints/catmint_fru.shift.sdc
 FINAL_INPUTS = flow/final_pre.tcl
 
@@ -115,8 +115,15 @@ $(PNR_BUILD)/eco.done: $(PNR_BUILD)/route.done $(PNR_BUILD)/eco.stamp
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_2_eco FRU_FLOW_DIR=$(CURDIR)/flow \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null || \
 	  { tail -n 30 $(PNR_LOGS)/5_2_eco.log; exit 1; }
-	grep '^eco ' $(PNR_LOGS)/5_2_eco.log
+	$(call eco_corner,FF)
+	$(call eco_corner,TT)
+	$(call eco_corner,SS)
+	grep -h '^eco ' $(PNR_LOGS)/5_2_eco.log $(PNR_LOGS)/5_2_eco_FF.log $(PNR_LOGS)/5_2_eco_TT.log $(PNR_LOGS)/5_2_eco_SS.log
 	touch $@
+
+eco_corner = $(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco_corner.tcl RUN_LOG_NAME_STEM=5_2_eco_$(1) \
+  FRU_FLOW_DIR=$(CURDIR)/flow ECO_CORNER=$(1) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null || \
+  { tail -n 30 $(PNR_LOGS)/5_2_eco_$(1).log; exit 1; }
 
 $(PNR_FINAL)/catmint_fru.def: $(PNR_BUILD)/eco.done $(PNR_BUILD)/final.stamp
 	rm -f $(PNR_RESULTS)/6_*

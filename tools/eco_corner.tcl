@@ -1,0 +1,49 @@
+# ECO on the routed design at one corner: hold in both modes, setup in func
+#
+# Sign-off times each corner in a session of its own. With the slow and fast corners loaded
+# together, the port budgets (taken from the mean clock arrival through a reference pin) came out
+# wrong at the fast corner, and 198 input-port paths that the two-corner repair passed missed hold
+# by up to 13 ps at sign-off. So each corner is repaired alone as well, TT included.
+
+set corner $::env(ECO_CORNER)
+switch -- $corner {
+  SS { set cell_libs $::env(WC_NLDM_LIB_FILES) }
+  TT { set cell_libs $::env(TC_NLDM_LIB_FILES) }
+  FF { set cell_libs $::env(BC_NLDM_LIB_FILES) }
+  default { error "eco: ECO_CORNER must be SS, TT or FF, not '$corner'" }
+}
+suppress_message STA 1212
+foreach lib [concat $cell_libs $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set flow_dir $::env(FRU_FLOW_DIR)
+source [file join $flow_dir dont_use.tcl]
+source [file join $flow_dir modes.tcl]
+set extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+proc eco_summary { label } {
+  puts "eco $::corner $label: setup [sta::format_time [sta::worst_slack_cmd max] 2] ps,\
+    hold [sta::format_time [sta::worst_slack_cmd min] 2] ps"
+}
+
+fru_read_mode func
+extract_parasitics {*}$extract_args
+eco_summary "func before"
+repair_routed_timing -extract_args $extract_args -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
+eco_summary "func after"
+
+fru_read_mode shift
+extract_parasitics {*}$extract_args
+eco_summary "shift before"
+repair_routed_timing -extract_args $extract_args -hold_margin $::env(ECO_HOLD_MARGIN)
+eco_summary "shift after"
+
+fru_read_mode func
+extract_parasitics {*}$extract_args
+eco_summary "func final"
+
+check_placement
+write_db $::env(RESULTS_DIR)/5_2_route.odb
