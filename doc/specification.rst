@@ -1006,20 +1006,26 @@ cross a macro only on M5 to M7, which leaves M6 for east-west crossings.
      - 0 to 33.25
      - Mirrored so that pins face east, with a 2 um halo. From north to south
        it holds the timer wheel, signature, address pair, hole list and
-       context record (345.6 um of macros).
+       context record (345.6 um of macros), stacked with 0.96 um between
+       macros.
    * - centre channel
      - 35 to 61
      - Ingress registers, hash, context unit, the hole-list engine beside the
        hole list macro, buffer manager write side and page table.
    * - column B
      - 61 to 94.5
-     - Four bank pairs of 33.4 x 84 um back to back (336 um). The west bank of
-       each pair faces the centre channel and the east bank the east strip.
+     - Four bank pairs of 33.4 x 84 um back to back (336 um), split by a
+       10.8 um gap between the second and third pair and 0.96 um between
+       the others. The west bank of each pair faces the centre channel and
+       the east bank the east strip.
    * - east strip
      - 94.5 to 119
      - Drain unit and egress registers beside their pins.
 
-The columns are centred north-south, which leaves about 60 um at each end
+Stacked macros are never abutted. The lowest read-data pin of each macro lies
+48 nm above its bottom edge, and a wire into it from an abutted neighbour
+breaks metal spacing against that neighbour's obstruction. The columns are
+centred north-south, which leaves about 60 um at each end
 across the full width. The south end holds the ring node, the register file and
 the scan ports. Half of every row crosses column B on M6, as writes going east
 to the east-facing banks and drain reads coming east from the west-facing

@@ -69,3 +69,23 @@ without macros. Runs marked est. rest on the fakeram macros' typical-only timing
      - n/a
      - 87,776
      - n/a
+   * - `route-1 <route-1.rst>`_
+     - af38028
+     - GDS, after the ECO at each corner (layout 6)
+     - +45.7 (sign-off, extracted)
+     - 0.00
+     - +10.0 (FF)
+     - none (real tracks)
+     - 0 (router); deck open
+     - 131,610
+     - n/a
+   * - `signoff-1 <signoff-1.rst>`_
+     - af38028
+     - whole sign-off of route-1's layout 6
+     - +45.7
+     - 0.00
+     - +10.0 (FF)
+     - n/a
+     - open
+     - 131,610
+     - n/a

@@ -6,59 +6,60 @@ payload stream, keeps up to 256 datagrams in reassembly in 32 KB of SRAM, and se
 completed datagram in offset order, or a drop record, to the flow-analysis engine. It is one
 hardened level, `catmint_fru`, in ASAP7 at 900 MHz, with 13 SRAM macros.
 
-<img src="doc/images/catmint_fru_placed.png" alt="placed layout" width="130">
+<img src="doc/images/catmint_fru_routed.png" alt="routed layout, M5 and M6" width="130">
 
-The picture is the placed design of run place-3 (column A of context macros on the west, the
-eight payload banks in column B, power grid over all).
+The picture is the routed design of run route-1, layout 6 (M5 and M6 only): column A of
+context macros on the west, the eight payload banks in column B, the drain in the east strip.
 
 ## Status
 
-The RTL, testbench, reference model, constraints and the flow through placement are in place.
-The block is **not signed off**: it has not yet been taken through the clock tree, routing and
-GDS, so only the front-end and early sign-off checks have run. The figures below come from the
-RTL and flow of commit 3172c1a and the testbench of commit 659d1be; each row names its run, and
-the run records are in runs/.
+The block has been taken through the clock tree, routing, an ECO, fill and GDS, and through a
+whole sign-off run. It is **not signed off**: the sign-off DRC deck finds violations that the
+router's own rules do not (see Open). The RTL is **frozen at commit 6e76165**, and the outline
+with it (132.84 x 531.36 um, 0.0706 mm2). Layout figures come from the flow of commit af38028
+(route-1, layout 6) and the whole sign-off run signoff-1 of that layout; the testbench figures
+come from commit 851fd44. Run records are in runs/.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk | 900 MHz at SS | placed WNS +34.0 ps at 1.111 ns (estimate: ideal clocks, typical-only SRAM views) | place-3 |
-| sustained fragments | at most 2,000 cycles per 1,000 | 2,000 | bench, test=workload |
-| sustained payload | at most 1,000 cycles per 1,000 beats | 1,000 | bench, test=workload |
-| fragment accepted to hole list written | at most 10 cycles | 9 cycles from the port handshake (6 from D0) | make latency |
-| cells | about 50,000 planned, 100,000 ceiling | 87,776 after synthesis, HOLES = 6 | place-3 |
-| disallowed instances | 0 at every stage | 0 after synthesis and placement | place-3 |
-| SLVT share | at most 32% | 1.2% at the floorplan, 5.5% after placement | place-3 |
-| starting utilization | 53% | 53.6% with taps | place-3 |
-| outline | 4:1, long side north-south | 132.84 x 531.36 um (not frozen yet) | place-3 |
-| static IR drop | at most 3% per rail | not run | |
-| hold at FF, clock tree, routing, DRC, LVS | met | not run | |
+| core_clk | 900 MHz at SS | setup slack +45.7 ps (func, SS, extracted, 5% derate), hold +10.0 ps at FF | signoff-1 |
+| hold, both modes, SS/TT/FF | met | func +31.4 / +18.8 / +10.0 ps, shift +31.4 / +19.8 / +11.0 ps | signoff-1 |
+| sustained fragments | at most 2,000 cycles per 1,000 | 2,000 | signoff-1, bench |
+| sustained payload | at most 1,000 cycles per 1,000 beats | 1,000 | signoff-1, bench |
+| fragment accepted to hole list written | at most 10 cycles | 9, on the RTL and on the routed netlist | make latency, latency-routed |
+| cells | about 50,000 planned, 100,000 ceiling | 87,776 after synthesis (HOLES = 6), 131,610 routed | route-1 |
+| disallowed instances | 0 at every stage | 0 at synthesis, placement, tree, global route and route | route-1 |
+| SLVT share | at most 32% | 7.1% placed, 6.9% tree, 7.0% global route, 6.7% routed | route-1 |
+| starting utilization | 53% | 53.1% of the core | route-1 |
+| outline | 4:1, long side north-south | 132.84 x 531.36 um, frozen | route-1 |
+| clock tree | port registers near the mean | core_clk 298.6 to 338.1 ps at SS (mean 317.0, skew 39.5 ps) | route-1 |
+| static IR drop | at most 3% | passes in sign-off; the flow's own analysis reads 3.9% | signoff-1 |
+| line and branch coverage | 90% | 99.4% lines, 99.3% branches | signoff-1 |
+| DRC | clean | router clean; the sign-off deck finds violations | signoff-1 |
+| LVS, equivalence, crossings | pass | pass | signoff-1 |
 
 Closed: the specification and interface documents, the reference model and its cases, the full
-RTL at HOLES = 6, the self-checking testbench, constraints by mode, the approved-cell
-list and per-stage cell report, synthesis, floorplan, scan stitching and placement with timing
-repair, equivalence of the placed netlist to the RTL, and the project's latency and four-state
-reset checks.
+RTL at HOLES = 6 (frozen), the self-checking testbench with coverage, constraints by mode, the
+approved-cell list and per-stage cell report, synthesis, floorplan, scan stitching, placement,
+clock tree, routing with an ECO at each corner, GDS, timing at SS, TT and FF in both modes,
+equivalence of the layout netlist to the RTL, the scan shift simulation through every chain,
+the latency and four-state checks, and the hand-off views (``make handoff``).
 
 Open:
 
-- Clock trees, routing, GDS, hand-off views and the whole sign-off (gate-level simulation,
-  coverage, equivalence of the final netlist, crossings, timing at SS and FF with extracted
-  parasitics, IR drop, DRC and LVS) have not run, so their targets are unmeasured. All timing
-  above rests on the fakeram macros' typical-only views and on ideal clocks.
-- The equivalence proof of the placed netlist is inconclusive (listed in signoff/pending).
-  The HOLES = 8 netlist was proved in under a minute; since the throughput changes the proof
-  finds no register relation around the ingress payload path.
-- Mutants pass (26 of 30 over all modules, 16 of 20 in control logic); eight survivors are
-  listed in runs/front-1.rst, one of them a weakness of the expiry tests.
-- The cell count, 87,776, is 75% over the planned 50,000 (breakdown in runs/synth-1.rst and
-  runs/place-3.rst). The drain's reorder rows, the metadata FIFO and the page table in flops make
-  up most of the excess.
-- The scan shift simulation through every chain is not written yet. Chains are checked
-  structurally by the floorplan check.
-- The outline follows the synthesized area and is not frozen; the RTL is not frozen.
-- CI takes about an hour rather than the 20 minutes aimed at, mostly the early sign-off (about
-  16 minutes on 4 cores), the mutants (about 10 minutes) and the equivalence proof (bounded at
-  20 minutes).
+- DRC against the sign-off deck. The router ends with no violation of its own rules, but the
+  deck finds about 40,000 items, mostly via-width rules (V5.M6.AUX.2, V4.M5.AUX.2,
+  V7.M8.AUX.2) and parallel-run rules on M4 and M5 (counts in runs/route-1.rst, from layout 3).
+  Listed in signoff/pending.
+- The checks of signoff-1 that had not finished when this README was written are named in
+  runs/signoff-1.rst with their state.
+- The fakeram macros have typical-only timing views and empty GDS cells, so SRAM timing is an
+  estimate and the merged GDS has no SRAM contents.
+- The cell count, 87,776 after synthesis, is 75% over the planned 50,000 (runs/synth-1.rst,
+  runs/place-3.rst); hold repair on the scan links adds about 17,000 buffers in layout.
+- CI takes about an hour, not the 20 minutes aimed at: the early sign-off (about 16 minutes),
+  the front-end sign-off with mutants and coverage (about 15 minutes) and the layout to
+  placement.
 
 ## Using it
 
@@ -68,13 +69,16 @@ off. The test command, which CI runs, is:
 
     make ci
 
-It runs the model's unit tests, the sign-off front end (lock, design, bench and mutants), the
+It runs the model's unit tests, the sign-off front end (lock, design, bench, mutants and coverage), the
 four-state reset check, the latency test, synthesis with the cell report, placement with the
 floorplan check, the early sign-off of the placed design and the equivalence proof of the placed
 netlist, and ends with a count of the checks that passed and failed. Other targets: `make synth`,
 `make place`, `make check-floorplan`, `make bench`, `make early`, `make equiv`, `make xcheck`,
-`make latency`, `make cases` (regenerates tests/cases/ from the model), `make picture` and
-`make signoff` (the whole sign-off, outside CI).
+`make latency`, `make cases` (regenerates tests/cases/ from the model), `make picture`, the layout
+stages `make cts`, `groute`, `route`, `eco` and `final`, `make scan-shift`, `make latency-routed`,
+`make check-routed`, `make clock-report`, `make handoff` and `make signoff`, which rebuilds the layout
+from the committed files, runs the whole sign-off and then the project's own checks of the routed
+design (outside CI).
 
 ## Documents
 
