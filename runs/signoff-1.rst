@@ -29,6 +29,12 @@ The report lines below are as the command printed them.
          note: static, with ideal supplies: VDD over its 6 pin shapes on M9; VSS over its 6 pin shapes on M9
    PASS  rtl          7 of 7 items passed
          note: not a full proof: 26 of 81248 compare points rest on 20000 random cycles (u_buffer.u_pages.release_pages[0] and 25 more)
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
 
 Worst slack from the timing reports of the run (ns):
 
@@ -57,10 +63,9 @@ Worst slack from the timing reports of the run (ns):
      - +0.0198
      - +0.0110
 
-Not finished when this record was written: drc, routing, mutants, gatesim, clocks, sdc,
-constrained, exceptions, record and goals. Of these, drc is known to fail from layout 3's run
-(about 40,000 items of the deck's via-width and parallel-run rules, runs/route-1.rst), and record
-has no runs/signoff.csv yet. The same checks on layouts 3 and 5 passed where they finished;
-mutants, gatesim, clocks, sdc, constrained and exceptions have not finished on any routed layout.
+Not finished when this record was written (after 84 minutes): drc, mutants, record and goals,
+so the run's verdict has not been seen. drc is known to fail from layout 3's run (about 40,000
+items of the deck's via-width and parallel-run rules, runs/route-1.rst), and record has no
+runs/signoff.csv yet. Mutants passed on the RTL in the front-end run (front-1).
 
 Pending: drc (signoff/pending).

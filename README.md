@@ -36,7 +36,7 @@ come from commit 851fd44. Run records are in runs/.
 | static IR drop | at most 3% | passes in sign-off; the flow's own analysis reads 3.9% | signoff-1 |
 | line and branch coverage | 90% | 99.4% lines, 99.3% branches | signoff-1 |
 | DRC | clean | router clean; the sign-off deck finds violations | signoff-1 |
-| LVS, equivalence, crossings | pass | pass | signoff-1 |
+| LVS, equivalence, crossings, gate-level simulation | pass | pass | signoff-1 |
 
 Closed: the specification and interface documents, the reference model and its cases, the full
 RTL at HOLES = 6 (frozen), the self-checking testbench with coverage, constraints by mode, the
@@ -51,8 +51,9 @@ Open:
   deck finds about 40,000 items, mostly via-width rules (V5.M6.AUX.2, V4.M5.AUX.2,
   V7.M8.AUX.2) and parallel-run rules on M4 and M5 (counts in runs/route-1.rst, from layout 3).
   Listed in signoff/pending.
-- The checks of signoff-1 that had not finished when this README was written are named in
-  runs/signoff-1.rst with their state.
+- signoff-1's drc, mutants, record and goals checks had not finished when this README was
+  written, so the run's verdict is not in. Every other check of the run passed, gate-level
+  simulation, clocks, constraints and exceptions included.
 - The fakeram macros have typical-only timing views and empty GDS cells, so SRAM timing is an
   estimate and the merged GDS has no SRAM contents.
 - The cell count, 87,776 after synthesis, is 75% over the planned 50,000 (runs/synth-1.rst,
