@@ -13,14 +13,16 @@ SIM_MODELS = $(wildcard sim/*.sv)
   unit signoff clean
 
 # Continuous integration
-# Front-end sign-off checks, the model's tests, our own simulations, then the flow through
-# global placement with its checks and the equivalence proof of its netlist.
+# Two lanes side by side: the front-end sign-off checks with the model's tests and our own
+# simulations (4 cores), and the flow through global placement with its checks and the
+# equivalence proof of its netlist (8 cores).
 ci:
 	@python3 scripts/run_checks.py \
-	  "model-tests=$(MAKE) --no-print-directory model-test" \
 	  "front=$(MAKE) --no-print-directory bench-mutants" \
+	  "model-tests=$(MAKE) --no-print-directory model-test" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "latency=$(MAKE) --no-print-directory latency" \
+	  --lane \
 	  "synth=$(MAKE) --no-print-directory synth" \
 	  "place=$(MAKE) --no-print-directory check-floorplan" \
 	  "early=$(MAKE) --no-print-directory early" \
@@ -43,7 +45,7 @@ bench-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/front
 
 early: $(PNR_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DEF) -j 4 --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DEF) -j 8 --out build/signoff/early
 
 # Our own checks
 xcheck:
@@ -127,9 +129,11 @@ handoff: $(HANDOFF_VIEWS)
 # The layout from the committed files to GDS, the sign-off command on it, then our own checks of the
 # routed design and the hand-off views. The sign-off command's verdict decides; the own checks are
 # counted after it.
+SIGNOFF_CORES ?= 8
+
 signoff: $(PNR_FINAL)/catmint_fru.def
 	@python3 scripts/run_checks.py \
-	  "signoff=signoff run $(SIGNOFF_CONFIG) -j 2 > build/signoff.log 2>&1; status=\$$?; cat build/signoff.log; \
+	  "signoff=signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/signoff.log 2>&1; status=\$$?; cat build/signoff.log; \
 	    test \$$status -eq 0 && tail -n 1 build/signoff.log | grep -q 'SIGNOFF PASS'" \
 	  "scan-shift=$(MAKE) --no-print-directory scan-shift" \
 	  "scan-shift-fail=$(MAKE) --no-print-directory scan-shift-fail" \
