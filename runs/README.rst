@@ -6,6 +6,9 @@ at the slow corner (SS, 0.63 V, 100 C) with 5% derate and both uncertainties; be
 tree it is on ideal clocks, so hold figures there mean little. Area is the standard-cell area
 without macros. Runs marked est. rest on the fakeram macros' typical-only timing views.
 
+runs/signoff.csv is generated: ``signoff run signoff/catmint_fru.toml --record`` writes it from a
+whole run (signoff-2), and the record check of every later run holds that run's main figures to it.
+
 .. list-table::
    :header-rows: 1
 
@@ -89,3 +92,13 @@ without macros. Runs marked est. rest on the fakeram macros' typical-only timing
      - open
      - 131,610
      - n/a
+   * - `signoff-2 <signoff-2.rst>`_
+     - 07d4c33
+     - whole sign-off of route-1's layout 6, SIGNOFF PASS
+     - +45.7
+     - 0.00
+     - +10.0 (FF)
+     - n/a
+     - 0 (deck, 152 of 756 windows)
+     - 131,610
+     - 17,600

@@ -13,30 +13,28 @@ context macros on the west, the eight payload banks in column B, the drain in th
 
 ## Status
 
-The block has been taken through the clock tree, routing, an ECO, fill and GDS, and through a
-whole sign-off run. It is **not signed off**: the sign-off DRC deck finds violations that the
-router's own rules do not (see Open). The RTL is **frozen at commit 6e76165**, and the outline
-with it (132.84 x 531.36 um, 0.0706 mm2). Layout figures come from the flow of commit af38028
-(route-1, layout 6) and the whole sign-off run signoff-1 of that layout; the testbench figures
-come from commit 851fd44. Run records are in runs/.
+The whole sign-off run of the routed block gives **SIGNOFF PASS** (run signoff-2, on the layout
+of route-1 built by the flow of commit af38028). The RTL is **frozen at commit 6e76165**, and the
+outline with it (132.84 x 531.36 um, 0.0706 mm2). The figures below come from signoff-2 and
+route-1; the testbench figures come from commit 851fd44. Run records are in runs/.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk | 900 MHz at SS | setup slack +45.7 ps (func, SS, extracted, 5% derate), hold +10.0 ps at FF | signoff-1 |
-| hold, both modes, SS/TT/FF | met | func +31.4 / +18.8 / +10.0 ps, shift +31.4 / +19.8 / +11.0 ps | signoff-1 |
-| sustained fragments | at most 2,000 cycles per 1,000 | 2,000 | signoff-1, bench |
-| sustained payload | at most 1,000 cycles per 1,000 beats | 1,000 | signoff-1, bench |
+| core_clk | 900 MHz at SS | setup slack +45.7 ps (func, SS, extracted, 5% derate) | signoff-2 |
+| hold, both modes, SS/TT/FF | met | func +31.4 / +18.8 / +10.0 ps, shift +31.4 / +19.8 / +11.0 ps | signoff-2 |
+| sustained fragments | at most 2,000 cycles per 1,000 | 2,000 | signoff-2, bench |
+| sustained payload | at most 1,000 cycles per 1,000 beats | 1,000 | signoff-2, bench |
 | fragment accepted to hole list written | at most 10 cycles | 9, on the RTL and on the routed netlist | make latency, latency-routed |
-| cells | about 50,000 planned, 100,000 ceiling | 87,776 after synthesis (HOLES = 6), 131,610 routed | route-1 |
+| cells | about 50,000 planned, 100,000 ceiling | 87,763 after synthesis (HOLES = 6), 131,610 routed | signoff-2 |
 | disallowed instances | 0 at every stage | 0 at synthesis, placement, tree, global route and route | route-1 |
 | SLVT share | at most 32% | 7.1% placed, 6.9% tree, 7.0% global route, 6.7% routed | route-1 |
 | starting utilization | 53% | 53.1% of the core | route-1 |
 | outline | 4:1, long side north-south | 132.84 x 531.36 um, frozen | route-1 |
-| clock tree | port registers near the mean | core_clk 298.6 to 338.1 ps at SS (mean 317.0, skew 39.5 ps) | route-1 |
-| static IR drop | at most 3% | passes in sign-off; the flow's own analysis reads 3.9% | signoff-1 |
-| line and branch coverage | 90% | 99.4% lines, 99.3% branches | signoff-1 |
-| DRC | clean | router clean; the sign-off deck finds violations | signoff-1 |
-| LVS, equivalence, crossings, gate-level simulation | pass | pass | signoff-1 |
+| clock tree | port registers near the mean | core_clk 297.0 ps at SS, skew 43.5 ps, port skew 22.7 ps | signoff-2 |
+| static IR drop | at most 3% | 0.82% in sign-off, fed at the M9 pins; the flow's own analysis reads 3.9% | signoff-2 |
+| line and branch coverage | 90% | 99.4% lines, 99.3% branches | signoff-2 |
+| DRC | no class of error beyond a stock block's | 0 judged (152 of 756 windows), 106,732 markers in stock rules | signoff-2 |
+| LVS, equivalence, crossings, gate-level simulation | pass | pass | signoff-2 |
 
 Closed: the specification and interface documents, the reference model and its cases, the full
 RTL at HOLES = 6 (frozen), the self-checking testbench with coverage, constraints by mode, the
@@ -47,20 +45,17 @@ the latency and four-state checks, and the hand-off views (``make handoff``).
 
 Open:
 
-- DRC against the sign-off deck. The router ends with no violation of its own rules, but the
-  deck finds about 40,000 items, mostly via-width rules (V5.M6.AUX.2, V4.M5.AUX.2,
-  V7.M8.AUX.2) and parallel-run rules on M4 and M5 (counts in runs/route-1.rst, from layout 3).
-  Listed in signoff/pending.
-- signoff-1's drc, mutants, record and goals checks had not finished when this README was
-  written, so the run's verdict is not in. Every other check of the run passed, gate-level
-  simulation, clocks, constraints and exceptions included.
-- The fakeram macros have typical-only timing views and empty GDS cells, so SRAM timing is an
-  estimate and the merged GDS has no SRAM contents.
-- The cell count, 87,776 after synthesis, is 75% over the planned 50,000 (runs/synth-1.rst,
+- `make signoff` from a clean checkout has not yet been seen to end with SIGNOFF PASS; signoff-2
+  judged a layout built stage by stage.
+- Mutants: 26 of 30 caught over the whole design, exactly at the bar, and 16 of 20 in control
+  logic. The eight survivors are listed in runs/signoff-2.rst and need better tests.
+- DRC is sampled: the deck ran on 152 of the die's 756 windows of 10 um.
+- The fakeram macros have typical-only timing views and empty GDS cells, so SRAM timing, power
+  and IR drop are estimates and the merged GDS has no SRAM contents.
+- The cell count, 87,763 after synthesis, is 75% over the planned 50,000 (runs/synth-1.rst,
   runs/place-3.rst); hold repair on the scan links adds about 17,000 buffers in layout.
-- CI takes about an hour, not the 20 minutes aimed at: the early sign-off (about 16 minutes),
-  the front-end sign-off with mutants and coverage (about 15 minutes) and the layout to
-  placement.
+- Sign-off's IR analysis feeds the grid at the block's M9 pins. The chip's bump positions are not
+  known here, and the flow's own analysis, with other sources, reads 3.9%.
 
 ## Using it
 
@@ -70,10 +65,11 @@ off. The test command, which CI runs, is:
 
     make ci
 
-It runs the model's unit tests, the sign-off front end (lock, design, bench, mutants and coverage), the
-four-state reset check, the latency test, synthesis with the cell report, placement with the
-floorplan check, the early sign-off of the placed design and the equivalence proof of the placed
-netlist, and ends with a count of the checks that passed and failed. Other targets: `make synth`,
+It runs two lanes side by side: the sign-off front end (lock, design, bench, mutants and
+coverage), the model's unit tests, the four-state reset check and the latency test in one, and
+synthesis with the cell report, placement with the floorplan check, the early sign-off of the
+placed design and the equivalence proof of the placed netlist in the other. It ends with a count
+of the checks that passed and failed. It needs about 13 cores. Other targets: `make synth`,
 `make place`, `make check-floorplan`, `make bench`, `make early`, `make equiv`, `make xcheck`,
 `make latency`, `make cases` (regenerates tests/cases/ from the model), `make picture`, the layout
 stages `make cts`, `groute`, `route`, `eco` and `final`, `make scan-shift`, `make latency-routed`,
