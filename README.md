@@ -69,8 +69,10 @@ It runs two lanes side by side: the sign-off front end (lock, design, bench, mut
 coverage), the model's unit tests, the four-state reset check and the latency test in one, and
 synthesis with the cell report, placement with the floorplan check, the early sign-off of the
 placed design and the equivalence proof of the placed netlist in the other. It ends with a count
-of the checks that passed and failed. It needs about 13 cores. Other targets: `make synth`,
-`make place`, `make check-floorplan`, `make bench`, `make early`, `make equiv`, `make xcheck`,
+of the checks that passed and failed. It needs about 13 cores, and took 23 minutes on 15 (commit
+f070b6a, from a clean checkout).
+
+Other targets: `make synth`, `make place`, `make check-floorplan`, `make bench`, `make early`, `make equiv`, `make xcheck`,
 `make latency`, `make cases` (regenerates tests/cases/ from the model), `make picture`, the layout
 stages `make cts`, `groute`, `route`, `eco` and `final`, `make scan-shift`, `make latency-routed`,
 `make check-routed`, `make clock-report`, `make handoff` and `make signoff`, which rebuilds the layout
