@@ -103,14 +103,14 @@ equiv-placed: $(PNR_DEF)
 
 # Hand-off
 # The manifest gives each view's size, checksum and origin. HANDOFF_RUN names the run in runs/
-# that made the layout.
-HANDOFF_RUN ?= unnamed
+# that made the layout; by default the commit whose flow made it.
+HANDOFF_RUN ?= the flow of commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
 manifest_entry = printf '%s\t%s\t%s\t%s\n' $(1) $$(stat -c %s $(HANDOFF_DIR)/$(1)) \
   $$(sha256sum $(HANDOFF_DIR)/$(1) | cut -d ' ' -f 1) '$(2)' >> $(HANDOFF_DIR)/manifest.tsv
 
 handoff: $(HANDOFF_VIEWS)
-	printf '# catmint_fru hand-off of run %s, from %s (%s, sha256 %s)\n' '$(HANDOFF_RUN)' $(HANDOFF_ODB) \
+	printf '# catmint_fru hand-off of %s, from %s (%s, sha256 %s)\n' '$(HANDOFF_RUN)' $(HANDOFF_ODB) \
 	  "$$(date -u -r $(HANDOFF_ODB) '+%Y-%m-%d %H:%M UTC')" "$$(sha256sum $(HANDOFF_ODB) | cut -d ' ' -f 1)" \
 	  > $(HANDOFF_DIR)/manifest.tsv
 	printf 'file\tbytes\tsha256\tmade by\n' >> $(HANDOFF_DIR)/manifest.tsv
