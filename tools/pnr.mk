@@ -188,4 +188,3 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_LAYOUT)/catmint_fru.def flow/handoff.tcl constrain
 	$(call handoff_session,FF)
 	grep -h '^handoff:' $(PNR_LOGS)/handoff_SS.log $(PNR_LOGS)/handoff_FF.log
 	cp $(HANDOFF_LAYOUT)/catmint_fru.gds $(HANDOFF_LAYOUT)/catmint_fru.spef $(HANDOFF_DIR)/
-	cp constraints/catmint_fru.func.sdc $(HANDOFF_DIR)/catmint_fru.sdc
