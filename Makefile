@@ -120,7 +120,7 @@ handoff: $(HANDOFF_VIEWS)
 	$(call manifest_entry,catmint_fru_ff.lib,flow/handoff.tcl in the FF session)
 	$(call manifest_entry,catmint_fru.v,flow/handoff.tcl in the SS session)
 	$(call manifest_entry,catmint_fru.spef,final stage of the flow (6_final.spef))
-	$(call manifest_entry,catmint_fru.sdc,constraints/catmint_fru.func.sdc unchanged)
+	$(call manifest_entry,catmint_fru.sdc,flow/handoff.tcl in the SS session (write_sdc of the func constraints))
 	$(call manifest_entry,catmint_fru.pin_order,flow/handoff.tcl in the SS session)
 	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --def $(HANDOFF_LAYOUT)/catmint_fru.def \
 	  --planned-pins $(PNR_BUILD)/pin_order.txt

@@ -79,6 +79,11 @@ if { $corner ne "SS" } {
   exit
 }
 
+# Constraints as this session resolved them, so that the parent needs none of our Tcl. The
+# port budgets come out as plain delays from the tree's mean arrival, and set_driving_cell is
+# left out, as in the timing models.
+write_sdc -no_timestamp $out_dir/$design.sdc
+
 # Abstract
 # Every layer that the block uses is blocked over the die, so the parent routes around it. M9
 # holds nothing but the VDD and VSS straps, which are the supply pins, so its blockage is taken
