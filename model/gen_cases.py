@@ -405,9 +405,33 @@ def build_overlap():
             completed += 1
         case.settle()
 
+    # A final fragment that ends inside a unit already held adds no pad bytes to the
+    # received count, which an oversize drop then reports.
+    oversize = 0
+    for port in (0, 1):
+        key = case.key(port=port, bucket=take())
+        send_all(key, [(2, 16, 1), (1, 20, 0), (fru.MAX_DATAGRAM // 8, 8, 0)])
+        key = case.key(port=port, bucket=take())
+        send_all(key, [(1, 24, 1), (2, 12, 0), (fru.MAX_DATAGRAM // 8, 8, 0)])
+        duplicates += 1
+        oversize += 2
+    case.settle()
+
+    # One beat with three half-written words under first-wins. The gap lets the units it keeps
+    # reach the banks first, so all three words are read back rather than forwarded. Each
+    # datagram takes three edge slots, so eight of them start the beat on every slot.
+    for _ in range(8):
+        key = case.key(port=0, bucket=take())
+        send_all(key, [(0, 8, 1), (3, 8, 1), (5, 8, 1)])
+        case.fragment(key, 1, 32, 1, case.data(32), gap=64)
+        send_all(key, [(6, 16, 0)])
+        completed += 1
+    case.settle()
+
     result = case.run()
     counts = counters_by_name(result)
-    check(case, result, completed=completed, closed=closed, conflict=0, hole_overflow=0)
+    check(case, result, completed=completed, closed=closed, conflict=0, hole_overflow=0,
+          oversize=oversize)
     assert counts["duplicate"] >= duplicates
     case.write_files(result)
     return case, result
@@ -767,7 +791,8 @@ SUMMARY = {
               "final fragments, IPv6 Next Header and buffer overflow.",
     "overlap": "Partial and full overlaps, duplicates, a repeated offset-zero IPv6 fragment "
                "and random overlapping sets, on port 0 (first-wins) and port 1 (last-wins) "
-               "under POLICY 0x02.",
+               "under POLICY 0x02. Then final fragments ending inside a unit already held, "
+               "each shown by an oversize drop, and beats with three half-written words.",
     "review": "Back-to-back first fragments, four new keys in one bucket back to back (twice), "
               "three fragments of a new datagram in four cycles, fragments after an overflow "
               "drop and after a completion, and a buffer overflow drop with every page held.",

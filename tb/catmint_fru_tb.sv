@@ -15,6 +15,10 @@ module catmint_fru_tb;
   localparam int READY_DEADLINE = 80;
   localparam int AHEAD_LIMIT = 12;
 
+  // Workload rate limits
+  localparam int FRAGMENT_CYCLES_LIMIT = 2000;
+  localparam int BEAT_CYCLES_LIMIT = 1000;
+
   localparam int RING_WAITING = 0;
   localparam int RING_RETRY = 1;
   localparam int RING_RESPONSE = 2;
@@ -1304,6 +1308,26 @@ module catmint_fru_tb;
     compare_counters(label, "the ports");
   endtask
 
+  // A write of any value clears a counter. The block must be quiet, so no event meets the write.
+  task automatic clear_counters(string label);
+    for (int i = 0; i < COUNTERS; i++) begin
+      ring_write(REG_COUNTER_BASE + 10'(i), $urandom);
+    end
+    read_counters();
+    foreach (counter_value[i]) begin
+      if (counter_value[i] != 0) begin
+        error($sformatf("%s: counter %s reads %0d after a clearing write", label, counter_names[i],
+                        counter_value[i]));
+      end
+    end
+    desc_taken = 0;
+    egress_beats = 0;
+    datagram_records = 0;
+    foreach (reason_records[i]) begin
+      reason_records[i] = 0;
+    end
+  endtask
+
   //--------------------------------------------------------------------------
   // Vector files
   //--------------------------------------------------------------------------
@@ -1843,6 +1867,8 @@ module catmint_fru_tb;
     longint last_beat = 0;
     longint fragment_cycles;
     longint beat_cycles;
+    longint per_kilofragment;
+    longint per_kilobeat;
     if (fragments < 1002) begin
       error($sformatf("workload: %0d fragments taken, too few for the measurement window",
                       fragments));
@@ -1862,10 +1888,18 @@ module catmint_fru_tb;
     end
     fragment_cycles = desc_take_cycles[fragments - 501] - desc_take_cycles[500];
     beat_cycles = beat_take_cycles[last_beat] - beat_take_cycles[first_beat];
-    $display("FIGURE cycles_per_kilofragment %0d",
-             (fragment_cycles * 1000 + (fragments - 1001) / 2) / (fragments - 1001));
-    $display("FIGURE cycles_per_kilobeat %0d",
-             (beat_cycles * 1000 + (last_beat - first_beat) / 2) / (last_beat - first_beat));
+    per_kilofragment = (fragment_cycles * 1000 + (fragments - 1001) / 2) / (fragments - 1001);
+    per_kilobeat = (beat_cycles * 1000 + (last_beat - first_beat) / 2) / (last_beat - first_beat);
+    $display("FIGURE cycles_per_kilofragment %0d", per_kilofragment);
+    $display("FIGURE cycles_per_kilobeat %0d", per_kilobeat);
+    if (per_kilofragment > FRAGMENT_CYCLES_LIMIT) begin
+      error($sformatf("workload: %0d cycles per kilofragment, the limit is %0d", per_kilofragment,
+                      FRAGMENT_CYCLES_LIMIT));
+    end
+    if (per_kilobeat > BEAT_CYCLES_LIMIT) begin
+      error($sformatf("workload: %0d cycles per kilobeat, the limit is %0d", per_kilobeat,
+                      BEAT_CYCLES_LIMIT));
+    end
     $display("FIGURE workload_window_start_ns %0d",
              $rtoi(desc_take_cycles[500] * core_period_ns));
     $display("FIGURE workload_window_end_ns %0d",
@@ -2675,6 +2709,7 @@ module catmint_fru_tb;
     counter_expect[CNT_NO_CONTEXT] = 32'(expected_no_context);
     counter_expect[CNT_COLLISION] = 32'(expected_collision);
     check_counters("finding 16", "generated traffic");
+    clear_counters("review: counter clearing");
   endtask
 
   // Each 64-byte fragment starts halfway through an odd 16-byte word.
@@ -2804,6 +2839,7 @@ module catmint_fru_tb;
       "order", "overlap", "errors": begin
         if (ready_mode == "") ready_mode = "high";
         run_case_list(case_list == "" ? test_name : case_list);
+        clear_counters(test_name);
       end
       default: begin
         error($sformatf("unknown test %s", test_name));
