@@ -47,9 +47,14 @@ Open:
 
 - `make signoff` from a clean checkout has not yet been seen to end with SIGNOFF PASS; signoff-2
   judged a layout built stage by stage.
-- Mutants: 26 of 30 caught over the whole design, exactly at the bar, and 16 of 20 in control
-  logic. The eight survivors are listed in runs/signoff-2.rst and need better tests.
-- DRC is sampled: the deck ran on 152 of the die's 756 windows of 10 um.
+- Mutants: the bench now catches 28 of 30 over the whole design and 18 of 20 in control logic
+  (front-end run at commit 09e06aa; signoff-2 had 26 and 16). Of the four left, three change
+  no output under any input by our reasoning (16, 17 and 90 of runs/signoff-2.rst), which the
+  command did not prove, and one (102) delays a payload beat by a cycle in a way that no rule
+  of the specification covers, so no test from the specification can catch it.
+- DRC is sampled: the deck ran on 152 of the die's 756 windows of 10 um in signoff-2, and a
+  second draw (`--seed 2`, drc alone) of 152 windows also passed. The two draws share about 65
+  windows, so about 235 were checked and the rest were not.
 - The fakeram macros have typical-only timing views and empty GDS cells, so SRAM timing, power
   and IR drop are estimates and the merged GDS has no SRAM contents.
 - The cell count, 87,763 after synthesis, is 75% over the planned 50,000 (runs/synth-1.rst,
@@ -83,6 +88,7 @@ design (outside CI).
 
 - [doc/specification.rst](doc/specification.rst): the design, its pipeline, memories, floorplan and clocking.
 - [doc/interface.rst](doc/interface.rst): what is seen at every port and register.
+- [doc/integration.rst](doc/integration.rst): what the chip needs to place, feed and time the block, with the hand-off views.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers each.
 - [runs/README.rst](runs/README.rst): the runs table and a record of each run that decided something.
 - [signoff/pending](signoff/pending): what sign-off still finds open, with its figure.
