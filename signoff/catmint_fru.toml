@@ -1,6 +1,10 @@
 include = "signoff/catmint_fru.limits.toml"
 design = "design.json"
 
+# The func SS timing audit took 54 minutes at 131,600 cells, against a 60-minute time-out, and ran
+# out of time on a loaded machine. Twice the time-outs.
+patience = 2
+
 # the routed layout's folder; a kept copy of an earlier run can be named with -D layout=...
 [vars]
 layout = "build/flow/final"
