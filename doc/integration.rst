@@ -4,9 +4,9 @@ Catmint-FRU integration notes
 ``catmint_fru`` is one hardened block in ASAP7, 132.84 x 531.36 um, that sits between the
 header parser on its west edge and the flow-analysis engine on its east edge, with the
 register ring on its south edge. It runs on core_clk at 900 MHz and on the ring's own
-125 MHz ring_clk, and holds 13 SRAM macros. The whole sign-off run signoff-2 passed on
-layout 6 of run route-1, and these notes describe that layout. What the ports do is in
-the Catmint-FRU interface document.
+125 MHz ring_clk, and holds 13 SRAM macros. ``make signoff`` from a clean checkout
+passed (run signoff-3) on layout 6 of run route-1, and these notes describe that layout.
+What the ports do is in the Catmint-FRU interface document.
 
 Hand-off views
 --------------
@@ -255,5 +255,3 @@ Known limits
   signoff-2) were not judged.
 * Equivalence holds with scan_en low, because scan is stitched in layout. In the RTL
   comparison 26 of 81,248 compare points rest on 20,000 random cycles rather than proof.
-* ``make signoff`` from a clean checkout has not yet been seen to end with SIGNOFF PASS.
-  signoff-2 judged a layout built stage by stage.

@@ -102,3 +102,13 @@ whole run (signoff-2), and the record check of every later run holds that run's 
      - 0 (deck, 152 of 756 windows)
      - 131,610
      - 17,600
+   * - `signoff-3 <signoff-3.rst>`_
+     - d36ab29
+     - make signoff from a clean checkout, SIGNOFF PASS and own checks pass
+     - +45.7
+     - 0.00
+     - +10.0 (FF)
+     - n/a
+     - 0 (deck, 152 of 756 windows)
+     - 131,610
+     - 17,600

@@ -13,10 +13,12 @@ context macros on the west, the eight payload banks in column B, the drain in th
 
 ## Status
 
-The whole sign-off run of the routed block gives **SIGNOFF PASS** (run signoff-2, on the layout
-of route-1 built by the flow of commit af38028). The RTL is **frozen at commit 6e76165**, and the
-outline with it (132.84 x 531.36 um, 0.0706 mm2). The figures below come from signoff-2 and
-route-1; the testbench figures come from commit 851fd44. Run records are in runs/.
+The block is **signed off**: `make signoff` from a clean checkout of commit d36ab29 rebuilt the
+layout to GDS, the sign-off command gave **SIGNOFF PASS**, and the project's own checks of the
+routed design passed (run signoff-3). The layout is route-1's layout 6, which the flow repeats
+byte for byte. The RTL is **frozen at commit 6e76165**, and the outline with it (132.84 x
+531.36 um, 0.0706 mm2). The figures below come from signoff-2 and signoff-3, which are equal,
+and from route-1; the testbench figures come from commit 09e06aa. Run records are in runs/.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -32,9 +34,11 @@ route-1; the testbench figures come from commit 851fd44. Run records are in runs
 | outline | 4:1, long side north-south | 132.84 x 531.36 um, frozen | route-1 |
 | clock tree | port registers near the mean | core_clk 297.0 ps at SS, skew 43.5 ps, port skew 22.7 ps | signoff-2 |
 | static IR drop | at most 3% | 0.82% in sign-off, fed at the M9 pins; the flow's own analysis reads 3.9% | signoff-2 |
-| line and branch coverage | 90% | 99.4% lines, 99.3% branches | signoff-2 |
+| line and branch coverage | 90% | 99.4% lines, 99.3% branches | signoff-3 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | signoff-3 |
 | DRC | no class of error beyond a stock block's | 0 judged (152 of 756 windows), 106,732 markers in stock rules | signoff-2 |
-| LVS, equivalence, crossings, gate-level simulation | pass | pass | signoff-2 |
+| LVS, equivalence, crossings, gate-level simulation | pass | pass | signoff-2, signoff-3 |
+| own checks of the routed design | pass | scan shift through 17 chains, latency, floorplan and pins, clock report, hand-off views: pass | signoff-3 |
 
 Closed: the specification and interface documents, the reference model and its cases, the full
 RTL at HOLES = 6 (frozen), the self-checking testbench with coverage, constraints by mode, the
@@ -45,12 +49,10 @@ the latency and four-state checks, and the hand-off views (``make handoff``).
 
 Open:
 
-- `make signoff` from a clean checkout has not yet been seen to end with SIGNOFF PASS; signoff-2
-  judged a layout built stage by stage.
-- Mutants: the bench now catches 28 of 30 over the whole design and 18 of 20 in control logic
-  (front-end run at commit 09e06aa; signoff-2 had 26 and 16). Of the four left, three change
-  no output under any input by our reasoning (16, 17 and 90 of runs/signoff-2.rst), which the
-  command did not prove, and one (102) delays a payload beat by a cycle in a way that no rule
+- Mutants: the bench catches 28 of 30 over the whole design and 18 of 20 in control logic
+  (signoff-3; signoff-2 had 26 and 16). Of the four left, three change no output under any
+  input by our reasoning (16, 17 and 90 in runs/signoff-3.rst), which the command did not
+  prove, and one (102) delays a payload beat by a cycle in a way that no rule
   of the specification covers, so no test from the specification can catch it.
 - DRC is sampled: the deck ran on 152 of the die's 756 windows of 10 um in signoff-2, and a
   second draw (`--seed 2`, drc alone) of 152 windows also passed. The two draws share about 65
@@ -59,6 +61,9 @@ Open:
   and IR drop are estimates and the merged GDS has no SRAM contents.
 - The cell count, 87,763 after synthesis, is 75% over the planned 50,000 (runs/synth-1.rst,
   runs/place-3.rst); hold repair on the scan links adds about 17,000 buffers in layout.
+- A whole sign-off run takes about 85 minutes on 8 cores and needs the machine to itself: the
+  func SS timing audit alone takes about 55 minutes (signoff/catmint_fru.toml doubles the
+  time-outs).
 - Sign-off's IR analysis feeds the grid at the block's M9 pins. The chip's bump positions are not
   known here, and the flow's own analysis, with other sources, reads 3.9%.
 
