@@ -1,7 +1,8 @@
 signoff-3: make signoff from a clean checkout
 ==============================================
 
-Two runs, each in a fresh clone of the repository with an empty HOME.
+Two runs, each in a fresh clone of the repository with an empty HOME. The layout is route-1's
+layout 6, pictured in doc/images/catmint_fru_routed.png.
 
 First run, commit f070b6a
 -------------------------
