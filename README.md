@@ -64,6 +64,8 @@ Open:
 - A whole sign-off run takes about 85 minutes on 8 cores and needs the machine to itself: the
   func SS timing audit alone takes about 55 minutes (signoff/catmint_fru.toml doubles the
   time-outs).
+- CI takes 23 minutes against the 20 aimed at; the early sign-off of the placed design (about
+  18 minutes) is the longest step.
 - Sign-off's IR analysis feeds the grid at the block's M9 pins. The chip's bump positions are not
   known here, and the flow's own analysis, with other sources, reads 3.9%.
 
