@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 50,000 cells; the ceiling is twice that
+# The statement of work plans about 50,000 cells; the first synthesis gave 85,732 and the frozen
+# RTL 87,763 (the planned size is corrected to about 88,000). size holds synthesis to 1.5 times
+# this setting, 150,000.
 cells = 100000
 
 [limits]
@@ -78,3 +80,9 @@ max = 2000
 [[goal]]
 figure = "bench_cycles_per_kilobeat"
 max = 1000
+
+# outline fixed at RTL freeze: 132.84 x 531.36 um, 53% starting utilization in a 4:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+min = 70580
+max = 70590
