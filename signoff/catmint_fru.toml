@@ -1,4 +1,4 @@
-include = "signoff/catmint_fru.limits.toml"
+include = ["signoff/catmint_fru.limits.toml", "signoff/catmint_fru.bumps.toml"]
 design = "design.json"
 
 # The func SS timing audit took 54 minutes at 131,600 cells, against a 60-minute time-out, and ran
