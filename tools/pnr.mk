@@ -174,7 +174,7 @@ clean-place:
 HANDOFF_DIR ?= build/handoff
 HANDOFF_ODB ?= $(PNR_RESULTS)/6_final.odb
 HANDOFF_LAYOUT ?= $(PNR_FINAL)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/catmint_fru,.gds .lef _ss.lib _ff.lib .v .spef .sdc .pin_order)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/catmint_fru,.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef .sdc .pin_order)
 
 handoff_session = $(PNR_FLOW) NUM_CORES=$(TOOL_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
   RUN_LOG_NAME_STEM=handoff_$(1) HANDOFF_CORNER=$(1) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
@@ -187,4 +187,6 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_LAYOUT)/catmint_fru.def flow/handoff.tcl constrain
 	$(call handoff_session,SS)
 	$(call handoff_session,FF)
 	grep -h '^handoff:' $(PNR_LOGS)/handoff_SS.log $(PNR_LOGS)/handoff_FF.log
-	cp $(HANDOFF_LAYOUT)/catmint_fru.gds $(HANDOFF_LAYOUT)/catmint_fru.spef $(HANDOFF_DIR)/
+	cp $(HANDOFF_LAYOUT)/catmint_fru.gds $(HANDOFF_DIR)/
+	cp $(HANDOFF_LAYOUT)/catmint_fru.spef $(HANDOFF_DIR)/catmint_fru_ss.spef
+	cp $(HANDOFF_LAYOUT)/catmint_fru.spef $(HANDOFF_DIR)/catmint_fru_ff.spef
