@@ -119,11 +119,18 @@ handoff: $(HANDOFF_VIEWS)
 	$(call manifest_entry,catmint_fru_ss.lib,flow/handoff.tcl in the SS session)
 	$(call manifest_entry,catmint_fru_ff.lib,flow/handoff.tcl in the FF session)
 	$(call manifest_entry,catmint_fru.v,flow/handoff.tcl in the SS session)
-	$(call manifest_entry,catmint_fru.spef,final stage of the flow (6_final.spef))
+	$(call manifest_entry,catmint_fru_ss.spef,final stage of the flow (6_final.spef); the kit has one set of RC rules for both corners)
+	$(call manifest_entry,catmint_fru_ff.spef,final stage of the flow (6_final.spef); the kit has one set of RC rules for both corners)
 	$(call manifest_entry,catmint_fru.sdc,flow/handoff.tcl in the SS session (write_sdc of the func constraints))
 	$(call manifest_entry,catmint_fru.pin_order,flow/handoff.tcl in the SS session)
 	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --def $(HANDOFF_LAYOUT)/catmint_fru.def \
-	  --planned-pins $(PNR_BUILD)/pin_order.txt
+	  --planned-pins $(PNR_BUILD)/pin_order.txt --committed-pins doc/pin_order.csv
+
+# Pin order as planned by the floorplan code, committed as doc/pin_order.csv
+.PHONY: pin-order
+
+pin-order:
+	python3 scripts/pin_order.py --platform $(FLOW_HOME)/platforms/asap7 --out doc/pin_order.csv
 
 # Full sign-off, outside CI
 # The layout from the committed files to GDS, the sign-off command on it, then our own checks of the
@@ -147,6 +154,7 @@ signoff: $(PNR_FINAL)/catmint_fru.def
 check-routed: $(PNR_FINAL)/catmint_fru.def
 	python3 scripts/check_floorplan.py --def $(PNR_FINAL)/catmint_fru.def --floorplan-def $(PNR_RESULTS)/2_floorplan.odb.def \
 	  --config flow/config.mk --chains $(PNR_FINAL)/catmint_fru.scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
+	python3 scripts/bump_sources.py --def $(PNR_FINAL)/catmint_fru.def --out signoff/catmint_fru.bumps.toml --check
 
 clean:
 	rm -rf build/*
@@ -155,3 +163,11 @@ clean:
 picture: $(PNR_DEF)
 	klayout -zz -r flow/layout_picture.py -rd def_file=$(PNR_DEF) -rd out=doc/images/catmint_fru_placed.png \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7
+
+# Floorplan picture of the routed layout for the README: SRAMs by role, standard-cell area, straps
+.PHONY: floorplan-picture
+
+floorplan-picture: $(PNR_FINAL)/catmint_fru.def
+	klayout -zz -r flow/floorplan_picture.py -rd def_file=$(PNR_FINAL)/catmint_fru.def \
+	  -rd gds_file=$(PNR_FINAL)/catmint_fru.gds -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd out=doc/images/catmint_fru_floorplan.png

@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import csv
 import hashlib
 import re
 import struct
@@ -16,7 +17,8 @@ VIEWS = {
     "lib_ss": "{top}_ss.lib",
     "lib_ff": "{top}_ff.lib",
     "netlist": "{top}.v",
-    "spef": "{top}.spef",
+    "spef_ss": "{top}_ss.spef",
+    "spef_ff": "{top}_ff.spef",
     "sdc": "{top}.sdc",
     "pin_order": "{top}.pin_order",
     "manifest": "manifest.tsv",
@@ -359,6 +361,16 @@ def read_pin_order(path):
     return order
 
 
+def read_committed_pins(path):
+    """The committed pin order table: edge, order, pin, layer, position along the edge."""
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    reader = csv.DictReader(lines)
+    needed = {"edge", "order", "pin", "layer", "position_um"}
+    if not needed <= set(reader.fieldnames or []):
+        raise ValueError(f"{path}: columns {reader.fieldnames} lack {sorted(needed - set(reader.fieldnames or []))}")
+    return {row["pin"]: (row["edge"], int(row["order"]), row["layer"], float(row["position_um"])) for row in reader}
+
+
 # Checks
 
 def check_manifest(findings, files):
@@ -477,7 +489,7 @@ def check_constraints(findings, sdc, netlist):
           f"clocks {', '.join(sorted(clocks))}")
 
 
-def check_pin_order(findings, order, netlist, lef, planned):
+def check_pin_order(findings, order, netlist, lef, planned, committed):
     findings.check(set(order) == set(netlist["ports"]), "pin order and netlist name different pins")
     for name, (edge, rank, layer, x, y) in order.items():
         shapes = lef["pins"].get(name, {}).get("shapes", [])
@@ -490,6 +502,23 @@ def check_pin_order(findings, order, netlist, lef, planned):
     findings.check(all(sorted(found) == list(range(1, len(found) + 1)) for found in ranks.values()),
                    "pin order ranks do not run from 1 to N on each edge")
     print("pin order: " + ", ".join(f"{edge} {len(found)}" for edge, found in sorted(ranks.items())))
+
+    # The committed table, planned by the floorplan code, against the built order
+    differ = []
+    for name in sorted(set(order) | set(committed)):
+        if name not in order or name not in committed:
+            differ.append(f"{name} only in the {'committed table' if name in committed else 'built order'}")
+            continue
+        edge, rank, layer, x, y = order[name]
+        position = x if edge in ("south", "north") else y
+        planned_edge, planned_rank, planned_layer, planned_position = committed[name]
+        if (edge, rank, layer) != (planned_edge, planned_rank, planned_layer) or abs(position - planned_position) > 0.0005:
+            differ.append(f"{name} built {edge} {rank} {layer} {position:.3f}, "
+                          f"committed {planned_edge} {planned_rank} {planned_layer} {planned_position:.3f}")
+    findings.check(not differ, f"{len(differ)} pins differ from the committed pin order")
+    print(f"pin order against the committed table: {len(committed)} pins, {len(differ)} differ")
+    for line in differ[:10]:
+        print(f"  {line}")
 
     # Informative only: the floorplan's plan against where the pins ended up
     if planned is None:
@@ -510,6 +539,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, type=Path, help="the block's final DEF")
     parser.add_argument("--top", default="catmint_fru")
     parser.add_argument("--planned-pins", type=Path, help="the floorplan's pin order, to list pins that moved")
+    parser.add_argument("--committed-pins", required=True, type=Path, help="the committed pin order table")
     parser.add_argument("--arcs", type=int, default=8, help="number of compared delays to print")
     args = parser.parse_args()
     findings = Findings()
@@ -536,14 +566,20 @@ def main():
     print(f"netlist: {sum(netlist['masters'].values())} instances of {len(netlist['masters'])} masters")
 
     planned = args.planned_pins if args.planned_pins and args.planned_pins.is_file() else None
-    check_pin_order(findings, read_pin_order(files["pin_order"]), netlist, lef, planned)
+    committed = {}
+    if findings.check(args.committed_pins.is_file(), f"{args.committed_pins} is missing"):
+        committed = read_committed_pins(args.committed_pins)
+    check_pin_order(findings, read_pin_order(files["pin_order"]), netlist, lef, planned, committed)
 
-    with files["spef"].open() as handle:
-        design = re.search(r'^\*DESIGN\s+"?([^"\s]+)"?', handle.read(4096), re.M)
-    findings.check(design and design.group(1) == args.top, f"SPEF names design {design.group(1) if design else None}")
+    for corner in ("ss", "ff"):
+        with files[f"spef_{corner}"].open() as handle:
+            design = re.search(r'^\*DESIGN\s+"?([^"\s]+)"?', handle.read(4096), re.M)
+        name = design.group(1) if design else None
+        findings.check(name == args.top, f"{corner.upper()} SPEF names design {name}")
+        print(f"{corner.upper()} SPEF design {name}")
     tops = gds_top_cells(files["gds"])
     findings.check(tops == [args.top], f"GDS top cells are {tops}")
-    print(f"SPEF design {design.group(1) if design else None}, GDS top cells {', '.join(tops)}")
+    print(f"GDS top cells {', '.join(tops)}")
 
     if findings.failures:
         print(f"handoff: {len(findings.failures)} failures")
