@@ -13,9 +13,13 @@ SIM_MODELS = $(wildcard sim/*.sv)
   unit signoff clean
 
 # Continuous integration
-# Two lanes side by side: the front-end sign-off checks with the model's tests and our own
-# simulations (4 cores), and the flow through global placement with its checks and the
-# equivalence proof of its netlist (8 cores).
+# The front-end sign-off checks, the model's tests and our own simulations take one lane (4 cores)
+# beside synthesis and placement. The early sign-off is mostly one single-threaded timing audit, so
+# it starts in a lane of its own as soon as placement has passed, with the floorplan check and the
+# equivalence proof of the placed netlist (2 threads) beside it. Steps after synthesis keep the
+# cell list that synthesis derived (make -o) instead of deriving it again in every make call.
+CI_CELLS_KEPT = -o $(APPROVED_CELLS) -o $(DONT_USE_CELLS_FILE)
+
 ci:
 	@python3 scripts/run_checks.py \
 	  "front=$(MAKE) --no-print-directory bench-mutants" \
@@ -24,9 +28,13 @@ ci:
 	  "latency=$(MAKE) --no-print-directory latency" \
 	  --lane \
 	  "synth=$(MAKE) --no-print-directory synth" \
-	  "place=$(MAKE) --no-print-directory check-floorplan" \
-	  "early=$(MAKE) --no-print-directory early" \
-	  "equiv-placed=$(MAKE) --no-print-directory equiv-placed"
+	  --lane --after synth \
+	  "place=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) place" \
+	  --lane --after place \
+	  "early=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) early" \
+	  --lane --after place \
+	  "floorplan=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) check-floorplan" \
+	  "equiv-placed=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) equiv-placed TOOL_THREADS=2"
 
 test: ci
 
