@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and
 had only the statement of work and the plan. They worked concrete cases through
 it and reported the faults they could show. Findings 1 to 12 come from that
 review. Findings 13 to 17 come from a second reading of the plan with worked
-cases. Every one held for the plan, and the fix is now part of the
+cases, and finding 18 from the drop analysis of the first signed-off layout under
+the chip's assumed bump feed. Every one held for the plan, and the fix is now part of the
 specification.
 
 A finding is serious when it loses or corrupts a datagram, hangs the block or
@@ -174,3 +175,13 @@ with the run records.
      - An expiry acts only when the record's slot equals the expiring slot,
        and a release clears the bit in the pending row as well.
      - test=expiry
+   * - 18
+     - The chip feeds the block at bumps 50 um apart on each rail, one feed
+       point a bump on the nearest M9 strap. With M8 and M9 straps 1.6 um
+       wide every 21.6 um, each bump's current spreads through a mesh of
+       5.4 ohm a square, and VDD drops 3.62% in the middle of the die, over
+       the 3% limit before the chip's own share.
+     - serious
+     - M8 and M9 straps at the deck's 2 um maximum width, 7.2 um apart for
+       each rail. The sign-off now feeds the grid at the bumps.
+     - runs ir-1 and release-1.0 (drop check with the bump feed)
