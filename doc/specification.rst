@@ -9,7 +9,7 @@ order, to the flow-analysis engine. Contexts that time out or overflow leave as
 drop records on the same egress.
 
 The block is one hardened level, ``catmint_fru``, in ASAP7 with 13 SRAM macros
-and about 56,000 standard cells. It runs on core_clk at 900 MHz (1.111 ns at
+and about 88,000 standard cells. It runs on core_clk at 900 MHz (1.111 ns at
 SS, 0.63 V, 100 C), with a register ring on its own 125 MHz ring_clk. The ports,
 record formats and register behaviour as seen from outside are given in the
 Catmint-FRU interface document.
@@ -32,8 +32,7 @@ Rates and sizes
    * - contexts
      - 256, in 64 buckets of 4 ways, context index = {bucket, way}
    * - hole descriptors a context
-     - HOLES = 6 (6 to 8 accepted; the first synthesis gave about 86,000 cells at 8, so the
-       smallest setting, nearest the planned 50,000, was taken)
+     - HOLES = 6 (6 to 8 accepted, see `Units`_)
    * - payload buffer
      - 128 pages of 256 bytes in eight 256x128 banks (32 KB)
    * - largest datagram
@@ -53,68 +52,141 @@ limit leaves room for a descriptor that waits in D0 for its two-cycle slot.
 Units
 -----
 
+The cell counts are those of the synthesized netlist of the frozen RTL, and the
+plan column gives the estimates that the plan started from.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 44 14 12
+   :widths: 14 13 33 14 8 10 8
 
    * - unit
      - module
      - job
      - macros
-     - est. cells
+     - plan
+     - cells
+     - flops
    * - ingress
      - fru_ingress
      - descriptor skid and queue, fragment checks, payload intake
      -
      - 3,000
+     - 3,660
+     - 1,811
    * - hash
      - fru_hash
      - bucket index and 64-bit signature, one stage
      -
      - 3,000
+     - 430
+     - 70
    * - context unit
      - fru_context
      - lookup, key compare, allocation with in-flight bypass, valid and
        closed flags, expiry, page reservation
      - signature, address pair, context record
      - 9,000
+     - 9,067
+     - 2,484
    * - hole-list engine
      - fru_holes
      - one-cycle trim-and-insert over HOLES descriptors, overlap policy,
        total length, completion and overflow
      - hole list
      - 8,000
+     - 3,133
+     - 419
    * - buffer manager
      - fru_buffer
      - payload aligner, page table, free list and chains, edge merge, bank
        arbiter, job queue, release
      - banks 0 to 7
      - 20,000
+     - 39,934
+     - 7,835
    * - timer wheel
      - fru_timer
      - tick prescaler, insertion row, expiry scan
      - timer wheel
      - 2,500
+     - 4,518
+     - 608
    * - drain unit
      - fru_drain
-     - metadata and record queues, page reads in offset order, egress skid
-       buffer
+     - metadata and record queues, per-bank reorder rows, page reads in
+       offset order, egress skid buffer
      -
      - 6,500
+     - 23,598
+     - 12,039
    * - register ring
      - fru_ring, fru_regs
      - ring node in ring_clk, crossing, configuration and counters in
        core_clk
      -
      - 4,000
+     - 3,181
+     - 815
+   * - clock gates
+     - fru_clock_gate
+     - the ICG cells of every unit
+     -
+     -
+     - 217
+     -
+   * - scan
+     - catmint_fru
+     - buffers that hold scan_out low until the chains are stitched
+     -
+     -
+     - 17
+     -
+   * - reset synchronizers
+     - fru_reset_sync
+     - one for each clock domain
+     -
+     -
+     - 8
+     - 4
+   * - total
+     -
+     -
+     - 13
+     - 56,000
+     - 87,763
+     - 26,085
 
-The estimates add up to about 56,000 cells. The count at first synthesis
-decides HOLES and replaces this column. SRAMs, clock gates and synchronizers sit
-behind wrappers: fru_sram_64x256, fru_sram_256x256 and fru_sram_256x128 around
-the kit's fakeram7_64x256, fakeram7_256x256 and fakeram_256x128, fru_clock_gate
-around ICGx1_ASAP7_75t_L, and fru_sync and fru_reset_sync. Every wrapper gives
-read data in the cycle after the read and only then. Types and constants are in
-the package fru_pkg.
+The statement of work planned about 50,000 cells, and the plan about 56,000.
+The first synthesis (run synth-1) gave 85,732 cells at HOLES = 8. HOLES moves
+the count by only about 2,500, so we took 6, the setting nearest the planned
+size. Nothing was cut or padded to move the count. The frozen RTL gives 87,763
+cells at HOLES = 6, so the planned size is corrected to about 88,000. Most of
+the growth is in the buffer manager, whose page table alone (fru_page_table,
+3,014 flops) is 18,101 cells, and in the drain, whose metadata FIFO and
+per-bank reorder rows hold 12,039 flops. The sustained rates need both, and the
+plan had counted neither in full. Layout adds about 44,000 cells more, mostly
+hold buffers (about 17,400 in front of scan inputs alone in the first layout of
+run route-1), and the routed block has 131,610.
+
+The counts were taken from the netlist that synthesis wrote at commit 646a04d,
+whose RTL is that of the freeze (commit 6e76165), with 87,763 standard cells
+and the 13 SRAMs. The netlist is flat. Registers, clock gates and SRAMs keep
+their RTL path in their instance names (``u_buffer.u_pages.`` for the page
+table, ``u_context.u_holes.`` for the hole-list engine), and are counted by that
+prefix. Every other cell has a generated name. It is counted to the unit of the
+nearest register, SRAM or output port that its output reaches, found by walking
+back from those endpoints one cell at a time. A cell reached from two units at
+the same depth goes to the unit with more paths to it. Logic shared by two units
+therefore lands in one of them, so the split between the hash, the context unit
+and the hole-list engine is good to a few hundred cells. Clock gates are counted
+on their own row, and their enable logic with the unit that they gate. The flops
+become scan flops in layout, which adds no cells.
+
+SRAMs, clock gates and synchronizers sit behind wrappers: fru_sram_64x256,
+fru_sram_256x256 and fru_sram_256x128 around the kit's fakeram7_64x256,
+fakeram7_256x256 and fakeram_256x128, fru_clock_gate around ICGx1_ASAP7_75t_L,
+and fru_sync and fru_reset_sync. Every wrapper gives read data in the cycle
+after the read and only then. Types and constants are in the package fru_pkg.
 
 Context pipeline
 ----------------
@@ -980,13 +1052,40 @@ Area
      -
      - 21,340
 
-Standard cells come to about 8,700 um². We expect 13,000 scan flops at 0.36 um²
-(SDFHx1), which make 4,680, and 43,000 other cells at 0.09 um², which make
-3,870. That is 8,550, and we round it up to allow for clock buffers. At 53%
-utilization the core needs (21,340 + 8,700) / 0.53 = 56,700 um². A 4:1 rectangle
-of that area is 119 x 476 um with the long side north-south. This is the
-starting floorplan. The outline is recomputed from the synthesized area and
-fixed at RTL freeze.
+The plan took the standard cells at about 8,700 um² (13,000 scan flops at
+0.36 um² and 43,000 other cells at 0.09 um²), which gave a starting outline of
+119 x 476 um. The synthesized netlist replaced that estimate. Its 87,763 cells
+take 12,730 um². The flow swaps every one of its 26,085 flops for the scan flop
+of the same drive before placement (SDFHx1 for DFFHQNx1), so the floorplan
+counts each flop at the scan flop's area. That gives 14,632 um² of standard
+cells and, with the macros at 21,338 um², 35,971 um² in all.
+
+At 53% starting utilization the core needs 35,971 / 0.53 = 67,869 um². The core
+is inset by 2.16 um on every side of a 4:1 die, so the die width w satisfies
+(w - 4.32)(4w - 4.32) = 67,869, which gives w = 132.97 um. We round w to a
+multiple of the 0.27 um row height, so that the die height is a whole number of
+rows too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - size (um)
+     - area (um²)
+   * - die
+     - 132.84 x 531.36
+     - 70,586
+   * - core
+     - 128.52 x 527.04
+     - 67,735
+   * - cells and macros at placement
+     -
+     - 35,971 (53.1% of the core)
+
+The outline was fixed at RTL freeze (commit 6e76165), and route-1 placed the
+design at 53.1% of the core. Hold buffers and the clock tree take the routed
+design to 57.9% (run signoff-2).
 
 Regions
 ~~~~~~~
@@ -1003,30 +1102,30 @@ cross a macro only on M5 to M7, which leaves M6 for east-west crossings.
      - x (um)
      - contents
    * - column A
-     - 0 to 33.25
+     - 2.16 to 35.41
      - Mirrored so that pins face east, with a 2 um halo. From north to south
        it holds the timer wheel, signature, address pair, hole list and
        context record (345.6 um of macros), stacked with 0.96 um between
        macros.
    * - centre channel
-     - 35 to 61
+     - 35.41 to 68.20
      - Ingress registers, hash, context unit, the hole-list engine beside the
        hole list macro, buffer manager write side and page table.
    * - column B
-     - 61 to 94.5
+     - 68.20 to 101.64
      - Four bank pairs of 33.4 x 84 um back to back (336 um), split by a
        10.8 um gap between the second and third pair and 0.96 um between
        the others. The west bank of each pair faces the centre channel and
        the east bank the east strip.
    * - east strip
-     - 94.5 to 119
+     - 101.64 to 130.68
      - Drain unit and egress registers beside their pins.
 
 Stacked macros are never abutted. The lowest read-data pin of each macro lies
 48 nm above its bottom edge, and a wire into it from an abutted neighbour
 breaks metal spacing against that neighbour's obstruction. The columns are
-centred north-south, which leaves about 60 um at each end
-across the full width. The south end holds the ring node, the register file and
+centred north-south, which leaves about 89 um at each end across the full
+width. The south end holds the ring node, the register file and
 the scan ports. Half of every row crosses column B on M6, as writes going east
 to the east-facing banks and drain reads coming east from the west-facing
 banks. Ingress pins alongside column A reach the centre over it on M6, and M4
@@ -1058,6 +1157,53 @@ Pins
 
 Power is delivered on M8 and M9, which carry nothing else, with block pins on
 M9. The macros' M4 supply stripes are strapped on M5. Signals use M1 to M7.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - layer
+     - width (um)
+     - pitch for each rail (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the row edges
+   * - M5
+     - 0.12
+     - 5.4 (2.7 over SRAMs)
+     - vertical straps, and the SRAMs' M4 stripes
+   * - M6
+     - 0.288
+     - 10.8
+     - horizontal straps
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical straps
+   * - M8
+     - 2.0
+     - 7.2
+     - horizontal straps
+   * - M9
+     - 2.0
+     - 7.2
+     - vertical straps, the block's supply pins (18 for each rail)
+
+The specification allows 3% of static drop on each rail, with every 256-word
+SRAM at 3 mW and every 64-word SRAM at 1.5 mW, and the chip and the block share
+it. We assume the chip's bumps 50 um apart on each rail, each feeding one point
+of the nearest M9 strap. One bump then carries about 6 mA. M8 and M9 have
+0.401 ohm a square, so with a single 1.6 um strap of each rail every 21.6 um the
+mesh had 5.4 ohm a square for each rail, and the spread of that current from one
+point dropped 3.6% (run ir-1). The deck allows at most 2 um on M8 and M9, so the
+straps are that wide and three to each 21.6 um, which gives 1.4 ohm a square.
+The block then drops 1.33% on its worse rail under the bump feed and leaves the
+chip 1.67% (run ir-1).
 
 Clocking
 ~~~~~~~~
