@@ -140,6 +140,15 @@ handoff: $(HANDOFF_VIEWS)
 pin-order:
 	python3 scripts/pin_order.py --platform $(FLOW_HOME)/platforms/asap7 --out doc/pin_order.csv
 
+# Cells of the synthesized netlist by RTL unit, for the specification's size table
+UNIT_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+.PHONY: unit-cells
+
+unit-cells: $(SYNTH_NETLIST)
+	python3 scripts/unit_cells.py --netlist $(SYNTH_NETLIST) --lef $(UNIT_LEFS)
+
 # Full sign-off, outside CI
 # The layout from the committed files to GDS, the sign-off command on it, then our own checks of the
 # routed design and the hand-off views. The sign-off command's verdict decides; the own checks are
