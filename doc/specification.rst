@@ -168,7 +168,8 @@ plan had counted neither in full. Layout adds about 44,000 cells more, mostly
 hold buffers (about 17,400 in front of scan inputs alone in the first layout of
 run route-1), and the routed block has 131,610.
 
-The counts were taken from the netlist that synthesis wrote at commit 646a04d,
+The counts come from ``make unit-cells`` (scripts/unit_cells.py) on the netlist that
+synthesis wrote at commit 646a04d,
 whose RTL is that of the freeze (commit 6e76165), with 87,763 standard cells
 and the 13 SRAMs. The netlist is flat. Registers, clock gates and SRAMs keep
 their RTL path in their instance names (``u_buffer.u_pages.`` for the page
