@@ -112,3 +112,23 @@ whole run (signoff-2), and the record check of every later run holds that run's 
      - 0 (deck, 152 of 756 windows)
      - 131,610
      - 17,600
+   * - `ir-1 <ir-1.rst>`_
+     - 6322a55
+     - drop analysis of layouts 6 and 7 under the pin and the bump feed; GDS of layout 7
+     - +15.3 (flow's ECO report)
+     - 0.00
+     - +11.1 (FF, flow)
+     - n/a
+     - 0 (router)
+     - 132,053
+     - n/a
+   * - `signoff-4 <signoff-4.rst>`_
+     - 6322a55
+     - whole sign-off of layout 7 with --release, SIGNOFF PASS
+     - +28.1
+     - 0.00
+     - +9.7 (FF)
+     - n/a
+     - 0 (deck, 152 of 756 windows)
+     - 132,053
+     - 17,637
