@@ -153,11 +153,13 @@ unit-cells: $(SYNTH_NETLIST)
 # The layout from the committed files to GDS, the sign-off command on it, then our own checks of the
 # routed design and the hand-off views. The sign-off command's verdict decides; the own checks are
 # counted after it.
+# SIGNOFF_FLAGS=--release applies the release bars, with which nothing may be open.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff: $(PNR_FINAL)/catmint_fru.def
 	@python3 scripts/run_checks.py \
-	  "signoff=signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/signoff.log 2>&1; status=\$$?; cat build/signoff.log; \
+	  "signoff=signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; status=\$$?; cat build/signoff.log; \
 	    test \$$status -eq 0 && tail -n 1 build/signoff.log | grep -q 'SIGNOFF PASS'" \
 	  "scan-shift=$(MAKE) --no-print-directory scan-shift" \
 	  "scan-shift-fail=$(MAKE) --no-print-directory scan-shift-fail" \
