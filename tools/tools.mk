@@ -17,6 +17,7 @@ SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/catmint_fru.v
 
 -include tools/pnr.mk
+-include tools/mutant_proofs.mk
 
 # Simulation of a bench: $(call SIM_RUN,TOP) FILES... compiles and runs in one go, in four states,
 # and exits non-zero on an error or a failed assertion.
