@@ -109,6 +109,20 @@ scan-shift-fail:
 equiv-placed: $(PNR_DEF)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_BUILD)/catmint_fru.placed.v EQUIV_NAME=placed
 
+# Equivalence proofs of the surviving mutants, outside CI. The -fail run must fail, on a mutant
+# that changes the ingress payload port. mutant-lemma is the formal check that stands in for the
+# proof of survivor 16.
+.PHONY: mutant-proofs mutant-proofs-fail mutant-lemma
+
+mutant-proofs:
+	$(MUTANT_PROOF) $(MUTANT_PATCHES)
+
+mutant-proofs-fail:
+	$(MUTANT_PROOF) --expect different $(MUTANT_BAD_PATCH)
+
+mutant-lemma:
+	sby -f -d build/mutants/init_done_lemma tests/mutants/init_done_lemma.sby
+
 # Hand-off
 # The manifest gives each view's size, checksum and origin. HANDOFF_RUN names the run in runs/
 # that made the layout; by default the commit whose flow made it.

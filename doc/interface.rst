@@ -361,8 +361,9 @@ The descriptor and payload ports are independent valid/ready ports. Once the
 parser raises in_desc_valid it must keep it high, and keep every in_desc_*
 field unchanged, until the cycle in which in_desc_ready is also high. The same
 holds for in_pay_valid, in_pay_data and in_pay_last. The block may raise ready
-with valid low, and may lower ready without a transfer. The parser must not wait
-for ready before raising valid.
+with valid low. It may lower in_desc_ready without a transfer, while in_pay_ready
+follows the rules in `Payload flow control`_. The parser must not wait for ready
+before raising valid.
 
 The block takes at most one descriptor every 2 cycles over any long stretch. It
 can take two in consecutive cycles into its input queue. It takes at most one
@@ -388,6 +389,33 @@ still untaken, and it must never hold a descriptor back until earlier payload
 has been taken. The block never takes a descriptor while 12 taken descriptors
 still have payload outstanding, so a parser whose descriptors can run 12
 fragments ahead of its payload never deadlocks.
+
+Payload flow control
+~~~~~~~~~~~~~~~~~~~~
+
+The payload port holds up to two beats that the buffer manager has not yet
+taken. in_pay_ready comes from a flop. It is high in a cycle when the port holds
+fewer than two beats and a taken descriptor still owes beats. Three rules
+follow:
+
+* Outside reset, in_pay_ready falls only in the cycle after a beat is taken,
+  because that beat filled the second place or was the last one owed.
+* When the buffer manager stops taking beats, the port goes on taking them
+  until it holds two. From an empty port that is two beats. In a steady stream
+  the port already holds one beat, so it takes one more. in_pay_ready is low
+  from the cycle after the beat that fills the second place.
+* When the buffer manager takes a held beat again, in_pay_ready is high in the
+  next cycle, and the port then takes a beat every cycle for as long as the
+  buffer manager does.
+
+The buffer manager takes no beat of a fragment before the fragment has passed
+the context pipeline, so the first two beats of a fragment can be taken ahead of
+it. For example, take a block that is otherwise idle and a four-beat fragment
+whose descriptor is taken in cycle n, with its payload offered from then on.
+in_pay_ready is high in cycles n+2 and n+3, and the first two beats are taken
+there. in_pay_ready is low from n+4 until the fragment has passed the pipeline,
+and the last two beats are taken in the first two cycles after it rises again.
+A fragment of one or two beats is taken whole by cycle n+3.
 
 Checks at ingress
 ~~~~~~~~~~~~~~~~~

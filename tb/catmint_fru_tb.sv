@@ -442,6 +442,29 @@ module catmint_fru_tb;
     return desc_queue.size() == 0 && pay_queue.size() == 0 && !desc_offering && !pay_offering;
   endfunction
 
+  // Payload ready
+  // in_pay_ready may only fall in the cycle after a beat was taken. Edges within four of a low
+  // core_rst_n pin are left out, because the reset lowers it on its own.
+  bit pay_ready_before = 1'b0;
+  bit pay_taken_before = 1'b0;
+  int core_pin_high_edges = 0;
+  bit pay_fall_reported = 1'b0;
+
+  function automatic void check_payload_ready();
+    if (!core_rst_n) begin
+      core_pin_high_edges = 0;
+    end else if (core_pin_high_edges < SYNC_EDGES + 2) begin
+      core_pin_high_edges++;
+    end
+    if (pay_ready_before && !in_pay_ready && !pay_taken_before && !core_blocked &&
+        core_pin_high_edges >= SYNC_EDGES + 2 && !pay_fall_reported) begin
+      error("ingress: in_pay_ready fell with no beat taken in the cycle before");
+      pay_fall_reported = 1'b1;
+    end
+    pay_ready_before = in_pay_ready;
+    pay_taken_before = in_pay_valid && in_pay_ready;
+  endfunction
+
   //--------------------------------------------------------------------------
   // Egress monitor
   //--------------------------------------------------------------------------
@@ -798,6 +821,7 @@ module catmint_fru_tb;
     core_cycle <= core_cycle + 1;
     track_core_reset();
     check_reset_ports();
+    check_payload_ready();
     monitor_egress();
 
     // Beats first, so that a beat and a descriptor taken on one edge count as the parser
@@ -2076,6 +2100,65 @@ module catmint_fru_tb;
 
   endtask
 
+  // Fragments on an idle block, with the payload offered together with the descriptor. The port
+  // takes the first two beats while the fragment is still in the context pipeline, then lowers
+  // in_pay_ready until the buffer manager takes them. The other beats follow one a cycle.
+  task automatic run_payload_ahead();
+    begin_scenario("ingress: two payload beats ahead of the pipeline");
+    start_book(scenario);
+    ready_mode = "high";
+    for (int round = 0; round < 12; round++) begin
+      int beats = 1 + round % 6;
+      Datagram datagram = make_datagram(32 * beats, 1, EXPECT_DATAGRAM, pick_bucket(),
+                                        "payload ahead");
+      int waited = 0;
+      int desc_cycle = -1;
+      int beat_cycles[$];
+      bit ready_at[int];
+
+      settle(scenario, 4000);
+      repeat (round % 2) @(posedge core_clk);
+      offer_fragment(datagram, 0);
+      while (beat_cycles.size() < beats && waited < 400 && !finished) begin
+        @(posedge core_clk);
+        waited++;
+        ready_at[waited] = in_pay_ready;
+        if (in_desc_valid && in_desc_ready) begin
+          desc_cycle = waited;
+        end
+        if (in_pay_valid && in_pay_ready) begin
+          beat_cycles.push_back(waited);
+        end
+      end
+
+      if (desc_cycle < 0 || beat_cycles.size() < beats) begin
+        error($sformatf("payload ahead: %0d of %0d beats taken in %0d cycles", beat_cycles.size(),
+                        beats, waited));
+        continue;
+      end
+      if (beat_cycles[0] != desc_cycle + 2) begin
+        error($sformatf("payload ahead: first beat taken %0d cycles after its descriptor, not 2",
+                        beat_cycles[0] - desc_cycle));
+      end
+      if (beats >= 2 && beat_cycles[1] != desc_cycle + 3) begin
+        error($sformatf("payload ahead: second beat taken %0d cycles after its descriptor, not 3",
+                        beat_cycles[1] - desc_cycle));
+      end
+      if (beats > 2) begin
+        if (ready_at[desc_cycle + 4]) begin
+          error("payload ahead: in_pay_ready still high after two beats held");
+        end
+        for (int b = 3; b < beats; b++) begin
+          if (beat_cycles[b] != beat_cycles[b - 1] + 1) begin
+            error($sformatf("payload ahead: beat %0d of %0d taken %0d cycles after the one before",
+                            b, beats, beat_cycles[b] - beat_cycles[b - 1]));
+          end
+        end
+      end
+    end
+    settle(scenario, 4000);
+  endtask
+
   task automatic run_backpressure();
     int stalled = 0;
     int longest_stall = 0;
@@ -2166,6 +2249,8 @@ module catmint_fru_tb;
     ready_mode = "bursty";
     stream(150, 16, 8, 600, 6, 0, 0, "bursty ready");
     settle(scenario, 60000);
+
+    run_payload_ahead();
 
     counters_clean();
     check_counters("backpressure", "generated traffic");
