@@ -189,6 +189,64 @@ check-routed: $(PNR_FINAL)/catmint_fru.def
 	  --config flow/config.mk --chains $(PNR_FINAL)/catmint_fru.scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
 	python3 scripts/bump_sources.py --def $(PNR_FINAL)/catmint_fru.def --out signoff/catmint_fru.bumps.toml --check
 
+# Worst paths and hold buffers of the routed layout
+# One timing session for each mode and corner, on the parasitics that the sign-off timing check
+# extracts. Setup is read at SS and hold at FF. make -j 4 runs the four sessions side by side,
+# one thread each. These targets read the layout in PATHS_LAYOUT as it stands and never rebuild
+# it, so a kept copy of a signed-off layout can be named there. Nothing here depends on the DEF,
+# so build/paths and build/signoff/paths must be removed when the layout changes. The scripts
+# refuse outputs that were made from another layout.
+PATHS_LAYOUT ?= $(PNR_FINAL)
+PATHS_BUILD = build/paths
+PATHS_SIGNOFF = build/signoff/paths
+PATHS_KIT = $(FLOW_HOME)/platforms/asap7
+PATHS_LEFS = $(PATHS_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL SRAM,$(PATHS_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeram_256x128,$(PATHS_KIT)/lef/$(macro).lef)
+PATHS_LIBERTY = $(PATHS_BUILD)/liberty
+PATHS_SEQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,$(PATHS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+paths_libs = $(foreach lib,$(call CORNER_LIBS,$(1)),$(if $(findstring _SEQ_,$(lib)),$(PATHS_LIBERTY)/$(notdir $(lib)),$(lib)))
+PATHS_SESSIONS = $(addprefix $(PATHS_BUILD)/,func_SS.summary shift_SS.summary func_FF.summary shift_FF.summary)
+HOLD_BUFFERS = python3 scripts/hold_buffers.py --def $(PATHS_LAYOUT)/catmint_fru.def $(addprefix --lef ,$(PATHS_LEFS)) \
+  --out $(PATHS_BUILD)
+
+.PHONY: worst-paths hold-buffers
+
+$(PATHS_SIGNOFF)/report.json $(PATHS_SIGNOFF)/parasitics/SS.spef $(PATHS_SIGNOFF)/parasitics/FF.spef &:
+	test -s $(PATHS_LAYOUT)/catmint_fru.def
+	signoff run $(SIGNOFF_CONFIG) --only slack -v -j 4 -D layout=$(PATHS_LAYOUT) --out $(PATHS_SIGNOFF)
+
+# The kit's clock gates pass the falling clock edge from CLK to GCLK under a when condition on
+# ENA and SE. With the kit's own view, the flops behind a gate had no clock in the shift session,
+# so most scan inputs had no hold check at FF. We read a copy without that condition, as the
+# sign-off timing check does.
+$(PATHS_LIBERTY)/%.lib: $(PATHS_KIT)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /combinational_fall/ { previous = $$0; next } \
+	  { previous = $$0; print }' $< > $@
+
+$(PATHS_BUILD)/hold_sample.txt: scripts/hold_buffers.py
+	$(HOLD_BUFFERS)
+
+# The hold buffer sample is reported in the FF sessions only.
+$(PATHS_BUILD)/%.summary: scripts/worst_paths.tcl $(PATHS_SIGNOFF)/parasitics/SS.spef \
+  $(PATHS_SIGNOFF)/parasitics/FF.spef $(PATHS_BUILD)/hold_sample.txt constraints/catmint_fru.func.sdc \
+  constraints/catmint_fru.shift.sdc $(PATHS_SEQ_LIBS)
+	mode=$(word 1,$(subst _, ,$*)) corner=$(word 2,$(subst _, ,$*)) && \
+	FRU_MODE=$$mode FRU_CORNER=$$corner FRU_OUT=$(PATHS_BUILD) FRU_LEFS="$(PATHS_LEFS)" \
+	  FRU_LIBS="$(call paths_libs,$(word 2,$(subst _, ,$*)))" FRU_NETLIST=$(PATHS_LAYOUT)/catmint_fru.v \
+	  FRU_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef FRU_SDC=constraints/catmint_fru.$$mode.sdc \
+	  FRU_SAMPLE=$(if $(findstring _FF,$*),$(PATHS_BUILD)/hold_sample.txt) \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/worst_paths.tcl > $(PATHS_BUILD)/$*.log 2>&1 || \
+	  { tail -n 20 $(PATHS_BUILD)/$*.log; rm -f $@; exit 1; }
+
+worst-paths: $(PATHS_SESSIONS) $(PATHS_SIGNOFF)/report.json
+	python3 scripts/worst_paths.py --dir $(PATHS_BUILD) --signoff $(PATHS_SIGNOFF)/report.json \
+	  --def $(PATHS_LAYOUT)/catmint_fru.def
+
+hold-buffers: $(PATHS_BUILD)/func_FF.summary $(PATHS_BUILD)/shift_FF.summary
+	$(HOLD_BUFFERS) --paths $(PATHS_BUILD)/func_FF.sample.json --paths $(PATHS_BUILD)/shift_FF.sample.json
+
 clean:
 	rm -rf build/*
 
