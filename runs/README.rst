@@ -132,3 +132,33 @@ whole run (signoff-2), and the record check of every later run holds that run's 
      - 0 (deck, 152 of 756 windows)
      - 132,053
      - 17,637
+   * - `mutants-1 <mutants-1.rst>`_
+     - 7fefa30
+     - proofs of the surviving mutants, payload flow-control test; front end
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `paths-1 <paths-1.rst>`_
+     - 632859e
+     - worst paths and hold buffers of layout 7
+     - +28.1
+     - 0.00
+     - +9.7 (FF)
+     - n/a
+     - n/a
+     - 132,053
+     - 17,637
+   * - `ci-1 <ci-1.rst>`_
+     - 7fefa30
+     - .ci/run from a clean checkout, 709 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
