@@ -165,8 +165,8 @@ the growth is in the buffer manager, whose page table alone (fru_page_table,
 3,014 flops) is 18,101 cells, and in the drain, whose metadata FIFO and
 per-bank reorder rows hold 12,039 flops. The sustained rates need both, and the
 plan had counted neither in full. Layout adds about 44,000 cells more, mostly
-hold buffers (about 17,400 in front of scan inputs alone in the first layout of
-run route-1), and the routed block has 131,610.
+hold buffers (26,983 in layout 7, of which 22,180 sit on scan links, run
+paths-1), and the routed block has 132,053.
 
 The counts come from ``make unit-cells`` (scripts/unit_cells.py) on the netlist that
 synthesis wrote at commit 646a04d,
@@ -1086,7 +1086,7 @@ rows too.
 
 The outline was fixed at RTL freeze (commit 6e76165), and route-1 placed the
 design at 53.1% of the core. Hold buffers and the clock tree take the routed
-design to 57.9% (run signoff-2).
+design to 57.9% (runs signoff-2 and signoff-4).
 
 Regions
 ~~~~~~~
@@ -1212,9 +1212,10 @@ Clocking
 core_clk enters at mid-height on the west edge, close to the centre of the
 register load, and ring_clk on the south edge next to the ring node. Wide
 register groups loaded under one enable (queue entries, the page table) are
-gated through fru_clock_gate. The macros are clocked slightly ahead of the
-flops that drive them. This spends input setup slack, which is plentiful, to
-save hold buffers on about 2,300 macro input pins with a 50 ps hold time.
+gated through fru_clock_gate. The macros sit on the common core_clk tree with
+the flops. Clocking them a little early would save hold buffers at their 50 ps
+hold time, but those are about a tenth of the hold buffers in layout (355 of
+26,983 in layout 7, run paths-1), so the tree was left balanced (run route-1).
 
 Budgets
 -------
