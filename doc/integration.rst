@@ -4,9 +4,302 @@ Catmint-FRU integration notes
 ``catmint_fru`` is one hardened block in ASAP7, 132.84 x 531.36 um, that sits between the
 header parser on its west edge and the flow-analysis engine on its east edge, with the
 register ring on its south edge. It runs on core_clk at 900 MHz and on the ring's own
-125 MHz ring_clk, and holds 13 SRAM macros. ``make signoff`` from a clean checkout
-passed (run signoff-3) on layout 6 of run route-1, and these notes describe that layout.
+125 MHz ring_clk, and holds 13 SRAM macros. The release sign-off
+passed on layout 7 (runs signoff-4 and release-1.0), and these notes describe that layout.
 What the ports do is in the Catmint-FRU interface document.
+
+.. image:: images/catmint_fru_floorplan.png
+   :width: 150
+   :alt: floorplan of layout 7, SRAMs by role
+
+The picture shows layout 7 with north up: column A of context, hole-list and timer
+memories on the west, the eight payload banks in column B, the standard-cell area in
+green and the M8 and M9 supply straps in grey.
+
+Placement and neighbours
+------------------------
+
+The die has its origin at 0 0 and was fixed at RTL freeze. The core is inset by 2.16 um
+on every side. The abstract declares no symmetry, so the block is placed in orientation
+N only. Any flip would also put the ingress or egress pins on the wrong side, or reverse
+their order against the neighbour.
+
+======= ====================== =============== ============================================ ======
+Edge    Neighbour              Layers          Ports                                        Pins
+======= ====================== =============== ============================================ ======
+west    header parser          M6 526, M4 99   in_desc_*, in_pay_*, core_clk, core_rst_n    625
+east    flow-analysis engine   M4 309, M6 308  out_*                                        617
+south   register ring, tester  M5 135          ring_*, scan_*, ring_clk, ring_rst_n         135
+north   any                                    none                                         0
+======= ====================== =============== ============================================ ======
+
+Every output is timed with 4 fF of load, which is one BUFx4 input and about 20 um of
+wire, so the parser, the engine and the ring nodes must abut the block or sit within
+about that distance of their pins. The abstract blocks M1 to M8 and the device layers
+over the whole die. M9 carries nothing but the supply straps, which are the supply pins,
+so its blockage is taken out of the abstract to let the chip grid reach them.
+
+Pins
+----
+
+Every signal pin sits on the die edge, 0.3 um long, centred on a routing track of its
+layer (0.024 um wide on M4 and M5, 0.032 um on M6), and at least 0.12 um clear of the
+supply straps of the same layer. Adjacent pins of one layer are at least two tracks
+apart.
+
+The pin order is committed as ``doc/pin_order.csv``, one line for each of the 1,377
+signal pins, with these columns:
+
+============ ===============================================================================
+Column       Contents
+============ ===============================================================================
+edge         west, east or south
+order        1 to N along the edge, south to north on the west and east edges, west to east
+             on the south edge
+pin          port bit
+layer        M4, M5 or M6
+position_um  centre of the pin along the edge (y on the west and east edges, x on the
+             south edge)
+pitch_um     distance from the pin before it on the same edge
+============ ===============================================================================
+
+The table is generated from the floorplan code alone, without a layout, by
+``make pin-order``. ``make handoff`` compares the pin order of the built layout with it and
+fails if any pin differs in edge, order, layer or position (by more than 0.5 nm). For
+layout 7 all 1,377 pins agree. The groups along each edge are:
+
+===== ========== ============================================== ================== ====== ==========
+Edge  Order      Ports, in order                                Position (um)      Layers Pitch (um)
+===== ========== ============================================== ================== ====== ==========
+west  1 to 256   in_pay_data[255] down to in_pay_data[0]        5.648 to 260.176   M6, M4 about 1.0
+west  257 to 261 in_pay_last, in_pay_ready, in_pay_valid,       261.200 to 265.680 M6     0.6 to 1.5
+                 core_rst_n, core_clk
+west  262 to 625 in_desc_valid, in_desc_ready, then port, ipv6, 267.024 to 525.840 M6, M4 about 0.70
+                 more, offset, length, proto, ident, time, src
+                 and dst, each from bit 0 up
+east  1 to 256   out_data[255] down to out_data[0]              5.648 to 255.372   M4, M6 about 0.98
+east  257 to 266 out_empty[4] down to out_empty[0], out_drop,   256.336 to 265.164 M4, M6 about 1.0
+                 out_last, out_first, out_ready, out_valid
+east  267 to 617 out_meta_dst, src, time, ident, length, proto, 266.028 to 525.852 M4, M6 about 0.74
+                 port, ipv6 and reason, each from bit 0 up
+south 1 to 35    scan_en, then scan_in[k] and scan_out[k] for   6.012 to 64.572    M5     about 1.73
+                 k = 0 to 16
+south 36 to 135  ring_rst_n, ring_clk, ring_in_valid,           67.740 to 127.356  M5     about 0.58
+                 ring_in_data[0] up, ring_out_valid,
+                 ring_out_data[0] up
+===== ========== ============================================== ================== ====== ==========
+
+On the west edge column A of the SRAMs lies behind the edge between y = 91 and 440 um
+and blocks M4 there, so west M4 pins exist only below 86.6 um and above 443.8 um. Between
+them every west pin is on M6. The east edge alternates M4 and M6 over its whole length.
+core_clk is at y = 265.680 um (M6) and ring_clk at x = 68.316 um (M5).
+
+Clocks
+------
+
+========= ============================= ======== ======== =========================
+Clock     Pin                           func     shift    Uncertainty (setup, hold)
+========= ============================= ======== ======== =========================
+core_clk  west, M6, y = 265.680 um      1.111 ns 10 ns    30 ps, 8 ps
+ring_clk  south, M5, x = 68.316 um      8 ns     10 ns    250 ps, 8 ps
+========= ============================= ======== ======== =========================
+
+The two clocks are asynchronous and cross only inside the block, so the chip needs no
+phase relation between them. The SRAMs sit on the common core_clk tree.
+
+The insertion delays below are the arrivals of the rising edge from the clock pin, with
+the extracted parasitics of layout 7 and the 5% derate of the constraints (late arrivals
+with the late derate, early ones with the early derate). They come from
+``make clock-report`` on layout 7 (run signoff-4's layout), one corner a session. The skew is the spread
+of the late arrivals.
+
+======================== ====== ============== ========= ========= ==============
+Registers                Corner Late (ps)      Mean (ps) Skew (ps) Early (ps)
+======================== ====== ============== ========= ========= ==============
+core_clk, all 25,946     SS     271.8 to 313.6 291.4     41.9      234.8 to 276.6
+core_clk, all 25,946     FF     163.2 to 219.5 188.8     56.3      144.3 to 192.5
+core_clk, 1,914 at ports SS     273.6 to 305.2 289.5     31.6      240.1 to 267.2
+core_clk, 1,914 at ports FF     163.2 to 205.7 190.8     42.5      144.3 to 178.3
+core_clk, the 13 SRAMs   SS     285.6 to 313.6 293.9     28.0      245.6 to 276.6
+core_clk, the 13 SRAMs   FF     171.5 to 194.3 185.1     22.7      151.1 to 171.9
+ring_clk, all 152        SS     65.4 to 66.8   66.2      1.4       55.7 to 56.8
+ring_clk, all 152        FF     39.7 to 41.3   40.5      1.5       34.3 to 35.5
+======================== ====== ============== ========= ========= ==============
+
+Sign-off, which takes the arrivals without the derate, measured the core_clk latency at
+271.0 ps at SS and 177.5 ps at FF, with a skew of 50.6 ps and a port skew of 21.1 ps at SS
+(run signoff-4).
+
+Every port budget counts from the mean clock arrival at our port registers, not from the
+clock pin. The top must therefore clock the parser's and the engine's boundary registers
+about 290 ps (SS) or 191 ps (FF) after core_clk reaches our pin, and the ring nodes next
+to us about 66 ps (SS) or 41 ps (FF) after ring_clk does. Any difference comes out of the
+neighbours' budgets (see `Port budgets`_).
+
+Resets
+------
+
+Both resets are asynchronous active-low inputs. Each is synchronized by two flops in its
+own domain and then acts as a synchronous reset, so its clock must run while it is low.
+A transfer in the two cycles after a pin falls can still be taken, and is then lost. The
+pins have no port budget, only a bound of 1,111 ps from the pin to the first synchronizer
+flop.
+
+=========== ================= ================================================================
+Reset       Minimum low       Effect when asserted alone
+=========== ================= ================================================================
+core_rst_n  32 core_clk       Clears every context, page, queue and counter and returns the
+                              registers to their reset values. in_desc_ready, in_pay_ready
+                              and out_valid stay low through the reset and the 64-cycle clear
+                              of the signature and timer SRAMs. Ring requests get retry, and
+                              the ring keeps forwarding flits.
+ring_rst_n  4 ring_clk        ring_out_valid is low and ring_in is ignored. Core traffic
+                              carries on. A request in progress gets no response.
+=========== ================= ================================================================
+
+The 32 core_clk cycles cover the synchronizer and are longer than 4 ring_clk cycles, so
+the ring side sees the core reset even without the clear that follows. The 4 ring_clk
+cycles cover the synchronizer and two more cycles in which the core side sees the
+request fall and lowers its acknowledgement.
+
+After core_rst_n rises, in_desc_ready rises after at least 64 and at most 80 core_clk
+cycles, and in_pay_ready stays low until the first descriptor has been taken. As the
+Catmint-FRU specification says in section Clocks, resets and modes, core_rst_n must also
+reset the parser and the flow-analysis engine, so that no payload or half record is left
+over from before the reset. After a ring reset the ring master must send again every
+request that had no response.
+
+Scan
+----
+
+Scan is full, with SDFH flops, 26,085 in all, in 17 chains:
+
+=========== ========= ===================== ======================================
+Chains      Clock     Flops                 Ports
+=========== ========= ===================== ======================================
+0 to 15     core_clk  1,620 or 1,621 each   scan_in[15:0], scan_out[15:0]
+16          ring_clk  152                   scan_in[16], scan_out[16]
+=========== ========= ===================== ======================================
+
+Chains 0, 5 and 10 hold 1,620 flops and the other core_clk chains 1,621. The chains are
+stitched by location after the first global placement. Each chain takes a strip of the
+core and runs north along its west half and back south along its east half, so both
+ends lie near the scan pins on the south edge. No chain starts or ends on the first flop
+of a synchronizer.
+
+Each stage takes its scan input from the previous flop's QN, so the data is inverted once
+for every flop it passes. A bit shifted into chain k leaves scan_out[k] after as many
+shift cycles as the chain has flops, inverted when that number is odd (chains of 1,621
+flops) and unchanged when it is even. The chain list is ``catmint_fru.scan_chains.txt``
+beside the routed netlist, written when the chains are stitched. It gives chain, clock,
+position from scan_in and flop name, one flop a line, and must be sent with the views.
+
+Each chain stays inside one clock domain, so no scan path crosses between clocks and no
+lockup latch is needed. Within a domain every scan link is a flop-to-flop path on one
+clock tree, timed for hold in the shift mode like any other path (worst shift hold slack
++10.7 ps at FF, run signoff-4).
+
+The shift protocol:
+
+#. Keep core_rst_n and ring_rst_n high, and run core_clk and ring_clk at 100 MHz. The
+   two clocks need no phase relation.
+#. Raise scan_en and hold it high for the whole shift. It selects the scan input of every
+   flop and also drives the test enable of every clock gate, so gated flops shift too.
+#. Change scan_in[k] and sample scan_out[k] away from the rising edge of the chain's own
+   clock (the shift simulation does both on the falling edge). Shift was timed with 4.0 ns outside the block at every scan pin, counted from
+   the mean clock arrival at the port registers, which covers the 3.0 ns of the interface
+   document.
+#. Lower scan_en before any functional cycle. In the functional mode scan_en must be tied
+   low.
+
+scan_en reaches 26,302 enable pins (the 26,085 flops and the 217 clock gates) through a
+buffer tree in three levels, built by location when the chains are stitched and repaired
+for slew and load after the clock tree and after global routing. scan_en is held
+constant in both modes, so no mode times it. Timed on layout 7's routed netlist and SPEF
+with OpenSTA, without derate (scripts/scan_en_delay.tcl), scan_en reaches the test enables
+of the clock gates, its tightest endpoints, 0.94 ns after the pin at SS and 0.48 ns at FF. One shift cycle between a change of scan_en and the next clock
+edge is therefore ample.
+
+A shift simulation of the routed netlist passed through all 17 chains (runs signoff-3 and
+release-1.0). Of the test modes only shift has constraints, so capture is not timed, and
+the project holds no test patterns.
+
+Power
+-----
+
+The grid has rails on M1 and M2 and straps on M5 to M9, of which M8 and M9 carry power
+only. The SRAMs' M4 supply stripes are strapped on M5. The supply pins are the M9 straps,
+18 for VDD and 18 for VSS, each 2.0 um wide and running north-south over the core at a
+pitch of 7.2 um for each rail. VDD centres lie at x = 7.76 + 7.2k um and VSS centres at
+x = 4.16 + 7.2k um, for k = 0 to 17. The chip grid must connect to all 36.
+
+The specification's limit is 3% static IR drop per rail, with every 256-word SRAM taken
+at 3 mW and every 64-word SRAM at 1.5 mW (36 mW for the 13 macros). The drop from the
+chip's supply down to our M9 pins and the drop inside the block add, so the 3% is shared
+between the chip and the block.
+
+We assume the chip's bumps on a 50 um grid for each rail over the block: VDD at
+(25 + 50i, 25 + 50j) um and VSS at (50i, 50j) um in the block's coordinates, 33 of each.
+Each bump feeds one point, 1.6 um square, of the nearest M9 strap of its rail. The sign-off
+drop check uses exactly these points (signoff/catmint_fru.bumps.toml, written from the
+routed DEF by scripts/bump_sources.py). A chip whose bumps are denser, or whose bump pads
+reach more than one strap, will see less drop in the block.
+
+=========================== ============================================= ====================
+Analysis of layout 7        Feed                                          Drop, VDD / VSS
+=========================== ============================================= ====================
+sign-off drop check         one point a bump, bumps 50 um apart           1.19% / 1.33%
+(run ir-1)                  on each rail (the assumption above)           (8.3 / 9.3 mV)
+sign-off drop check         ideal supplies over the 36 M9 pin straps      0.79% / 0.94%
+(run ir-1)                                                                (5.6 / 6.6 mV)
+=========================== ============================================= ====================
+
+Under the bump feed the block takes 1.33% of the supply on its worse rail, which leaves
+the chip 1.67% between its supply and our M9 straps. If the chip's bumps lie elsewhere,
+the block's drop must be analysed again with those points (scripts/bump_sources.py takes
+the pitch). The flow's own drop analysis uses its tool's default feed and is not a figure
+for the chip (run ir-1).
+
+Sign-off put the workload power at TT at 98.6 mW, of which about 72 mW is in the SRAMs (their
+Liberty power and the stated macro power, run ir-1).
+
+Port budgets
+------------
+
+================= =========== ============= ======================================================
+Ports             Clock       Outside (max) What the neighbour must meet
+================= =========== ============= ======================================================
+in_* inputs       core_clk    450 ps        parser data at our pin by 450 ps after the edge
+in_*_ready        core_clk    450 ps        parser wire, logic and setup within 450 ps
+out_* outputs     core_clk    500 ps        engine wire and setup within 500 ps
+out_ready         core_clk    500 ps        engine ready at our pin by 500 ps after the edge
+ring_in_*         ring_clk    3.6 ns        upstream node data at our pin by 3.6 ns after the edge
+ring_out_*        ring_clk    4.0 ns        downstream wire and setup within 4.0 ns
+scan_in, scan_out chain's own 4.0 ns        tester side of each scan pin, in shift mode only
+================= =========== ============= ======================================================
+
+Every minimum delay outside is 0 ps, and the times count from the mean clock arrival at
+our port registers (see `Clocks`_). Inputs are assumed driven by a BUFx4_ASAP7_75t_R.
+Every output comes straight from a flop, in_desc_ready and in_pay_ready do not depend on
+the valid inputs in the same cycle, and out_ready reaches only a flop.
+
+Hold is where the top has least room. Our worst hold slack is +9.7 ps at FF in the
+functional mode and +10.7 ps in shift, after the 8 ps hold uncertainty (run signoff-4),
+and the input ports assume that the parser's data can change right at the mean clock
+arrival. The neighbours' clock-to-output and wire delay count in our favour, but any early
+skew of their clocks against our port registers must be covered at the top. We suggest
+the top keep at least the 8 ps uncertainty on every path that crosses the boundary.
+
+Parser and engine
+-----------------
+
+The parser must let descriptors run ahead of their payload by up to 12 fragments
+(JOB_DEPTH + 4). It must be able to offer a new descriptor while the payload of 12
+earlier descriptors is still untaken, and must never hold a descriptor back until earlier
+payload has gone. We never take a payload beat before its descriptor. The parser must
+also zero the address and identification bits that an IPv4 fragment does not use. The
+engine may change out_ready at any time, and out_* stay unchanged while out_valid waits.
+The full rules are in the Catmint-FRU interface document, sections Ingress and Egress.
 
 Hand-off views
 --------------
@@ -26,232 +319,57 @@ catmint_fru.lef        abstract, written in the SS session
 catmint_fru_ss.lib     timing model at SS (0.63 V, 100 C), functional mode
 catmint_fru_ff.lib     timing model at FF (0.77 V, 0 C), functional mode
 catmint_fru.v          netlist without taps, fillers and decaps, written in the SS session
-catmint_fru.spef       parasitics of the final stage, read for both corners
+catmint_fru_ss.spef    parasitics of the final stage, under the SS name
+catmint_fru_ff.spef    the same parasitics under the FF name, since the kit has one set
+                       of RC rules for both corners
 catmint_fru.sdc        the functional constraints as the SS session resolved them
-catmint_fru.pin_order  edge, rank along the edge, layer and centre of every signal pin
+catmint_fru.pin_order  edge, order along the edge, layer and centre of every signal pin,
+                       read from the layout
 manifest.tsv           size, sha256 and origin of each file above
 ====================== ===================================================================
 
 The first line of the manifest names the database that the views came from, with its
 time and checksum. Views count as the signed-off block only when that database is
-layout 6 of route-1, so any set made from another database must be made again before it
-is sent. At the end ``make handoff`` checks the views against each other and against the
-routed DEF (outline, pins and layers, FF delays below SS, pin order).
+layout 7 (sha256 beginning df366c24, runs signoff-4 and release-1.0), so any set made from another database
+must be made again before it is sent. At the end ``make handoff`` checks the views
+against each other, against the routed DEF (outline, pins and layers, FF delays below
+SS) and against the committed pin order. The chain list is not among the views and must
+be sent with them (see `Scan`_).
+
+Timing views and their limits
+-----------------------------
 
 The models cover the functional mode only, with no TT or shift-mode model, although
 sign-off timed both modes at SS, TT and FF. Each carries the tree delay as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on core_clk and ring_clk. The scan
-chain list is not among the views and must be sent with them (see `Scan`_).
+``min_clock_tree_path`` and ``max_clock_tree_path`` on core_clk and ring_clk.
 
-Outline and pins
-----------------
-
-The die (origin 0 0, fixed at RTL freeze) is 132.84 x 531.36 um, and the core is inset
-by 2.16 um. The abstract blocks M1 to M8 and the device layers over the whole die. M9
-carries nothing but the supply straps, which are the supply pins, so its blockage is taken
-out of the abstract to let the chip grid reach them. Signal pins are 0.3 um long and sit on
-the die edge. The north edge has no pins.
-
-======= =============== ====== ============================================ =====================
-Edge    Layers          Pins   Ports                                        Neighbour
-======= =============== ====== ============================================ =====================
-west    M6 526, M4 99   625    in_desc_*, in_pay_*, core_clk, core_rst_n    header parser
-east    M4 309, M6 308  617    out_*                                        flow-analysis engine
-south   M5              135    ring_*, scan_*, ring_clk, ring_rst_n         register ring, tester
-======= =============== ====== ============================================ =====================
-
-On the west edge the payload pins run from y = 5.6 um up to mid-height, then come
-in_pay_last, in_pay_ready, in_pay_valid, core_rst_n (y = 264.144 um) and core_clk
-(y = 265.680 um), and the descriptor fields run on north to y = 525.8 um. Column A of
-the SRAMs lies behind this edge between y = 91 and 440 um and blocks M4 there, so west
-M4 pins exist only below 86.6 um and above 443.8 um. On the east edge out_data and the
-handshake take the south half and out_meta_* the north half, alternating M4 and M6. On
-the south edge scan_en and the scan pins take x = 6.0 to 64.6 um, and the ring pins,
-ring_rst_n and ring_clk (x = 68.316 um) take x = 67.7 to 127.4 um.
-
-The pin order file is tab-separated, one line for each of the 1,377 signal pins: edge,
-rank along the edge (south to north, or west to east), layer, x and y of the centre in um,
-and pin name.
-
-Power
------
-
-The grid has rails on M1 and M2 and straps on M5 to M9, of which M8 and M9 carry power
-only. The SRAMs' M4 supply stripes are strapped on M5. The supply pins are the M9 straps,
-six for VDD and six for VSS, each 1.6 um wide and running north-south from y = 2.151 to
-529.209 um at a pitch of 21.6 um. VDD centres lie at
-x = 7.36 + 21.6k um and VSS centres at x = 4.16 + 21.6k um, for k = 0 to 5. The chip grid
-must connect to all twelve.
-
-The specification's limit is 3% static IR drop per rail, with every 256-word SRAM taken
-at 3 mW and every 64-word SRAM at 1.5 mW (36 mW for the 13 macros). That limit is the
-block's share, and the chip's drop down to our M9 pins adds to it.
-
-=========================================== =============================================
-Analysis                                    Drop
-=========================================== =============================================
-sign-off, fed at the 12 M9 pin shapes       0.82% (5.8 mV)
-the flow's own analysis of layout 6         3.8% on VDD, 3.9% on VSS
-=========================================== =============================================
-
-The sign-off figure is static, with ideal supplies on the M9 pins. The same run puts the
-workload power at TT at 98.5 mW, of which 71.9 mW is in the SRAMs (their Liberty power
-and the stated macro power). The flow's own analysis feeds the grid from other sources,
-which the run record does not describe. The chip's bump positions, and so the real feed
-points and the drop above our pins, are not known here. The drop of the block must be
-analysed again with the chip's real feeds, and we cannot promise 3% before that.
-
-Clocks
-------
-
-========= ============================= ======== ======== =====================
-Clock     Pin                           func     shift    uncertainty (setup, hold)
-========= ============================= ======== ======== =====================
-core_clk  west, M6, y = 265.680 um      1.111 ns 10 ns    30 ps, 8 ps
-ring_clk  south, M5, x = 68.316 um      8 ns     10 ns    250 ps, 8 ps
-========= ============================= ======== ======== =====================
-
-The two clocks are asynchronous and cross only inside the block, so the chip needs no
-phase relation between them. The SRAMs sit on the common core_clk tree.
-
-================================================ ====================================
-Figure (layout 6, rising edge)                   Value
-================================================ ====================================
-core_clk insertion, SS                           298.6 to 338.1 ps, mean 317.0 ps
-core_clk insertion, FF                           172.3 to 212.0 ps, mean 187.4 ps
-core_clk at the port registers, SS               298.9 to 337.8 ps, mean 317.9 ps
-core_clk at the port registers, FF               173.0 to 204.2 ps, mean 190.8 ps
-core_clk latency and skew at SS, sign-off        297.0 ps, skew 43.5 ps, port skew 22.7 ps
-ring_clk insertion, SS                           74.1 to 76.3 ps
-================================================ ====================================
-
-The sign-off row comes from signoff-2 and the others from route-1 (late arrival). No FF
-figure for ring_clk was recorded.
-
-Every port budget counts from the mean clock arrival at our port registers, not from the
-clock pin. The top must therefore clock the parser's and the engine's boundary registers
-about 318 ps (SS) or 191 ps (FF) after core_clk reaches our pin, and the ring nodes next
-to us about 75 ps (SS) after ring_clk does. Any difference comes out of the neighbours'
-budgets below.
-
-Port budgets
-------------
-
-============== ======== ============== =====================================================
-Ports          Clock    Outside (max)  What the neighbour must meet
-============== ======== ============== =====================================================
-in_* inputs    core_clk 450 ps         parser data at our pin by 450 ps after the edge
-in_*_ready     core_clk 450 ps         parser wire, logic and setup within 450 ps
-out_* outputs  core_clk 500 ps         engine wire and setup within 500 ps
-out_ready      core_clk 500 ps         engine ready at our pin by 500 ps after the edge
-ring_in_*      ring_clk 3.6 ns         upstream node data at our pin by 3.6 ns after the edge
-ring_out_*     ring_clk 4.0 ns         downstream wire and setup within 4.0 ns
-============== ======== ============== =====================================================
-
-Every minimum delay outside is 0 ps. Inputs are assumed driven by a BUFx4_ASAP7_75t_R, and
-every output is loaded with 4 fF, which is one BUFx4 input and about 20 um of wire. The
-neighbours must therefore abut the block or sit within about that distance. Every output
-comes straight from a flop, in_desc_ready and in_pay_ready do not depend on the valid
-inputs in the same cycle, and out_ready reaches only a flop.
-
-Hold is where the top has least room. Our worst hold slack is +10.0 ps at FF in the
-functional mode and +11.0 ps in shift, after the 8 ps hold uncertainty, and the input
-ports assume that the parser's data can change right at the mean clock arrival. The
-neighbours' clock-to-output and wire delay count in our favour, but any early skew of
-their clocks against our port registers must be covered at the top. We suggest the top
-keep at least the 8 ps uncertainty on every path that crosses the boundary.
-
-Resets
-------
-
-Both resets are asynchronous active-low inputs. Each is synchronised by two flops in its
-own domain and then acts as a synchronous reset, so its clock must run while it is low.
-A transfer in the two cycles after a pin falls can still be taken, and is then lost. The
-pins have no port budget, only a 1,111 ps bound from pin to first synchroniser flop.
-
-=========== ================= ================================================================
-Reset       Minimum low       Effect when asserted alone
-=========== ================= ================================================================
-core_rst_n  32 core_clk       Clears every context, page, queue and counter and returns the
-                              registers to reset values. in_desc_ready, in_pay_ready and
-                              out_valid stay low through the reset and the 64-cycle clear of
-                              the signature and timer SRAMs. Ring requests get retry, and the
-                              ring keeps forwarding flits.
-ring_rst_n  4 ring_clk        ring_out_valid is low and ring_in is ignored. Core traffic
-                              carries on. A request in progress gets no response.
-=========== ================= ================================================================
-
-After core_rst_n rises, in_desc_ready rises after at least 64 and at most 80 core_clk
-cycles, and in_pay_ready stays low until the first descriptor has been taken. As the
-Catmint-FRU specification says in section Clocks, resets and modes, core_rst_n must also
-reset the parser and the flow-analysis engine, so that no payload or half record is left
-over from before the reset. After a ring reset the ring master must send again every request that
-had no response.
-
-Parser and engine
------------------
-
-The parser must let descriptors run ahead of their payload by up to 12 fragments
-(JOB_DEPTH + 4). It must be able to offer a new descriptor while the payload of 12 earlier
-descriptors is still untaken, and must never hold a descriptor back until earlier payload
-has gone. We never take a payload beat before its descriptor. The parser must also zero
-the address and identification bits that an IPv4 fragment does not use. The engine may
-change out_ready at any time, and out_* stay unchanged while out_valid waits. The full
-rules are in the Catmint-FRU interface document, sections Ingress and Egress.
-
-Scan
-----
-
-=========== ========= ===================== ======================================
-Chains      Clock     Flops                 Ports
-=========== ========= ===================== ======================================
-0 to 15     core_clk  1,620 or 1,621 each   scan_in[15:0], scan_out[15:0]
-16          ring_clk  152                   scan_in[16], scan_out[16]
-=========== ========= ===================== ======================================
-
-Scan is full, with SDFH flops, 26,085 in all. Each chain stays inside one clock domain, so
-there are no lockup latches. scan_en high selects shift and also drives the test enable of
-every clock gate, so gated flops shift. Shift runs at 100 MHz on both clocks, and the
-tester side gets 4.0 ns of the 10 ns cycle at each scan pin. In the functional mode
-scan_en must be tied low. Each stage takes its scan input from the previous flop's QN, so
-the data is inverted once for every flop it passes.
-
-The chain list is ``catmint_fru.scan_chains.txt`` beside the routed netlist, written when
-the chains are stitched. It gives chain, clock, position from scan_in and flop name, one
-flop a line. A shift simulation of the routed netlist passed through all 17 chains in
-route-1. Of the test modes only shift has constraints, so capture is not timed, and the
-project holds no test patterns.
-
-Modes and constraints at the top
---------------------------------
-
-The block has two modes, func and shift. The functional constraints are handed off as
-``catmint_fru.sdc``, written by ``write_sdc`` in the SS session. It is plain SDC: the port
-budgets stand as delays with the reference pin of a port register near the mean arrival,
-the clocks are propagated, and ``set_driving_cell`` is left out, as in the models. The
-project's own constraint files (``constraints/catmint_fru.func.sdc`` and
-``constraints/catmint_fru.shift.sdc``) compute those reference pins with the sign-off
-command's SDC helper and are not views. The shift constraints are not handed off.
+The functional constraints are handed off as ``catmint_fru.sdc``, written by
+``write_sdc`` in the SS session. It is plain SDC: the port budgets stand as delays with
+the reference pin of a port register near the mean arrival, the clocks are propagated,
+and ``set_driving_cell`` is left out, as in the models. The project's own constraint
+files (``constraints/catmint_fru.func.sdc`` and ``constraints/catmint_fru.shift.sdc``)
+compute those reference pins with the sign-off command's SDC helper and are not views.
+The shift constraints are not handed off.
 
 With the Liberty models, the internal paths and exceptions stay inside the model. A chip
-team that times the block flat from the netlist and SPEF must carry its exceptions
-with it: the 1,111 ps bound without hold on the register ring crossing and on the two
-resets, the case analysis on scan_en, the 5% derate, and the 10% derate on the SRAMs. The
-exceptions find the crossing flops by patterns relative to the block's top, which must be
-checked against the chip's hierarchy.
+team that times the block flat from the netlist and SPEF must carry its exceptions with
+it: the 1,111 ps bound without hold on the register ring crossing and on the two resets,
+the case analysis on scan_en, the 5% derate, and the 10% derate on the SRAMs. The
+exceptions find the crossing flops by patterns relative to the block's top, which must
+be checked against the chip's hierarchy.
 
-Known limits
-------------
+Known limits:
 
 * The SRAM macros have typical-only timing views, so every path through them is an
-  estimate, timed with a 10% derate both ways. SRAM power and the IR drop are estimates
-  too.
+  estimate, timed with a 10% derate both ways at every corner. SRAM power and the IR drop
+  are estimates too.
 * The kit's SRAM GDS cells are empty, so the merged GDS has no SRAM contents. The kit has
   no LVS deck, so the metal was traced to the cells' pins and no device was extracted. It
   has no antenna rules either.
-* DRC ran on 152 of the die's 756 windows of 10 um in signoff-2, and a second draw of 152
-  windows also passed. The draws share about 65 windows, so about 235 were checked and the
-  rest were not. The markers in rules that the kit's stock blocks also break (106,732 in
-  signoff-2) were not judged.
+* The sign-off deck runs on a draw of 152 of the die's 756 windows. Eight draws on layout 7
+  passed with no judged marker, and together they covered 411 windows (54.4%, run drc-1).
+  The other 345, most of them over the SRAMs, were not checked. Every marker found lies in
+  one of the 14 rules that the kit's stock blocks break too, which the check does not judge
+  (about 148,000 a draw, most of them via arrays under the supply straps).
 * Equivalence holds with scan_en low, because scan is stitched in layout. In the RTL
   comparison 26 of 81,248 compare points rest on 20,000 random cycles rather than proof.

@@ -162,3 +162,13 @@ whole run (signoff-2), and the record check of every later run holds that run's 
      - n/a
      - n/a
      - n/a
+   * - `drc-1 <drc-1.rst>`_
+     - 6322a55
+     - eight DRC draws of layout 7, 411 of 756 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged (54.4% of windows)
+     - 132,053
+     - n/a
