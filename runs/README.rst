@@ -172,3 +172,13 @@ whole run (signoff-2), and the record check of every later run holds that run's 
      - 0 judged (54.4% of windows)
      - 132,053
      - n/a
+   * - `release-1.0 <release-1.0.rst>`_
+     - 632859e
+     - make signoff with the release bars from a clean checkout, SIGNOFF PASS and own checks pass
+     - +28.1
+     - 0.00
+     - +9.7 (FF)
+     - n/a
+     - 0 (deck, 152 of 756 windows)
+     - 132,053
+     - 17,637

@@ -3,7 +3,7 @@ signoff-4: release sign-off of layout 7, with the bump feed and the outline goal
 
 Layout 7 is the layout of commit 6322a55: the frozen RTL, and the flow of route-1 with the
 M8 and M9 straps of run ir-1 (2 um wide at a 7.2 um pitch for each rail). The flow rebuilt it
-from the floorplan on in 35 minutes on 8 threads. Its database has sha256 df366c24...
+from the floorplan on in about 7 minutes on 8 threads. Its database has sha256 df366c24...
 
 The run was ``signoff run signoff/catmint_fru.toml -j 8 --release`` in a clone of 6322a55 at
 a sibling of the project, so that the lock check had the locked files to compare with, and
