@@ -75,9 +75,22 @@ scripts/check_handoff.py passed on them, and the built pin order equals doc/pin_
 CI
 --
 
-``.ci/run`` from a clean checkout of commit 7fefa30 with an empty HOME passed all 9 checks in
-709 s (run ci-1). Commits after it changed the Makefile's own targets outside CI, scripts of the
-own checks and documents.
+``.ci/run`` from a clean checkout of commit 281b26d with an empty HOME, on an otherwise idle
+machine, passed all 9 checks in 819 s:
+
+.. code-block:: text
+
+   PASS         0      660  front
+   PASS         0       54  synth
+   PASS        54       95  place
+   PASS       149      670  early
+   PASS       149        7  floorplan
+   PASS       156       64  equiv-placed
+   0 open and listed in signoff/pending
+   9 passed, 0 failed, in 819 s
+
+The earlier measurement of run ci-1 (709 s at commit 7fefa30) had the early sign-off at 571 s.
+The lock check is not applicable in such a clone, which has no locked copy beside it.
 
 Not checked by these runs: the 604 DRC windows that the release draw leaves out (eight draws
 together covered 411 of 756, run drc-1), the SRAM contents, which the kit's GDS cells lack, and
