@@ -2,8 +2,20 @@
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
+FLOW_HOME ?= /opt/orfs/flow
+
+# Sequential Liberty for every timing session of the flow and of our own checks: the kit's view
+# with the clock gates' falling arcs unconditioned, as scripts/clock_gate_liberty.py explains.
+GATE_LIBERTY_DIR = build/liberty
+GATE_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF, \
+  $(GATE_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+gate_liberty = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(GATE_LIBERTY_DIR)/$(notdir $(lib)),$(lib)))
 
 include tools/tools.mk
+
+$(GATE_LIBERTY_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/clock_gate_liberty.py
+	mkdir -p $(@D)
+	python3 scripts/clock_gate_liberty.py $< $@
 
 SIGNOFF_CONFIG = signoff/catmint_fru.toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -203,27 +215,16 @@ PATHS_KIT = $(FLOW_HOME)/platforms/asap7
 PATHS_LEFS = $(PATHS_KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL SRAM,$(PATHS_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeram_256x128,$(PATHS_KIT)/lef/$(macro).lef)
-PATHS_LIBERTY = $(PATHS_BUILD)/liberty
-PATHS_SEQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,$(PATHS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
-paths_libs = $(foreach lib,$(call CORNER_LIBS,$(1)),$(if $(findstring _SEQ_,$(lib)),$(PATHS_LIBERTY)/$(notdir $(lib)),$(lib)))
+paths_libs = $(call gate_liberty,$(call CORNER_LIBS,$(1)))
 PATHS_SESSIONS = $(addprefix $(PATHS_BUILD)/,func_SS.summary shift_SS.summary func_FF.summary shift_FF.summary)
 HOLD_BUFFERS = python3 scripts/hold_buffers.py --def $(PATHS_LAYOUT)/catmint_fru.def $(addprefix --lef ,$(PATHS_LEFS)) \
   --out $(PATHS_BUILD)
 
-.PHONY: worst-paths hold-buffers
+.PHONY: worst-paths hold-buffers hold-coverage hold-coverage-fail
 
 $(PATHS_SIGNOFF)/report.json $(PATHS_SIGNOFF)/parasitics/SS.spef $(PATHS_SIGNOFF)/parasitics/FF.spef &:
 	test -s $(PATHS_LAYOUT)/catmint_fru.def
 	signoff run $(SIGNOFF_CONFIG) --only slack -v -j 4 -D layout=$(PATHS_LAYOUT) --out $(PATHS_SIGNOFF)
-
-# The kit's clock gates pass the falling clock edge from CLK to GCLK under a when condition on
-# ENA and SE. With the kit's own view, the flops behind a gate had no clock in the shift session,
-# so most scan inputs had no hold check at FF. We read a copy without that condition, as the
-# sign-off timing check does.
-$(PATHS_LIBERTY)/%.lib: $(PATHS_KIT)/lib/NLDM/%.lib
-	mkdir -p $(@D)
-	awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /combinational_fall/ { previous = $$0; next } \
-	  { previous = $$0; print }' $< > $@
 
 $(PATHS_BUILD)/hold_sample.txt: scripts/hold_buffers.py
 	$(HOLD_BUFFERS)
@@ -231,7 +232,7 @@ $(PATHS_BUILD)/hold_sample.txt: scripts/hold_buffers.py
 # The hold buffer sample is reported in the FF sessions only.
 $(PATHS_BUILD)/%.summary: scripts/worst_paths.tcl $(PATHS_SIGNOFF)/parasitics/SS.spef \
   $(PATHS_SIGNOFF)/parasitics/FF.spef $(PATHS_BUILD)/hold_sample.txt constraints/catmint_fru.func.sdc \
-  constraints/catmint_fru.shift.sdc $(PATHS_SEQ_LIBS)
+  constraints/catmint_fru.shift.sdc $(GATE_LIBERTY)
 	mode=$(word 1,$(subst _, ,$*)) corner=$(word 2,$(subst _, ,$*)) && \
 	FRU_MODE=$$mode FRU_CORNER=$$corner FRU_OUT=$(PATHS_BUILD) FRU_LEFS="$(PATHS_LEFS)" \
 	  FRU_LIBS="$(call paths_libs,$(word 2,$(subst _, ,$*)))" FRU_NETLIST=$(PATHS_LAYOUT)/catmint_fru.v \
@@ -246,6 +247,95 @@ worst-paths: $(PATHS_SESSIONS) $(PATHS_SIGNOFF)/report.json
 
 hold-buffers: $(PATHS_BUILD)/func_FF.summary $(PATHS_BUILD)/shift_FF.summary
 	$(HOLD_BUFFERS) --paths $(PATHS_BUILD)/func_FF.sample.json --paths $(PATHS_BUILD)/shift_FF.sample.json
+
+# Hold slack movement from the repair stages to sign-off
+# Each session times one mode and writes the hold slack of every endpoint and of the hold-buffer
+# chains that feed logic. Like the worst-paths sessions, these read the layout in MOVEMENT_FLOW as
+# it stands and never rebuild it, so build/movement must be removed when the layout changes.
+# make -j 4 runs four sessions side by side, one thread each.
+MOVEMENT_FLOW ?= $(PNR_BUILD)
+MOVEMENT_BUILD ?= build/movement
+MOVEMENT_RESULTS = $(MOVEMENT_FLOW)/results/asap7/catmint_fru/base
+MOVEMENT_DEF = $(MOVEMENT_FLOW)/final/catmint_fru.def
+MOVEMENT_SESSIONS = $(foreach mode,func shift,$(addprefix $(MOVEMENT_BUILD)/,stage_cts_$(mode).log \
+  stage_grt_$(mode).log ff_grt_$(mode).log ff_spef_$(mode).log $(foreach corner,SS TT FF,signoff_$(mode)_$(corner).log)))
+MOVEMENT_INPUTS = scripts/hold_movement.tcl $(MOVEMENT_BUILD)/heads.txt $(GATE_LIBERTY) \
+  constraints/catmint_fru.func.sdc constraints/catmint_fru.shift.sdc
+HOLD_MOVEMENT = python3 scripts/hold_movement.py --def $(MOVEMENT_DEF) $(addprefix --lef ,$(PATHS_LEFS)) \
+  --heads $(MOVEMENT_BUILD)/heads.txt
+
+# $(call movement_session,MODE,SETTINGS,TOOL) writes the reports next to the target's log.
+movement_session = FRU_MODE=$(1) FRU_SDC=constraints/catmint_fru.$(1).sdc FRU_HEADS=$(MOVEMENT_BUILD)/heads.txt \
+  FRU_OUT=$(basename $@) $(2) $(3) -no_init -threads 1 -exit scripts/hold_movement.tcl > $@.tmp 2>&1 || \
+  { tail -n 20 $@.tmp; exit 1; }
+movement_routed = FRU_ODB=$(MOVEMENT_RESULTS)/6_final.odb FRU_RC=$(PATHS_KIT)/setRC.tcl
+movement_repair = $(movement_routed) FRU_CORNERS="slow fast" FRU_LIBS_slow="$(call paths_libs,SS)" \
+  FRU_LIBS_fast="$(call paths_libs,FF)"
+movement_ff = $(movement_routed) FRU_CORNERS=FF FRU_LIBS_FF="$(call paths_libs,FF)"
+movement_signoff = FRU_CORNERS=$(1) FRU_LIBS_$(1)="$(call paths_libs,$(1))" FRU_LEFS="$(PATHS_LEFS)" \
+  FRU_NETLIST=$(MOVEMENT_FLOW)/final/catmint_fru.v FRU_PARASITICS=$(PATHS_SIGNOFF)/parasitics/$(1).spef
+
+.PHONY: hold-movement
+
+$(MOVEMENT_BUILD)/heads.txt: scripts/hold_movement.py scripts/hold_buffers.py
+	test -s $(MOVEMENT_DEF)
+	$(HOLD_MOVEMENT)
+
+# The repair stages: slow and fast together, on the estimate of the clock tree stage (placement)
+# or of the global route stage
+$(MOVEMENT_BUILD)/stage_cts_%.log: $(MOVEMENT_INPUTS)
+	$(call movement_session,$*,$(movement_repair) FRU_PARASITICS=placement,$(LAYPNR))
+	mv $@.tmp $@
+
+$(MOVEMENT_BUILD)/stage_grt_%.log: $(MOVEMENT_INPUTS)
+	$(call movement_session,$*,$(movement_repair) FRU_PARASITICS=global_routing,$(LAYPNR))
+	mv $@.tmp $@
+
+# FF alone, on the global-routing estimate and then on the sign-off extraction, in the layout
+# tool's timer. These split the movement at FF into its parts.
+$(MOVEMENT_BUILD)/ff_grt_%.log: $(MOVEMENT_INPUTS)
+	$(call movement_session,$*,$(movement_ff) FRU_PARASITICS=global_routing,$(LAYPNR))
+	mv $@.tmp $@
+
+$(MOVEMENT_BUILD)/ff_spef_%.log: $(MOVEMENT_INPUTS) $(PATHS_SIGNOFF)/parasitics/FF.spef
+	$(call movement_session,$*,$(movement_ff) FRU_PARASITICS=$(PATHS_SIGNOFF)/parasitics/FF.spef,$(LAYPNR))
+	mv $@.tmp $@
+
+# Sign-off timing, one corner a session, on the routed netlist
+$(MOVEMENT_BUILD)/signoff_%.log: $(MOVEMENT_INPUTS) $(PATHS_SIGNOFF)/report.json
+	$(call movement_session,$(word 1,$(subst _, ,$*)),$(call movement_signoff,$(word 2,$(subst _, ,$*))), \
+	  $(OPENROAD) -no_splash)
+	mv $@.tmp $@
+
+hold-movement: $(MOVEMENT_SESSIONS)
+	$(HOLD_MOVEMENT) --sessions $(MOVEMENT_BUILD) --out $(MOVEMENT_BUILD)/hold_movement.txt \
+	  --stage-def place=$(MOVEMENT_FLOW)/catmint_fru.placed.def --stage-def cts=$(MOVEMENT_RESULTS)/4_cts.def \
+	  --stage-def grt=$(MOVEMENT_RESULTS)/5_1_grt.def
+
+# Scan links between flops behind different clock gates, and the scan wire, of the placed and
+# of the routed design
+.PHONY: scan-links
+
+scan-links: $(PNR_FINAL)/catmint_fru.def
+	python3 scripts/scan_links.py --def $(PNR_DEF) --chains $(PNR_BUILD)/scan_chains.txt $(addprefix --lef ,$(PATHS_LEFS))
+	python3 scripts/scan_links.py --def $(PNR_FINAL)/catmint_fru.def --chains $(PNR_FINAL)/catmint_fru.scan_chains.txt \
+	  $(addprefix --lef ,$(PATHS_LEFS))
+
+# Every scan input of the routed design must have a hold check in both modes, in the open timer
+# at FF with the flow's extracted parasitics. The -fail run reads the kit's own sequential
+# Liberty, with which the flops behind clock gates have no clock in the shift mode, and must fail.
+hold_coverage = env FRU_CORNER=FF FRU_LEFS="$(PATHS_LEFS)" FRU_LIBS="$(1)" FRU_NETLIST=$(PNR_FINAL)/catmint_fru.v \
+  FRU_SPEF=$(PNR_FINAL)/catmint_fru.spef FRU_FUNC_SDC=constraints/catmint_fru.func.sdc \
+  FRU_SHIFT_SDC=constraints/catmint_fru.shift.sdc \
+  openroad -no_splash -no_init -threads 2 -exit scripts/hold_coverage.tcl
+
+hold-coverage: $(PNR_FINAL)/catmint_fru.def $(GATE_LIBERTY)
+	python3 scripts/sim_check.py --name hold-coverage --pass-word "HOLD COVERAGE PASS" -- \
+	  $(call hold_coverage,$(call paths_libs,FF))
+
+hold-coverage-fail: $(PNR_FINAL)/catmint_fru.def
+	python3 scripts/sim_check.py --name hold-coverage-fail --expect-fail --pass-word "HOLD COVERAGE PASS" -- \
+	  $(call hold_coverage,$(call CORNER_LIBS,FF))
 
 clean:
 	rm -rf build/*

@@ -61,7 +61,8 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Scan ports, chains 0 to 15 on core_clk and chain 16 on ring_clk
-# The tester side takes 4000 ps of the 10000 ps shift cycle at each scan port.
+# The tester side takes 4000 ps of the 10000 ps shift cycle at each scan port, the budget of the
+# ring ports beside them on the south edge. The interface document gives the same figure.
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]

@@ -206,9 +206,10 @@ The shift protocol:
 #. Raise scan_en and hold it high for the whole shift. It selects the scan input of every
    flop and also drives the test enable of every clock gate, so gated flops shift too.
 #. Change scan_in[k] and sample scan_out[k] away from the rising edge of the chain's own
-   clock (the shift simulation does both on the falling edge). Shift was timed with 4.0 ns outside the block at every scan pin, counted from
-   the mean clock arrival at the port registers, which covers the 3.0 ns of the interface
-   document.
+   clock (the shift simulation does both on the falling edge). Every scan pin has 4.0 ns
+   outside the block, counted from the mean clock arrival at the port registers, as in the
+   interface document. That is the budget of the ring ports beside them on the south edge,
+   and at 100 MHz it leaves 6.0 ns of the shift cycle to the block.
 #. Lower scan_en before any functional cycle. In the functional mode scan_en must be tied
    low.
 

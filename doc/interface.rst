@@ -345,7 +345,7 @@ a flop.
    * - scan_in, scan_out
      - own chain clock
      - not used
-     - 3.0 ns in, 3.0 ns out
+     - 4.0 ns in, 4.0 ns out
    * - scan_en
      - both
      - tied 0

@@ -22,8 +22,13 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The sequential views are the copies made by scripts/clock_gate_liberty.py, so that the flow times
+# the scan inputs behind clock gates in the shift mode as sign-off does.
+FRU_LIBERTY = $(PROJECT_ROOT)/build/liberty
+fru_liberty = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(FRU_LIBERTY)/$(notdir $(lib)),$(lib)))
+export SLOW_LIB_FILES = $(call fru_liberty,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(call fru_liberty,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(call fru_liberty,$(TC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
 
 # The platform sets its own list after this file is read, and bars the scan flops and clock gates.
 # DFFHQx4 is barred because it has no scan twin. The SRAM-flavour cells are left off the list,
@@ -57,8 +62,13 @@ export FRU_SHIFT_SDC = $(PROJECT_ROOT)/constraints/catmint_fru.shift.sdc
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
-# Margins for repair, in ps: sign-off reads each corner alone, and the SRAM inputs need 50 ps of
-# hold at every corner.
+# Margins for repair, in ps. The hold margin covers how far a repaired end's hold slack moves from
+# the estimate that the clock tree and global route stages repair against to sign-off's
+# extraction (run margin-1, make hold-movement on layout 7). Over 17,003 repaired ends the worst
+# loss of each over corners and modes has p50 -0.6 ps and p99.9 21 ps, and 10 ps covers 97.9 % of
+# them. The ECO on the extracted design, with its own 5 ps, takes the ends that lose more than
+# 5 ps: 1,446 at 10, against 7,423 at 5 and 117 at 21. It repaired 2,205 ends in one round on
+# layout 7, and each ps more here costs nearly every one of the 17,003 ends delay.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 

@@ -4,6 +4,7 @@ source [file join $flow_dir dont_use.tcl]
 source [file join $flow_dir modes.tcl]
 
 global_route -start_incremental
+fru_check_hold_coverage "func, global_routing"
 fru_repair_scan_enable global_routing
 fru_repair_shift_hold global_routing
 detailed_placement

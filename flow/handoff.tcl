@@ -8,13 +8,13 @@ file mkdir $out_dir
 # One corner's Liberty only. With both corners loaded the fast model takes the slow
 # clock-to-output, which hides hold misses at the parent.
 switch -- $corner {
-  SS { set cell_libs $::env(WC_NLDM_LIB_FILES) }
-  FF { set cell_libs $::env(BC_NLDM_LIB_FILES) }
+  SS { set libs $::env(SLOW_LIB_FILES) }
+  FF { set libs $::env(FAST_LIB_FILES) }
   default { error "handoff: HANDOFF_CORNER must be SS or FF, not '$corner'" }
 }
 # The kit's Liberty gives STA-1212 for every output timing group, as in the flow's own reads.
 suppress_message STA 1212
-foreach lib [concat $cell_libs $::env(ADDITIONAL_LIBS)] {
+foreach lib $libs {
   read_liberty $lib
 }
 

@@ -1,4 +1,4 @@
-# Scan chains by location after global placement, and the scan_en buffer tree
+# Scan chains by location and clock gate after global placement, and the scan_en buffer tree
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -104,13 +104,225 @@ proc remove_dead_logic { net } {
   }
 }
 
-# Clock domains: from each clock port through buffers, inverters and clock gates
+# Link cost for the chain being ordered: Manhattan length, plus gate_change_cost when the two
+# flops hang under different clock gates. The two ports get gate ids of their own, which adds
+# the same amount to every order and so changes nothing.
+proc link_cost { a b } {
+  expr { abs([lindex $::chain_x $a] - [lindex $::chain_x $b]) + abs([lindex $::chain_y $a] - [lindex $::chain_y $b]) \
+    + ([lindex $::chain_gate $a] != [lindex $::chain_gate $b]) * $::gate_change_cost }
+}
+
+# Local search over one chain, whose first and last nodes are the fixed ports. For each flop it tries
+# a 2-opt move towards a close neighbour, and failing that moves the flop, or its run of flops under
+# one gate, in next to a close neighbour. Flops next to a change are looked at again.
+proc improve_chain { tour cell } {
+  set count [llength $tour]
+  set last [expr { $count - 1 }]
+  set position [lrepeat $count 0]
+  for { set index 0 } { $index < $count } { incr index } {
+    lset position [lindex $tour $index] $index
+  }
+
+  # candidates: the three nearest flops, and the five nearest under the same gate
+  for { set node 1 } { $node < $last } { incr node } {
+    lappend bucket([expr { [lindex $::chain_x $node] / $cell }],[expr { [lindex $::chain_y $node] / $cell }]) $node
+    lappend members([lindex $::chain_gate $node]) $node
+  }
+  set candidates [list {}]
+  for { set node 1 } { $node < $last } { incr node } {
+    set x [lindex $::chain_x $node]
+    set y [lindex $::chain_y $node]
+    set column [expr { $x / $cell }]
+    set row [expr { $y / $cell }]
+    set near {}
+    set rings_left -1
+    for { set ring 0 } { $ring < 20 && $rings_left != 0 } { incr ring } {
+      set cells {}
+      for { set offset [expr { -$ring }] } { $offset <= $ring } { incr offset } {
+        lappend cells [expr { $column + $offset }],[expr { $row - $ring }] [expr { $column + $offset }],[expr { $row + $ring }] \
+          [expr { $column - $ring }],[expr { $row + $offset }] [expr { $column + $ring }],[expr { $row + $offset }]
+      }
+      foreach key [lsort -unique $cells] {
+        if { [info exists bucket($key)] } {
+          foreach other $bucket($key) {
+            if { $other != $node } {
+              lappend near [list $other [expr { abs([lindex $::chain_x $other] - $x) + abs([lindex $::chain_y $other] - $y) }]]
+            }
+          }
+        }
+      }
+      # One ring past the first that holds enough, since square rings do not follow Manhattan distance.
+      if { $rings_left < 0 && [llength $near] >= 3 } {
+        set rings_left 2
+      }
+      incr rings_left -1
+    }
+    set same {}
+    foreach other $members([lindex $::chain_gate $node]) {
+      if { $other != $node } {
+        lappend same [list $other [expr { abs([lindex $::chain_x $other] - $x) + abs([lindex $::chain_y $other] - $y) }]]
+      }
+    }
+    set chosen [lmap item [lrange [lsort -integer -index 1 $same] 0 4] { lindex $item 0 }]
+    foreach item [lrange [lsort -integer -index 1 $near] 0 2] {
+      if { [lindex $item 0] ni $chosen } {
+        lappend chosen [lindex $item 0]
+      }
+    }
+    lappend candidates $chosen
+  }
+
+  set queue {}
+  for { set node 1 } { $node < $last } { incr node } {
+    lappend queue $node
+    set queued($node) 1
+  }
+  set moves 0
+  for { set head 0 } { $head < [llength $queue] && $moves < 20 * $count } { incr head } {
+    set node [lindex $queue $head]
+    unset queued($node)
+    set changed {}
+
+    # 2-opt, on the links after or before the two flops
+    foreach other [lindex $candidates $node] {
+      set i [lindex $position $node]
+      set j [lindex $position $other]
+      if { abs($i - $j) == 1 } {
+        continue
+      }
+      set low [expr { min($i, $j) }]
+      set high [expr { max($i, $j) }]
+      set node_next [lindex $tour [expr { $i + 1 }]]
+      set other_next [lindex $tour [expr { $j + 1 }]]
+      set node_previous [lindex $tour [expr { $i - 1 }]]
+      set other_previous [lindex $tour [expr { $j - 1 }]]
+      if { [link_cost $node $other] + [link_cost $node_next $other_next] \
+        < [link_cost $node $node_next] + [link_cost $other $other_next] } {
+        set first [expr { $low + 1 }]
+        set final $high
+        set changed [list $node $other $node_next $other_next]
+      } elseif { [link_cost $node_previous $other_previous] + [link_cost $node $other] \
+        < [link_cost $node_previous $node] + [link_cost $other_previous $other] } {
+        set first $low
+        set final [expr { $high - 1 }]
+        set changed [list $node $other $node_previous $other_previous]
+      } else {
+        continue
+      }
+      set tour [lreplace $tour $first $final {*}[lreverse [lrange $tour $first $final]]]
+      for { set index $first } { $index <= $final } { incr index } {
+        lset position [lindex $tour $index] $index
+      }
+      break
+    }
+
+    # segment move
+    if { $changed eq {} } {
+      set i [lindex $position $node]
+      set gate [lindex $::chain_gate $node]
+      set start $i
+      while { [lindex $::chain_gate [lindex $tour [expr { $start - 1 }]]] == $gate } {
+        incr start -1
+      }
+      set end $i
+      while { [lindex $::chain_gate [lindex $tour [expr { $end + 1 }]]] == $gate } {
+        incr end
+      }
+      set segments [list [list $i $i]]
+      if { $end > $start && $end - $start < 50 } {
+        lappend segments [list $start $end]
+      }
+      set best {}
+      foreach segment $segments {
+        lassign $segment start end
+        set first [lindex $tour $start]
+        set final [lindex $tour $end]
+        set before [lindex $tour [expr { $start - 1 }]]
+        set after [lindex $tour [expr { $end + 1 }]]
+        set removed [expr { [link_cost $before $after] - [link_cost $before $first] - [link_cost $final $after] }]
+        foreach end_node [list $first $final] {
+          foreach other [lindex $candidates $end_node] {
+            set j [lindex $position $other]
+            foreach place [list $j [expr { $j - 1 }]] {
+              if { $place >= $start - 1 && $place <= $end } {
+                continue
+              }
+              set left [lindex $tour $place]
+              set right [lindex $tour [expr { $place + 1 }]]
+              set base [expr { $removed - [link_cost $left $right] }]
+              set forward [expr { $base + [link_cost $left $first] + [link_cost $final $right] }]
+              set backward [expr { $base + [link_cost $left $final] + [link_cost $first $right] }]
+              if { $forward < 0 && ($best eq {} || $forward < [lindex $best 0]) } {
+                set best [list $forward $start $end $place 0]
+              }
+              if { $backward < 0 && ($best eq {} || $backward < [lindex $best 0]) } {
+                set best [list $backward $start $end $place 1]
+              }
+            }
+          }
+        }
+      }
+      if { $best ne {} } {
+        lassign $best gain start end place reverse
+        set changed [lmap index [list $start $end [expr { $start - 1 }] [expr { $end + 1 }] $place [expr { $place + 1 }]] {
+          lindex $tour $index
+        }]
+        set moved [lrange $tour $start $end]
+        if { $reverse } {
+          set moved [lreverse $moved]
+        }
+        if { $place > $end } {
+          set window [concat [lrange $tour [expr { $end + 1 }] $place] $moved]
+          set first $start
+          set final $place
+        } else {
+          set window [concat $moved [lrange $tour [expr { $place + 1 }] [expr { $start - 1 }]]]
+          set first [expr { $place + 1 }]
+          set final $end
+        }
+        set tour [lreplace $tour $first $final {*}$window]
+        for { set index $first } { $index <= $final } { incr index } {
+          lset position [lindex $tour $index] $index
+        }
+      }
+    }
+
+    if { $changed ne {} } {
+      incr moves
+      foreach item $changed {
+        if { $item > 0 && $item < $last && ![info exists queued($item)] } {
+          lappend queue $item
+          set queued($item) 1
+        }
+      }
+    }
+  }
+  return $tour
+}
+
+# Scan wire length and links across clock gates of an order of chain nodes
+proc chain_figures { tour } {
+  set length 0
+  set across 0
+  foreach a [lrange $tour 0 end-1] b [lrange $tour 1 end] {
+    set length [expr { $length + abs([lindex $::chain_x $a] - [lindex $::chain_x $b]) \
+      + abs([lindex $::chain_y $a] - [lindex $::chain_y $b]) }]
+    if { [lindex $::chain_gate $a] >= 0 && [lindex $::chain_gate $b] >= 0 && [lindex $::chain_gate $a] != [lindex $::chain_gate $b] } {
+      incr across
+    }
+  }
+  return [list $length $across]
+}
+
+# Clock domains and gate groups, from each clock port through buffers, inverters and clock gates.
+# A flop belongs to the innermost gate above it, or to the clock port when no gate is.
 set domain [dict create]
+set gate_of [dict create]
 foreach {clock chains} $chain_plan {
-  set nets [list [[$block findBTerm $clock] getNet]]
-  while { [llength $nets] > 0 } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+  set pending [list [list [[$block findBTerm $clock] getNet] $clock]]
+  while { [llength $pending] > 0 } {
+    lassign [lindex $pending 0] net gate
+    set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
@@ -120,10 +332,11 @@ foreach {clock chains} $chain_plan {
       set pin [[$iterm getMTerm] getName]
       if { [regexp {^SDF[HL]x} $master] && $pin eq "CLK" } {
         dict set domain $inst $clock
+        dict set gate_of $inst $gate
       } elseif { [regexp {^ICG} $master] && $pin eq "CLK" } {
-        lappend nets [[$inst findITerm GCLK] getNet]
+        lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
       } elseif { [cell_kind $inst] ne "other" } {
-        lappend nets [output_net $inst]
+        lappend pending [list [output_net $inst] $gate]
       }
     }
   }
@@ -144,6 +357,18 @@ set chain_file [open $::env(SCAN_CHAINS_FILE) w]
 puts $chain_file "# Generated by flow/scan_stitch.tcl: chain, clock, position from scan_in, flop."
 puts $chain_file "# Every stage drives the next from QN, so each flop inverts the shifted data."
 
+# A link between flops under different clock gates is charged as 2 um of extra wire, because the
+# skew between two gates adds to the hold buffers on scan links. On this placement that removes
+# nearly half of such links for 4% more wire than the snake, while 2.5 um took the placed chains
+# 12% past the snake's wire.
+set dbu [$block getDbUnitsPerMicron]
+set ::gate_change_cost [expr { 2 * $dbu }]
+set gate_id [dict create]
+set total_across 0
+set total_snake_across 0
+set total_length 0
+set total_snake_length 0
+
 set chain 0
 foreach {clock chains} $chain_plan {
   set items {}
@@ -153,8 +378,9 @@ foreach {clock chains} $chain_plan {
     }
   }
 
-  # Each chain takes a strip of the core with an equal share of the flops. It runs north along the
-  # strip's west half and back south along its east half, so both ends lie near the scan pins.
+  # Each chain takes a strip of the core with an equal share of the flops. It starts as a snake
+  # north along the strip's west half and back south along its east half, so both ends lie near
+  # the scan pins.
   set items [lsort -real -index 1 $items]
   set count [llength $items]
   for { set strip 0 } { $strip < $chains } { incr strip } {
@@ -165,6 +391,46 @@ foreach {clock chains} $chain_plan {
     set half [expr { [llength $members] / 2 }]
     set order [concat [snake_order [lrange $members 0 [expr { $half - 1 }]] $row_height] \
       [lreverse [snake_order [lrange $members $half end] $row_height]]]
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if { $scan_in eq "NULL" || $scan_out eq "NULL" } {
+      error "scan stitch: the design has no scan_in\[$chain\] or scan_out\[$chain\]"
+    }
+
+    # chain nodes: scan_in, the flops, scan_out
+    set box [$scan_in getBBox]
+    set ::chain_x [list [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set ::chain_y [list [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    set ::chain_gate [list -1]
+    set node_of [dict create]
+    foreach inst $order {
+      lassign [centre $inst] x y
+      lappend ::chain_x $x
+      lappend ::chain_y $y
+      set gate [dict get $gate_of $inst]
+      if { ![dict exists $gate_id $gate] } {
+        dict set gate_id $gate [dict size $gate_id]
+      }
+      lappend ::chain_gate [dict get $gate_id $gate]
+      dict set node_of $inst [expr { [llength $::chain_x] - 1 }]
+    }
+    set box [$scan_out getBBox]
+    lappend ::chain_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ::chain_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    lappend ::chain_gate -2
+    set nodes [llength $::chain_x]
+    set snake_tour {}
+    for { set node 0 } { $node < $nodes } { incr node } {
+      lappend snake_tour $node
+    }
+    lassign [chain_figures $snake_tour] snake_length snake_across
+
+    set tour [improve_chain $snake_tour [expr { 2 * $dbu }]]
+    if { [lsort -integer -unique $tour] ne $snake_tour || [lindex $tour 0] != 0 || [lindex $tour end] != $nodes - 1 } {
+      error "scan stitch: the search lost or repeated flops of chain $chain"
+    }
+    set order [lmap node [lrange $tour 1 end-1] { lindex $order [expr { $node - 1 }] }]
 
     # A chain must neither end nor start on the first stage of a synchronizer, so that no scan
     # port meets one directly. The nearest other flop moves to that end.
@@ -180,12 +446,8 @@ foreach {clock chains} $chain_plan {
       set index [lindex [lsearch -all -not [lmap inst $order { is_first_stage $inst }] 1] 0]
       set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
     }
-
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if { $scan_in eq "NULL" || $scan_out eq "NULL" } {
-      error "scan stitch: the design has no scan_in\[$chain\] or scan_out\[$chain\]"
-    }
+    lassign [chain_figures [list 0 {*}[lmap inst $order { dict get $node_of $inst }] [expr { $nodes - 1 }]]] \
+      length across
 
     # scan_in, behind its port buffer where there is one
     set previous [$scan_in getNet]
@@ -253,11 +515,19 @@ foreach {clock chains} $chain_plan {
     $buffer setLocation {*}[[lindex $order end] getLocation]
     $buffer setPlacementStatus PLACED
 
-    puts "scan stitch: chain $chain in $clock, [llength $order] flops"
+    puts [format "scan stitch: chain %d in %s, %d flops, %d links across clock gates (snake %d), %.1f um (snake %.1f)" \
+      $chain $clock [llength $order] $across $snake_across [expr { $length / double($dbu) }] \
+      [expr { $snake_length / double($dbu) }]]
+    incr total_across $across
+    incr total_snake_across $snake_across
+    incr total_length $length
+    incr total_snake_length $snake_length
     incr chain
   }
 }
 close $chain_file
+puts [format "scan stitch: %d links across clock gates (snake %d), %.1f um of scan wire (snake %.1f)" \
+  $total_across $total_snake_across [expr { $total_length / double($dbu) }] [expr { $total_snake_length / double($dbu) }]]
 
 # scan_en tree: the enable pins are collected through whatever buffers and inverters placement
 # put on the net, those cells are removed, and a tree is built by location.

@@ -11,9 +11,10 @@ import sys
 from pathlib import Path
 
 # The flow's hold repair names every buffer it inserts hold<N>. Setup repair and the port
-# buffers use the same HB cells under other names, so the name decides and not the cell.
+# buffers use the same HB cells under other names, so the name decides and not the cell. A later
+# repair may size a hold buffer up to a plain buffer, which keeps its name.
 HOLD_NAME = re.compile(r"^hold\d+$")
-HOLD_CELL = re.compile(r"^HB\dxp67_ASAP7_75t_(R|L|SL)$")
+HOLD_CELL = re.compile(r"^(HB\dxp67|BUFx\d+\w*)_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDF\w+_ASAP7_75t_\w+$")
 FLOP = re.compile(r"^(S?DF\w+|DH\w+|DL\w+|ASYNC_DFF\w+)_ASAP7_75t_\w+$")
 SRAM = re.compile(r"^fakeram\w*$")
@@ -268,6 +269,20 @@ def path_figures(check):
         "wire": wire,
     }
     figures = {key: value * 1e12 for key, value in figures.items()}
+
+    # Branches of the clock tree: the clock gate on each side (the clock root where there is
+    # none) and the arrival where the two clock paths part
+    def gate(path):
+        gates = [point.get("instance") for point in path if point.get("cell", "").startswith("ICG")]
+        return gates[-1] if gates else "root"
+    shared = 0.0
+    for launch_point, capture_point in zip(launch_path, capture_path):
+        if launch_point.get("pin") != capture_point.get("pin"):
+            break
+        shared = launch_point["arrival"] * 1e12
+    figures["launch_gate"] = gate(launch_path) if launch_path else "input port"
+    figures["capture_gate"] = gate(capture_path)
+    figures["shared"] = shared
     figures["port"] = not launch_path
     figures["endpoint"] = check["endpoint"]
     figures["startpoint"] = check["startpoint"]
@@ -316,6 +331,26 @@ def class_summary(label, figures, sampled, margin, reference_hold):
     ports = sum(figure["port"] for figure in figures)
     if ports:
         lines.append(f"    starting at an input port: {ports}")
+
+    # Skew by branch: both ends behind one clock gate, behind two, or from a port
+    kinds = collections.defaultdict(list)
+    for figure in figures:
+        if figure["port"]:
+            kind = "from an input port"
+        elif figure["launch_gate"] == figure["capture_gate"]:
+            kind = "one clock gate"
+        else:
+            kind = "two clock gates"
+        kinds[kind].append(figure)
+    for kind, members in sorted(kinds.items()):
+        lines.append(f"    {kind:28} {len(members):4} chains, skew less pessimism removal median "
+                     f"{median([m['skew'] + m['crpr'] for m in members]):6.1f} ps, clock paths shared up to "
+                     f"{median([m['shared'] for m in members]):6.1f} ps")
+    pairs = collections.Counter((figure["launch_gate"], figure["capture_gate"]) for figure in figures
+                                if figure["launch_gate"] != figure["capture_gate"])
+    for (launch, capture), count in pairs.most_common(5):
+        skews = [f["skew"] + f["crpr"] for f in figures if (f["launch_gate"], f["capture_gate"]) == (launch, capture)]
+        lines.append(f"    {count:4} from {launch} to {capture}, skew less pessimism removal median {median(skews):6.1f} ps")
     return "\n".join(lines)
 
 
