@@ -25,20 +25,24 @@ unset_case_analysis [get_ports scan_en]
 repair_routed_timing -extract_args $extract_args -skip_hold
 
 fru_read_mode func
-extract_parasitics {*}$extract_args
+extract_parasitics {*}$extract_args -for_timing
+fru_check_hold_coverage "func, extraction"
 eco_summary "func before"
 repair_routed_timing -extract_args $extract_args -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -hold_margin $::env(ECO_HOLD_MARGIN)
+  -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -hold_args {-hold_missed_only}
 eco_summary "func after"
 
 fru_read_mode shift
-extract_parasitics {*}$extract_args
+extract_parasitics {*}$extract_args -for_timing
+fru_check_hold_coverage "shift, extraction"
 eco_summary "shift before"
-repair_routed_timing -extract_args $extract_args -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_routed_timing -extract_args $extract_args -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -hold_args {-hold_missed_only}
 eco_summary "shift after"
 
 fru_read_mode func
-extract_parasitics {*}$extract_args
+extract_parasitics {*}$extract_args -for_timing
 eco_summary "func final"
 
 check_placement

@@ -38,10 +38,10 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PLACE_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_DONT_USE) $(PNR_APPROVED) flow/config.mk \
   flow/floorplan.py flow/pdn.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/placed.tcl \
-  flow/placed_report.tcl
+  flow/placed_report.tcl $(GATE_LIBERTY)
 CTS_INPUTS = tools/pnr_settings.mk flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl flow/clock_report.tcl \
   constraints/catmint_fru.func.sdc constraints/catmint_fru.shift.sdc
-GROUTE_INPUTS = flow/grt_pre.tcl flow/grt_post.tcl flow/modes.tcl flow/clock_report.tcl
+GROUTE_INPUTS = tools/pnr_settings.mk flow/grt_pre.tcl flow/grt_post.tcl flow/modes.tcl flow/clock_report.tcl
 ROUTE_INPUTS = flow/config.mk
 ECO_INPUTS = tools/eco.tcl tools/eco_corner.tcl tools/pnr_settings.mk flow/modes.tcl flow/dont_use.tcl constraints/catmint_fru.func.sdc \
   constraints/catmint_fru.shift.sdc
@@ -49,6 +49,8 @@ FINAL_INPUTS = flow/final_pre.tcl
 
 $(PNR_BUILD)/%.stamp: FORCE
 	@python3 scripts/stamp.py $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
+
+$(PNR_BUILD)/place.stamp: $(GATE_LIBERTY)
 
 floorplan-tcl: $(PNR_BUILD)/floorplan.tcl
 
@@ -58,7 +60,7 @@ $(PNR_BUILD)/floorplan.tcl: $(PNR_NETLIST) flow/floorplan.py flow/pdn.tcl
 
 place: $(PNR_DEF)
 
-$(PNR_DEF) $(PNR_PLACED_NETLIST) &: $(PNR_BUILD)/floorplan.tcl $(PNR_BUILD)/place.stamp
+$(PNR_DEF) $(PNR_PLACED_NETLIST) &: $(PNR_BUILD)/floorplan.tcl $(PNR_BUILD)/place.stamp $(GATE_LIBERTY)
 	rm -rf $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS) $(PNR_DEF) $(PNR_PLACED_NETLIST) $(PNR_BUILD)/*.done
 	mkdir -p $(PNR_RESULTS) $(PNR_LOGS)
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
@@ -129,7 +131,7 @@ $(PNR_FINAL)/catmint_fru.def: $(PNR_BUILD)/eco.done $(PNR_BUILD)/final.stamp
 	rm -f $(PNR_RESULTS)/6_*
 	$(PNR_FLOW) -o $(PNR_R)/5_2_route.odb $(PNR_R)/6_final.gds
 	mkdir -p $(PNR_FINAL)
-	for ext in gds v sdc spef; do cp $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/catmint_fru.$$ext; done
+	for ext in gds v spef; do cp $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/catmint_fru.$$ext || exit 1; done
 	cp $(PNR_BUILD)/scan_chains.txt $(PNR_FINAL)/catmint_fru.scan_chains.txt
 	python3 scripts/cell_report.py --approved $(PNR_APPROVED) --out $(PNR_REPORTS)/cell_report_route.txt \
 	  route=$(PNR_RESULTS)/6_final.def
@@ -140,7 +142,7 @@ CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ,
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*))) \
   $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-corner_clock = FRU_CORNER=$(1) FRU_LIBS="$(call CORNER_LIBS,$(1))" FRU_ODB=$(PNR_R)/6_final.odb \
+corner_clock = FRU_CORNER=$(1) FRU_LIBS="$(call gate_liberty,$(call CORNER_LIBS,$(1)))" FRU_ODB=$(PNR_R)/6_final.odb \
   FRU_FUNC_SDC=constraints/catmint_fru.func.sdc FRU_SPEF=$(PNR_FINAL)/catmint_fru.spef \
   FRU_REPORT=$(PNR_REPORTS)/clock_tree_route_$(1).rpt \
   $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit flow/corner_clock.tcl > $(PNR_LOGS)/clock_report_$(1).log 2>&1 || \
@@ -181,7 +183,7 @@ handoff_session = $(PNR_FLOW) NUM_CORES=$(TOOL_THREADS) run RUN_SCRIPT=$(CURDIR)
   HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_LAYOUT))/catmint_fru.spef \
   > /dev/null || { tail -n 20 $(PNR_LOGS)/handoff_$(1).log; exit 1; }
 
-$(HANDOFF_VIEWS) &: $(HANDOFF_LAYOUT)/catmint_fru.def flow/handoff.tcl constraints/catmint_fru.func.sdc
+$(HANDOFF_VIEWS) &: $(HANDOFF_LAYOUT)/catmint_fru.def flow/handoff.tcl constraints/catmint_fru.func.sdc $(GATE_LIBERTY)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	$(call handoff_session,SS)

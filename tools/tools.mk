@@ -43,8 +43,13 @@ $(APPROVED_CELLS) $(DONT_USE_CELLS_FILE) &: FORCE
 synth: $(SYNTH_NETLIST)
 	python3 scripts/cell_report.py --approved $(APPROVED_CELLS) --out $(SYNTH_DIR)/cell_report.txt synth=$(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/catmint_fru.func.sdc $(DONT_USE_CELLS_FILE) design.json \
-  $(wildcard rtl/*.sv)
+# Synthesis reruns when the content of its inputs changes, not their dates (scripts/stamp.py).
+SYNTH_INPUTS = tools/synth.tcl constraints/catmint_fru.func.sdc $(DONT_USE_CELLS_FILE) design.json $(wildcard rtl/*.sv)
+
+$(SYNTH_DIR)/synth.stamp: $(DONT_USE_CELLS_FILE) FORCE
+	@python3 scripts/stamp.py $@ $(SYNTH_INPUTS)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || \
