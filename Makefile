@@ -218,6 +218,7 @@ PATHS_LEFS = $(PATHS_KIT)/lef/asap7_tech_1x_201209.lef \
 paths_libs = $(call gate_liberty,$(call CORNER_LIBS,$(1)))
 PATHS_SESSIONS = $(addprefix $(PATHS_BUILD)/,func_SS.summary shift_SS.summary func_FF.summary shift_FF.summary)
 HOLD_BUFFERS = python3 scripts/hold_buffers.py --def $(PATHS_LAYOUT)/catmint_fru.def $(addprefix --lef ,$(PATHS_LEFS)) \
+  --margin $(shell sed -n "s/^export HOLD_SLACK_MARGIN = //p" flow/config.mk) \
   --out $(PATHS_BUILD)
 
 .PHONY: worst-paths hold-buffers hold-coverage hold-coverage-fail

@@ -64,12 +64,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 # Margins for repair, in ps. The hold margin covers how far a repaired end's hold slack moves from
 # the estimate that the clock tree and global route stages repair against to sign-off's
-# extraction (run margin-1, make hold-movement on layout 7). Over 17,003 repaired ends the worst
-# loss of each over corners and modes has p50 -0.6 ps and p99.9 21 ps, and 10 ps covers 97.9 % of
-# them. The ECO on the extracted design, with its own 5 ps, takes the ends that lose more than
-# 5 ps: 1,446 at 10, against 7,423 at 5 and 117 at 21. It repaired 2,205 ends in one round on
-# layout 7, and each ps more here costs nearly every one of the 17,003 ends delay.
-export HOLD_SLACK_MARGIN = 10
+# extraction (make hold-movement on layout 7, run margin-1). Over 17,003 repaired ends the worst
+# loss of each over corners and modes has p50 -0.6 ps, p90 4.5 ps and p99.9 21 ps, so the
+# estimate is unbiased and 5 ps covers 90 % of the ends. The ECO on the extracted design repairs
+# the rest to its own 5 ps, which sign-off read 1.3 to 3.7 ps lower on layouts 7 to 9. Every
+# ps more here costs delay at nearly all of the ends: at 10 ps, 60 % of the scan links that
+# layout 8 buffered met hold at sign-off without their buffers.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 10
 
 # Routing
