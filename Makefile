@@ -191,6 +191,9 @@ signoff: $(PNR_FINAL)/catmint_fru.def
 	  "scan-shift-fail=$(MAKE) --no-print-directory scan-shift-fail" \
 	  "latency-routed=$(MAKE) --no-print-directory latency-routed" \
 	  "check-routed=$(MAKE) --no-print-directory check-routed" \
+	  "hold-coverage=$(MAKE) --no-print-directory hold-coverage" \
+	  "hold-coverage-fail=$(MAKE) --no-print-directory hold-coverage-fail" \
+	  "scan-links=$(MAKE) --no-print-directory scan-links" \
 	  "clock-report=$(MAKE) --no-print-directory clock-report" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "handoff=$(MAKE) --no-print-directory handoff"

@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it and
 had only the statement of work and the plan. They worked concrete cases through
 it and reported the faults they could show. Findings 1 to 12 come from that
 review. Findings 13 to 17 come from a second reading of the plan with worked
-cases, and finding 18 from the drop analysis of the first signed-off layout under
-the chip's assumed bump feed. Every one held for the plan, and the fix is now part of the
+cases, finding 18 from the drop analysis of the first signed-off layout under
+the chip's assumed bump feed, and finding 19 from the hold buffers of that
+layout. Every one held for the plan, and the fix is now part of the
 specification.
 
 A finding is serious when it loses or corrupts a datagram, hangs the block or
@@ -185,3 +186,16 @@ with the run records.
      - M8 and M9 straps at the deck's 2 um maximum width, 7.2 um apart for
        each rail. The sign-off now feeds the grid at the bumps.
      - runs ir-1 and release-1.0 (drop check with the bump feed)
+   * - 19
+     - Release 1.0 spends 26,983 of its 132,053 cells on hold repair. The scan
+       stitch ignores clock gates, so 16,329 scan links join flops behind two
+       gates, whose clock paths share little of the tree. The flow repairs to
+       10 ps beyond the 8 ps uncertainty and pads ends that meet it narrowly,
+       and after the first shift repair its func repairs time no port path.
+     - minor
+     - Scan order by clock gate within the scan wire allowance, a repair margin
+       of 5 ps from the measured movement with no padding, and the shift
+       mode's port exceptions cleared between modes. The SRAMs stay on the
+       balanced register tree.
+     - runs margin-1, hold-1 and release-1.1 (9,739 hold buffers; 6,328 on
+       scan links, above the aim of 6,000, is listed in signoff/pending)

@@ -1015,7 +1015,13 @@ within one clock domain, so no lockup latches are needed. Chains 0 to 15 hold
 the core_clk flops, balanced in length, and chain 16 the ring_clk flops. scan_en
 drives the test enable of every clock gate, so gated flops shift. In the RTL
 scan_in is unread and scan_out is tied to zero. The chains are stitched after
-the first global placement.
+the first global placement, each over its own strip of the core. Within a strip
+the order starts as a snake and is then improved by a local search in which a
+link between flops behind different clock gates costs 2 um of wire more. This
+keeps neighbours behind one gate where the wire allows, because a link across
+two gates shares little of the clock tree and needs hold delay. On layout 7's
+placement it cut the links across gates from 16,329 to 8,772 of 25,917 for 2%
+more scan wire (run hold-1).
 
 Floorplan and clocking
 ----------------------
@@ -1212,10 +1218,26 @@ Clocking
 core_clk enters at mid-height on the west edge, close to the centre of the
 register load, and ring_clk on the south edge next to the ring node. Wide
 register groups loaded under one enable (queue entries, the page table) are
-gated through fru_clock_gate. The macros sit on the common core_clk tree with
-the flops. Clocking them a little early would save hold buffers at their 50 ps
-hold time, but those are about a tenth of the hold buffers in layout (355 of
-26,983 in layout 7, run paths-1), so the tree was left balanced (run route-1).
+gated through fru_clock_gate. The tree builder hangs each of the 217 clock gates
+off the common tree and builds a subtree of three levels below it, so two flops
+behind different gates share only the root buffer and the first levels, and the
+5% derate on the rest is most of the skew that their hold paths see (about 18 ps
+at FF on a scan link, run hold-1).
+
+The SRAM macros sit on the common tree with the flops, each on a clock buffer of
+its own, and the tree balances them with the registers. Their inputs need 50 ps
+of hold at every corner, so a macro clocked one buffer stage early would need
+fewer delay cells there. We tried that on layout 9 by moving each macro's buffer
+one level up after the tree. It saved 260 of the 534 delay cells at the macro
+inputs, but the upper nets then carried the long wires to the macros, and the
+flop skew after the tree rose from 28 to 62 ps. That cost 361 more delay cells
+elsewhere and 12 ps of setup at SS (run hold-1). The macro read paths do not need the
+early clock either: the worst of them has 134 ps of setup slack at SS and the
+worst write path 104 ps (layout 7). So the macros stay balanced with the
+registers.
+
+Scan order follows the clock gates where the placement allows (section Clocks,
+resets and modes).
 
 Budgets
 -------
