@@ -37,8 +37,9 @@ Layout 8 (commits f1980b2 and 47f398e) carried every change that we could justif
      modes: hold checks, shift, extraction: scan inputs 0 of 26085 untimed, D inputs 1271 of 26085 untimed
 
   The layout tool times the gated scan inputs even with the kit's view, so its check passes on
-  both copies. The open timer does not: make hold-coverage-fail reads the kit's view on layout 7
-  and fails with 21,025 of 26,085 scan inputs untimed in shift, while make hold-coverage passes.
+  both copies. The open timer does not. On layout 10, make hold-coverage-fail reads the kit's
+  view and fails as it must, with 20,885 of 26,085 scan inputs untimed in shift, while make
+  hold-coverage passes with none untimed in either mode.
 * SRAM clocks one level up. After the tree each macro's own clock buffer moved to the net above
   its driver.
 

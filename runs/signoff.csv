@@ -3,16 +3,16 @@ catmint_fru,bench_cycles_per_kilobeat,1000
 catmint_fru,bench_cycles_per_kilofragment,2000
 catmint_fru,bench_workload_window_end_ns,6108
 catmint_fru,bench_workload_window_start_ns,1220
-catmint_fru,cell_area_um2,17600.3
+catmint_fru,cell_area_um2,16681.9
 catmint_fru,core_area_um2,67735.2
 catmint_fru,die_area_um2,70585.9
 catmint_fru,excepted_endpoints,4614
 catmint_fru,exceptions,16
-catmint_fru,hold_slack_ns,0.009995
+catmint_fru,hold_slack_ns,0.002165
 catmint_fru,max_delays_ns,1.111
 catmint_fru,period_ns,1.111
-catmint_fru,power_mw,98.4561
-catmint_fru,setup_slack_ns,0.045723
+catmint_fru,power_mw,98.49
+catmint_fru,setup_slack_ns,0.057056
 catmint_fru,synth_cells,87763
 catmint_fru,timed_endpoints,108322
-catmint_fru,wire_length_um,1.34939e+06
+catmint_fru,wire_length_um,1.34185e+06
