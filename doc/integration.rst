@@ -4,15 +4,16 @@ Catmint-FRU integration notes
 ``catmint_fru`` is one hardened block in ASAP7, 132.84 x 531.36 um, that sits between the
 header parser on its west edge and the flow-analysis engine on its east edge, with the
 register ring on its south edge. It runs on core_clk at 900 MHz and on the ring's own
-125 MHz ring_clk, and holds 13 SRAM macros. The release sign-off
-passed on layout 7 (runs signoff-4 and release-1.0), and these notes describe that layout.
+125 MHz ring_clk, and holds 13 SRAM macros. Release 1.1 is layout 10, which passed the
+release sign-off (runs hold-1 and release-1.1), and these notes describe that layout.
+Release 1.0 was layout 7, with the same floorplan, pins and grid.
 What the ports do is in the Catmint-FRU interface document.
 
 .. image:: images/catmint_fru_floorplan.png
    :width: 150
-   :alt: floorplan of layout 7, SRAMs by role
+   :alt: floorplan of layout 10, SRAMs by role
 
-The picture shows layout 7 with north up: column A of context, hole-list and timer
+The picture shows layout 10 with north up: column A of context, hole-list and timer
 memories on the west, the eight payload banks in column B, the standard-cell area in
 green and the M8 and M9 supply straps in grey.
 
@@ -66,7 +67,7 @@ pitch_um     distance from the pin before it on the same edge
 The table is generated from the floorplan code alone, without a layout, by
 ``make pin-order``. ``make handoff`` compares the pin order of the built layout with it and
 fails if any pin differs in edge, order, layer or position (by more than 0.5 nm). For
-layout 7 all 1,377 pins agree. The groups along each edge are:
+layout 10 all 1,377 pins agree. The groups along each edge are:
 
 ===== ========== ============================================== ================== ====== ==========
 Edge  Order      Ports, in order                                Position (um)      Layers Pitch (um)
@@ -105,35 +106,36 @@ ring_clk  south, M5, x = 68.316 um      8 ns     10 ns    250 ps, 8 ps
 ========= ============================= ======== ======== =========================
 
 The two clocks are asynchronous and cross only inside the block, so the chip needs no
-phase relation between them. The SRAMs sit on the common core_clk tree.
+phase relation between them. The SRAMs sit on the common core_clk tree, balanced with the
+registers.
 
 The insertion delays below are the arrivals of the rising edge from the clock pin, with
-the extracted parasitics of layout 7 and the 5% derate of the constraints (late arrivals
+the extracted parasitics of layout 10 and the 5% derate of the constraints (late arrivals
 with the late derate, early ones with the early derate). They come from
-``make clock-report`` on layout 7 (run signoff-4's layout), one corner a session. The skew is the spread
-of the late arrivals.
+``make clock-report`` on layout 10 (run release-1.1), one corner a session. The skew is the
+spread of the late arrivals.
 
 ======================== ====== ============== ========= ========= ==============
 Registers                Corner Late (ps)      Mean (ps) Skew (ps) Early (ps)
 ======================== ====== ============== ========= ========= ==============
-core_clk, all 25,946     SS     271.8 to 313.6 291.4     41.9      234.8 to 276.6
-core_clk, all 25,946     FF     163.2 to 219.5 188.8     56.3      144.3 to 192.5
-core_clk, 1,914 at ports SS     273.6 to 305.2 289.5     31.6      240.1 to 267.2
-core_clk, 1,914 at ports FF     163.2 to 205.7 190.8     42.5      144.3 to 178.3
-core_clk, the 13 SRAMs   SS     285.6 to 313.6 293.9     28.0      245.6 to 276.6
-core_clk, the 13 SRAMs   FF     171.5 to 194.3 185.1     22.7      151.1 to 171.9
-ring_clk, all 152        SS     65.4 to 66.8   66.2      1.4       55.7 to 56.8
-ring_clk, all 152        FF     39.7 to 41.3   40.5      1.5       34.3 to 35.5
+core_clk, all 25,946     SS     301.5 to 348.5 319.2     46.9      257.4 to 301.1
+core_clk, all 25,946     FF     166.8 to 220.4 189.4     53.6      144.3 to 190.9
+core_clk, 1,914 at ports SS     303.7 to 339.3 318.0     35.6      260.7 to 296.7
+core_clk, 1,914 at ports FF     169.5 to 197.0 184.4     27.5      146.2 to 172.0
+core_clk, the 13 SRAMs   SS     307.0 to 327.4 316.5     20.4      265.1 to 285.0
+core_clk, the 13 SRAMs   FF     176.3 to 203.7 186.9     27.4      152.6 to 174.7
+ring_clk, all 152        SS     74.6 to 75.8   75.3      1.3       62.3 to 63.5
+ring_clk, all 152        FF     44.3 to 45.7   45.0      1.3       37.4 to 38.6
 ======================== ====== ============== ========= ========= ==============
 
 Sign-off, which takes the arrivals without the derate, measured the core_clk latency at
-271.0 ps at SS and 177.5 ps at FF, with a skew of 50.6 ps and a port skew of 21.1 ps at SS
-(run signoff-4).
+295.9 ps at SS and 177.5 ps at FF, with a skew of 52.6 ps and a port skew of 20.3 ps at SS
+(run release-1.1; layout 7: 271.0 ps, 50.6 ps and 21.1 ps).
 
 Every port budget counts from the mean clock arrival at our port registers, not from the
 clock pin. The top must therefore clock the parser's and the engine's boundary registers
-about 290 ps (SS) or 191 ps (FF) after core_clk reaches our pin, and the ring nodes next
-to us about 66 ps (SS) or 41 ps (FF) after ring_clk does. Any difference comes out of the
+about 318 ps (SS) or 184 ps (FF) after core_clk reaches our pin, and the ring nodes next
+to us about 75 ps (SS) or 45 ps (FF) after ring_clk does. Any difference comes out of the
 neighbours' budgets (see `Port budgets`_).
 
 Resets
@@ -183,9 +185,11 @@ Chains      Clock     Flops                 Ports
 
 Chains 0, 5 and 10 hold 1,620 flops and the other core_clk chains 1,621. The chains are
 stitched by location after the first global placement. Each chain takes a strip of the
-core and runs north along its west half and back south along its east half, so both
-ends lie near the scan pins on the south edge. No chain starts or ends on the first flop
-of a synchronizer.
+core and starts as a snake north along its west half and back south along its east half,
+so both ends lie near the scan pins on the south edge. The order is then improved so that
+neighbours share a clock gate where the wire allows: 8,772 of the 25,917 core_clk links
+join flops behind two gates, and the scan wire is 41,611 um (make scan-links on layout 10).
+No chain starts or ends on the first flop of a synchronizer.
 
 Each stage takes its scan input from the previous flop's QN, so the data is inverted once
 for every flop it passes. A bit shifted into chain k leaves scan_out[k] after as many
@@ -197,7 +201,7 @@ position from scan_in and flop name, one flop a line, and must be sent with the 
 Each chain stays inside one clock domain, so no scan path crosses between clocks and no
 lockup latch is needed. Within a domain every scan link is a flop-to-flop path on one
 clock tree, timed for hold in the shift mode like any other path (worst shift hold slack
-+10.7 ps at FF, run signoff-4).
++2.2 ps at FF, run release-1.1).
 
 The shift protocol:
 
@@ -217,12 +221,13 @@ scan_en reaches 26,302 enable pins (the 26,085 flops and the 217 clock gates) th
 buffer tree in three levels, built by location when the chains are stitched and repaired
 for slew and load after the clock tree and after global routing. scan_en is held
 constant in both modes, so no mode times it. Timed on layout 7's routed netlist and SPEF
+(the tree is built the same way in layout 10)
 with OpenSTA, without derate (scripts/scan_en_delay.tcl), scan_en reaches the test enables
 of the clock gates, its tightest endpoints, 0.94 ns after the pin at SS and 0.48 ns at FF. One shift cycle between a change of scan_en and the next clock
 edge is therefore ample.
 
-A shift simulation of the routed netlist passed through all 17 chains (runs signoff-3 and
-release-1.0). Of the test modes only shift has constraints, so capture is not timed, and
+A shift simulation of the routed netlist passed through all 17 chains (runs release-1.0 and
+release-1.1). Of the test modes only shift has constraints, so capture is not timed, and
 the project holds no test patterns.
 
 Power
@@ -247,22 +252,25 @@ routed DEF by scripts/bump_sources.py). A chip whose bumps are denser, or whose 
 reach more than one strap, will see less drop in the block.
 
 =========================== ============================================= ====================
-Analysis of layout 7        Feed                                          Drop, VDD / VSS
+Analysis                    Feed                                          Drop, VDD / VSS
 =========================== ============================================= ====================
-sign-off drop check         one point a bump, bumps 50 um apart           1.19% / 1.33%
-(run ir-1)                  on each rail (the assumption above)           (8.3 / 9.3 mV)
-sign-off drop check         ideal supplies over the 36 M9 pin straps      0.79% / 0.94%
-(run ir-1)                                                                (5.6 / 6.6 mV)
+layout 10, sign-off drop    one point a bump, bumps 50 um apart           1.03% / 1.06%
+check (run release-1.1)     on each rail (the assumption above)           (7.2 / 7.5 mV)
+layout 7, sign-off drop     one point a bump, bumps 50 um apart           1.19% / 1.33%
+check (run ir-1)            on each rail                                  (8.3 / 9.3 mV)
+layout 7, sign-off drop     ideal supplies over the 36 M9 pin straps      0.79% / 0.94%
+check (run ir-1)                                                          (5.6 / 6.6 mV)
 =========================== ============================================= ====================
 
-Under the bump feed the block takes 1.33% of the supply on its worse rail, which leaves
-the chip 1.67% between its supply and our M9 straps. If the chip's bumps lie elsewhere,
+Under the bump feed layout 10 takes 1.06% of the supply on its worse rail, which leaves
+the chip 1.94% between its supply and our M9 straps. If the chip's bumps lie elsewhere,
 the block's drop must be analysed again with those points (scripts/bump_sources.py takes
 the pitch). The flow's own drop analysis uses its tool's default feed and is not a figure
 for the chip (run ir-1).
 
-Sign-off put the workload power at TT at 98.6 mW, of which about 72 mW is in the SRAMs (their
-Liberty power and the stated macro power, run ir-1).
+Sign-off put the workload power of layout 10 at TT at 98.5 mW, of which 72.0 mW is in the
+SRAMs (their Liberty power and the stated macro power) and 4.9 mW in the clock tree (run
+release-1.1). Layout 7 took 98.6 mW.
 
 Port budgets
 ------------
@@ -284,8 +292,8 @@ our port registers (see `Clocks`_). Inputs are assumed driven by a BUFx4_ASAP7_7
 Every output comes straight from a flop, in_desc_ready and in_pay_ready do not depend on
 the valid inputs in the same cycle, and out_ready reaches only a flop.
 
-Hold is where the top has least room. Our worst hold slack is +9.7 ps at FF in the
-functional mode and +10.7 ps in shift, after the 8 ps hold uncertainty (run signoff-4),
+Hold is where the top has least room. Our worst hold slack is +2.2 ps at FF in both the
+functional and the shift mode, after the 8 ps hold uncertainty (run release-1.1),
 and the input ports assume that the parser's data can change right at the mean clock
 arrival. The neighbours' clock-to-output and wire delay count in our favour, but any early
 skew of their clocks against our port registers must be covered at the top. We suggest
@@ -331,7 +339,7 @@ manifest.tsv           size, sha256 and origin of each file above
 
 The first line of the manifest names the database that the views came from, with its
 time and checksum. Views count as the signed-off block only when that database is
-layout 7 (sha256 beginning df366c24, runs signoff-4 and release-1.0), so any set made from another database
+layout 10 (sha256 beginning 65726e7b, runs hold-1 and release-1.1), so any set made from another database
 must be made again before it is sent. At the end ``make handoff`` checks the views
 against each other, against the routed DEF (outline, pins and layers, FF delays below
 SS) and against the committed pin order. The chain list is not among the views and must
@@ -367,9 +375,10 @@ Known limits:
 * The kit's SRAM GDS cells are empty, so the merged GDS has no SRAM contents. The kit has
   no LVS deck, so the metal was traced to the cells' pins and no device was extracted. It
   has no antenna rules either.
-* The sign-off deck runs on a draw of 152 of the die's 756 windows. Eight draws on layout 7
-  passed with no judged marker, and together they covered 411 windows (54.4%, run drc-1).
-  The other 345, most of them over the SRAMs, were not checked. Every marker found lies in
+* The sign-off deck runs on a draw of 152 of the die's 756 windows. On layout 10 the default
+  draw passed with no judged marker (run release-1.1). Eight draws on layout 7 passed with
+  none either, and together they covered 411 windows (54.4%, run drc-1). Layout 10's other
+  windows, most of them over the SRAMs, were not checked. Every marker found lies in
   one of the 14 rules that the kit's stock blocks break too, which the check does not judge
   (about 148,000 a draw, most of them via arrays under the supply straps).
 * Equivalence holds with scan_en low, because scan is stitched in layout. In the RTL

@@ -164,9 +164,10 @@ cells at HOLES = 6, so the planned size is corrected to about 88,000. Most of
 the growth is in the buffer manager, whose page table alone (fru_page_table,
 3,014 flops) is 18,101 cells, and in the drain, whose metadata FIFO and
 per-bank reorder rows hold 12,039 flops. The sustained rates need both, and the
-plan had counted neither in full. Layout adds about 44,000 cells more, mostly
-hold buffers (26,983 in layout 7, of which 22,180 sit on scan links, run
-paths-1), and the routed block has 132,053.
+plan had counted neither in full. Layout adds about 27,000 cells more, among
+them 9,739 hold buffers, of which 6,328 sit on scan links, and the routed block
+has 115,082 (layout 10, run hold-1). Layout 7 of release 1.0 had 26,983 hold
+buffers and 132,053 cells (run paths-1).
 
 The counts come from ``make unit-cells`` (scripts/unit_cells.py) on the netlist that
 synthesis wrote at commit 646a04d,
@@ -1092,7 +1093,7 @@ rows too.
 
 The outline was fixed at RTL freeze (commit 6e76165), and route-1 placed the
 design at 53.1% of the core. Hold buffers and the clock tree take the routed
-design to 57.9% (runs signoff-2 and signoff-4).
+design to 56.5% (layout 10, run release-1.1; layout 7 had 57.9%).
 
 Regions
 ~~~~~~~

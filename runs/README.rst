@@ -7,7 +7,8 @@ tree it is on ideal clocks, so hold figures there mean little. Area is the stand
 without macros. Runs marked est. rest on the fakeram macros' typical-only timing views.
 
 runs/signoff.csv is generated: ``signoff run signoff/catmint_fru.toml --record`` writes it from a
-whole run (signoff-2), and the record check of every later run holds that run's main figures to it.
+whole run, and the record check of every later run holds that run's main figures to it. It was
+written on layout 7 by signoff-2 and renewed on layout 10 by the record run of release-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +183,33 @@ whole run (signoff-2), and the record check of every later run holds that run's 
      - 0 (deck, 152 of 756 windows)
      - 132,053
      - 17,637
+   * - `margin-1 <margin-1.rst>`_
+     - 7907e78
+     - hold slack movement from the repair stages to sign-off, layout 7
+     - n/a
+     - n/a
+     - +9.7 (FF)
+     - n/a
+     - n/a
+     - 132,053
+     - n/a
+   * - `hold-1 <hold-1.rst>`_
+     - 88191fe
+     - layouts 8, 9 and 10 routed; hold buffers 26,983 to 9,739
+     - +57.1
+     - 0.00
+     - +2.2 (FF)
+     - n/a
+     - n/a
+     - 115,082
+     - 16,682
+   * - `release-1.1 <release-1.1.rst>`_
+     - cf79f53
+     - make signoff with the release bars from a clean checkout, SIGNOFF PASS and own checks pass
+     - +57.1
+     - 0.00
+     - +2.2 (FF)
+     - n/a
+     - 0 (deck, 152 of 756 windows)
+     - 115,082
+     - 16,682

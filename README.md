@@ -6,42 +6,46 @@ payload stream, keeps up to 256 datagrams in reassembly in 32 KB of SRAM, and se
 completed datagram in offset order, or a drop record, to the flow-analysis engine. It is one
 hardened level, `catmint_fru`, in ASAP7 at 900 MHz, with 13 SRAM macros.
 
-<img src="doc/images/catmint_fru_floorplan.png" alt="floorplan of layout 7: SRAM columns A and B, standard cells, supply straps" width="150">
+<img src="doc/images/catmint_fru_floorplan.png" alt="floorplan of layout 10: SRAM columns A and B, standard cells, supply straps" width="150">
 
-The picture is the routed floorplan of layout 7 (runs ir-1 and signoff-4), north up. Column A on
-the west holds the context, hole-list and timer memories, column B the eight payload banks. The
-standard-cell area is shaded and the M8 and M9 supply straps are drawn lightly.
+The picture is the routed floorplan of layout 10 (runs hold-1 and release-1.1), north up.
+Column A on the west holds the context, hole-list and timer memories, column B the eight
+payload banks. The standard-cell area is shaded and the M8 and M9 supply straps are drawn
+lightly. Layout 7 of release 1.0 has the same floorplan.
 
 ## Status
 
-**Release 1.0** is signed off. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit 632859e rebuilt the layout to GDS, the sign-off command gave **SIGNOFF PASS** with the
-release bars, and the project's own checks of the routed design passed (run release-1.0). The
-layout is layout 7, which the flow repeats byte for byte; signoff-4 passed it first. The RTL is
-frozen at commit 6e76165, and the outline with it (132.84 x 531.36 um, 0.0706 mm2). The figures
-below come from release-1.0 and signoff-4, which are equal, and from the runs named; run records
-are in runs/. The hand-off views are built by `make handoff` and described in
-[doc/integration.rst](doc/integration.rst).
+**Release 1.1** is signed off. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit cf79f53 rebuilt the layout to GDS, the sign-off command gave **SIGNOFF PASS** with the
+release bars, and the project's own checks of the routed design passed (run release-1.1). The
+layout is layout 10, which the flow repeats byte for byte (database sha256 65726e7b...). The RTL
+is frozen at commit 6e76165, and the outline with it (132.84 x 531.36 um, 0.0706 mm2). The
+figures below come from release-1.1 and the record run before it, which are equal, and from
+the runs named; run records are in runs/. The hand-off views are built by `make handoff` and
+described in [doc/integration.rst](doc/integration.rst).
 
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| core_clk | 900 MHz at SS | setup slack +28.1 ps (func, SS, extracted, 5% derate); TT +195.8, FF +267.3 | signoff-4 |
-| hold, both modes, SS/TT/FF | met | func +28.2 / +18.9 / +9.7 ps, shift +28.2 / +19.2 / +10.7 ps | signoff-4 |
-| sustained fragments | one every two cycles | 2,000 cycles per 1,000 fragments | signoff-4 (bench) |
-| sustained payload | one beat a cycle | 1,000 cycles per 1,000 beats | signoff-4 (bench) |
-| fragment accepted to hole list written | at most 10 cycles | 9, on the RTL and on the routed netlist | make latency, release-1.0 |
-| cells | about 50,000 planned, corrected to about 88,000 by the first synthesis | 87,763 after synthesis (HOLES = 6), 132,053 routed | signoff-4 |
-| disallowed instances | 0 at every stage | 0 at synthesis, placement, tree, global route and route | signoff-4 |
-| SLVT share | at most 32% | 3.1% synthesis, 6.8% placed, 8.1% tree, 9.0% global route, 8.7% routed | signoff-4 |
-| starting utilization | 53% | 53.1% of the core; 57.9% routed | route-1, signoff-4 |
-| outline | 4:1, long side north-south, fixed at RTL freeze | 132.84 x 531.36 um = 70,586 um2 (goal 70,580 to 70,590) | signoff-4 |
-| clock tree | port registers near the mean | core_clk 271.0 ps at SS, skew 50.6 ps, port skew 21.1 ps | signoff-4 |
-| static IR drop | at most 3% per rail, shared with the chip | 1.33% with the chip's assumed bumps, 50 um apart (0.94% over the M9 pins); 1.67% left to the chip | ir-1, signoff-4 |
-| line and branch coverage | 90% | 99.4% lines, 99.3% branches | release-1.0 |
-| mutants | 85% overall, 70% in control logic | 28 of 30 (93%), 19 of 20 (95%) | release-1.0, mutants-1 |
-| DRC | no class of error beyond a stock block's | 0 judged markers in 411 of 756 windows (54.4%) over eight draws; every marker in the stock blocks' rules | drc-1 |
-| LVS, equivalence, crossings, gate-level simulation | pass | pass | signoff-4 |
-| own checks of the routed design | pass | scan shift through 17 chains, latency, floorplan, pins and bump points, clock report, hand-off views | release-1.0 |
+| target | specification | measured (release 1.1, layout 10) | release 1.0 (layout 7) | run |
+| --- | --- | --- | --- | --- |
+| core_clk | 900 MHz at SS | setup slack +57.1 ps (func, SS, extracted, 5% derate); TT +220.5, FF +305.3 | +28.1 ps | release-1.1 |
+| hold, both modes, SS/TT/FF | met | func and shift +8.1 / +8.8 / +2.2 ps | func +28.2 / +18.9 / +9.7 ps | release-1.1 |
+| hold buffers | at most 10,000, of which at most 6,000 on scan links | 9,739, of which 6,328 on scan links (open, see below) | 26,983, 22,180 | hold-1 |
+| sustained fragments | one every two cycles | 2,000 cycles per 1,000 fragments | same | release-1.1 (bench) |
+| sustained payload | one beat a cycle | 1,000 cycles per 1,000 beats | same | release-1.1 (bench) |
+| fragment accepted to hole list written | at most 10 cycles | 9, on the RTL and on the routed netlist | same | make latency, release-1.1 |
+| cells | about 50,000 planned, corrected to about 88,000 by the first synthesis | 87,763 after synthesis (HOLES = 6), 115,082 routed | 132,053 routed | release-1.1 |
+| standard-cell area | below release 1.0 | 16,682 um2 | 17,637 um2 | release-1.1, signoff-4 |
+| power, workload at TT | below release 1.0 | 98.5 mW, of which 72.0 mW in the SRAMs | 98.6 mW | release-1.1 |
+| disallowed instances | 0 at every stage | 0 at synthesis, placement, tree, global route and route | same | release-1.1 |
+| SLVT share | at most 32% | 7.6% routed | 8.7% | release-1.1 |
+| starting utilization | 53% | 53.1% of the core; 56.5% routed | 57.9% routed | route-1, release-1.1 |
+| outline | 4:1, long side north-south, fixed at RTL freeze | 132.84 x 531.36 um = 70,586 um2 (goal 70,580 to 70,590) | same | release-1.1 |
+| clock tree | port registers near the mean | core_clk 295.9 ps at SS, skew 52.6 ps, port skew 20.3 ps | 271.0, 50.6, 21.1 ps | release-1.1 |
+| static IR drop | at most 3% per rail, shared with the chip | 1.06% with the chip's assumed bumps, 50 um apart; 1.94% left to the chip | 1.33% | release-1.1 |
+| line and branch coverage | 90% | 99.4% lines, 99.3% branches | same | release-1.1 |
+| mutants | 85% overall, 70% in control logic | 28 of 30 (93%), 19 of 20 (95%) | same | release-1.1, mutants-1 |
+| DRC | no class of error beyond a stock block's | 0 judged markers in the default draw of 152 windows | 0 in 411 of 756 windows over eight draws | release-1.1, drc-1 |
+| LVS, equivalence, crossings, gate-level simulation | pass | pass | pass | release-1.1 |
+| own checks of the routed design | pass | scan shift through 17 chains, latency, floorplan, pins and bump points, hold checks at every scan input, scan links, clock report, hand-off views | pass | release-1.1 |
 
 The planned size is the statement of work's 50,000 cells, corrected to about 88,000 by the
 first synthesis (run synth-1). HOLES = 6 was taken because it is the accepted setting nearest the
@@ -49,34 +53,61 @@ planned size, though HOLES moves the count by only about 2,500. The rest of the 
 page table and the drain's reorder rows, which the sustained rates need and the plan had not
 counted in full (doc/specification.rst, section Units).
 
-The worst paths of layout 7 are recorded in run paths-1. Setup at SS is held by the hole-list
-engine's one-cycle sum of covered units (+28.1 ps, a 22-cell adder ripple), then by the buffer
-manager's edge-slot planner (+47 to +52 ps, 33 ps of it lost to a gated clock) and the ingress
-ports. Hold at FF is held by the ring inputs (+9.7 ps, at the 10 ps repair margin) and the scan
-links. Each group and the change that would move it are in the record.
+### What changed from release 1.0
+
+Release 1.1 removes hold buffers at their causes, with the RTL, outline, limits and
+testbench unchanged (runs margin-1 and hold-1):
+
+- The scan chains keep neighbours behind one clock gate where the wire allows. Links across
+  two gates fell from 16,329 to 8,772 of 25,917, for 5.4% more routed scan wire.
+- The hold repair margin is 5 ps instead of 10, from the measured movement between the
+  repair stages' estimates and sign-off (p90 of the loss), and the repair no longer pads
+  ends that meet it narrowly. The ECO on the extracted design repairs the rest.
+- The func repairs time the port paths again. Reading the shift constraints had left their
+  false paths on the functional ports in the session.
+- Every flow session reads the clock-gate Liberty copy that sign-off reads, and each
+  repair stage checks that every scan input has a hold check in both modes.
+- The scan ports' 4.0 ns outside the block now stands in the interface document as in the
+  constraints.
+
+Hold buffers fell from 26,983 to 9,739 and routed cells from 132,053 to 115,082. Setup at SS
+rose from +28.1 to +57.1 ps. Hold at FF fell from +9.7 to +2.2 ps, which the ECO's 5 ps
+margin sets. The SRAMs stay on the balanced register tree: clocking them a stage early saved
+260 buffers at their inputs but unbalanced the flop tree (run hold-1).
+
+Release 1.0 can still be built: check out commit 632859e (release 1.0) in a clean clone beside
+the project and run `make signoff SIGNOFF_FLAGS=--release`. Its flow gives layout 7 byte for
+byte (database sha256 df366c24...), as run release-1.0 records.
+
+### Closed and open
 
 Closed: the specification and interface documents, the reference model and its cases, the full
 RTL at HOLES = 6 (frozen at commit 6e76165), the self-checking testbench with coverage,
 constraints by mode, the approved-cell list and per-stage cell report, synthesis, floorplan, a
-power grid sized for the chip's bump feed, scan stitching, placement, clock tree, routing with
-an ECO at each corner, GDS, timing at SS, TT and FF in both modes, equivalence of the layout
-netlist to the RTL, the scan shift simulation through every chain, the latency and four-state
-checks, and the hand-off views (`make handoff`).
+power grid sized for the chip's bump feed, scan stitching by clock gate, placement, clock tree,
+routing with an ECO at each corner, GDS, timing at SS, TT and FF in both modes, equivalence of the
+layout netlist to the RTL, the scan shift simulation through every chain, the latency and
+four-state checks, and the hand-off views (`make handoff`).
 
 Open:
 
+- Scan-link hold buffers: 6,328 on layout 10 against the aim of at most 6,000. Three attempts
+  missed it (run hold-1): the best was 6,283. It is limited by the 8,772 links that still join
+  flops behind two clock gates within the 10% scan wire allowance, whose clock paths share
+  little of the tree. It is listed in signoff/pending.
 - Mutants: the bench catches 28 of 30 over the whole design and 19 of 20 in control logic (run
   mutants-1). Of the three left, 16 is proved harmless by an invariant (`make mutant-lemma`), and
   17 and 90 were undecided by the equivalence checker at 900 s each, so `make mutant-proofs`
   fails. It is listed in signoff/pending.
-- DRC is sampled: eight draws of the deck covered 411 of the die's 756 windows (run drc-1). The
-  other 345, most of them over the SRAMs, were not checked.
+- DRC is sampled: the deck draws 152 of the die's 756 windows. Eight draws of layout 7 covered
+  411 (run drc-1); layout 10 had its default draw only. The windows left, most of them over the
+  SRAMs, were not checked.
 - The fakeram macros have typical-only timing views and empty GDS cells, so SRAM timing, power
   and IR drop are estimates, and the merged GDS has no SRAM contents.
-- The drop of 1.33% assumes the chip's bumps 50 um apart on each rail, one feed point a bump
+- The drop of 1.06% assumes the chip's bumps 50 um apart on each rail, one feed point a bump
   (doc/integration.rst, section Power). The chip's real bump map is not known here.
-- Hold buffers: the routed layout holds 26,983, of which 22,180 sit on scan links for the 10 ps
-  repair margin (run paths-1). They were diagnosed, not removed.
+- Hold at FF is +2.2 ps. The ECO repairs to 5 ps on its own extraction, and sign-off read
+  1.3 to 3.7 ps less than that on layouts 7 to 10.
 
 ## Using it
 
@@ -98,7 +129,9 @@ Other targets: `make synth`, `make place`, `make check-floorplan`, `make bench`,
 model), `make unit-cells`, `make pin-order` (regenerates doc/pin_order.csv), the layout stages
 `make cts`, `groute`, `route`, `eco` and `final`, `make floorplan-picture`, `make scan-shift`,
 `make latency-routed`, `make check-routed`, `make clock-report`, `make worst-paths`,
-`make hold-buffers`, `make mutant-proofs`, `make handoff` and `make signoff`, which rebuilds the
+`make hold-buffers`, `make hold-movement` (hold slack from the repair stages to sign-off),
+`make hold-coverage` and `make hold-coverage-fail`, `make scan-links`, `make mutant-proofs`,
+`make handoff` and `make signoff`, which rebuilds the
 layout from the committed files, runs the whole sign-off and then the project's own checks of
 the routed design (outside CI; `make signoff SIGNOFF_FLAGS=--release` applies the release bars).
 
