@@ -18,9 +18,9 @@ Layout 8 (commits f1980b2 and 47f398e) carried every change that we could justif
   41,611 um routed (+5.4%), within the 10% allowed (make scan-links). A snake of each gate's
   group, joined group by group, would have needed 88,448 um, because many groups spread over the
   core (u_drain.g_meta[*] covers about 100 x 340 um each).
-* No padding beyond the margin. Without -hold_missed_only the layout tool pads ends that meet the
-  margin narrowly (RSZ-9495). In layout 7's shift repair after global routing that was 6,865
-  ends and 3,982 buffers.
+* No padding beyond the margin. Left to itself the layout tool pads ends that meet the margin
+  narrowly (tools/README.rst gives its setting and message). In layout 7's shift repair after
+  global routing that was 6,865 ends and 3,982 buffers.
 * The shift mode's port exceptions are cleared. read_sdc keeps earlier exceptions, so after the
   first shift repair the func repairs timed no port path (run margin-1). flow/modes.tcl now takes
   them off. This is also why the corner ECO sessions used to find port paths short.
@@ -143,6 +143,13 @@ clock gates, whose clock paths part after 67 ps and leave 18.5 ps of skew after 
 removal. D inputs and the class other are held by ports (83 and 119 of 200 sampled chains start
 at an input port, whose budget is the statement of work's) and by pairs of gates in the ingress
 unit (u_ingress.g_entry[0] to u_ingress.u_d0_gate, 34 ps after pessimism removal).
+
+A tighter skew target would not balance the gates better. A trial of the tree stage on layout
+7's placement with the tree's skew bound at 25 ps instead of 50 (a copy of the placed database,
+not part of the flow) built a tree of 15.8 ps skew but 80 ps more insertion (353.6 to 369.4 ps), and the timer's
+spread of the registers with derates went only from 67.8 to 65.0 ps. With a bound of 35 ps it was
+68.9 ps. So the target stays at 50 ps, and the port budgets stay as the statement of work sets
+them.
 
 By stage on layout 9, the tree stage inserted 3,462 buffers, global routing 6,319 and the ECO
 59. The global-route estimate gave the flops 86.5 ps of late skew there, against 64.2 ps

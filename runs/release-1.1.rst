@@ -110,7 +110,21 @@ Power fell by only 0.1 mW. Of the 98.5 mW the SRAMs take 72.0 mW and the clock t
 CI
 --
 
-See the section below, added once the run had finished.
+``.ci/run`` in a clean checkout of commit 56757a5 with an empty HOME passed all 9 checks in
+687 s on an otherwise idle machine (release 1.0: 819 s):
+
+.. code-block:: text
+
+   PASS         0      578  front
+   PASS       578        1  model-tests
+   PASS       579        0  xcheck
+   PASS       579        0  latency
+   PASS         0       44  synth
+   PASS        44       77  place
+   PASS       121      566  early
+   PASS       121        7  floorplan
+   PASS       128       60  equiv-placed
+   9 passed, 0 failed, in 687 s
 
 Not checked
 -----------

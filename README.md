@@ -121,8 +121,9 @@ It runs the sign-off front end (lock, design, bench, mutants and coverage), the 
 tests, the four-state reset check and the latency test in one lane, and synthesis with the cell
 report and placement in another. Once placement has passed, the early sign-off of the placed
 design runs in a lane of its own, beside the floorplan check and the equivalence proof of the
-placed netlist. It ends with a count of the checks that passed and failed. From a clean checkout with an empty HOME it took 819 s on 15 cores
-(run release-1.0, commit 281b26d; 709 s in run ci-1).
+placed netlist. It ends with a count of the checks that passed and failed. From a clean
+checkout with an empty HOME it took 687 s on 15 cores (run release-1.1, commit 56757a5; 819 s
+in run release-1.0).
 
 Other targets: `make synth`, `make place`, `make check-floorplan`, `make bench`, `make early`,
 `make equiv`, `make xcheck`, `make latency`, `make cases` (regenerates tests/cases/ from the
