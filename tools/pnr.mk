@@ -50,7 +50,7 @@ FINAL_INPUTS = flow/final_pre.tcl
 $(PNR_BUILD)/%.stamp: FORCE
 	@python3 scripts/stamp.py $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
 
-$(PNR_BUILD)/place.stamp: $(GATE_LIBERTY)
+$(PNR_BUILD)/place.stamp: $(GATE_LIBERTY) $(PNR_NETLIST) $(PNR_DONT_USE) $(PNR_APPROVED)
 
 floorplan-tcl: $(PNR_BUILD)/floorplan.tcl
 
