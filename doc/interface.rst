@@ -477,8 +477,12 @@ covered, each counted once).
    * - 4
      - OVERSIZE
      - a fragment of the context ended past MAXLEN
+   * - 5
+     - OVERLAP
+     - an IPv6 fragment overlapped received data while the port's OVERLAP
+       bit was set (from release 1.2)
 
-Codes 5 to 7 are never sent.
+Codes 6 and 7 are never sent, and releases 1.0 and 1.1 never send code 5.
 
 Metadata and handshake
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -536,24 +540,37 @@ context that is closed but whose pages are not yet released.
      - key matches a closed context
      - dropped, ``closed``
    * - 5
-     - key matches an open context and the total length rules reject it
-     - dropped, ``conflict``, the context stays open
-   * - 6
      - new key and the bucket has no free way
      - dropped, ``no_context``
-   * - 7
+   * - 6
      - new key and the pages cannot be reserved
      - dropped, ``buffer_overflow``, nothing opened and no record
-   * - 8
-     - more than HOLES holes would remain
-     - context dropped with HOLE_OVERFLOW, ``hole_overflow``
-   * - 9
+   * - 7
      - open context and the pages cannot be reserved
      - context dropped with BUFFER_OVERFLOW, ``buffer_overflow``
+   * - 8
+     - open IPv6 context, the port's OVERLAP bit set, and the fragment
+       overlaps received data (see below)
+     - context dropped with OVERLAP, ``overlap``
+   * - 9
+     - open context and the total length rules reject it
+     - dropped, ``conflict``, the context stays open
    * - 10
+     - more than HOLES holes would remain
+     - context dropped with HOLE_OVERFLOW, ``hole_overflow``
+   * - 11
      - otherwise
      - applied, ``duplicate`` when it meets no hole, ``completed`` when no
        hole is left
+
+Step 8 applies from release 1.2. The order of the other steps is that of every
+release. The reservation is made before the fragment's range is judged against
+the hole list, so on a full buffer a fragment that would be a conflict or a
+hole overflow drops its context with BUFFER_OVERFLOW instead. The table of
+release 1.1 put the conflict and the hole overflow ahead of the reservation,
+which the RTL of release 1.1 never did. We kept the RTL's order, because the
+released design is signed off and the ECO of release 1.2 changes only the
+outcome that follows the reservation.
 
 A fragment that is applied writes its payload as its policy allows. A
 duplicate under first-wins writes nothing. A duplicate under last-wins writes
@@ -580,6 +597,74 @@ conflict. So is a non-final fragment on units 45 to 52. A fragment on units 0 to
 39 then completes a datagram of 400 bytes. If instead units 60 to 69 had arrived
 first as a non-final fragment, the final fragment on units 40 to 49 would be a
 conflict because unit 69 lies past its end.
+
+Overlapping IPv6 fragments
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2, each port has a bit in the OVERLAP register. With the bit
+set, an IPv6 datagram is abandoned at its first fragment that overlaps data
+already received, as Internet Protocol, Version 6 (IPv6) Specification (RFC
+8200), section 4.5, has the receiving host do. IPv4 fragments, and IPv6
+fragments on a port whose bit is clear, are trimmed under POLICY as before.
+POLICY still decides the payload written by the IPv6 fragments that are not
+abandoned.
+
+A unit of a context is received when it lies in no hole and below ``T``, or in
+no hole at all while ``T`` is unknown. A fragment overlaps when it covers at
+least one received unit, unless it could be an exact duplicate. A fragment
+could be an exact duplicate when every unit from ``a`` to ``b`` is received and
+the fragment is either non-final or final with ``E`` equal to ``T``. Such a
+fragment is applied as a ``duplicate``, as before. The block keeps no fragment
+boundaries, so it can't tell an exact copy from another fragment that lies
+wholly in received units. This is where the block differs from RFC 8200
+section 4.5, under which a fragment that lies wholly in received data but is
+not an exact copy abandons the datagram.
+
+Two kinds of fragment overlap although they meet no hole:
+
+* a final fragment that lies wholly in received units while ``T`` is unknown.
+  It can't be a copy, since a copy of an earlier final fragment would have set
+  ``T``.
+* a fragment that the total length rules reject and that covers a received
+  unit, because it carries bytes that the host also holds. A fragment that
+  starts below ``T`` and ends past it always covers the last unit below ``T``.
+
+A conflict that covers no received unit is rejected as before.
+
+An abandoned datagram is dropped as for a hole overflow. The fragment and its
+payload are discarded, the drop record carries reason OVERLAP with
+out_meta_length giving the bytes received before the fragment, ``overlap``
+counts the context once, and later fragments of the key find it closed and
+count ``closed``. A fragment that overlaps never splits a hole, so it never
+overflows the list as well.
+
+Examples follow, all on an IPv6 port whose OVERLAP bit is set. They hold under
+first-wins and last-wins alike.
+
+* The context holds units 5 to 9, so its list is [0, 4], [10, 8191]. A
+  non-final fragment on units 3 to 7 covers received units 5 to 7 and abandons
+  the datagram. The drop record has reason OVERLAP and length 40. With the bit
+  clear, the same fragment is trimmed to units 3 and 4 under first-wins.
+* On the same context, a non-final fragment on units 5 to 9 lies wholly in
+  received units and is a ``duplicate``. So is one on units 6 to 8.
+* The context holds units 5 to 9 and 20 to 29, so its list is [0, 4],
+  [10, 19], [30, 8191]. Fragments on units 0 to 4 or 10 to 19 each lie in one
+  hole and are applied. A fragment on units 2 to 12 spans two holes and
+  received units 5 to 9 between them, and abandons the datagram.
+* A final fragment on units 40 to 49 (``E`` = 400) sets ``T`` = 400 and leaves
+  the list [0, 39]. A non-final fragment on units 45 to 52 (``E`` = 424) is a
+  conflict that covers received units 45 to 49, and abandons the datagram. A
+  non-final fragment on units 50 to 52 starts at ``T``, covers no received unit
+  and is rejected as a ``conflict``. A final fragment on units 30 to 45 with
+  ``E`` = 368 covers received units 40 to 45 and abandons. A final fragment on
+  units 10 to 19 with ``E`` = 160 lies in the hole and is a ``conflict``.
+* A second final fragment on units 40 to 49 with ``E`` = 400 could be an exact
+  copy and is a ``duplicate``.
+* Units 0 to 49 and 50 to 99 arrive in non-final fragments, so the list is
+  [100, 8191] and ``T`` is unknown. A final fragment on units 90 to 99
+  (``E`` = 800) lies in received units but can't be a copy, and abandons the
+  datagram. Release 1.1 took it as a duplicate and completed an 800-byte
+  datagram.
 
 Timeouts
 --------
@@ -608,6 +693,9 @@ rules below hold for all of them.
   MAXLEN above 16,384 acts as 16,384.
 * A POLICY or MAXLEN write applies to every fragment that reaches its check
   after the write, including fragments of contexts already open.
+* An OVERLAP write (from release 1.2) applies to every fragment taken after
+  the write's response has left the ring node. For a fragment taken earlier
+  and still in the pipeline, either value may apply.
 * TIMEOUT is latched at each tick. A write applies to contexts opened after
   the next tick, and contexts already open keep their slot.
 * TICK is compared with the tick's cycle count in every cycle. A write changes
@@ -636,8 +724,8 @@ empty), the counters match the ports exactly:
 * ``accepted`` equals the descriptors taken,
 * ``egress_beats`` equals the beats transferred on the egress,
 * ``completed`` equals the datagram records sent,
-* ``expired`` and ``hole_overflow`` equal the drop records with reasons
-  EXPIRED and HOLE_OVERFLOW.
+* ``expired``, ``hole_overflow`` and ``overlap`` equal the drop records with
+  reasons EXPIRED, HOLE_OVERFLOW and OVERLAP.
 
 ``buffer_overflow`` and ``oversize`` count fragments, so they can exceed the
 drop records with those reasons.
@@ -816,7 +904,18 @@ address or resource, or states that the order is free.
        the same under both.
    * - Conflicting final fragments
      - The first valid total is kept. Later conflicting fragments are dropped
-       and counted as ``conflict``.
+       and counted as ``conflict``, or abandon the datagram where they overlap
+       received units with the port's OVERLAP bit set.
+   * - Fragment that abandons its datagram and a fragment of the same key
+       two cycles behind
+     - The second finds the context closed and is counted ``closed``.
+   * - Fragment that abandons its datagram and the expiry of its context
+     - As for any fragment and expiry. An expiry ahead closes the context and
+       the fragment counts ``closed``. A fragment ahead drops the context with
+       OVERLAP, and the expiry does nothing.
+   * - OVERLAP write while fragments are in the pipeline
+     - Fragments taken after the write's response use the new value. Either
+       value may apply to fragments taken before it.
    * - IPv6 fragments with different Next Header
      - One context. The offset-zero fragment's value is reported.
    * - Counter clear and a counter event in one cycle
