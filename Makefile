@@ -67,6 +67,38 @@ bench-mutants:
 early: $(PNR_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DEF) -j 8 --out build/signoff/early
 
+# ECO 1 copy
+# The frozen RTL, bench, model and cases stay as they are. The ECO's changes are patches in eco/,
+# applied to a copy under build/eco1, whose cases are the frozen ones and those of eco/cases.
+ECO_DIR = build/eco1
+ECO_CONFIG = signoff/catmint_fru_eco1.toml
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases eco/cases -type f 2>/dev/null) \
+  $(ECO_PATCHES) eco/design.json
+
+.PHONY: eco-copy eco-bench eco-front
+
+eco-copy: $(ECO_DIR)/copy.done
+
+$(ECO_DIR)/copy.stamp: FORCE
+	@python3 scripts/stamp.py $@ $(ECO_SOURCES)
+
+$(ECO_DIR)/copy.done: $(ECO_DIR)/copy.stamp
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests
+	mkdir -p $(ECO_DIR)/tests
+	cp -r rtl tb model $(ECO_DIR)/
+	cp -r tests/cases $(ECO_DIR)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  if [ -s $$patch ]; then patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; fi; done
+	if [ -d eco/cases ]; then cp -r eco/cases/. $(ECO_DIR)/tests/cases/; fi
+	touch $@
+
+eco-bench: eco-copy
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
+
+eco-front: eco-copy
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/eco1_front
+
 # Our own checks
 xcheck:
 	python3 scripts/sim_check.py --name xcheck --pass-word "XCHECK PASS" -- \

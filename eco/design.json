@@ -1,0 +1,96 @@
+{
+  "top": "catmint_fru",
+  "files": [
+    "build/eco1/rtl/fru_pkg.sv",
+    "build/eco1/rtl/fru_sync.sv",
+    "build/eco1/rtl/fru_reset_sync.sv",
+    "build/eco1/rtl/fru_clock_gate.sv",
+    "build/eco1/rtl/fru_sram_64x256.sv",
+    "build/eco1/rtl/fru_sram_256x256.sv",
+    "build/eco1/rtl/fru_sram_256x128.sv",
+    "build/eco1/rtl/fru_ingress.sv",
+    "build/eco1/rtl/fru_hash.sv",
+    "build/eco1/rtl/fru_holes.sv",
+    "build/eco1/rtl/fru_context.sv",
+    "build/eco1/rtl/fru_page_table.sv",
+    "build/eco1/rtl/fru_buffer.sv",
+    "build/eco1/rtl/fru_drain.sv",
+    "build/eco1/rtl/fru_timer.sv",
+    "build/eco1/rtl/fru_ring.sv",
+    "build/eco1/rtl/fru_regs.sv",
+    "build/eco1/rtl/catmint_fru.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "catmint_fru_tb",
+    "files": [
+      "build/eco1/tb/catmint_fru_bench_pkg.sv",
+      "build/eco1/tb/catmint_fru_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco1/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=order",
+      "+test=overlap",
+      "+test=errors",
+      "+test=expiry",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=review",
+      "+test=bank_conflict"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco1/model/fru_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_256x256",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/catmint_fru.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
