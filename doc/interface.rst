@@ -612,8 +612,10 @@ abandoned.
 A unit of a context is received when it lies in no hole and below ``T``, or in
 no hole at all while ``T`` is unknown. A fragment overlaps when it covers at
 least one received unit, unless it could be an exact duplicate. A fragment
-could be an exact duplicate when every unit from ``a`` to ``b`` is received and
-the fragment is either non-final or final with ``E`` equal to ``T``. Such a
+could be an exact duplicate when every unit from ``a`` to ``b`` is received, it
+ends no later than ``T`` where ``T`` is known, and it is either non-final or
+final with ``E`` equal to ``T``. A fragment that ends past ``T`` can't be a copy,
+since no received fragment did. Such a
 fragment is applied as a ``duplicate``, as before. The block keeps no fragment
 boundaries, so it can't tell an exact copy from another fragment that lies
 wholly in received units. This is where the block differs from RFC 8200
@@ -659,7 +661,9 @@ first-wins and last-wins alike.
   ``E`` = 368 covers received units 40 to 45 and abandons. A final fragment on
   units 10 to 19 with ``E`` = 160 lies in the hole and is a ``conflict``.
 * A second final fragment on units 40 to 49 with ``E`` = 400 could be an exact
-  copy and is a ``duplicate``.
+  copy and is a ``duplicate``. Had the first one ended at ``E`` = 397, a
+  non-final fragment on units 40 to 49 (``E`` = 400) would lie in received units
+  but end past ``T``, and would abandon the datagram.
 * Units 0 to 49 and 50 to 99 arrive in non-final fragments, so the list is
   [100, 8191] and ``T`` is unknown. A final fragment on units 90 to 99
   (``E`` = 800) lies in received units but can't be a copy, and abandons the
