@@ -18,7 +18,8 @@ $(GATE_LIBERTY_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/c
 	python3 scripts/clock_gate_liberty.py $< $@
 
 SIGNOFF_CONFIG = signoff/catmint_fru.toml
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIM_MODELS = $(wildcard sim/*.sv)
 
 .PHONY: ci test model-test cases bench bench-mutants early xcheck xcheck-fail latency latency-fail latency-routed scan-shift scan-shift-fail handoff check-routed picture \
@@ -76,7 +77,7 @@ ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases eco/cases -type f 2>/dev/null) \
   $(ECO_PATCHES) eco/design.json
 
-.PHONY: eco-copy eco-bench eco-front
+.PHONY: eco-copy eco-bench eco-front eco-cases
 
 eco-copy: $(ECO_DIR)/copy.done
 
@@ -90,7 +91,7 @@ $(ECO_DIR)/copy.done: $(ECO_DIR)/copy.stamp
 	cp -r tests/cases $(ECO_DIR)/tests/
 	for patch in $(ECO_PATCHES); do \
 	  if [ -s $$patch ]; then patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; fi; done
-	if [ -d eco/cases ]; then cp -r eco/cases/. $(ECO_DIR)/tests/cases/; fi
+	for case in $(wildcard eco/cases/*/); do cp -r $$case $(ECO_DIR)/tests/cases/ || exit 1; done
 	touch $@
 
 eco-bench: eco-copy
@@ -98,6 +99,11 @@ eco-bench: eco-copy
 
 eco-front: eco-copy
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/eco1_front
+
+# Release 1.2 vectors from the patched generator, then a fresh copy that holds them
+eco-cases: eco-copy
+	python3 $(ECO_DIR)/model/gen_cases.py --eco --out eco/cases
+	$(MAKE) --no-print-directory eco-copy
 
 # Our own checks
 xcheck:
@@ -127,8 +133,8 @@ latency-routed:
 # The routed netlist by default. SCAN_NETLIST and SCAN_CHAINS take another netlist and its chain
 # list, for example build/flow/catmint_fru.placed.v with build/flow/scan_chains.txt. The final
 # stage copies the chain list beside the routed netlist, so the two come from one run.
-SCAN_NETLIST ?= build/flow/final/catmint_fru.v
-SCAN_CHAINS ?= build/flow/final/catmint_fru.scan_chains.txt
+SCAN_NETLIST ?= $(LAYOUT_FINAL)/catmint_fru.v
+SCAN_CHAINS ?= $(LAYOUT_FINAL)/catmint_fru.scan_chains.txt
 SCAN_KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_TB = tests/scan/catmint_fru_scan_tb.sv
 SCAN_BUILD = build/scan
@@ -215,26 +221,35 @@ unit-cells: $(SYNTH_NETLIST)
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: $(PNR_FINAL)/catmint_fru.def
-	@python3 scripts/run_checks.py \
-	  "signoff=signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; status=\$$?; cat build/signoff.log; \
-	    test \$$status -eq 0 && tail -n 1 build/signoff.log | grep -q 'SIGNOFF PASS'" \
-	  "scan-shift=$(MAKE) --no-print-directory scan-shift" \
-	  "scan-shift-fail=$(MAKE) --no-print-directory scan-shift-fail" \
-	  "latency-routed=$(MAKE) --no-print-directory latency-routed" \
-	  "check-routed=$(MAKE) --no-print-directory check-routed" \
-	  "hold-coverage=$(MAKE) --no-print-directory hold-coverage" \
-	  "hold-coverage-fail=$(MAKE) --no-print-directory hold-coverage-fail" \
-	  "scan-links=$(MAKE) --no-print-directory scan-links" \
-	  "clock-report=$(MAKE) --no-print-directory clock-report" \
-	  "xcheck=$(MAKE) --no-print-directory xcheck" \
-	  "handoff=$(MAKE) --no-print-directory handoff"
+# Sign-off of layout 10 and of the ECO 1 layout, each followed by our own checks of that layout.
+# The ECO's checks run on its copy of the RTL, its routed netlist and chains, and its views.
+ECO_LAYOUT = LAYOUT_FINAL=$(ECO_FINAL) LAYOUT_ODB=$(ECO_R)/6_final.odb LAYOUT_REPORTS=$(ECO_REPORTS) \
+  DESIGN_JSON=eco/design.json SCAN_BUILD=build/eco1/scan HANDOFF_DIR=build/eco1/handoff \
+  HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_LAYOUT=$(ECO_FINAL) HANDOFF_VARIANT=eco1
+
+signoff_checks = \
+  "$(1)signoff=signoff run $(2) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/$(1)signoff.log 2>&1; status=\$$?; \
+    cat build/$(1)signoff.log; test \$$status -eq 0 && tail -n 1 build/$(1)signoff.log | grep -q 'SIGNOFF PASS'" \
+  "$(1)scan-shift=$(MAKE) --no-print-directory scan-shift $(3)" \
+  "$(1)scan-shift-fail=$(MAKE) --no-print-directory scan-shift-fail $(3)" \
+  "$(1)latency-routed=$(MAKE) --no-print-directory latency-routed $(3)" \
+  "$(1)check-routed=$(MAKE) --no-print-directory check-routed $(3)" \
+  "$(1)hold-coverage=$(MAKE) --no-print-directory hold-coverage $(3)" \
+  "$(1)hold-coverage-fail=$(MAKE) --no-print-directory hold-coverage-fail $(3)" \
+  "$(1)scan-links=$(MAKE) --no-print-directory scan-links $(3)" \
+  "$(1)clock-report=$(MAKE) --no-print-directory clock-report $(3)" \
+  "$(1)xcheck=$(MAKE) --no-print-directory xcheck $(3)" \
+  "$(1)handoff=$(MAKE) --no-print-directory handoff $(3)"
+
+signoff: $(PNR_FINAL)/catmint_fru.def $(ECO_FINAL)/catmint_fru.def
+	@python3 scripts/run_checks.py $(call signoff_checks,,$(SIGNOFF_CONFIG),) \
+	  $(call signoff_checks,eco1-,$(ECO_CONFIG),$(ECO_LAYOUT))
 
 # Floorplan, pin, keep-out and scan-chain targets held against the routed DEF
-check-routed: $(PNR_FINAL)/catmint_fru.def
-	python3 scripts/check_floorplan.py --def $(PNR_FINAL)/catmint_fru.def --floorplan-def $(PNR_RESULTS)/2_floorplan.odb.def \
-	  --config flow/config.mk --chains $(PNR_FINAL)/catmint_fru.scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
-	python3 scripts/bump_sources.py --def $(PNR_FINAL)/catmint_fru.def --out signoff/catmint_fru.bumps.toml --check
+check-routed: $(LAYOUT_FINAL)/catmint_fru.def
+	python3 scripts/check_floorplan.py --def $(LAYOUT_FINAL)/catmint_fru.def --floorplan-def $(PNR_RESULTS)/2_floorplan.odb.def \
+	  --config flow/config.mk --chains $(LAYOUT_FINAL)/catmint_fru.scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
+	python3 scripts/bump_sources.py --def $(LAYOUT_FINAL)/catmint_fru.def --out signoff/catmint_fru.bumps.toml --check
 
 # Worst paths and hold buffers of the routed layout
 # One timing session for each mode and corner, on the parasitics that the sign-off timing check
@@ -352,24 +367,24 @@ hold-movement: $(MOVEMENT_SESSIONS)
 # of the routed design
 .PHONY: scan-links
 
-scan-links: $(PNR_FINAL)/catmint_fru.def
+scan-links: $(LAYOUT_FINAL)/catmint_fru.def
 	python3 scripts/scan_links.py --def $(PNR_DEF) --chains $(PNR_BUILD)/scan_chains.txt $(addprefix --lef ,$(PATHS_LEFS))
-	python3 scripts/scan_links.py --def $(PNR_FINAL)/catmint_fru.def --chains $(PNR_FINAL)/catmint_fru.scan_chains.txt \
+	python3 scripts/scan_links.py --def $(LAYOUT_FINAL)/catmint_fru.def --chains $(LAYOUT_FINAL)/catmint_fru.scan_chains.txt \
 	  $(addprefix --lef ,$(PATHS_LEFS))
 
 # Every scan input of the routed design must have a hold check in both modes, in the open timer
 # at FF with the flow's extracted parasitics. The -fail run reads the kit's own sequential
 # Liberty, with which the flops behind clock gates have no clock in the shift mode, and must fail.
-hold_coverage = env FRU_CORNER=FF FRU_LEFS="$(PATHS_LEFS)" FRU_LIBS="$(1)" FRU_NETLIST=$(PNR_FINAL)/catmint_fru.v \
-  FRU_SPEF=$(PNR_FINAL)/catmint_fru.spef FRU_FUNC_SDC=constraints/catmint_fru.func.sdc \
+hold_coverage = env FRU_CORNER=FF FRU_LEFS="$(PATHS_LEFS)" FRU_LIBS="$(1)" FRU_NETLIST=$(LAYOUT_FINAL)/catmint_fru.v \
+  FRU_SPEF=$(LAYOUT_FINAL)/catmint_fru.spef FRU_FUNC_SDC=constraints/catmint_fru.func.sdc \
   FRU_SHIFT_SDC=constraints/catmint_fru.shift.sdc \
   openroad -no_splash -no_init -threads 2 -exit scripts/hold_coverage.tcl
 
-hold-coverage: $(PNR_FINAL)/catmint_fru.def $(GATE_LIBERTY)
+hold-coverage: $(LAYOUT_FINAL)/catmint_fru.def $(GATE_LIBERTY)
 	python3 scripts/sim_check.py --name hold-coverage --pass-word "HOLD COVERAGE PASS" -- \
 	  $(call hold_coverage,$(call paths_libs,FF))
 
-hold-coverage-fail: $(PNR_FINAL)/catmint_fru.def
+hold-coverage-fail: $(LAYOUT_FINAL)/catmint_fru.def
 	python3 scripts/sim_check.py --name hold-coverage-fail --expect-fail --pass-word "HOLD COVERAGE PASS" -- \
 	  $(call hold_coverage,$(call CORNER_LIBS,FF))
 

@@ -1,0 +1,3 @@
+000 000000aa
+006 0000003c
+END
