@@ -225,7 +225,7 @@ discards its payload.
        compared with every hole.
    * - D5
      - Trim-and-insert completed, total length checks, completion, overflow,
-       page reservation (with the anchor page on allocation), expiry check.
+       overlap abandon (from release 1.2), page reservation (with the anchor page on allocation), expiry check.
        Signature row written on allocation.
    * - D6
      - Hole list and record written, address pair too on allocation. Valid
@@ -612,6 +612,66 @@ An overflow. With HOLES = 6 the list is [0, 0], [2, 2], [4, 4], [6, 6], [8, 8],
 [10, 19] and [22, 8191], which makes seven holes. The context
 is dropped with reason HOLE_OVERFLOW and the fragment is discarded.
 
+Overlap abandon
+~~~~~~~~~~~~~~~
+
+From release 1.2 a port whose OVERLAP bit is set abandons an IPv6 datagram at
+the first fragment that overlaps received data. The rules, and the one place
+where the block differs from RFC 8200, section 4.5, are given in the
+Catmint-FRU interface document, section "Overlapping IPv6 fragments". In the
+pipeline the check is a flag formed at D5 beside the trim. It needs no new
+stage and reads registers that D5 already has: the hole bounds and fragment
+units ``a`` and ``b`` of the hole-list engine's D5 register, its compares and
+final flag, and the context unit's D5 copy of the record's total and
+total_valid. The port's bit and the ipv6 flag are read from the configuration
+at D5, so a write applies to every fragment that reaches D5 after it.
+
+A unit is received when it lies in no hole and below ``T``. We don't count
+units to find whether the fragment covers one. It covers none exactly when a
+single hole [f, l] holds all of it (``f <= a`` and ``b <= l``), or when ``T``
+is known and ``8a >= T``. Only the start is compared with ``T``. Units at or
+past ``T`` lie in no hole, but the last unit below ``T`` is always received
+(the final fragment that set ``T`` covered it), so a fragment that starts below
+``T`` and ends past it covers a received unit. A fragment that
+covers a received unit sets the flag when it is a conflict, when it also meets
+a hole, or when it is final while ``T`` is unknown. What is left lies wholly in
+received units and is non-final, or final with ``E`` equal to ``T``, and it
+stays a duplicate. A final fragment with ``T`` known and ``E`` different from
+``T`` is already a conflict, so no compare of ``E`` with ``T`` is added.
+
+The flag enters the D6 outcome flops of the hole-list engine and one new flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - D6 flop
+     - D input from release 1.2
+   * - overflow
+     - the split overflow, or the flag
+   * - conflict
+     - the total length conflict, cleared by the flag
+   * - abandon
+     - the flag
+
+The context unit drops the context when overflow is set and conflict is
+clear, as for a hole overflow, and gives reason OVERLAP when abandon is set. A
+fragment that covers a received unit never lies inside one hole, so it can't
+split one, and the two causes of overflow can't meet. Oversize and a failed
+reservation still come first. Because the flag reaches the rest of the design
+only through these flops, the write and close decisions, the forwarding select
+and the trim-and-insert result keep their functions of the D6 register.
+
+An example on a port whose bit is set. A final fragment on units 40 to 49 has
+set ``T`` = 400, so the list is [0, 39] and 80 bytes are received. A
+non-final fragment on units 45 to 52 (``E`` = 424) arrives. Hole [0, 39] lies
+below it, so no hole holds it, and ``8a`` = 360 is below ``T``, so it covers a
+received unit. It is a conflict because ``E > T``, so the flag is set. At D6
+overflow is set and conflict is clear, and the context is dropped with reason
+OVERLAP and length 80. A non-final fragment on units 50 to 52 has ``8a`` = 400,
+covers no received unit and stays a conflict. With the bit clear, the first
+fragment is a conflict as well.
+
 Context states
 --------------
 
@@ -639,8 +699,8 @@ states.
      - closed
      - its record is queued or draining, its pages are held
 
-Allocation opens a context. Completion, a drop (hole overflow, buffer overflow
-or oversize) and an expiry each close an open context and do nothing to a
+Allocation opens a context. Completion, a drop (hole overflow, buffer overflow,
+oversize or, from release 1.2, overlap) and an expiry each close an open context and do nothing to a
 closed one. Every allocation therefore gives exactly one egress record and one
 release. The release clears valid, and only then can the way be allocated
 again, so a way is never reused under a release still in flight. A fragment
@@ -888,7 +948,13 @@ Register map and counters
      - 31:0
      - 0xFFFFFFFF
      - signature compare mask, bits 63:32
-   * - 0x010 to 0x01D
+   * - 0x006
+     - OVERLAP
+     - 7:0
+     - 0x00
+     - port p abandons an IPv6 datagram at an overlapping fragment when bit p
+       is set (from release 1.2)
+   * - 0x010 to 0x01E
      - counters
      - 31:0
      - 0
@@ -946,11 +1012,15 @@ lives 8.2 to 9.3 ms. The longest setting is 63 ticks of 18.6 ms.
    * - 0x01D
      - egress_beats
      - beat transferred on the egress
+   * - 0x01E
+     - overlap
+     - context dropped for an overlapping IPv6 fragment (from release 1.2)
 
 The ingress counts ``accepted``, ``malformed`` and ``framing``, the context unit
 the fragment outcomes and closings, and the drain ``egress_beats``. Each unit
-pulses one bit of ``events_t`` in fru_regs, in the order above. Configuration
-and counters live in core_clk.
+pulses one bit of ``events_t`` in fru_regs, in the order above. From release
+1.2 ``events_t`` has 15 bits, and bit 14 is the context unit's ``overlap``.
+Configuration and counters live in core_clk.
 
 Clocks, resets and modes
 ------------------------
