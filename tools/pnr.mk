@@ -20,6 +20,9 @@ PNR_LOGS = $(PNR_BUILD)/logs/asap7/catmint_fru/base
 PNR_REPORTS = $(PNR_BUILD)/reports/asap7/catmint_fru/base
 PNR_R = $(abspath $(PNR_RESULTS))
 PNR_FINAL = $(PNR_BUILD)/final
+LAYOUT_FINAL ?= $(PNR_FINAL)
+LAYOUT_ODB ?= $(PNR_R)/6_final.odb
+LAYOUT_REPORTS ?= $(PNR_REPORTS)
 PNR_DEF = $(PNR_BUILD)/catmint_fru.placed.def
 PNR_PLACED_NETLIST = $(PNR_BUILD)/catmint_fru.placed.v
 
@@ -142,16 +145,16 @@ CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ,
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*))) \
   $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-corner_clock = FRU_CORNER=$(1) FRU_LIBS="$(call gate_liberty,$(call CORNER_LIBS,$(1)))" FRU_ODB=$(PNR_R)/6_final.odb \
-  FRU_FUNC_SDC=constraints/catmint_fru.func.sdc FRU_SPEF=$(PNR_FINAL)/catmint_fru.spef \
-  FRU_REPORT=$(PNR_REPORTS)/clock_tree_route_$(1).rpt \
-  $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit flow/corner_clock.tcl > $(PNR_LOGS)/clock_report_$(1).log 2>&1 || \
-  { tail -n 20 $(PNR_LOGS)/clock_report_$(1).log; exit 1; }
+corner_clock = FRU_CORNER=$(1) FRU_LIBS="$(call gate_liberty,$(call CORNER_LIBS,$(1)))" FRU_ODB=$(LAYOUT_ODB) \
+  FRU_FUNC_SDC=constraints/catmint_fru.func.sdc FRU_SPEF=$(LAYOUT_FINAL)/catmint_fru.spef \
+  FRU_REPORT=$(LAYOUT_REPORTS)/clock_tree_route_$(1).rpt \
+  $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit flow/corner_clock.tcl > $(LAYOUT_REPORTS)/clock_report_$(1).log 2>&1 || \
+  { tail -n 20 $(LAYOUT_REPORTS)/clock_report_$(1).log; exit 1; }
 
-clock-report: $(PNR_FINAL)/catmint_fru.def
+clock-report: $(LAYOUT_FINAL)/catmint_fru.def
 	$(call corner_clock,SS)
 	$(call corner_clock,FF)
-	cat $(PNR_REPORTS)/clock_tree_route_SS.rpt $(PNR_REPORTS)/clock_tree_route_FF.rpt
+	cat $(LAYOUT_REPORTS)/clock_tree_route_SS.rpt $(LAYOUT_REPORTS)/clock_tree_route_FF.rpt
 
 place-image: $(PNR_REPORTS)/placed.png
 
@@ -176,19 +179,100 @@ clean-place:
 HANDOFF_DIR ?= build/handoff
 HANDOFF_ODB ?= $(PNR_RESULTS)/6_final.odb
 HANDOFF_LAYOUT ?= $(PNR_FINAL)
+HANDOFF_VARIANT ?= base
+HANDOFF_LOGS = $(PNR_BUILD)/logs/asap7/catmint_fru/$(HANDOFF_VARIANT)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/catmint_fru,.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef .sdc .pin_order)
 
-handoff_session = $(PNR_FLOW) NUM_CORES=$(TOOL_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
+handoff_session = $(PNR_FLOW) FLOW_VARIANT=$(HANDOFF_VARIANT) NUM_CORES=$(TOOL_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
   RUN_LOG_NAME_STEM=handoff_$(1) HANDOFF_CORNER=$(1) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
   HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_LAYOUT))/catmint_fru.spef \
-  > /dev/null || { tail -n 20 $(PNR_LOGS)/handoff_$(1).log; exit 1; }
+  > /dev/null || { tail -n 20 $(HANDOFF_LOGS)/handoff_$(1).log; exit 1; }
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_LAYOUT)/catmint_fru.def flow/handoff.tcl constraints/catmint_fru.func.sdc $(GATE_LIBERTY)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	$(call handoff_session,SS)
 	$(call handoff_session,FF)
-	grep -h '^handoff:' $(PNR_LOGS)/handoff_SS.log $(PNR_LOGS)/handoff_FF.log
+	grep -h '^handoff:' $(HANDOFF_LOGS)/handoff_SS.log $(HANDOFF_LOGS)/handoff_FF.log
 	cp $(HANDOFF_LAYOUT)/catmint_fru.gds $(HANDOFF_DIR)/
 	cp $(HANDOFF_LAYOUT)/catmint_fru.spef $(HANDOFF_DIR)/catmint_fru_ss.spef
 	cp $(HANDOFF_LAYOUT)/catmint_fru.spef $(HANDOFF_DIR)/catmint_fru_ff.spef
+
+# ECO 1 on layout 10's routed database
+# The start layout is the frozen flow's own result, which make rebuilds byte for byte. The ECO runs
+# in a flow variant of its own: the target netlist, the netlist update with placement and routing,
+# the same timing ECO as the flow (tools/eco.tcl, then each corner), and the flow's fill and final
+# stages.
+ECO_RESULTS = $(PNR_BUILD)/results/asap7/catmint_fru/eco1
+ECO_LOGS = $(PNR_BUILD)/logs/asap7/catmint_fru/eco1
+ECO_REPORTS = $(PNR_BUILD)/reports/asap7/catmint_fru/eco1
+ECO_R = $(abspath $(ECO_RESULTS))
+ECO_FINAL = build/eco1/final
+ECO_FLOW = $(PNR_FLOW) FLOW_VARIANT=eco1
+ECO_CHAIN_GROWTH ?= 32
+
+.PHONY: eco1-target eco1-update eco1-timing eco1-final
+
+eco1-target: $(ECO_RESULTS)/eco1_target.v
+eco1-update: $(PNR_BUILD)/eco1_update.done
+eco1-timing: $(PNR_BUILD)/eco1_timing.done
+eco1-final: $(ECO_FINAL)/catmint_fru.def
+
+ECO1_TARGET_INPUTS = tools/eco1_target.tcl flow/eco1_scan_target.tcl $(ECO_SYNTH_NETLIST) \
+  $(PNR_FINAL)/catmint_fru.scan_chains.txt
+ECO1_UPDATE_INPUTS = tools/eco1_update.tcl flow/eco1_new_flops.tcl flow/modes.tcl flow/dont_use.tcl \
+  $(PNR_RESULTS)/6_final.odb
+
+$(PNR_BUILD)/eco1_target.stamp: $(ECO_SYNTH_NETLIST) $(PNR_FINAL)/catmint_fru.def FORCE
+	@python3 scripts/stamp.py $@ $(ECO1_TARGET_INPUTS)
+
+$(PNR_BUILD)/eco1_update.stamp: $(ECO_RESULTS)/eco1_target.v FORCE
+	@python3 scripts/stamp.py $@ $(ECO1_UPDATE_INPUTS) $(ECO_RESULTS)/eco1_target.v
+
+$(ECO_RESULTS)/eco1_target.v: $(PNR_BUILD)/eco1_target.stamp
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(PNR_BUILD)/eco1_*.done
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	cp $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/1_2_yosys.v
+	cp $(PNR_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/1_2_yosys.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco1_target.tcl RUN_LOG_NAME_STEM=eco1_target \
+	  FRU_FLOW_DIR=$(CURDIR)/flow FRU_START_CHAINS=$(abspath $(PNR_FINAL))/catmint_fru.scan_chains.txt \
+	  FRU_NEW_FLOPS=$(ECO_R)/new_flops.txt FRU_ECO_TARGET=$(ECO_R)/eco1_target.v > /dev/null || \
+	  { tail -n 30 $(ECO_LOGS)/eco1_target.log; exit 1; }
+	grep -h '^eco scan target' $(ECO_LOGS)/eco1_target.log
+
+$(PNR_BUILD)/eco1_update.done: $(PNR_BUILD)/eco1_update.stamp
+	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(PNR_BUILD)/eco1_timing.done
+	cp $(PNR_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
+	cp $(PNR_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco1_update.tcl RUN_LOG_NAME_STEM=eco1_update \
+	  FRU_FLOW_DIR=$(CURDIR)/flow FRU_ECO_TARGET=$(ECO_R)/eco1_target.v FRU_NEW_FLOPS=$(ECO_R)/new_flops.txt \
+	  FRU_START_CHAINS=$(abspath $(PNR_FINAL))/catmint_fru.scan_chains.txt \
+	  FRU_CHAINS_OUT=$(ECO_R)/scan_chains.txt FRU_CHAIN_GROWTH=$(ECO_CHAIN_GROWTH) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) > /dev/null || \
+	  { tail -n 30 $(ECO_LOGS)/eco1_update.log; exit 1; }
+	grep -h -E '^\[INFO ECO-00|^eco (update|new flops: [0-9])' $(ECO_LOGS)/eco1_update.log
+	touch $@
+
+eco1_corner = $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco_corner.tcl RUN_LOG_NAME_STEM=5_2_eco_$(1) \
+  FRU_FLOW_DIR=$(CURDIR)/flow ECO_CORNER=$(1) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null || \
+  { tail -n 30 $(ECO_LOGS)/5_2_eco_$(1).log; exit 1; }
+
+$(PNR_BUILD)/eco1_timing.done: $(PNR_BUILD)/eco1_update.done $(PNR_BUILD)/eco.stamp
+	rm -f $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_route* $(ECO_RESULTS)/6_*
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_2_eco FRU_FLOW_DIR=$(CURDIR)/flow \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null || \
+	  { tail -n 30 $(ECO_LOGS)/5_2_eco.log; exit 1; }
+	$(call eco1_corner,FF)
+	$(call eco1_corner,TT)
+	$(call eco1_corner,SS)
+	grep -h '^eco ' $(ECO_LOGS)/5_2_eco.log $(ECO_LOGS)/5_2_eco_FF.log $(ECO_LOGS)/5_2_eco_TT.log $(ECO_LOGS)/5_2_eco_SS.log
+	touch $@
+
+$(ECO_FINAL)/catmint_fru.def: $(PNR_BUILD)/eco1_timing.done $(PNR_BUILD)/final.stamp
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_FLOW) -o $(ECO_R)/5_2_route.odb $(ECO_R)/6_final.gds
+	mkdir -p $(ECO_FINAL)
+	for ext in gds v spef; do cp $(ECO_RESULTS)/6_final.$$ext $(ECO_FINAL)/catmint_fru.$$ext || exit 1; done
+	cp $(ECO_RESULTS)/scan_chains.txt $(ECO_FINAL)/catmint_fru.scan_chains.txt
+	python3 scripts/cell_report.py --approved $(PNR_APPROVED) --out $(ECO_REPORTS)/cell_report_eco.txt \
+	  eco=$(ECO_RESULTS)/6_final.def
+	cp $(ECO_RESULTS)/6_final.def $@

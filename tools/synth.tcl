@@ -1,17 +1,18 @@
 # Synthesis of catmint_fru at the slow corner: gatesyn tools/synth.tcl, run from the project root.
 
 set top catmint_fru
-set out_dir build/synth
+set design_file [expr {[info exists ::env(SYNTH_DESIGN)] ? $::env(SYNTH_DESIGN) : "design.json"}]
+set out_dir [expr {[info exists ::env(SYNTH_OUT)] ? $::env(SYNTH_OUT) : "build/synth"}]
 set threads [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
 set_thread_count $threads
 file mkdir $out_dir
 
 # Sources, as design.json lists them for every tool
-set handle [open design.json]
+set handle [open $design_file]
 set text [read $handle]
 close $handle
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> listed]} {
-  error "design.json has no files list"
+  error "$design_file has no files list"
 }
 set rtl_files [regexp -all -inline {[^\s",]+} $listed]
 

@@ -57,11 +57,33 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	grep -E '^(Note|Warning): \[(FLOW-04[0-2]|PROOF-001)\]' $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/stats.txt
 
+# Synthesis of the ECO's patched copy, with the frozen script and settings
+ECO_SYNTH_DIR = build/eco1/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/catmint_fru.v
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/synth.stamp: $(DONT_USE_CELLS_FILE) build/eco1/copy.done FORCE
+	@python3 scripts/stamp.py $@ tools/synth.tcl constraints/catmint_fru.func.sdc $(DONT_USE_CELLS_FILE) \
+	  eco/design.json build/eco1/copy.stamp
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.stamp
+	mkdir -p $(ECO_SYNTH_DIR)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	SYNTH_DESIGN=eco/design.json SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
+	  $(SYNTH_EXE) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	cat $(ECO_SYNTH_DIR)/stats.txt
+
 # Equivalence of a netlist with the RTL
 # The synthesized netlist by default; the flow passes EQUIV_NETLIST and EQUIV_NAME for its own.
 # The checker refuses paths through symbolic links, and build is one, so it runs in the real folder.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_NAME ?= synth
+EQUIV_RTL_LIST ?= $(SYNTH_DIR)/rtl_files.txt
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_WALL ?= 1200
 EQUIV_WORK = $(shell realpath -m build)/eqcheck/$(EQUIV_NAME)
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ, \
@@ -72,9 +94,9 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_WORK)
 	mkdir -p $(EQUIV_WORK)/in
 	$(SYNTH_EXE) ref --top catmint_fru $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_WORK)/in/ref.findings -o $(EQUIV_WORK)/in/ref.v $$(cat $(SYNTH_DIR)/rtl_files.txt) \
+	  --findings $(EQUIV_WORK)/in/ref.findings -o $(EQUIV_WORK)/in/ref.v $$(cat $(EQUIV_RTL_LIST)) \
 	  > $(EQUIV_WORK)/ref.log 2>&1 || { tail -n 20 $(EQUIV_WORK)/ref.log; exit 1; }
-	python3 tools/eqcheck_job.py --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) --stages $(SYNTH_DIR)/stages \
+	python3 tools/eqcheck_job.py --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) --stages $(EQUIV_STAGES) \
 	  $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(TOOL_THREADS) --wall $(EQUIV_WALL)
 	cd $(EQUIV_WORK) && start=$$(date +%s) && status=0 && \
 	  { $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || status=$$?; } && \
