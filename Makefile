@@ -39,6 +39,8 @@ ci:
 	  "model-tests=$(MAKE) --no-print-directory model-test" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "latency=$(MAKE) --no-print-directory latency" \
+	  "eco1-front=$(MAKE) --no-print-directory eco-bench" \
+	  "eco1-model-tests=$(MAKE) --no-print-directory eco-model-test" \
 	  --lane \
 	  "synth=$(MAKE) --no-print-directory synth" \
 	  --lane --after synth \
@@ -77,7 +79,7 @@ ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases eco/cases -type f 2>/dev/null) \
   $(ECO_PATCHES) eco/design.json
 
-.PHONY: eco-copy eco-bench eco-front eco-cases
+.PHONY: eco-copy eco-bench eco-front eco-cases eco-model-test
 
 eco-copy: $(ECO_DIR)/copy.done
 
@@ -93,6 +95,9 @@ $(ECO_DIR)/copy.done: $(ECO_DIR)/copy.stamp
 	  if [ -s $$patch ]; then patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; fi; done
 	for case in $(wildcard eco/cases/*/); do cp -r $$case $(ECO_DIR)/tests/cases/ || exit 1; done
 	touch $@
+
+eco-model-test: eco-copy
+	python3 -m pytest -q -p no:cacheprovider $(ECO_DIR)/model
 
 eco-bench: eco-copy
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench

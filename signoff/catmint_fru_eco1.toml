@@ -1,4 +1,4 @@
-include = ["signoff/catmint_fru_eco1.limits.toml", "signoff/catmint_fru.bumps.toml"]
+include = ["signoff/catmint_fru_eco1.limits.toml", "signoff/catmint_fru.bumps.toml", "signoff/catmint_fru_eco1.frozen.toml"]
 name = "catmint_fru_eco1"
 design = "eco/design.json"
 
@@ -101,3 +101,24 @@ reason = "four-phase handshake flags of the register ring and the core reset sta
 scheme = "qualified"
 from = ["u_ring.cross_write", "u_ring.cross_addr", "u_ring.cross_wdata", "u_regs.cross_rdata"]
 reason = "held while the request or acknowledge flag is high, and read only after that flag is synchronised"
+
+
+# ECO bounds, derived in the ECO's run record from the synthesized difference: the netlist update
+# adds 710 cells and removes 53, and 1,477 of its nets get other pins. Added cells, hold and repair
+# buffers included, stay within 1% of layout 10's 115,082 routed cells; no start cell moves; the
+# update's removals and a few repair buffers; and the update's nets plus one net for each added cell.
+[[goal]]
+figure = "cells_added"
+max = 1150
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2627
