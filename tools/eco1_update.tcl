@@ -35,12 +35,15 @@ source [file join $flow_dir eco1_new_flops.tcl]
 set result [follow_edits -detailed -extract_args $extract_args]
 puts "eco update: follow_edits $result"
 
+# The start cells stay locked through the timing ECO, so that its sizing moves none of them, and
+# flow/eco1_unlock.tcl frees them before fill.
+set handle [open $::env(FRU_LOCKED_OUT) w]
 foreach name $locked {
-  set inst [$block findInst $name]
-  if { $inst ne "NULL" } {
-    $inst setPlacementStatus PLACED
+  if { [$block findInst $name] ne "NULL" } {
+    puts $handle $name
   }
 }
+close $handle
 
 # cells that went, came or moved
 set gone 0

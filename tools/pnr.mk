@@ -8,6 +8,7 @@ LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
 
 include tools/pnr_settings.mk
+include tools/eco1_settings.mk
 
 PNR_NETLIST ?= build/synth/catmint_fru.v
 PNR_SDC ?= constraints/catmint_fru.func.sdc
@@ -211,9 +212,10 @@ ECO_FINAL = build/eco1/final
 ECO_FLOW = $(PNR_FLOW) FLOW_VARIANT=eco1
 ECO_CHAIN_GROWTH ?= 32
 
-.PHONY: eco1-target eco1-update eco1-timing eco1-final
+.PHONY: eco1-target eco1-cones eco1-update eco1-timing eco1-final
 
 eco1-target: $(ECO_RESULTS)/eco1_target.v
+eco1-cones: $(PNR_BUILD)/eco1_cones.done
 eco1-update: $(PNR_BUILD)/eco1_update.done
 eco1-timing: $(PNR_BUILD)/eco1_timing.done
 eco1-final: $(ECO_FINAL)/catmint_fru.def
@@ -221,10 +223,18 @@ eco1-final: $(ECO_FINAL)/catmint_fru.def
 ECO1_TARGET_INPUTS = tools/eco1_target.tcl flow/eco1_scan_target.tcl $(ECO_SYNTH_NETLIST) \
   $(PNR_FINAL)/catmint_fru.scan_chains.txt
 ECO1_UPDATE_INPUTS = tools/eco1_update.tcl flow/eco1_new_flops.tcl flow/modes.tcl flow/dont_use.tcl \
+  tools/eco1_settings.mk \
   $(PNR_RESULTS)/6_final.odb
 
 $(PNR_BUILD)/eco1_target.stamp: $(ECO_SYNTH_NETLIST) $(PNR_FINAL)/catmint_fru.def FORCE
 	@python3 scripts/stamp.py $@ $(ECO1_TARGET_INPUTS)
+
+$(PNR_BUILD)/eco1_cones.stamp: $(ECO_RESULTS)/eco1_target.v FORCE
+	@python3 scripts/stamp.py $@ tools/eco1_cones.tcl flow/eco1_cones.tcl eco/cones_allowed.txt \
+	  $(ECO_RESULTS)/eco1_target.v $(PNR_RESULTS)/6_final.odb
+
+$(PNR_BUILD)/eco1_timing.stamp: FORCE
+	@python3 scripts/stamp.py $@ tools/eco1_settings.mk flow/eco1_unlock.tcl
 
 $(PNR_BUILD)/eco1_update.stamp: $(ECO_RESULTS)/eco1_target.v FORCE
 	@python3 scripts/stamp.py $@ $(ECO1_UPDATE_INPUTS) $(ECO_RESULTS)/eco1_target.v
@@ -240,14 +250,26 @@ $(ECO_RESULTS)/eco1_target.v: $(PNR_BUILD)/eco1_target.stamp
 	  { tail -n 30 $(ECO_LOGS)/eco1_target.log; exit 1; }
 	grep -h '^eco scan target' $(ECO_LOGS)/eco1_target.log
 
-$(PNR_BUILD)/eco1_update.done: $(PNR_BUILD)/eco1_update.stamp
-	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(PNR_BUILD)/eco1_timing.done
+# The cone list is checked on the netlist update alone, before anything is placed.
+$(PNR_BUILD)/eco1_cones.done: $(PNR_BUILD)/eco1_cones.stamp
+	cp $(PNR_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
+	cp $(PNR_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco1_cones.tcl RUN_LOG_NAME_STEM=eco1_cones \
+	  FRU_FLOW_DIR=$(CURDIR)/flow FRU_ECO_TARGET=$(ECO_R)/eco1_target.v FRU_CONE_ALLOWED=$(CURDIR)/eco/cones_allowed.txt \
+	  FRU_CONE_REPORT=$(abspath $(ECO_REPORTS))/cones.txt > /dev/null || \
+	  { tail -n 30 $(ECO_LOGS)/eco1_cones.log; exit 1; }
+	grep -h '^eco cones' $(ECO_LOGS)/eco1_cones.log
+	touch $@
+
+$(PNR_BUILD)/eco1_update.done: $(PNR_BUILD)/eco1_update.stamp | $(PNR_BUILD)/eco1_cones.done
+	rm -f $(ECO_RESULTS)/5_[1-9]* $(ECO_RESULTS)/6_* $(PNR_BUILD)/eco1_timing.done
 	cp $(PNR_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
 	cp $(PNR_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco1_update.tcl RUN_LOG_NAME_STEM=eco1_update \
 	  FRU_FLOW_DIR=$(CURDIR)/flow FRU_ECO_TARGET=$(ECO_R)/eco1_target.v FRU_NEW_FLOPS=$(ECO_R)/new_flops.txt \
 	  FRU_START_CHAINS=$(abspath $(PNR_FINAL))/catmint_fru.scan_chains.txt \
-	  FRU_CHAINS_OUT=$(ECO_R)/scan_chains.txt FRU_CHAIN_GROWTH=$(ECO_CHAIN_GROWTH) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) > /dev/null || \
+	  FRU_CHAINS_OUT=$(ECO_R)/scan_chains.txt FRU_CHAIN_GROWTH=$(ECO_CHAIN_GROWTH) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  FRU_LOCKED_OUT=$(ECO_R)/locked_cells.txt > /dev/null || \
 	  { tail -n 30 $(ECO_LOGS)/eco1_update.log; exit 1; }
 	grep -h -E '^\[INFO ECO-00|^eco (update|new flops: [0-9])' $(ECO_LOGS)/eco1_update.log
 	touch $@
@@ -256,15 +278,18 @@ eco1_corner = $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco_corner.tcl RUN_LOG_
   FRU_FLOW_DIR=$(CURDIR)/flow ECO_CORNER=$(1) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null || \
   { tail -n 30 $(ECO_LOGS)/5_2_eco_$(1).log; exit 1; }
 
-$(PNR_BUILD)/eco1_timing.done: $(PNR_BUILD)/eco1_update.done $(PNR_BUILD)/eco.stamp
+$(PNR_BUILD)/eco1_timing.done: $(PNR_BUILD)/eco1_update.done $(PNR_BUILD)/eco.stamp $(PNR_BUILD)/eco1_timing.stamp
 	rm -f $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_route* $(ECO_RESULTS)/6_*
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_2_eco FRU_FLOW_DIR=$(CURDIR)/flow \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null || \
+	  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null || \
 	  { tail -n 30 $(ECO_LOGS)/5_2_eco.log; exit 1; }
 	$(call eco1_corner,FF)
 	$(call eco1_corner,TT)
 	$(call eco1_corner,SS)
-	grep -h '^eco ' $(ECO_LOGS)/5_2_eco.log $(ECO_LOGS)/5_2_eco_FF.log $(ECO_LOGS)/5_2_eco_TT.log $(ECO_LOGS)/5_2_eco_SS.log
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco1_unlock.tcl RUN_LOG_NAME_STEM=eco1_unlock \
+	  FRU_LOCKED=$(ECO_R)/locked_cells.txt > /dev/null || { tail -n 30 $(ECO_LOGS)/eco1_unlock.log; exit 1; }
+	grep -h '^eco ' $(ECO_LOGS)/5_2_eco.log $(ECO_LOGS)/5_2_eco_FF.log $(ECO_LOGS)/5_2_eco_TT.log $(ECO_LOGS)/5_2_eco_SS.log \
+	  $(ECO_LOGS)/eco1_unlock.log
 	touch $@
 
 $(ECO_FINAL)/catmint_fru.def: $(PNR_BUILD)/eco1_timing.done $(PNR_BUILD)/final.stamp
