@@ -396,6 +396,42 @@ hold-coverage-fail: $(LAYOUT_FINAL)/catmint_fru.def
 clean:
 	rm -rf build/*
 
+# scan_en tree delay of a routed layout at SS and FF
+scan-en-delay: $(LAYOUT_FINAL)/catmint_fru.def
+	mkdir -p $(LAYOUT_REPORTS)
+	for corner in SS FF; do CORNER=$$corner LAYOUT=$(LAYOUT_FINAL) sta -no_splash -exit scripts/scan_en_delay.tcl \
+	  > $(LAYOUT_REPORTS)/scan_en_delay_$$corner.rpt || exit 1; done
+	grep -h -A4 '^corner\|^Endpoint' $(LAYOUT_REPORTS)/scan_en_delay_SS.rpt $(LAYOUT_REPORTS)/scan_en_delay_FF.rpt | head -40
+
+# ECO 1 results of our own: the [frozen] table, the picture with the new cells marked, and the
+# equivalence of the ECO netlist with the patched RTL and, as it must fail, with the frozen RTL
+.PHONY: eco1-frozen eco1-frozen-check eco1-picture eco1-equiv eco1-equiv-frozen scan-en-delay
+
+eco_frozen = python3 scripts/eco_frozen.py --start $(PNR_FINAL)/catmint_fru.def --eco $(ECO_FINAL)/catmint_fru.def \
+  --new-flops $(ECO_RESULTS)/new_flops.txt --out signoff/catmint_fru_eco1.frozen.toml
+
+eco1-frozen: $(ECO_FINAL)/catmint_fru.def
+	$(eco_frozen)
+
+eco1-frozen-check: $(ECO_FINAL)/catmint_fru.def
+	$(eco_frozen) --check
+
+eco1-picture: $(ECO_FINAL)/catmint_fru.def
+	klayout -zz -r flow/eco1_picture.py -rd def_file=$(ECO_FINAL)/catmint_fru.def -rd start_def=$(PNR_FINAL)/catmint_fru.def \
+	  -rd out=doc/images/catmint_fru_eco1.png -rd platform=$(FLOW_HOME)/platforms/asap7 -rd width=240
+
+eco1-equiv: $(ECO_FINAL)/catmint_fru.def
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL)/catmint_fru.v EQUIV_NAME=eco1 \
+	  EQUIV_RTL_LIST=$(ECO_SYNTH_DIR)/rtl_files.txt EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages
+
+# Only a verdict of not equivalent (exit 1) is the expected failure. No answer (exit 2) is not.
+eco1-equiv-frozen: $(ECO_FINAL)/catmint_fru.def
+	mkdir -p build/sim
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL)/catmint_fru.v EQUIV_NAME=eco1_frozen_rtl \
+	  > build/sim/eco1-equiv-frozen.log 2>&1 || true
+	tail -n 3 build/sim/eco1-equiv-frozen.log
+	grep -q '^equiv eco1_frozen_rtl: exit 1 ' build/sim/eco1-equiv-frozen.log
+
 # Small layout picture for the README and run records
 picture: $(PNR_DEF)
 	klayout -zz -r flow/layout_picture.py -rd def_file=$(PNR_DEF) -rd out=doc/images/catmint_fru_placed.png \

@@ -7,7 +7,7 @@ it and reported the faults they could show. Findings 1 to 12 come from that
 review. Findings 13 to 17 come from a second reading of the plan with worked
 cases, finding 18 from the drop analysis of the first signed-off layout under
 the chip's assumed bump feed, and finding 19 from the hold buffers of that
-layout. Every one held for the plan, and the fix is now part of the
+layout. Findings 20 to 24 come from the review of ECO 1, below. Every one held for the plan, and the fix is now part of the
 specification.
 
 A finding is serious when it loses or corrupts a datagram, hangs the block or
@@ -199,3 +199,79 @@ with the run records.
        balanced register tree.
      - runs margin-1, hold-1 and release-1.1 (9,739 hold buffers; 6,328 on
        scan links, above the aim of 6,000, is listed in signoff/pending)
+
+ECO 1 review
+------------
+
+The ECO of release 1.2 (the OVERLAP option for IPv6) changes the architecture, so the plan's
+ECO section, with the released specification, interface and RTL of the hole-list engine, context
+unit and registers, was read in the same way before the patch was written. Its five findings are
+numbered on from the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - A final fragment on units 40 to 49 sets T = 400. A non-final fragment
+       on units 45 to 52 (E = 424) is a conflict and is rejected, though it
+       rewrites bytes 360 to 399. Units 0 to 39 then complete a datagram that
+       the host has discarded.
+     - serious
+     - With the bit set, a conflict that covers a received unit abandons the
+       datagram as OVERLAP. Only a conflict that covers no received unit is
+       rejected as before.
+     - test=overlap with the case eco_overlap (E above T, and a final
+       fragment with E = 368 against T = 400), on the patched copy
+   * - 21
+     - Units 0 to 49 and 50 to 99 arrive non-final. A final fragment on units
+       90 to 99 (E = 800) meets no hole, is applied as a duplicate and
+       completes an 800-byte datagram. It can't be a copy, since a copy of an
+       earlier final fragment would have set T.
+     - serious
+     - A fragment wholly in received units stays a duplicate only when it
+       could be an exact copy: non-final and ending no later than T, or final
+       with E equal to T.
+     - test=overlap with the case eco_overlap (that sequence, and an exact
+       copy of a final fragment, which is kept)
+   * - 22
+     - Dropping through d6_write and d6_close changes the next-state function
+       of every D5 flop of the hole-list engine through the forwarding select,
+       and of the context flags and the key compare. An ECO by differing cones
+       would remove and re-place the trim-and-insert loop and the 256-bit
+       compare, the block's two worst paths, with no start cell allowed to
+       move.
+     - serious
+     - The patch point is the D6 outcome flops. The flag ORs into the overflow
+       flop's D, clears the conflict flop's D, and one new flop selects reason
+       OVERLAP. The difference is listed before the layout is touched.
+     - run eco-1 (cone list and the sign-off's frozen check: cells removed
+       and added by unit)
+   * - 23
+     - Chains 0 to 15 hold 1,620 or 1,621 flops. The ECO adds about 55 flops,
+       40 of them in the register unit, so the nearest chain would grow by
+       41. Each chain whose length changes parity also flips its scan-out
+       polarity, which the hand-off states.
+     - minor
+     - New flops are spread over the chains whose strips they lie in, and the
+       longest chain grows by at most 2%. The chain list, polarity and
+       integration notes are updated.
+     - scan shift through every chain of the ECO layout, and the ECO layout's
+       chain list in the integration notes
+   * - 24
+     - With the buffer full, a conflict drops the context as BUFFER_OVERFLOW in
+       the released RTL, while the interface's outcome table keeps it open. A
+       bench written from the table fails on the RTL, and the OVERLAP row
+       could go into either order.
+     - minor
+     - The interface now states the released RTL's order, with the
+       reservation ahead of every hole-list outcome, and the OVERLAP row
+       follows the reservation.
+     - test=overlap with the case eco_overlap (a conflict and an overlap on a
+       full buffer)
+

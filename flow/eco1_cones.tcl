@@ -114,7 +114,7 @@ foreach endpoint [lsort [dict keys $reached]] {
   }
 }
 close $handle
-puts "eco cones: [llength $changed] changed cells reach [dict size $reached] endpoints"
+puts "eco cones: [dict size $reached] endpoints"
 dict for {unit count} $units {
   puts "eco cones: $unit $count"
 }

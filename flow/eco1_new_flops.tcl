@@ -241,7 +241,7 @@ puts $handle "# from scan_in, flop. Every stage drives the next from QN, so each
 dict for {chain names} $chain_members {
   set position 0
   foreach name $names {
-    puts $handle "$chain\t[dict get $chain_clock $chain]\t$position\t$name"
+    puts $handle "$chain\t[dict get $chain_clock $chain]\t$position\t[string map {\\ {}} $name]"
     incr position
   }
 }
