@@ -57,18 +57,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=order",
-      "+test=overlap",
-      "+test=errors",
-      "+test=expiry",
-      "+test=backpressure",
-      "+test=ring",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
-      "+test=review",
-      "+test=bank_conflict"
+      "+test=workload +case_root=build/eco1/tests/cases",
+      "+test=order +case_root=build/eco1/tests/cases",
+      "+test=overlap +case_root=build/eco1/tests/cases",
+      "+test=errors +case_root=build/eco1/tests/cases",
+      "+test=expiry +case_root=build/eco1/tests/cases",
+      "+test=backpressure +case_root=build/eco1/tests/cases",
+      "+test=ring +case_root=build/eco1/tests/cases",
+      "+test=reset_core +case_root=build/eco1/tests/cases",
+      "+test=reset_ring +case_root=build/eco1/tests/cases",
+      "+test=reset_both +case_root=build/eco1/tests/cases",
+      "+test=review +case_root=build/eco1/tests/cases",
+      "+test=bank_conflict +case_root=build/eco1/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
