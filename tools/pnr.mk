@@ -212,7 +212,7 @@ ECO_FINAL = build/eco1/final
 ECO_FLOW = $(PNR_FLOW) FLOW_VARIANT=eco1
 ECO_CHAIN_GROWTH ?= 32
 
-.PHONY: eco1-target eco1-cones eco1-update eco1-timing eco1-final
+.PHONY: eco1-cones-fail eco1-target eco1-cones eco1-update eco1-timing eco1-final
 
 eco1-target: $(ECO_RESULTS)/eco1_target.v
 eco1-cones: $(PNR_BUILD)/eco1_cones.done
@@ -301,3 +301,14 @@ $(ECO_FINAL)/catmint_fru.def: $(PNR_BUILD)/eco1_timing.done $(PNR_BUILD)/final.s
 	python3 scripts/cell_report.py --approved $(PNR_APPROVED) --out $(ECO_REPORTS)/cell_report_eco.txt \
 	  eco=$(ECO_RESULTS)/6_final.def
 	cp $(ECO_RESULTS)/6_final.def $@
+
+# The cone check must fail when the allowed cones leave out the new counter.
+eco1-cones-fail: $(ECO_RESULTS)/eco1_target.v
+	mkdir -p build/eco1/cones_fail
+	grep -v 'counter' eco/cones_allowed.txt > build/eco1/cones_fail/allowed.txt
+	if $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco1_cones.tcl RUN_LOG_NAME_STEM=eco1_cones_fail \
+	  FRU_FLOW_DIR=$(CURDIR)/flow FRU_ECO_TARGET=$(ECO_R)/eco1_target.v \
+	  FRU_CONE_ALLOWED=$(abspath build/eco1/cones_fail/allowed.txt) \
+	  FRU_CONE_REPORT=$(abspath build/eco1/cones_fail/cones.txt) > /dev/null; then \
+	  echo "eco1-cones-fail: the check passed without the counter's cones"; exit 1; fi
+	grep -h 'outside the allowed cones' $(ECO_LOGS)/eco1_cones_fail.log
