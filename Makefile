@@ -248,7 +248,12 @@ signoff_checks = \
 
 signoff: $(PNR_FINAL)/catmint_fru.def $(ECO_FINAL)/catmint_fru.def
 	@python3 scripts/run_checks.py $(call signoff_checks,,$(SIGNOFF_CONFIG),) \
-	  $(call signoff_checks,eco1-,$(ECO_CONFIG),$(ECO_LAYOUT))
+	  $(call signoff_checks,eco1-,$(ECO_CONFIG),$(ECO_LAYOUT)) \
+	  "eco1-scan-en-delay=$(MAKE) --no-print-directory scan-en-delay $(ECO_LAYOUT)" \
+	  "eco1-frozen-table=$(MAKE) --no-print-directory eco1-frozen-check" \
+	  "eco1-cones-fail=$(MAKE) --no-print-directory eco1-cones-fail" \
+	  "eco1-equiv=$(MAKE) --no-print-directory eco1-equiv" \
+	  "eco1-equiv-frozen=$(MAKE) --no-print-directory eco1-equiv-frozen"
 
 # Floorplan, pin, keep-out and scan-chain targets held against the routed DEF
 check-routed: $(LAYOUT_FINAL)/catmint_fru.def
