@@ -4,8 +4,10 @@ Catmint-FRU integration notes
 ``catmint_fru`` is one hardened block in ASAP7, 132.84 x 531.36 um, that sits between the
 header parser on its west edge and the flow-analysis engine on its east edge, with the
 register ring on its south edge. It runs on core_clk at 900 MHz and on the ring's own
-125 MHz ring_clk, and holds 13 SRAM macros. Release 1.1 is layout 10, which passed the
-release sign-off (runs hold-1 and release-1.1), and these notes describe that layout.
+125 MHz ring_clk, and holds 13 SRAM macros. Release 1.2 is the ECO 1 layout, layout 10 of
+release 1.1 with the OVERLAP option for IPv6 added by an all-layer ECO (run eco-1), and these
+notes describe it. The ECO kept layout 10's outline, pins, pin order, cell places and clock
+tree, so every figure of layout 10 below holds for it unless a figure names the ECO layout.
 Release 1.0 was layout 7, with the same floorplan, pins and grid.
 What the ports do is in the Catmint-FRU interface document.
 
@@ -174,16 +176,26 @@ request that had no response.
 Scan
 ----
 
-Scan is full, with SDFH flops, 26,085 in all, in 17 chains:
+Scan is full, with SDFH flops, 26,127 in all in the ECO layout (26,085 in layout 10), in 17
+chains. Chain k runs from scan_in[k] to scan_out[k]. The ECO put its 42 new flops into the
+chains whose strips they lie in, so six chains grew and three of them changed parity:
 
-=========== ========= ===================== ======================================
-Chains      Clock     Flops                 Ports
-=========== ========= ===================== ======================================
-0 to 15     core_clk  1,620 or 1,621 each   scan_in[15:0], scan_out[15:0]
-16          ring_clk  152                   scan_in[16], scan_out[16]
-=========== ========= ===================== ======================================
+===== ========= ================= ================= ========================
+Chain Clock     Flops, layout 10  Flops, ECO layout Scan-out, ECO layout
+===== ========= ================= ================= ========================
+0     core_clk  1,620             1,620             true
+1-3   core_clk  1,621             1,621             inverted
+4     core_clk  1,621             1,623             inverted
+5     core_clk  1,620             1,627             inverted (was true)
+6, 7  core_clk  1,621             1,623             inverted
+8     core_clk  1,621             1,636             true (was inverted)
+9     core_clk  1,621             1,635             inverted
+10    core_clk  1,620             1,620             true
+11-15 core_clk  1,621             1,621             inverted
+16    ring_clk  152               152               true
+===== ========= ================= ================= ========================
 
-Chains 0, 5 and 10 hold 1,620 flops and the other core_clk chains 1,621. The chains are
+The longest chain grew by 15 flops (0.9%). The chains are
 stitched by location after the first global placement. Each chain takes a strip of the
 core and starts as a snake north along its west half and back south along its east half,
 so both ends lie near the scan pins on the south edge. The order is then improved so that
@@ -219,15 +231,16 @@ The shift protocol:
 
 scan_en reaches 26,302 enable pins (the 26,085 flops and the 217 clock gates) through a
 buffer tree in three levels, built by location when the chains are stitched and repaired
-for slew and load after the clock tree and after global routing. scan_en is held
-constant in both modes, so no mode times it. Timed on layout 7's routed netlist and SPEF
-(the tree is built the same way in layout 10)
-with OpenSTA, without derate (scripts/scan_en_delay.tcl), scan_en reaches the test enables
-of the clock gates, its tightest endpoints, 0.94 ns after the pin at SS and 0.48 ns at FF. One shift cycle between a change of scan_en and the next clock
-edge is therefore ample.
+for slew and load after the clock tree and after global routing. The ECO's 42 flops take the
+enable net of their nearest scan neighbour. scan_en is held constant in both modes, so no
+mode times it. Timed on the ECO layout's routed netlist and SPEF with OpenSTA, without
+derate (``make scan-en-delay`` with the ECO layout, scripts/scan_en_delay.tcl), scan_en
+reaches the test enables of the clock gates, its tightest endpoints, 0.99 ns after the pin
+at SS and 0.53 ns at FF, and its last flop enable 1.12 ns after it at SS. One shift cycle
+between a change of scan_en and the next clock edge is therefore ample.
 
-A shift simulation of the routed netlist passed through all 17 chains (runs release-1.0 and
-release-1.1). Of the test modes only shift has constraints, so capture is not timed, and
+A shift simulation of the routed netlist passed through all 17 chains (runs release-1.0,
+release-1.1 and, on the ECO layout with its chain list, eco-1). Of the test modes only shift has constraints, so capture is not timed, and
 the project holds no test patterns.
 
 Power
@@ -298,6 +311,30 @@ and the input ports assume that the parser's data can change right at the mean c
 arrival. The neighbours' clock-to-output and wire delay count in our favour, but any early
 skew of their clocks against our port registers must be covered at the top. We suggest
 the top keep at least the 8 ps uncertainty on every path that crosses the boundary.
+
+Registers
+---------
+
+The ring reaches these registers in core_clk. Addresses are those of the ring flit, and a
+read of any other address returns 0. The fields are defined in the Catmint-FRU
+specification, section Register map and counters.
+
+========= ============ ====== ============ ============================================
+Address   Name         Bits   Reset        From release
+========= ============ ====== ============ ============================================
+0x000     POLICY       7:0    0x00         1.0
+0x001     TIMEOUT      5:0    8            1.0
+0x002     TICK         23:0   0x100000     1.0
+0x003     MAXLEN       14:0   0x4000       1.0
+0x004     SIGMASK_LO   31:0   0xFFFFFFFF   1.0
+0x005     SIGMASK_HI   31:0   0xFFFFFFFF   1.0
+0x006     OVERLAP      7:0    0x00         1.2, unmapped before
+0x010     counters     31:0   0            1.0, fourteen counters to 0x01D
+0x01E     overlap      31:0   0            1.2, unmapped before
+========= ============ ====== ============ ============================================
+
+A core reset returns every register and counter to its reset value. A ring reset leaves
+them as they are.
 
 Parser and engine
 -----------------
