@@ -211,6 +211,7 @@ ECO_R = $(abspath $(ECO_RESULTS))
 ECO_FINAL = build/eco1/final
 ECO_FLOW = $(PNR_FLOW) FLOW_VARIANT=eco1
 ECO_CHAIN_GROWTH ?= 32
+ECO_LEAF_NEW_SINKS ?= 2
 
 .PHONY: eco1-cones-fail eco1-target eco1-cones eco1-update eco1-timing eco1-final
 
@@ -269,7 +270,7 @@ $(PNR_BUILD)/eco1_update.done: $(PNR_BUILD)/eco1_update.stamp | $(PNR_BUILD)/eco
 	  FRU_FLOW_DIR=$(CURDIR)/flow FRU_ECO_TARGET=$(ECO_R)/eco1_target.v FRU_NEW_FLOPS=$(ECO_R)/new_flops.txt \
 	  FRU_START_CHAINS=$(abspath $(PNR_FINAL))/catmint_fru.scan_chains.txt \
 	  FRU_CHAINS_OUT=$(ECO_R)/scan_chains.txt FRU_CHAIN_GROWTH=$(ECO_CHAIN_GROWTH) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  FRU_LOCKED_OUT=$(ECO_R)/locked_cells.txt > /dev/null || \
+	  FRU_LOCKED_OUT=$(ECO_R)/locked_cells.txt FRU_LEAF_NEW_SINKS=$(ECO_LEAF_NEW_SINKS) > /dev/null || \
 	  { tail -n 30 $(ECO_LOGS)/eco1_update.log; exit 1; }
 	grep -h -E '^\[INFO ECO-00|^eco (update|new flops: [0-9])' $(ECO_LOGS)/eco1_update.log
 	touch $@
