@@ -2,7 +2,7 @@
 #
 # The netlist update places each new flop near its logic as a plain flop on some net of its clock.
 # Here it becomes the scan flop of the same drive and Vt, takes the leaf net of its own clock gate
-# whose buffer is nearest, the scan enable of its nearest scan neighbour, and a link in the chain
+# whose buffer is nearest and still has room, the scan enable of its nearest scan neighbour, and a link in the chain
 # of its strip. Each chain holds a strip of the core's width, so a flop joins the chain whose flops
 # span its x, and each chain takes at most FRU_CHAIN_GROWTH new flops.
 
@@ -126,6 +126,11 @@ dict for {chain names} $chain_members {
   }
 }
 
+# Each leaf net takes at most FRU_LEAF_NEW_SINKS new flops. The first ECO layout hung 17 counter
+# bits on one leaf, whose clock slew then reached 67 ps at TT against the 60 ps limit.
+set leaf_limit $::env(FRU_LEAF_NEW_SINKS)
+set leaf_sinks [dict create]
+
 set report {}
 foreach name $new_names {
   set inst [$block findInst $name]
@@ -153,13 +158,14 @@ foreach name $new_names {
   }
   [$inst findITerm QN] connect $result
 
-  # clock: nearest leaf of the same source
+  # clock: nearest leaf of the same source that has room for another new sink
   set source [clock_source $clock]
   set best ""
   set best_distance ""
   foreach leaf [clock_leaves $source] {
     set driver [driver_of $leaf]
-    if { $driver eq "NULL" } {
+    if { $driver eq "NULL" || [dict exists $leaf_sinks [$leaf getName]] &&
+         [dict get $leaf_sinks [$leaf getName]] >= $leaf_limit } {
       continue
     }
     set d [distance $place [centre [$driver getInst]]]
@@ -169,9 +175,10 @@ foreach name $new_names {
     }
   }
   if { $best eq "" } {
-    set best $clock
+    error "eco new flops: no leaf of [$source getName] has room for $name"
   }
   [$inst findITerm CLK] connect $best
+  dict incr leaf_sinks [$best getName]
 
   # scan enable of the nearest scan flop, and the chain of its strip
   set neighbour ""
