@@ -24,6 +24,32 @@ figures below come from release-1.1 and the record run before it, which are equa
 the runs named; run records are in runs/. The hand-off views are built by `make handoff` and
 described in [doc/integration.rst](doc/integration.rst).
 
+**Release 1.2 is not released yet.** It adds the OVERLAP option for IPv6 (an IPv6 datagram is
+abandoned at its first overlapping fragment, per port, register 0x006, drop reason 5, counter
+0x01E; doc/interface.rst, section Overlapping IPv6 fragments) as ECO 1, an all-layer ECO on layout
+10's routed database. The RTL, model and bench changes are patches in eco/ that make applies to a
+copy under build/eco1, and the ECO has its own sign-off configuration,
+signoff/catmint_fru_eco1.toml, with a [frozen] table against layout 10. `make signoff` now builds
+and signs off both layout 10 and the ECO layout, each followed by our own checks. The ECO layout
+and its checks are recorded in run eco-1; the release run from a clean checkout has not been made.
+
+<img src="doc/images/catmint_fru_eco1.png" alt="ECO 1 layout: M6 and M7 in grey, the cells that the ECO added in red" width="120">
+
+The ECO layout with the 1,015 cells that ECO 1 added marked in red (run eco-1): the register unit
+and the new counter in the south, the abandon logic beside the hole-list engine.
+
+| ECO 1 target | aim | ECO layout (run eco-1) | layout 10 |
+| --- | --- | --- | --- |
+| sign-off of catmint_fru_eco1 | SIGNOFF PASS | see run eco-1 (run 6) | SIGNOFF PASS |
+| cells added, moved | at most 1,150, 0 moved | 1,015 added, 54 removed, 0 moved, 0 resized | - |
+| setup at SS | no more than 10 ps below +57.1 ps, or the path named | +36.8 ps (run 5): the new counter's carry chain and one mended path in u_buffer, named in eco-1 | +57.1 ps |
+| hold, both modes, SS/TT/FF | met | +8.4 / +8.8 / +2.2 ps (run 5) | +8.1 / +8.8 / +2.2 ps |
+| disallowed instances, SLVT | 0, at most 32% | 0, 7.8% | 0, 7.6% |
+| static IR drop | at most 3% | 1.07% (run 5) | 1.06% |
+| scan chains | longest grows at most 2% | 1,636 against 1,621 (+0.9%) | 1,621 |
+| equivalence | ECO netlist equal to the patched RTL; the frozen RTL fails | proved equal (exit 0); against the frozen RTL no answer (open) | - |
+| DRC windows with added cells | each drawn, or listed | 27 of 65 in the default draw (run 5); see eco-1 | - |
+
 | target | specification | measured (release 1.1, layout 10) | release 1.0 (layout 7) | run |
 | --- | --- | --- | --- | --- |
 | core_clk | 900 MHz at SS | setup slack +57.1 ps (func, SS, extracted, 5% derate); TT +220.5, FF +305.3 | +28.1 ps | release-1.1 |
@@ -81,6 +107,18 @@ byte (database sha256 df366c24...), as run release-1.0 records.
 
 ### Closed and open
 
+ECO 1 (release 1.2): closed are the interface and specification for OVERLAP, the RTL, model and
+bench patches with the new vector case (bench 16 of 16 runs, mutants 28 of 30 and 19 of 20,
+lines 99.4%, branches 99.3% on the patched copy), the ECO stages from the cone check to GDS, the
+[frozen] table and the ECO's own checks (scan shift through every chain with the new flops,
+latency, floorplan and pins, hold checks at every scan input, four-state, equivalence with the
+patched RTL, hand-off views). Open for release 1.2: the release run itself; setup at SS, 20.3 ps
+below layout 10 on two named paths; the equivalence job against the frozen RTL, which gives no
+answer instead of the expected failure (signoff/pending); DRC windows with added cells that no
+draw covered.
+
+Release 1.1:
+
 Closed: the specification and interface documents, the reference model and its cases, the full
 RTL at HOLES = 6 (frozen at commit 6e76165), the self-checking testbench with coverage,
 constraints by mode, the approved-cell list and per-stage cell report, synthesis, floorplan, a
@@ -118,7 +156,8 @@ off. The test command, which CI runs, is:
     make ci
 
 It runs the sign-off front end (lock, design, bench, mutants and coverage), the model's unit
-tests, the four-state reset check and the latency test in one lane, and synthesis with the cell
+tests, the four-state reset check, the latency test and the ECO 1 front end on the patched copy
+(lock, design and bench, and the patched model's tests) in one lane, and synthesis with the cell
 report and placement in another. Once placement has passed, the early sign-off of the placed
 design runs in a lane of its own, beside the floorplan check and the equivalence proof of the
 placed netlist. It ends with a count of the checks that passed and failed. From a clean
@@ -132,9 +171,18 @@ model), `make unit-cells`, `make pin-order` (regenerates doc/pin_order.csv), the
 `make latency-routed`, `make check-routed`, `make clock-report`, `make worst-paths`,
 `make hold-buffers`, `make hold-movement` (hold slack from the repair stages to sign-off),
 `make hold-coverage` and `make hold-coverage-fail`, `make scan-links`, `make mutant-proofs`,
-`make handoff` and `make signoff`, which rebuilds the
-layout from the committed files, runs the whole sign-off and then the project's own checks of
-the routed design (outside CI; `make signoff SIGNOFF_FLAGS=--release` applies the release bars).
+`make handoff` and `make signoff`, which rebuilds layout 10 and the ECO 1 layout from the
+committed files, runs the whole sign-off of each and then the project's own checks of each
+routed design (outside CI; `make signoff SIGNOFF_FLAGS=--release` applies the release bars).
+ECO 1: `make eco-copy` (the patched copy under build/eco1), `make eco-cases`, `make eco-bench`,
+`make eco-front`, `make eco-model-test`, `make eco-synth`, the ECO stages `make eco1-target`,
+`eco1-cones`, `eco1-update`, `eco1-timing` and `eco1-final`, `make eco1-frozen`,
+`make eco1-picture`, `make eco1-equiv`, `make eco1-equiv-frozen` and `make eco1-cones-fail`.
+The own checks take another layout with `LAYOUT_FINAL=build/eco1/final` and the variables that
+the `ECO_LAYOUT` line of the Makefile sets.
+
+Release 1.1 is rebuilt by `make signoff` as it stands, since its RTL, scripts and settings are
+unchanged; the ECO stages only read its database. Release 1.0 is commit 632859e.
 
 ## Documents
 
