@@ -8,7 +8,8 @@ without macros. Runs marked est. rest on the fakeram macros' typical-only timing
 
 runs/signoff.csv is generated: ``signoff run signoff/catmint_fru.toml --record`` writes it from a
 whole run, and the record check of every later run holds that run's main figures to it. It was
-written on layout 7 by signoff-2 and renewed on layout 10 by the record run of release-1.1.
+written on layout 7 by signoff-2 and renewed on layout 10 by the record run of release-1.1. The
+rows of catmint_fru_eco1 were written by run 6 of eco-1.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +214,13 @@ written on layout 7 by signoff-2 and renewed on layout 10 by the record run of r
      - 0 (deck, 152 of 756 windows)
      - 115,082
      - 16,682
+   * - `eco-1 <eco-1.rst>`_
+     - ef6349b to this record
+     - ECO 1 on layout 10 to GDS, whole sign-off of catmint_fru_eco1 (run 6), SIGNOFF PASS
+     - +35.7
+     - 0.00
+     - +2.2 (FF)
+     - n/a
+     - 0 (deck, 152 of 756 windows)
+     - 116,045
+     - 16,773

@@ -58,16 +58,16 @@ final stages write the GDS. Each stage restarts from the database of the one bef
 
 Five layouts were built and judged. Figures are the sign-off's where a sign-off ran.
 
-=====  ===================================================  ======  =====  =====  ==========  =========
-run    change                                               added   moved  resized setup SS   verdict
-=====  ===================================================  ======  =====  =====  ==========  =========
-1      first build; chain choice read strips as rows         1,015   0      0      +36.8 ps    chains wrong
-2      update repair aimed at 50 ps                          1,188   -      -      -           stopped: over 1,150 before hold repair
-3      timing ECO aimed at 50 ps, start cells free           1,015   7      25     +58.1 ps    start cells moved
-4      timing ECO aimed at 50 ps, start cells locked         ~2,000  0      -      -           982 more buffers
-5      timing ECO at the flow's 5 ps, start cells locked     1,015   0      0      +36.8 ps    clock slew 67.2 ps
-6      each leaf takes at most two new flops                 see below
-=====  ===================================================  ======  =====  =====  ==========  =========
+===  =================================================  ======  =====  =======  ========  ======================================
+run  change                                             added   moved  resized  setup SS  verdict
+===  =================================================  ======  =====  =======  ========  ======================================
+1    first build; chain choice read strips as rows      1,015   0      0        +36.8 ps  chains wrong
+2    update repair aimed at 50 ps                       1,188   -      -        -         stopped: over 1,150 before hold repair
+3    timing ECO aimed at 50 ps, start cells free        1,015   7      25       +58.1 ps  start cells moved
+4    timing ECO aimed at 50 ps, start cells locked      ~2,000  0      -        -         982 more buffers
+5    timing ECO at the flow's 5 ps, start cells locked  1,015   0      0        +36.8 ps  clock slew 67.2 ps
+6    each leaf takes at most two new flops              1,016   0      0        +35.7 ps  SIGNOFF PASS
+===  =================================================  ======  =====  =======  ========  ======================================
 
 Run 1 read the chains' strips as horizontal. They are vertical strips of the core's width, so its
 42 flops went to all 16 chains. Run 3 showed that 50 ps of setup can be had, but the repair's
@@ -83,15 +83,28 @@ one leaf nearest them, whose slew reached 67.2 ps at TT (45 of 26,127 clock pins
    FAIL  clocks       14 of 16 items passed
            fail slew/func/TT: 67.182 ps (at most 60), u_regs.counter[14][23]$_SDFF_PP0_/CLK; 45 of 26127 pins over
 
-Run 6 gives each leaf net at most two new flops, the nearest with room.
+Run 6 gives each leaf net at most two new flops, the nearest with room. Its whole sign-off
+(``signoff run signoff/catmint_fru_eco1.toml --record -j 8``, working tree of commit 8bb5b29 with
+the frozen table regenerated unchanged) passed, and wrote the configuration's rows of
+runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  goals        8 of 8 items passed
+   SIGNOFF PASS catmint_fru_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Clock slew is now 52.1 ps.
 
 Setup at SS
 -----------
 
-Setup at SS is +36.8 ps in runs 1 and 5, 20.3 ps below layout 10's +57.1 ps and more than the
-10 ps that the target allows without a reason. Two paths lost it:
+Setup at SS is +35.7 ps in run 6 (+36.8 ps in runs 1 and 5), 21.4 ps below layout 10's +57.1 ps
+and more than the 10 ps that the target allows without a reason. Two paths lost it:
 
-* ``u_regs.counter[14][3]`` to ``u_regs.counter[14][31]``, +36.8 ps. The new overlap counter is
+* ``u_regs.counter[14][3]`` to ``u_regs.counter[14][31]``, +35.7 ps. The new overlap counter is
   the same 32-bit ripple increment that synthesis gives the fourteen frozen counters, but its
   cells found free sites strung along a 100 um column beside the banks, where the frozen
   counters' cells sit together. Its stages take 30 to 50 ps against 22 ps in counter 13.
@@ -123,24 +136,28 @@ nets_rerouted      2,627      the update's 1,477 nets and one output net for eac
 Before and after
 ----------------
 
-Layout 10 figures are those of release-1.1. ECO figures are run 5's whole sign-off (commit
-ef6349b plus the working tree), unless marked run 6.
+Layout 10 figures are those of release-1.1. ECO figures are run 6's whole sign-off.
 
 ==============================  ====================  ====================
-figure                          layout 10             ECO layout (run 5)
+figure                          layout 10             ECO layout (run 6)
 ==============================  ====================  ====================
-routed cells                    115,082               116,044
-cells added / removed / moved   -                     1,015 / 54 / 0
-nets rerouted                   -                     2,383
+routed cells                    115,082               116,045
+cells added / removed / moved   -                     1,016 / 54 / 0
+cells resized                   -                     0
+nets rerouted                   -                     2,433
 standard-cell area              16,682 um2            16,773 um2
 SLVT share, disallowed          7.6%, 0               7.8%, 0
-setup SS / TT / FF              +57.1 / +220.5 /      +36.8 / +220.6 /
-                                +305.3 ps             +305.6 ps
+setup SS / TT / FF              +57.1 / +220.5 /      +35.7 / +220.2 /
+                                +305.3 ps             +305.4 ps
 hold SS / TT / FF, both modes   +8.1 / +8.8 / +2.2    +8.4 / +8.8 / +2.2 ps
-power at TT, workload           98.49 mW              98.50 mW
+clock slew (worst)              within 60 ps          52.1 ps
+power at TT, workload           98.49 mW              98.51 mW
 static IR drop, bump feed       1.06%                 1.07%
 core_clk latency, skew (SS)     295.9, 52.6 ps        296.0, 52.6 ps
-port skew                       20.3 ps               20.2 ps
+port skew                       20.3 ps               20.1 ps
+DRC, judged markers             0                     0 (152 windows)
+mutants, coverage               28/30, 19/20;         28/30, 19/20;
+                                99.4% / 99.3%         99.4% / 99.3%
 registers                       26,085                26,127
 longest chain                   1,621                 1,636 (+0.9%)
 ==============================  ====================  ====================
@@ -148,7 +165,8 @@ longest chain                   1,621                 1,636 (+0.9%)
 Own checks of the ECO layout
 ----------------------------
 
-On run 5, all passed (scripts/run_checks.py, 1,273 s): scan shift through all 17 chains with the
+On run 5, all passed (scripts/run_checks.py, 1,273 s). Run 6 differs from run 5 only in the clock
+leaves of the new flops, and its own checks were not run again before this record: scan shift through all 17 chains with the
 ECO's chain list, and its failing case on a cut link; latency on the routed netlist; floorplan,
 pins, layers and chains (check-routed: 26,127 flops, 152 to 1,636 a chain, bump points
 unchanged); scan links; the four-state check on the patched RTL; hold checks at every scan input
@@ -176,17 +194,33 @@ forms, so the item stays open in signoff/pending:
 DRC
 ---
 
-The deck draws 152 of the die's 756 windows. Of the 65 windows that hold added cells, run 5's
-default draw covered 27 (scripts/drc_windows.py with --eco and --start). The windows of rerouted
+The deck draws 152 of the die's 756 windows. Of the 66 windows that hold added cells, run 6's
+default draw covered 27 (scripts/drc_windows.py with --eco and --start), with no judged marker.
+Two more draws (--seed 3 and 4) were still running when this record was written; the other 39
+windows, most of them in columns 3 to 7 at the south end and along the counter's column, are
+unchecked. The windows of rerouted
 nets were not counted apart; most of those nets join added cells. More draws are below.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of commit 8bb5b29 with an empty HOME, beside run 6's sign-off and
+two DRC draws, passed in 1,212 s:
+
+.. code-block:: text
+
+   === eco1-front: PASS in 123 s, started at 763 s
+   === eco1-model-tests: PASS in 3 s, started at 886 s
+   11 passed, 0 failed, in 1211 s
 
 What failed or went unchecked
 -----------------------------
 
-* Setup at SS lost 20.3 ps, on the two paths named above.
+* Setup at SS lost 21.4 ps, on the two paths named above.
+* The own checks ran on run 5, not on run 6 (which changed only the new flops' clock leaves).
 * The expected failure of the frozen-RTL equivalence job was not obtained (above).
 * The cone list is structural; no functional list of the 131 changed register inputs was made.
-* DRC covers only the drawn windows.
+* DRC covers only the drawn windows: 27 of the 66 windows with added cells.
 * The bench found that a 57-page reservation is refused where the specification's reservation
   rule leaves 58 pages. The reference model's author traced it to the anchor page, which the RTL
   enters at page index 0 while the specification says page index floor(a/32). This is release 1.1

@@ -16,3 +16,20 @@ catmint_fru,setup_slack_ns,0.057056
 catmint_fru,synth_cells,87763
 catmint_fru,timed_endpoints,108322
 catmint_fru,wire_length_um,1.34185e+06
+catmint_fru_eco1,bench_cycles_per_kilobeat,1000
+catmint_fru_eco1,bench_cycles_per_kilofragment,2000
+catmint_fru_eco1,bench_workload_window_end_ns,6108
+catmint_fru_eco1,bench_workload_window_start_ns,1220
+catmint_fru_eco1,cell_area_um2,16773.2
+catmint_fru_eco1,core_area_um2,67735.2
+catmint_fru_eco1,die_area_um2,70585.9
+catmint_fru_eco1,excepted_endpoints,4774
+catmint_fru_eco1,exceptions,16
+catmint_fru_eco1,hold_slack_ns,0.002165
+catmint_fru_eco1,max_delays_ns,1.111
+catmint_fru_eco1,period_ns,1.111
+catmint_fru_eco1,power_mw,98.5089
+catmint_fru_eco1,setup_slack_ns,0.035725
+catmint_fru_eco1,synth_cells,87671
+catmint_fru_eco1,timed_endpoints,108490
+catmint_fru_eco1,wire_length_um,1.35673e+06

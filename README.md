@@ -31,24 +31,27 @@ abandoned at its first overlapping fragment, per port, register 0x006, drop reas
 copy under build/eco1, and the ECO has its own sign-off configuration,
 signoff/catmint_fru_eco1.toml, with a [frozen] table against layout 10. `make signoff` now builds
 and signs off both layout 10 and the ECO layout, each followed by our own checks. The ECO layout
-and its checks are recorded in run eco-1; the release run from a clean checkout has not been made.
+(run 6 of run eco-1, working tree of commit 8bb5b29) gave SIGNOFF PASS in a whole run of its
+configuration, which wrote its rows of runs/signoff.csv; the figures in the table below come from
+it. The release run from a clean checkout, with the release bars on both configurations, has not
+been made.
 
 <img src="doc/images/catmint_fru_eco1.png" alt="ECO 1 layout: M6 and M7 in grey, the cells that the ECO added in red" width="120">
 
-The ECO layout with the 1,015 cells that ECO 1 added marked in red (run eco-1): the register unit
+The ECO layout with the cells that ECO 1 added marked in red (run eco-1): the register unit
 and the new counter in the south, the abandon logic beside the hole-list engine.
 
 | ECO 1 target | aim | ECO layout (run eco-1) | layout 10 |
 | --- | --- | --- | --- |
-| sign-off of catmint_fru_eco1 | SIGNOFF PASS | see run eco-1 (run 6) | SIGNOFF PASS |
-| cells added, moved | at most 1,150, 0 moved | 1,015 added, 54 removed, 0 moved, 0 resized | - |
-| setup at SS | no more than 10 ps below +57.1 ps, or the path named | +36.8 ps (run 5): the new counter's carry chain and one mended path in u_buffer, named in eco-1 | +57.1 ps |
-| hold, both modes, SS/TT/FF | met | +8.4 / +8.8 / +2.2 ps (run 5) | +8.1 / +8.8 / +2.2 ps |
+| sign-off of catmint_fru_eco1 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 6, not with the release bars) | SIGNOFF PASS |
+| cells added, moved | at most 1,150, 0 moved | 1,016 added, 54 removed, 0 moved, 0 resized, 2,433 nets rerouted | - |
+| setup at SS | no more than 10 ps below +57.1 ps, or the path named | +35.7 ps: the new counter's carry chain and one mended path in u_buffer, named in eco-1 | +57.1 ps |
+| hold, both modes, SS/TT/FF | met | +8.4 / +8.8 / +2.2 ps | +8.1 / +8.8 / +2.2 ps |
 | disallowed instances, SLVT | 0, at most 32% | 0, 7.8% | 0, 7.6% |
-| static IR drop | at most 3% | 1.07% (run 5) | 1.06% |
+| static IR drop | at most 3% | 1.07% | 1.06% |
 | scan chains | longest grows at most 2% | 1,636 against 1,621 (+0.9%) | 1,621 |
 | equivalence | ECO netlist equal to the patched RTL; the frozen RTL fails | proved equal (exit 0); against the frozen RTL no answer (open) | - |
-| DRC windows with added cells | each drawn, or listed | 27 of 65 in the default draw (run 5); see eco-1 | - |
+| DRC windows with added cells | each drawn, or listed | 27 of 66 in the default draw, 0 judged markers; 39 unchecked, listed in eco-1 | - |
 
 | target | specification | measured (release 1.1, layout 10) | release 1.0 (layout 7) | run |
 | --- | --- | --- | --- | --- |
@@ -112,8 +115,8 @@ bench patches with the new vector case (bench 16 of 16 runs, mutants 28 of 30 an
 lines 99.4%, branches 99.3% on the patched copy), the ECO stages from the cone check to GDS, the
 [frozen] table and the ECO's own checks (scan shift through every chain with the new flops,
 latency, floorplan and pins, hold checks at every scan input, four-state, equivalence with the
-patched RTL, hand-off views). Open for release 1.2: the release run itself; setup at SS, 20.3 ps
-below layout 10 on two named paths; the equivalence job against the frozen RTL, which gives no
+patched RTL, hand-off views, all on run 5, the layout before the last clock-leaf change). Open for
+release 1.2: the release run itself; setup at SS, 21.4 ps below layout 10 on two named paths; the equivalence job against the frozen RTL, which gives no
 answer instead of the expected failure (signoff/pending); DRC windows with added cells that no
 draw covered.
 
@@ -162,7 +165,9 @@ report and placement in another. Once placement has passed, the early sign-off o
 design runs in a lane of its own, beside the floorplan check and the equivalence proof of the
 placed netlist. It ends with a count of the checks that passed and failed. From a clean
 checkout with an empty HOME it took 687 s on 15 cores (run release-1.1, commit 56757a5; 819 s
-in run release-1.0).
+in run release-1.0). With the ECO 1 front end added, `.ci/run` from a clean checkout of commit
+8bb5b29 with an empty HOME passed its 11 checks in 1,212 s, beside a whole sign-off and two DRC
+draws on the same machine (run eco-1).
 
 Other targets: `make synth`, `make place`, `make check-floorplan`, `make bench`, `make early`,
 `make equiv`, `make xcheck`, `make latency`, `make cases` (regenerates tests/cases/ from the
