@@ -18,15 +18,10 @@ flop that makes the context unit give reason OVERLAP (design review finding 22).
 
 The patched copy is synthesized with the frozen script (87,684 cells against 87,776). The netlist
 update of the layout tool then takes layout 10 to the patched netlist with layout 10's scan
-(flow/eco1_scan_target.tcl) and keeps every cell that still carries the same signal. Its count:
-
-.. code-block:: text
-
-   [INFO ECO-0020] Of 108074 inputs of registers, blocks and output ports 131 get another signal.
-   429 gates of the new netlist come, 32 signals are mended by a few gates, 35 inputs of gates
-   move. The solver proved 7868 nets equal and gave up on 2.
-   [INFO ECO-0023] Of 124513 cells 53 go and 710 come; 64 pins of cells that stay change nets;
-   1477 nets have other pins.
+(flow/eco1_scan_target.tcl) and keeps every cell that still carries the same signal. By its own
+count, 131 of 108,074 inputs of registers, macros and output ports get another signal; 429 gates
+of the new netlist come in, 32 signals are mended by a few gates and 35 gate inputs move; 53 cells
+go and 710 come, and 1,477 nets get other pins. Its log lines are quoted in tools/README.rst.
 
 Before anything is placed, flow/eco1_cones.tcl lists the inputs that the update rewires and the
 endpoints that new cells reach through new cells, and fails on any outside eco/cones_allowed.txt
@@ -172,7 +167,7 @@ pins, layers and chains (check-routed: 26,127 flops, 152 to 1,636 a chain, bump 
 unchanged); scan links; the four-state check on the patched RTL; hold checks at every scan input
 in both modes and the failing case with the kit's Liberty; scan_en delay (0.99 ns to the clock
 gates at SS); the frozen table against the layout; the cone check's failing case; equivalence of
-the routed netlist with the patched RTL (eqcheck, exit 0, 98 s); the picture; the clock report;
+the routed netlist with the patched RTL (the equivalence check, exit 0, 98 s); the picture; the clock report;
 and the hand-off views with the pin order unchanged.
 
 .. image:: ../doc/images/catmint_fru_eco1.png
