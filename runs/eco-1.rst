@@ -191,7 +191,7 @@ DRC
 
 The deck draws 152 of the die's 756 windows. Of the 66 windows that hold added cells, run 6's
 default draw covered 27 (scripts/drc_windows.py with --eco and --start), with no judged marker.
-Two more draws (--seed 3 and 4) were still running when this record was written; the other 39
+Two more draws (--seed 3 and 4) were started beside the record run and stopped unfinished; the other 39
 windows, most of them in columns 3 to 7 at the south end and along the counter's column, are
 unchecked. The windows of rerouted
 nets were not counted apart; most of those nets join added cells. More draws are below.
