@@ -15,7 +15,10 @@ DONT_USE_CELLS_FILE = $(CELLS_DIR)/dont_use.txt
 
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/catmint_fru.v
+ECO_SYNTH_DIR = build/eco1/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/catmint_fru.v
 
+# Set ahead of the layout recipes, which name these netlists as prerequisites
 -include tools/pnr.mk
 -include tools/mutant_proofs.mk
 
@@ -58,9 +61,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	cat $(SYNTH_DIR)/stats.txt
 
 # Synthesis of the ECO's patched copy, with the frozen script and settings
-ECO_SYNTH_DIR = build/eco1/synth
-ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/catmint_fru.v
-
 .PHONY: eco-synth
 
 eco-synth: $(ECO_SYNTH_NETLIST)
