@@ -880,11 +880,12 @@ address or resource, or states that the order is free.
      - The expiry does nothing. It acts only when the context's own expiry
        slot equals the slot being expired, and a reopened context always has
        another slot.
-   * - Fragment two cycles behind an allocation of its own key whose
-       reservation fails
-     - The second fragment is dropped and counted ``buffer_overflow``. A new
-       key in the same bucket behind the failed allocation does not get that
-       way, and counts ``no_context`` if no other way is free.
+   * - Fragment two cycles behind an allocation whose reservation fails
+     - The second fragment is handled as if the first had not been taken. A
+       fragment of the same key opens the context when its own pages can be
+       reserved, and a new key in the same bucket can take the way that the
+       first failed to open. The table of release 1.1 said that the fragment
+       of the same key was dropped and that the new key did not get the way.
    * - Release of a context and a new key for its way
      - The way stays taken until the release has finished. A fragment of the
        old key in the meantime is counted ``closed``. A new key takes another

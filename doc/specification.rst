@@ -28,7 +28,7 @@ Rates and sizes
    * - payload
      - one 256-bit beat a cycle, in and out
    * - fragment accepted to hole list written back
-     - 6 cycles, 10 at most without contention
+     - 9 cycles, 10 at most without contention
    * - contexts
      - 256, in 64 buckets of 4 ways, context index = {bucket, way}
    * - hole descriptors a context
@@ -42,12 +42,22 @@ Rates and sizes
    * - fragments ahead of payload
      - up to JOB_DEPTH + 4 = 12
 
-Latency is counted from D0, the first cycle in which the descriptor is in the
-ingress output register, to D6, the cycle in which the hole-list write is
-presented to the macro. Without contention the descriptor reaches D0 in the
-cycle after it is taken at the port. Contention here means an expiry taking
-the slot ahead of the fragment, or a full job or metadata queue. The 10-cycle
-limit leaves room for a descriptor that waits in D0 for its two-cycle slot.
+Latency is counted from the cycle in which the descriptor is taken at the port
+to D6, the cycle in which the hole-list write is presented to the macro. The
+descriptor spends the next cycle in the two-entry input queue and reaches D0,
+the ingress output register, two cycles after it was taken. When it arrives
+there on the wrong parity it waits one cycle for its slot, and D6 comes six
+cycles after the cycle in which the context unit takes it. That gives 8 or 9
+cycles, and 9 is the figure measured on the RTL and on the routed netlist (runs
+route-1 and release-1.1). The plan counted only the 6 cycles from D0 to D6, and
+the release 1.1 text gave that figure as the latency.
+
+Contention is anything else that holds the descriptor before the context unit
+takes it: an expiry taking the slot ahead of it, a full job or metadata queue,
+or earlier descriptors still waiting in the queue or in D0. The context unit
+takes a descriptor no sooner than two cycles after the one ahead of it, so of
+three descriptors taken in consecutive cycles the third reaches D6 10 or 11
+cycles after it was taken.
 
 Units
 -----
@@ -321,10 +331,13 @@ it, so a release never writes the signature macro.
 
 The correction at D3 takes an op at D5 as allocating whenever it is a fragment
 that passed the ingress checks, found no hit and chose a free way, because its
-reservation result is only known late in D5. If that reservation then fails, an
-op behind it that hit the way finds the context not valid at D5 and is dropped
-as ``buffer_overflow``. An op of another key that avoided the way keeps its
-choice, and counts ``no_context`` when it found no other way.
+reservation result is only known late in D5. If that reservation then fails,
+the op two cycles behind learns it at D4 from the failed op's D6 flop. It drops
+a hit on that way and chooses again among every way that is not valid, as if
+the failed op had never been taken. A fragment of the same key therefore
+allocates the way with a reservation of its own, and a new key of the bucket
+can take it too. The release 1.1 text said that the fragment of the same key
+was dropped as ``buffer_overflow`` and that another key kept its first choice.
 
 Key and hash
 ~~~~~~~~~~~~
@@ -734,32 +747,64 @@ circular and starts at the anchor page.
 Reservation and anchor
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At D5 the context unit reserves, for every fragment that is to be applied and
-writes at least one unit, the pages spanned by its units,
+At D5 the context unit reserves pages for every fragment that passed the
+ingress checks and either allocates a context or found its context open. The
+count is the pages spanned by the whole fragment,
 ``floor(b/32) - floor(a/32) + 1``, plus one for the anchor when the fragment
-allocates. A duplicate under first-wins writes nothing and reserves nothing.
-The count does not look at pages the context already holds, so it is a worst
-case. It succeeds when it is no
-more than ``pages_avail``, which is the free pages less the reservations not yet
-used. On failure an open context is dropped with reason BUFFER_OVERFLOW, and a
-new key is not allocated. Either way the fragment counts as
-``buffer_overflow``, and in the second case no record is made.
+allocates. The reservation comes before the fragment is judged against the hole
+list, so a duplicate, a conflict and a fragment that overflows the hole list
+reserve pages as well, although they write nothing. The count does not look at
+pages the context already holds, so it is a worst case. It succeeds when it is
+no more than ``pages_avail``, which is the free pages less the reservations not
+yet used. A reservation is already taken off ``pages_avail`` when the op two
+cycles behind reaches D5. On failure an open context is dropped with reason
+BUFFER_OVERFLOW, and a new key is not allocated. Either way the fragment counts
+as ``buffer_overflow``, and in the second case no record is made.
 
 On a successful allocation the context unit takes ``anchor_page``, the head of
 the free list, with ``resv_anchor``, stores it in the record and passes it in
-every job of the context. The buffer manager enters the anchor in the page table
-for page index ``floor(a/32)`` of the allocating fragment. Every further page is
-taken from the free list when a job first writes a unit in that page index, and
-is linked in after the anchor, so the record is never written by the buffer
-manager. The buffer manager resolves a job's pages ahead of its payload, up to
-eight pages ahead of the writes. As soon as every page that the job spans has
-been found or taken, the part of its reservation that it did not use is
-returned, which can be well before the payload arrives. The extra page reserved
-for the anchor of an allocating fragment always comes back then, because the
-anchor itself becomes the fragment's first page. Allocation can therefore never
-fail in the middle of a payload, and ``pages_avail`` may rise while a job's
-payload is still held back. A test that fills the buffer must leave a margin of
-one page for each allocating job whose pages are resolved.
+every job of the context. When the buffer manager's page walker reaches the
+allocating fragment's job, it enters the anchor in the page table as page index
+0, wherever the fragment lies. Every other page index is taken from the free
+list when the walker first meets a job that writes into it, and is linked in
+after the anchor, so the record is never written by the buffer manager. A
+context therefore holds one page for each page index that it has written, and
+the anchor as well while page index 0 is still empty. A completed datagram
+always has data in page index 0, so the anchor costs an extra page only for a
+context that is dropped or expires before its first 256 bytes arrive.
+
+The walker resolves a job's pages ahead of its payload, up to eight pages ahead
+of the writes. As soon as every page that a writing job spans has been found or
+taken, the part of its reservation that it did not take is returned, which can
+be well before the payload arrives. A job that writes nothing gets its whole
+reservation back when the walker reaches it, in queue order. The anchor counts
+as one of the pages that an allocating fragment took, so its extra page comes
+back only when the fragment starts in page index 0 and finds the anchor there.
+A fragment that opens a context at byte 256 or above keeps the anchor and its
+own pages. Allocation can therefore never fail in the middle of a payload, and
+``pages_avail`` may rise while a job's payload is still held back. The release
+1.1 text said that a fragment that writes nothing reserves nothing, that the
+anchor is entered at page index ``floor(a/32)`` and that its extra page always
+comes back, none of which the RTL does.
+
+A test that fills the buffer can predict ``pages_avail`` exactly once the
+walker has finished every earlier job. It is then 128 less the pages held by
+the contexts that are open, or closed and not yet released. A job that the
+walker may not have finished still holds the part of its reservation that it
+will not take, and the test needs that much margin for it: one page for an
+allocating fragment that starts in page index 0, the pages of its range that
+its context already holds, or the whole reservation of a job that writes
+nothing. The walker stops when it is eight pages ahead of the writes, so a job
+queued behind a payload that is held back can stay unfinished for as long as
+that payload is held.
+
+For example, three contexts opened by 64-byte fragments at byte 256 hold two
+pages each, which leaves 122. A 16,384-byte fragment of a new key at byte 0
+reserves 65 of them, and the page reserved for its anchor comes back when its
+last page is resolved, which leaves 58. A fragment of another new key at byte 0
+can then reserve at most 58 pages, so one of 57 pages (58 with its anchor) is
+accepted and one of 58 pages is refused. If the three contexts had been opened
+at byte 0, they would hold one page each and 61 pages would be left.
 
 Payload writes
 ~~~~~~~~~~~~~~
