@@ -9,7 +9,8 @@ without macros. Runs marked est. rest on the fakeram macros' typical-only timing
 runs/signoff.csv is generated: ``signoff run signoff/catmint_fru.toml --record`` writes it from a
 whole run, and the record check of every later run holds that run's main figures to it. It was
 written on layout 7 by signoff-2 and renewed on layout 10 by the record run of release-1.1. The
-rows of catmint_fru_eco1 were written by run 6 of eco-1.
+rows of catmint_fru_eco1 were written by run 6 of eco-1, and the record checks of run release-1.2
+held both configurations to their rows.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +225,13 @@ rows of catmint_fru_eco1 were written by run 6 of eco-1.
      - 0 (deck, 152 of 756 windows)
      - 116,045
      - 16,773
+   * - `release-1.2 <release-1.2.rst>`_
+     - 8e840bf
+     - make signoff with the release bars from a clean checkout, SIGNOFF PASS for catmint_fru and catmint_fru_eco1, own checks pass but the open frozen-RTL equivalence job
+     - +35.7 (ECO), +57.1 (layout 10)
+     - 0.00
+     - +2.2 (FF)
+     - n/a
+     - 0 (deck; ECO layout 5 draws, 357 of 756 windows)
+     - 116,045 (ECO)
+     - 16,773 (ECO)

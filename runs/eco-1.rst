@@ -191,10 +191,12 @@ DRC
 
 The deck draws 152 of the die's 756 windows. Of the 66 windows that hold added cells, run 6's
 default draw covered 27 (scripts/drc_windows.py with --eco and --start), with no judged marker.
-Two more draws (--seed 3 and 4) were started beside the record run and stopped unfinished; the other 39
-windows, most of them in columns 3 to 7 at the south end and along the counter's column, are
-unchecked. The windows of rerouted
-nets were not counted apart; most of those nets join added cells. More draws are below.
+Two more draws (--seed 3 and 4) were started beside the record run and stopped unfinished. The
+windows of rerouted nets were not counted apart; most of those nets join added cells.
+
+Four later draws on the same layout (seeds 5 to 8, beside the release run) passed with no judged
+marker and bring the covered windows with added cells to 56 of 66; run release-1.2 lists the ten
+left and why no further draw was made.
 
 Continuous integration
 ----------------------
@@ -215,7 +217,8 @@ What failed or went unchecked
 * The own checks ran on run 5, not on run 6 (which changed only the new flops' clock leaves).
 * The expected failure of the frozen-RTL equivalence job was not obtained (above).
 * The cone list is structural; no functional list of the 131 changed register inputs was made.
-* DRC covers only the drawn windows: 27 of the 66 windows with added cells.
+* DRC covers only the drawn windows: 27 of the 66 windows with added cells in run 6's draw, 56
+  after the four draws of run release-1.2.
 * The bench found that a 57-page reservation is refused where the specification's reservation
   rule leaves 58 pages. The reference model's author traced it to the anchor page, which the RTL
   enters at page index 0 while the specification says page index floor(a/32). This is release 1.1

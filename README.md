@@ -15,43 +15,47 @@ lightly. Layout 7 of release 1.0 has the same floorplan.
 
 ## Status
 
-**Release 1.1** is signed off. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit cf79f53 rebuilt the layout to GDS, the sign-off command gave **SIGNOFF PASS** with the
-release bars, and the project's own checks of the routed design passed (run release-1.1). The
-layout is layout 10, which the flow repeats byte for byte (database sha256 65726e7b...). The RTL
-is frozen at commit 6e76165, and the outline with it (132.84 x 531.36 um, 0.0706 mm2). The
-figures below come from release-1.1 and the record run before it, which are equal, and from
-the runs named; run records are in runs/. The hand-off views are built by `make handoff` and
-described in [doc/integration.rst](doc/integration.rst).
+**Release 1.2** is signed off. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit 8e840bf, with an empty HOME, rebuilt layout 10 and the ECO 1 layout to GDS, gave
+**SIGNOFF PASS** with the release bars for both configurations, `catmint_fru` and
+`catmint_fru_eco1`, and ran our own checks of both routed designs, which passed but for one item
+listed below (run release-1.2). The figures of this section come from that run, whose record
+checks held them to runs/signoff.csv, and from the runs named; run records are in runs/.
 
-**Release 1.2 is not released yet.** It adds the OVERLAP option for IPv6 (an IPv6 datagram is
-abandoned at its first overlapping fragment, per port, register 0x006, drop reason 5, counter
-0x01E; doc/interface.rst, section Overlapping IPv6 fragments) as ECO 1, an all-layer ECO on layout
-10's routed database. The RTL, model and bench changes are patches in eco/ that make applies to a
-copy under build/eco1, and the ECO has its own sign-off configuration,
-signoff/catmint_fru_eco1.toml, with a [frozen] table against layout 10. `make signoff` now builds
-and signs off both layout 10 and the ECO layout, each followed by our own checks. The ECO layout
-(run 6 of run eco-1, working tree of commit 8bb5b29) gave SIGNOFF PASS in a whole run of its
-configuration, which wrote its rows of runs/signoff.csv; the figures in the table below come from
-it. The release run from a clean checkout, with the release bars on both configurations, has not
-been made.
+Release 1.2 adds the OVERLAP option for IPv6: with a port's bit set in register 0x006, an IPv6
+datagram is abandoned at its first overlapping fragment, with drop reason 5 and counter 0x01E
+(Catmint-FRU interface, section Overlapping IPv6 fragments). It is ECO 1, an all-layer ECO on
+layout 10's routed database. The RTL, model and bench changes are patches in eco/ that make
+applies to a copy under build/eco1, and the ECO has its own sign-off configuration,
+signoff/catmint_fru_eco1.toml, with a [frozen] table against layout 10. The ECO layout repeats
+byte for byte (database, DEF and netlist; the GDS but for its time stamps). The hand-off views of
+each layout are built by `make handoff` (the ECO layout's with the variables of the `ECO_LAYOUT`
+line of the Makefile) and described in [doc/integration.rst](doc/integration.rst).
+
+Release 1.1 is layout 10, which the flow still repeats byte for byte (database sha256
+65726e7b...). The RTL is frozen at commit 6e76165, and the outline with it (132.84 x 531.36 um,
+0.0706 mm2).
 
 <img src="doc/images/catmint_fru_eco1.png" alt="ECO 1 layout: M6 and M7 in grey, the cells that the ECO added in red" width="120">
 
 The ECO layout with the cells that ECO 1 added marked in red (run eco-1): the register unit
 and the new counter in the south, the abandon logic beside the hole-list engine.
 
-| ECO 1 target | aim | ECO layout (run eco-1) | layout 10 |
+| ECO 1 target | aim | release 1.2 (ECO layout) | release 1.1 (layout 10) |
 | --- | --- | --- | --- |
-| sign-off of catmint_fru_eco1 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 6, not with the release bars) | SIGNOFF PASS |
+| sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
 | cells added, moved | at most 1,150, 0 moved | 1,016 added, 54 removed, 0 moved, 0 resized, 2,433 nets rerouted | - |
 | setup at SS | no more than 10 ps below +57.1 ps, or the path named | +35.7 ps: the new counter's carry chain and one mended path in u_buffer, named in eco-1 | +57.1 ps |
 | hold, both modes, SS/TT/FF | met | +8.4 / +8.8 / +2.2 ps | +8.1 / +8.8 / +2.2 ps |
 | disallowed instances, SLVT | 0, at most 32% | 0, 7.8% | 0, 7.6% |
 | static IR drop | at most 3% | 1.07% | 1.06% |
+| power, workload at TT | - | 98.51 mW | 98.49 mW |
 | scan chains | longest grows at most 2% | 1,636 against 1,621 (+0.9%) | 1,621 |
+| own checks of the routed design | pass | scan shift through 17 chains with the new flops, latency 9, floorplan and pins, hold checks at every scan input, four-state, hand-off views with the pin order unchanged | pass |
 | equivalence | ECO netlist equal to the patched RTL; the frozen RTL fails | proved equal (exit 0); against the frozen RTL no answer (open) | - |
-| DRC windows with added cells | each drawn, or listed | 27 of 66 in the default draw, 0 judged markers; 39 unchecked, listed in eco-1 | - |
+| DRC windows with added cells | each drawn, or listed | 56 of 66 in five draws, 0 judged markers; 10 listed in release-1.2 | - |
+
+Layout 10 against the statement of work (release 1.1; release 1.2 leaves it unchanged):
 
 | target | specification | measured (release 1.1, layout 10) | release 1.0 (layout 7) | run |
 | --- | --- | --- | --- | --- |
@@ -110,15 +114,29 @@ byte (database sha256 df366c24...), as run release-1.0 records.
 
 ### Closed and open
 
-ECO 1 (release 1.2): closed are the interface and specification for OVERLAP, the RTL, model and
-bench patches with the new vector case (bench 16 of 16 runs, mutants 28 of 30 and 19 of 20,
-lines 99.4%, branches 99.3% on the patched copy), the ECO stages from the cone check to GDS, the
-[frozen] table and the ECO's own checks (scan shift through every chain with the new flops,
-latency, floorplan and pins, hold checks at every scan input, four-state, equivalence with the
-patched RTL, hand-off views, all on run 5, the layout before the last clock-leaf change). Open for
-release 1.2: the release run itself; setup at SS, 21.4 ps below layout 10 on two named paths; the equivalence job against the frozen RTL, which gives no
-answer instead of the expected failure (signoff/pending); DRC windows with added cells that no
-draw covered.
+Release 1.2 (ECO 1):
+
+Closed: the interface and specification for OVERLAP, the RTL, model and bench patches with the
+new vector case (bench 16 of 16 runs, mutants 28 of 30 and 19 of 20, lines 99.4%, branches
+99.3% on the patched copy), the ECO stages from the cone check to GDS, the [frozen] table, the
+release run of both configurations with the ECO's own checks (scan shift through every chain
+with the new flops, latency, floorplan and pins, hold checks at every scan input, four-state,
+equivalence with the patched RTL, hand-off views), all in run release-1.2.
+
+Open:
+
+- Setup at SS is +35.7 ps, 21.4 ps below layout 10, on the new counter's carry chain and one
+  mended path in u_buffer (run eco-1). The ECO's setup target allows this with the path named.
+- The equivalence job against the frozen RTL gives no answer (exit 2 after 1,194 s in run
+  release-1.2) where a failure at the changed registers is expected. Three forms were tried (run
+  eco-1), and it is listed in signoff/pending. The ECO netlist is proved equal to the patched RTL.
+- DRC: ten of the 66 windows that hold added cells were in none of the five draws made (run
+  release-1.2, which names them).
+- The cone list is structural. The netlist update counts 131 register inputs with another signal
+  and does not list them.
+- The reference model counts the anchor page as the first page written, so it predicts one free
+  page too many for each open context that started at byte 256 or above. The benches pass with it
+  (the ECO bench's fill test keeps a margin of five pages), and the model was not changed.
 
 Release 1.1:
 
@@ -186,8 +204,11 @@ ECO 1: `make eco-copy` (the patched copy under build/eco1), `make eco-cases`, `m
 The own checks take another layout with `LAYOUT_FINAL=build/eco1/final` and the variables that
 the `ECO_LAYOUT` line of the Makefile sets.
 
-Release 1.1 is rebuilt by `make signoff` as it stands, since its RTL, scripts and settings are
-unchanged; the ECO stages only read its database. Release 1.0 is commit 632859e.
+Release 1.1 (layout 10) is rebuilt by `make signoff` as it stands, or alone by
+`make build/flow/final/catmint_fru.def`, since its RTL, scripts and settings are unchanged and the
+ECO stages only read its database; a clean clone of commit cf79f53 gives it too, with its own
+release run. Release 1.0 is commit 632859e, rebuilt the same way in a clean clone beside the
+project.
 
 ## Documents
 
