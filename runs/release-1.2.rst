@@ -110,8 +110,23 @@ Continuous integration
 
 ``.ci/run`` in a clean clone of commit 377e104 with an empty HOME, beside the release run,
 passed its 11 checks in 1,274 s. The release commit 8e840bf changes only the make include that
-the layout recipes read, which CI does not build. A second run on the commit after the document
-corrections is recorded below.
+the layout recipes read. On commit b15e671, which adds the document corrections, ``.ci/run`` in
+a clean clone with an empty HOME passed again in 1,131 s on an otherwise idle machine:
+
+.. code-block:: text
+
+   PASS         0      715  front
+   PASS       715        2  model-tests
+   PASS       717        1  xcheck
+   PASS       717        0  latency
+   PASS       718      102  eco1-front
+   PASS       819        3  eco1-model-tests
+   PASS         0       83  synth
+   PASS        83       96  place
+   PASS       179      952  early
+   PASS       179        8  floorplan
+   PASS       186       80  equiv-placed
+   11 passed, 0 failed, in 1131 s
 
 DRC of the ECO layout
 ---------------------

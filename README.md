@@ -184,8 +184,8 @@ design runs in a lane of its own, beside the floorplan check and the equivalence
 placed netlist. It ends with a count of the checks that passed and failed. From a clean
 checkout with an empty HOME it took 687 s on 15 cores (run release-1.1, commit 56757a5; 819 s
 in run release-1.0). With the ECO 1 front end added, `.ci/run` from a clean checkout of commit
-8bb5b29 with an empty HOME passed its 11 checks in 1,212 s, beside a whole sign-off and two DRC
-draws on the same machine (run eco-1).
+b15e671 with an empty HOME passed its 11 checks in 1,131 s on an otherwise idle machine (run
+release-1.2; 1,212 s in run eco-1, beside a whole sign-off).
 
 Other targets: `make synth`, `make place`, `make check-floorplan`, `make bench`, `make early`,
 `make equiv`, `make xcheck`, `make latency`, `make cases` (regenerates tests/cases/ from the
