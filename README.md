@@ -137,6 +137,14 @@ Open:
 - The reference model counts the anchor page as the first page written, so it predicts one free
   page too many for each open context that started at byte 256 or above. The benches pass with it
   (the ECO bench's fill test keeps a margin of five pages), and the model was not changed.
+- Found while the specification was corrected to the RTL (reservation, anchor page, latency),
+  and left as they are: the RTL reserves pages for a fragment's whole range, not its kept range,
+  so on a nearly full buffer a first-wins duplicate drops its datagram as BUFFER_OVERFLOW; the
+  interface document does not say how many pages a fragment reserves, and its handshake section
+  says two descriptors can be taken in consecutive cycles where a simulation took four; the
+  third of three descriptors taken in consecutive cycles reaches its hole-list write after 10 or
+  11 cycles, which the specification counts as contention; a comment in the ECO bench patch
+  counts one page for contexts that hold two.
 
 Release 1.1:
 
