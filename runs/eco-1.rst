@@ -181,10 +181,11 @@ The same job against the frozen RTL must fail at the changed registers. It gave 
 forms, so the item stays open in signoff/pending:
 
 * the patched synthesis against the frozen RTL, registers free, patched hints: exit 2 after 1,200 s;
-* the ECO netlist against the frozen RTL, registers free, frozen hints: exit 2 after 1,800 s, "no
-  relation between the registers was found";
-* registers paired by name: exit 2, "a register's pin rests on a register that has no partner",
-  since the 42 new flops have none.
+* the ECO netlist against the frozen RTL, registers free, frozen hints: exit 2 after 1,800 s,
+  with no relation found between the registers;
+* registers paired by name: exit 2, with registers that have no partner. This record first put
+  that down to the 42 new flops, but a later form with them taken out (run release-1.2) still
+  left 52,583 registers without a partner, so pairing by name fails for the whole design.
 
 DRC
 ---

@@ -101,8 +101,17 @@ The cone check failed, as it must, with the counter taken out of the allowed lis
 netlist is equal to the patched RTL (exit 0, 93 s).
 
 The open item is the equivalence job against the frozen RTL. It ended with no answer after
-1,194 s (exit 2, "no relation between the registers was found"), where a failure at the changed
-registers is expected, as in run eco-1. It is listed in signoff/pending with its three attempts.
+1,194 s (exit 2: its budget ran out before it found a relation between the registers), where a failure at the changed
+registers is expected, as in run eco-1. It is listed in signoff/pending with its attempts. A
+fourth form was tried after the run, with the 42 new flops taken out of a copy of the ECO
+netlist and registers paired by name. With their outputs made ports, or left undriven, the job
+was refused (exit 3), since the frozen RTL has no such ports and an undriven net is compared.
+With their outputs tied to 0 (scripts/eco_cut_flops.py), it gave no answer (exit 2), because
+52,583 registers of the two designs found no partner. The same paired job of the whole ECO
+netlist against the patched RTL, which the free job proves equal, also gave no answer, with 52,729
+registers unpartnered. Pairing by name therefore fails for this design as a whole, not only for
+the new flops, which corrects the reason that run eco-1 gave for its paired form. The job files
+are described in tools/README.rst.
 The other two rows there (mutant proofs, scan-link hold buffers) name no check of this run.
 
 Continuous integration

@@ -128,8 +128,8 @@ Open:
 - Setup at SS is +35.7 ps, 21.4 ps below layout 10, on the new counter's carry chain and one
   mended path in u_buffer (run eco-1). The ECO's setup target allows this with the path named.
 - The equivalence job against the frozen RTL gives no answer (exit 2 after 1,194 s in run
-  release-1.2) where a failure at the changed registers is expected. Three forms were tried (run
-  eco-1), and it is listed in signoff/pending. The ECO netlist is proved equal to the patched RTL.
+  release-1.2) where a failure at the changed registers is expected. Four forms were tried (runs
+  eco-1 and release-1.2), and it is listed in signoff/pending. The ECO netlist is proved equal to the patched RTL.
 - DRC: ten of the 66 windows that hold added cells were in none of the five draws made (run
   release-1.2, which names them).
 - The cone list is structural. The netlist update counts 131 register inputs with another signal
