@@ -365,10 +365,21 @@ with valid low. It may lower in_desc_ready without a transfer, while in_pay_read
 follows the rules in `Payload flow control`_. The parser must not wait for ready
 before raising valid.
 
-The block takes at most one descriptor every 2 cycles over any long stretch. It
-can take two in consecutive cycles into its input queue. It takes at most one
-payload beat a cycle, and in_pay_ready is high only while the block expects a
-beat of a descriptor it has already taken.
+The context unit takes a descriptor from the ingress output register (D0) only
+in every second cycle, so over any long stretch the block takes at most one
+descriptor every 2 cycles. Ahead of that slot it can hold three descriptors,
+two in its input queue and one in D0, and a descriptor reaches D0 two cycles
+after it was taken. From idle (queue and D0 empty) with in_desc_valid held high,
+the block therefore takes four descriptors in consecutive cycles when the first
+one reaches D0 in a slot cycle, and three when it reaches D0 a cycle early. The
+ports do not show the slot parity, so a testbench must accept either. After
+the burst, in_desc_ready is high in every second cycle. An expiry taking the
+slot, or a full job or metadata queue, makes the burst shorter. In any ``2k``
+consecutive cycles the block takes at most ``k + 2`` descriptors. The release
+1.1 text said that the block could take two descriptors in consecutive cycles.
+
+The block takes at most one payload beat a cycle, and in_pay_ready is high only
+while the block expects a beat of a descriptor it has already taken.
 
 Payload order
 ~~~~~~~~~~~~~
@@ -576,6 +587,47 @@ A fragment that is applied writes its payload as its policy allows. A
 duplicate under first-wins writes nothing. A duplicate under last-wins writes
 its whole range. A duplicate that is a valid final fragment can still complete
 the context.
+
+Page reservation
+~~~~~~~~~~~~~~~~
+
+The payload buffer holds 128 pages of 256 bytes, and page index ``k`` of a
+context holds datagram bytes ``256k`` to ``256k + 255``. A fragment reserves
+pages when it passes the ingress checks and then either opens a context or finds
+its context open. It reserves before its range is judged against the hole list,
+so a duplicate, a conflict, a hole overflow and an overlap reserve as well,
+although they write nothing. A malformed or oversize fragment, and one that ends
+in steps 3 to 5, reserves nothing.
+
+The count is the pages spanned by the whole fragment,
+``floor(b/32) - floor(a/32) + 1``, plus one for the context's anchor page when
+the fragment opens the context. It does not look at pages that the context
+already holds. The reservation succeeds when the count is no more than the free
+pages less the reservations not yet used, and otherwise the fragment ends in
+step 6 or 7.
+
+A context holds one page for each page index that it has written, and the
+anchor as well while page index 0 is still empty. The buffer manager returns
+the part of a reservation that the fragment does not take once it has found the
+fragment's pages, which can be well before the payload arrives. A fragment that
+writes nothing gets its whole reservation back.
+
+A test can predict whether a reservation succeeds once the buffer manager has
+found the pages of every earlier fragment. The free pages are then 128 less the
+pages held by the contexts that are open, or closed and not yet released. Until
+then the test needs a margin for each earlier fragment whose pages may not have
+been found yet, equal to the part of its reservation that it will not take: one
+page for a fragment that opens its context with ``a`` below 32, the pages of its
+range that its context already holds, or the whole count for a fragment that
+writes nothing. A fragment queued behind payload that the parser holds back can
+stay in that state for as long as the payload is held. The full rule is in
+Catmint-FRU specification, Reservation and anchor.
+
+For example, a 64-byte fragment at offset 28 covers units 28 to 35, which lie
+in page indexes 0 and 1, so it reserves two pages. If it opens its context it
+reserves three and keeps two, because the anchor becomes page index 0. If it
+opens its context at offset 32 instead, it reserves two and keeps both (page
+index 1 and the anchor).
 
 Total length rules
 ~~~~~~~~~~~~~~~~~~

@@ -140,11 +140,11 @@ Open:
 - Found while the specification was corrected to the RTL (reservation, anchor page, latency),
   and left as they are: the RTL reserves pages for a fragment's whole range, not its kept range,
   so on a nearly full buffer a first-wins duplicate drops its datagram as BUFFER_OVERFLOW; the
-  interface document does not say how many pages a fragment reserves, and its handshake section
-  says two descriptors can be taken in consecutive cycles where a simulation took four; the
   third of three descriptors taken in consecutive cycles reaches its hole-list write after 10 or
   11 cycles, which the specification counts as contention; a comment in the ECO bench patch
-  counts one page for contexts that hold two.
+  counts one page for contexts that hold two. The interface document now states the page
+  reservation and the burst of three or four descriptors that the block takes from idle, which
+  its release 1.1 text left out or gave as two; the reservation text was not simulated.
 
 Release 1.1:
 
