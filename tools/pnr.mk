@@ -7,15 +7,18 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
 
-include tools/pnr_settings.mk
+PNR_SETTINGS ?= tools/pnr_settings.mk
+include $(PNR_SETTINGS)
 include tools/eco1_settings.mk
 
 PNR_NETLIST ?= build/synth/catmint_fru.v
 PNR_SDC ?= constraints/catmint_fru.func.sdc
+PNR_SHIFT_SDC ?= constraints/catmint_fru.shift.sdc
+PNR_CONFIG ?= flow/config.mk
 PNR_DONT_USE ?= build/cells/dont_use.txt
 PNR_APPROVED ?= build/cells/approved.txt
 
-PNR_BUILD = build/flow
+PNR_BUILD ?= build/flow
 PNR_RESULTS = $(PNR_BUILD)/results/asap7/catmint_fru/base
 PNR_LOGS = $(PNR_BUILD)/logs/asap7/catmint_fru/base
 PNR_REPORTS = $(PNR_BUILD)/reports/asap7/catmint_fru/base
@@ -30,7 +33,7 @@ PNR_PLACED_NETLIST = $(PNR_BUILD)/catmint_fru.placed.v
 # laypnr runs the stock stages. The -o options keep the flow from running its own
 # synthesis, since gatesyn's netlist is copied in as 1_2_yosys.v.
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(PNR_CONFIG) \
   OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
   SDC_FILE=$(abspath $(PNR_SDC)) \
@@ -40,15 +43,15 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: floorplan-tcl place cts groute route eco final clock-report place-image check-floorplan clean-place
 
-PLACE_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_DONT_USE) $(PNR_APPROVED) flow/config.mk \
+PLACE_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_DONT_USE) $(PNR_APPROVED) $(PNR_CONFIG) \
   flow/floorplan.py flow/pdn.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/placed.tcl \
   flow/placed_report.tcl $(GATE_LIBERTY)
-CTS_INPUTS = tools/pnr_settings.mk flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl flow/clock_report.tcl \
-  constraints/catmint_fru.func.sdc constraints/catmint_fru.shift.sdc
-GROUTE_INPUTS = tools/pnr_settings.mk flow/grt_pre.tcl flow/grt_post.tcl flow/modes.tcl flow/clock_report.tcl
-ROUTE_INPUTS = flow/config.mk
-ECO_INPUTS = tools/eco.tcl tools/eco_corner.tcl tools/pnr_settings.mk flow/modes.tcl flow/dont_use.tcl constraints/catmint_fru.func.sdc \
-  constraints/catmint_fru.shift.sdc
+CTS_INPUTS = $(PNR_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl flow/clock_report.tcl \
+  $(PNR_SDC) $(PNR_SHIFT_SDC)
+GROUTE_INPUTS = $(PNR_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl flow/modes.tcl flow/clock_report.tcl
+ROUTE_INPUTS = $(PNR_CONFIG)
+ECO_INPUTS = tools/eco.tcl tools/eco_corner.tcl $(PNR_SETTINGS) flow/modes.tcl flow/dont_use.tcl $(PNR_SDC) \
+  $(PNR_SHIFT_SDC)
 FINAL_INPUTS = flow/final_pre.tcl
 
 $(PNR_BUILD)/%.stamp: FORCE
@@ -147,7 +150,7 @@ CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ,
   $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 corner_clock = FRU_CORNER=$(1) FRU_LIBS="$(call gate_liberty,$(call CORNER_LIBS,$(1)))" FRU_ODB=$(LAYOUT_ODB) \
-  FRU_FUNC_SDC=constraints/catmint_fru.func.sdc FRU_SPEF=$(LAYOUT_FINAL)/catmint_fru.spef \
+  FRU_FUNC_SDC=$(PNR_SDC) FRU_SPEF=$(LAYOUT_FINAL)/catmint_fru.spef \
   FRU_REPORT=$(LAYOUT_REPORTS)/clock_tree_route_$(1).rpt \
   $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit flow/corner_clock.tcl > $(LAYOUT_REPORTS)/clock_report_$(1).log 2>&1 || \
   { tail -n 20 $(LAYOUT_REPORTS)/clock_report_$(1).log; exit 1; }
@@ -166,7 +169,7 @@ $(PNR_REPORTS)/placed.png: $(PNR_DEF) flow/placed_image.tcl
 
 check-floorplan: $(PNR_DEF)
 	python3 scripts/check_floorplan.py --def $(PNR_DEF) --floorplan-def $(PNR_RESULTS)/2_floorplan.odb.def \
-	  --config flow/config.mk \
+	  --config $(PNR_CONFIG) \
 	  --chains $(PNR_BUILD)/scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
 
 clean-place:
@@ -189,7 +192,7 @@ handoff_session = $(PNR_FLOW) FLOW_VARIANT=$(HANDOFF_VARIANT) NUM_CORES=$(TOOL_T
   HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_LAYOUT))/catmint_fru.spef \
   > /dev/null || { tail -n 20 $(HANDOFF_LOGS)/handoff_$(1).log; exit 1; }
 
-$(HANDOFF_VIEWS) &: $(HANDOFF_LAYOUT)/catmint_fru.def flow/handoff.tcl constraints/catmint_fru.func.sdc $(GATE_LIBERTY)
+$(HANDOFF_VIEWS) &: $(HANDOFF_LAYOUT)/catmint_fru.def flow/handoff.tcl $(PNR_SDC) $(GATE_LIBERTY)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	$(call handoff_session,SS)

@@ -4,6 +4,7 @@ set top catmint_fru
 set design_file [expr {[info exists ::env(SYNTH_DESIGN)] ? $::env(SYNTH_DESIGN) : "design.json"}]
 set out_dir [expr {[info exists ::env(SYNTH_OUT)] ? $::env(SYNTH_OUT) : "build/synth"}]
 set threads [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/catmint_fru.func.sdc"}]
 set_thread_count $threads
 file mkdir $out_dir
 
@@ -66,7 +67,7 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_reset_inputs {core_rst_n ring_rst_n}
 
 read_rtl -top $top -ignore_assertions {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/catmint_fru.func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # A clock gate whose enable is tied high would otherwise be removed.
 set_dont_touch [get_cells *.u_icg]

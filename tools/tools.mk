@@ -17,6 +17,9 @@ SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/catmint_fru.v
 ECO_SYNTH_DIR = build/eco1/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/catmint_fru.v
+GRADE_SYNTH_DIR = build/grade/synth
+GRADE_SYNTH_NETLIST = $(GRADE_SYNTH_DIR)/catmint_fru.v
+GRADE_SDC = constraints/catmint_fru_1ghz.func.sdc
 
 # Set ahead of the layout recipes, which name these netlists as prerequisites
 -include tools/pnr.mk
@@ -76,6 +79,26 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.stamp
 	  $(SYNTH_EXE) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || \
 	  { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	cat $(ECO_SYNTH_DIR)/stats.txt
+
+# Synthesis of the same patched copy for the 1 GHz speed grade, with the grade's constraints
+.PHONY: grade-synth
+
+grade-synth: $(GRADE_SYNTH_NETLIST)
+	python3 scripts/cell_report.py --approved $(APPROVED_CELLS) --out $(GRADE_SYNTH_DIR)/cell_report.txt \
+	  synth=$(GRADE_SYNTH_NETLIST)
+
+$(GRADE_SYNTH_DIR)/synth.stamp: $(DONT_USE_CELLS_FILE) build/eco1/copy.done FORCE
+	@python3 scripts/stamp.py $@ tools/synth.tcl $(GRADE_SDC) $(DONT_USE_CELLS_FILE) \
+	  grade/design.json build/eco1/copy.stamp
+
+$(GRADE_SYNTH_NETLIST): $(GRADE_SYNTH_DIR)/synth.stamp
+	mkdir -p $(GRADE_SYNTH_DIR)
+	rm -rf $(GRADE_SYNTH_DIR)/stages
+	SYNTH_DESIGN=grade/design.json SYNTH_OUT=$(GRADE_SYNTH_DIR) SYNTH_SDC=$(GRADE_SDC) SYNTH_THREADS=$(TOOL_THREADS) \
+	  $(SYNTH_EXE) tools/synth.tcl > $(GRADE_SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -n 20 $(GRADE_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	grep -E '^(Note|Warning): \[(FLOW-04[0-2]|PROOF-001)\]' $(GRADE_SYNTH_DIR)/synth.log || true
+	cat $(GRADE_SYNTH_DIR)/stats.txt
 
 # Equivalence of a netlist with the RTL
 # The synthesized netlist by default; the flow passes EQUIV_NETLIST and EQUIV_NAME for its own.
