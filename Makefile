@@ -29,8 +29,9 @@ SIM_MODELS = $(wildcard sim/*.sv)
 # The front-end sign-off checks, the model's tests and our own simulations take one lane (4 cores)
 # beside synthesis and placement. The early sign-off is mostly one single-threaded timing audit, so
 # it starts in a lane of its own as soon as placement has passed, with the floorplan check and the
-# equivalence proof of the placed netlist (2 threads) beside it. Steps after synthesis keep the
-# cell list that synthesis derived (make -o) instead of deriving it again in every make call.
+# equivalence proof of the placed netlist (2 threads) beside it. The 1 GHz grade's synthesis,
+# placement, early sign-off and floorplan check take lanes of their own in the same way. The cell
+# list is derived once, and every later step keeps it (make -o) instead of deriving it again.
 CI_CELLS_KEPT = -o $(APPROVED_CELLS) -o $(DONT_USE_CELLS_FILE)
 
 ci:
@@ -42,14 +43,22 @@ ci:
 	  "eco1-front=$(MAKE) --no-print-directory eco-bench" \
 	  "eco1-model-tests=$(MAKE) --no-print-directory eco-model-test" \
 	  --lane \
-	  "synth=$(MAKE) --no-print-directory synth" \
+	  "cells=$(MAKE) --no-print-directory cells" \
+	  "synth=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) synth" \
 	  --lane --after synth \
 	  "place=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) place" \
 	  --lane --after place \
 	  "early=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) early" \
 	  --lane --after place \
 	  "floorplan=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) check-floorplan" \
-	  "equiv-placed=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) equiv-placed TOOL_THREADS=2"
+	  "equiv-placed=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) equiv-placed TOOL_THREADS=2" \
+	  --lane --after cells \
+	  "grade-synth=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) grade-synth" \
+	  --lane --after grade-synth \
+	  "grade-place=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) grade-place" \
+	  --lane --after grade-place \
+	  "grade-early=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) grade-early" \
+	  "grade-floorplan=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) grade-check-floorplan"
 
 test: ci
 
@@ -67,8 +76,10 @@ bench:
 bench-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/front
 
+EARLY_OUT ?= build/signoff/early
+
 early: $(PNR_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DEF) -j 8 --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DEF) -j 8 --out $(EARLY_OUT)
 
 # ECO 1 copy
 # The frozen RTL, bench, model and cases stay as they are. The ECO's changes are patches in eco/,
@@ -255,10 +266,22 @@ signoff: $(PNR_FINAL)/catmint_fru.def $(ECO_FINAL)/catmint_fru.def
 	  "eco1-equiv=$(MAKE) --no-print-directory eco1-equiv" \
 	  "eco1-equiv-frozen=$(MAKE) --no-print-directory eco1-equiv-frozen"
 
+# 1 GHz speed grade, layout 11
+# The patched copy synthesized for 1.000 ns and laid out in a build folder of its own, with its
+# own constraints and settings. Every layout and check target of this file runs on the grade as
+# grade-TARGET (make grade-place, grade-final, grade-scan-shift and so on).
+GRADE = PNR_BUILD=build/grade/flow PNR_NETLIST=$(GRADE_SYNTH_NETLIST) PNR_SDC=$(GRADE_SDC) \
+  PNR_SHIFT_SDC=constraints/catmint_fru_1ghz.shift.sdc PNR_CONFIG=flow/config_1ghz.mk \
+  SIGNOFF_CONFIG=signoff/catmint_fru_1ghz.toml DESIGN_JSON=grade/design.json SCAN_BUILD=build/grade/scan \
+  HANDOFF_DIR=build/grade/handoff EARLY_OUT=build/signoff/grade_early
+
+grade-%: FORCE
+	@$(MAKE) --no-print-directory $* $(GRADE)
+
 # Floorplan, pin, keep-out and scan-chain targets held against the routed DEF
 check-routed: $(LAYOUT_FINAL)/catmint_fru.def
 	python3 scripts/check_floorplan.py --def $(LAYOUT_FINAL)/catmint_fru.def --floorplan-def $(PNR_RESULTS)/2_floorplan.odb.def \
-	  --config flow/config.mk --chains $(LAYOUT_FINAL)/catmint_fru.scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
+	  --config $(PNR_CONFIG) --chains $(LAYOUT_FINAL)/catmint_fru.scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
 	python3 scripts/bump_sources.py --def $(LAYOUT_FINAL)/catmint_fru.def --out signoff/catmint_fru.bumps.toml --check
 
 # Worst paths and hold buffers of the routed layout
@@ -278,7 +301,7 @@ PATHS_LEFS = $(PATHS_KIT)/lef/asap7_tech_1x_201209.lef \
 paths_libs = $(call gate_liberty,$(call CORNER_LIBS,$(1)))
 PATHS_SESSIONS = $(addprefix $(PATHS_BUILD)/,func_SS.summary shift_SS.summary func_FF.summary shift_FF.summary)
 HOLD_BUFFERS = python3 scripts/hold_buffers.py --def $(PATHS_LAYOUT)/catmint_fru.def $(addprefix --lef ,$(PATHS_LEFS)) \
-  --margin $(shell sed -n "s/^export HOLD_SLACK_MARGIN = //p" flow/config.mk) \
+  --margin $(shell sed -n "s/^export HOLD_SLACK_MARGIN = //p" $(PNR_CONFIG)) \
   --out $(PATHS_BUILD)
 
 .PHONY: worst-paths hold-buffers hold-coverage hold-coverage-fail
@@ -386,8 +409,8 @@ scan-links: $(LAYOUT_FINAL)/catmint_fru.def
 # at FF with the flow's extracted parasitics. The -fail run reads the kit's own sequential
 # Liberty, with which the flops behind clock gates have no clock in the shift mode, and must fail.
 hold_coverage = env FRU_CORNER=FF FRU_LEFS="$(PATHS_LEFS)" FRU_LIBS="$(1)" FRU_NETLIST=$(LAYOUT_FINAL)/catmint_fru.v \
-  FRU_SPEF=$(LAYOUT_FINAL)/catmint_fru.spef FRU_FUNC_SDC=constraints/catmint_fru.func.sdc \
-  FRU_SHIFT_SDC=constraints/catmint_fru.shift.sdc \
+  FRU_SPEF=$(LAYOUT_FINAL)/catmint_fru.spef FRU_FUNC_SDC=$(PNR_SDC) \
+  FRU_SHIFT_SDC=$(PNR_SHIFT_SDC) \
   openroad -no_splash -no_init -threads 2 -exit scripts/hold_coverage.tcl
 
 hold-coverage: $(LAYOUT_FINAL)/catmint_fru.def $(GATE_LIBERTY)
