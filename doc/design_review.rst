@@ -7,7 +7,8 @@ it and reported the faults they could show. Findings 1 to 12 come from that
 review. Findings 13 to 17 come from a second reading of the plan with worked
 cases, finding 18 from the drop analysis of the first signed-off layout under
 the chip's assumed bump feed, and finding 19 from the hold buffers of that
-layout. Findings 20 to 24 come from the review of ECO 1, below. Every one held for the plan, and the fix is now part of the
+layout. Findings 20 to 24 come from the review of ECO 1, and findings 25 to 30 from the
+review of the 1 GHz speed grade, both below. Every one held for the plan, and the fix is now part of the
 specification.
 
 A finding is serious when it loses or corrupts a datagram, hangs the block or
@@ -275,3 +276,90 @@ numbered on from the table above.
      - test=overlap with the case eco_overlap (a conflict and an overlap on a
        full buffer)
 
+1 GHz speed grade review
+------------------------
+
+The speed grade of release 1.3 lays release 1.2's design out again for core_clk at
+1.000 ns, which changes every budget, so the plan's speed grade section was read in the
+same way with the released specification, interface, integration notes, constraints and
+run records, looking for failures against the budgets. Its six findings are numbered on
+from the ECO 1 review. The runs that cover them are those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - The integration notes of layout 10 leave the chip 1.94% of the 3% drop.
+       At 1 GHz the block's drop under the same bump feed grows from 1.07% to
+       about 1.19%, and the two shares come to 3.13%. The grid and straps are
+       fixed with the floorplan, so only the power can bring it down.
+     - serious
+     - The grade's drop under the same bump feed is held within 1.25%, and the
+       integration notes give the chip 1.75% for the grade. Power is aimed at
+       109 mW, from the 36 mW of stated SRAM power, which does not scale, and
+       the rest at release 1.2's energy per cycle with 3% added.
+     - the grade's sign-off drop check, and the bump-feed figure in the
+       Release 1.3 run record
+   * - 26
+     - At 1.000 ns every path loses 111 ps. Layout 7's worst SRAM write path
+       had +104 ps and comes to about -7 ps. A later capture clock for a deep
+       cone, on u_d6_gate or on edge_read, also launches later into the
+       context record's write data and the banks' ce, and a later macro clock
+       adds to the 50 ps hold at about 2,300 macro inputs.
+     - serious
+     - SRAM inputs and outputs are a path class of their own. The write side
+       is won by sizing and SLVT on the logic ahead of ce, addr and wd, with
+       the macro clocks left balanced. A later capture clock is taken only
+       where the macro-input paths that it launches are shown to have the
+       slack.
+     - the grade's worst paths by class at SS in the layout 11 run record,
+       with the SRAM paths marked as estimates
+   * - 27
+     - The grade keeps layout 10's scan plan and tree method. There, 8,772
+       scan links between flops behind two clock gates took 6,328 hold
+       buffers against the aim of 6,000, which three attempts missed.
+     - minor
+     - The grade's hold buffers on scan links are held to layout 10's 6,328,
+       and the 6,000 aim stays on the pending list.
+     - the grade's hold buffer count by class
+   * - 28
+     - TICK is 24 bits, so at 1 GHz the longest tick is 16.8 ms and a 900 MHz
+       setting above 15,101,004 has no equal. The reset value 0x100000 gives a
+       1.05 ms tick, so the timeout after a core reset is about 10% shorter
+       until the chip writes TICK.
+     - minor
+     - The specification, interface and integration notes give TICK's range
+       at 1 GHz, the timeout at the reset value and the write of TICK after
+       every core reset.
+     - the specification, interface and integration notes of release 1.3
+   * - 29
+     - The core reset minimum of 32 core_clk cycles is 32 ns at 1.000 ns,
+       exactly four 8 ns ring_clk cycles, so it no longer outlasts four ring
+       cycles by itself. The ring side sees the reset only because
+       core_in_reset stays high through the 64-cycle clear.
+     - minor
+     - The specification gives the minimum's reason at 1 GHz from the clear.
+       In the RTL core_in_reset falls only after the context unit and the
+       timer have both finished their 64 rows, at least 96 ns after the reset
+       starts.
+     - the specification, interface and integration notes of release 1.3,
+       and test=reset_core, test=reset_ring and test=reset_both at 1.000 ns
+       in the grade's sign-off
+   * - 30
+     - The testbench's ring clock of 8,000 ps is a whole number of 1,000 ps
+       core periods, so every ring edge lands 218 ps after a core edge and
+       the crossings are tested at one phase only.
+     - minor
+     - The grade's design description runs the locked testbench with a ring
+       period of 8.038 ns, within the 1% that sign-off allows. The ring edges
+       move 38 ps against core_clk every ring cycle, so they step through a
+       whole core period in about 27 ring cycles and reach all 500 phases in
+       500 cycles.
+     - every testbench run of the grade's sign-off, at 1.000 ns with the
+       8.038 ns ring period

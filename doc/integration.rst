@@ -9,6 +9,8 @@ release 1.1 with the OVERLAP option for IPv6 added by an all-layer ECO (run eco-
 notes describe it. The ECO kept layout 10's outline, pins, pin order, cell places and clock
 tree, so every figure of layout 10 below holds for it unless a figure names the ECO layout.
 Release 1.0 was layout 7, with the same floorplan, pins and grid.
+Release 1.3 adds a 1 GHz speed grade, layout 11, which drops into the same place,
+and section `1 GHz speed grade`_ gives what differs for it.
 What the ports do is in the Catmint-FRU interface document.
 
 .. image:: images/catmint_fru_floorplan.png
@@ -107,6 +109,7 @@ core_clk  west, M6, y = 265.680 um      1.111 ns 10 ns    30 ps, 8 ps
 ring_clk  south, M5, x = 68.316 um      8 ns     10 ns    250 ps, 8 ps
 ========= ============================= ======== ======== =========================
 
+The 1 GHz speed grade runs core_clk at 1.000 ns and keeps the rest of the table.
 The two clocks are asynchronous and cross only inside the block, so the chip needs no
 phase relation between them. The SRAMs sit on the common core_clk tree, balanced with the
 registers.
@@ -146,8 +149,8 @@ Resets
 Both resets are asynchronous active-low inputs. Each is synchronized by two flops in its
 own domain and then acts as a synchronous reset, so its clock must run while it is low.
 A transfer in the two cycles after a pin falls can still be taken, and is then lost. The
-pins have no port budget, only a bound of 1,111 ps from the pin to the first synchronizer
-flop.
+pins have no port budget, only a bound of one core_clk period (1,111 ps, or 1,000 ps in
+the 1 GHz speed grade) from the pin to the first synchronizer flop.
 
 =========== ================= ================================================================
 Reset       Minimum low       Effect when asserted alone
@@ -276,7 +279,8 @@ check (run ir-1)                                                          (5.6 /
 =========================== ============================================= ====================
 
 Under the bump feed layout 10 takes 1.06% of the supply on its worse rail, which leaves
-the chip 1.94% between its supply and our M9 straps. If the chip's bumps lie elsewhere,
+the chip 1.94% between its supply and our M9 straps. The 1 GHz speed grade leaves the
+chip less (see `1 GHz speed grade`_). If the chip's bumps lie elsewhere,
 the block's drop must be analysed again with those points (scripts/bump_sources.py takes
 the pitch). The flow's own drop analysis uses its tool's default feed and is not a figure
 for the chip (run ir-1).
@@ -399,7 +403,8 @@ The shift constraints are not handed off.
 
 With the Liberty models, the internal paths and exceptions stay inside the model. A chip
 team that times the block flat from the netlist and SPEF must carry its exceptions with
-it: the 1,111 ps bound without hold on the register ring crossing and on the two resets,
+it: the 1,111 ps bound (1,000 ps in the 1 GHz speed grade) without hold on the register
+ring crossing and on the two resets,
 the case analysis on scan_en, the 5% derate, and the 10% derate on the SRAMs. The
 exceptions find the crossing flops by patterns relative to the block's top, which must
 be checked against the chip's hierarchy.
@@ -420,3 +425,60 @@ Known limits:
   (about 148,000 a draw, most of them via arrays under the supply straps).
 * Equivalence holds with scan_en low, because scan is stitched in layout. In the RTL
   comparison 26 of 81,248 compare points rest on 20,000 random cycles rather than proof.
+
+1 GHz speed grade
+-----------------
+
+Release 1.3 adds a speed grade for the chip's next revision, whose ingress pipes run at
+1 GHz. It is release 1.2's design, the frozen RTL with ECO 1, synthesized, placed and
+routed again as layout 11 for core_clk at 1.000 ns at SS. It is a drop-in for the 900 MHz
+block. The outline (132.84 x 531.36 um), the 1,377 signal pins with their order, layers
+and positions, the macro places and the power grid with its 36 M9 supply pins are those
+of layout 10, and the grade's sign-off holds ports, pins, pin order and outline to layout
+10's DEF. The ports behave the same in every cycle. Everything in these notes holds for
+the grade, except what this section gives.
+
+========= ======== ======== =========================
+Clock     func     shift    Uncertainty (setup, hold)
+========= ======== ======== =========================
+core_clk  1.000 ns 10 ns    30 ps, 8 ps
+ring_clk  8 ns     10 ns    250 ps, 8 ps
+========= ======== ======== =========================
+
+The port budgets are those of section `Port budgets`_, counted from the mean clock
+arrival at our port registers as before. Layout 11 has a clock tree of its own, so the
+times at which the top must clock the parser's, the engine's and the ring nodes' boundary
+registers are layout 11's mean arrivals, given by the Release 1.3 run record, not the
+318 ps and 75 ps of layout 10. The bound on the register ring crossing and on the two reset
+pins is one core_clk period, 1,000 ps.
+
+``make grade-handoff`` writes the grade's views into ``build/grade/handoff/`` from layout
+11, in the same way and with the same file names as for the 900 MHz block
+(``catmint_fru_ss.lib``, ``catmint_fru_ff.lib``, ``catmint_fru.lef`` and the rest of
+section `Hand-off views`_). Its ``catmint_fru.sdc`` gives core_clk at 1.000 ns, and the
+models are timed at that period. Because the names are the same, the first line of the
+manifest tells the two sets apart, and for the grade it must name layout 11's signed-off
+database, given by the Release 1.3 run record. Layout 11 keeps layout 10's scan plan, 17 chains stitched by clock
+gate, but its chains are stitched again, so their lengths and scan-out polarity are those
+of layout 11's own chain list, which must be sent with its views.
+
+The grade aims at no more than 109 mW on the workload at TT. The 36 mW of stated SRAM
+power does not change with the clock, and the rest of release 1.2's power grows at the
+same energy per cycle, with 3% more for SLVT leakage and sizing (Catmint-FRU
+specification, section 1 GHz speed grade). Its static drop under the same bump feed stays
+within 1.25% on each rail. The chip therefore keeps 1.75% of the 3% between its supply and
+our M9 straps for the grade, against 1.94% for the 900 MHz block. A chip that may take
+either block at this place must hold its own drop to 1.75%. The measured power and drop
+of layout 11 are given by the Release 1.3 run record.
+
+TICK counts core_clk cycles, and a core reset returns it to 0x100000, which is a 1.05 ms
+tick at 1 GHz against 1.17 ms at 900 MHz. Until TICK is written, the timeout after a core
+reset is therefore about 10% shorter. The chip's software must write TICK after every core
+reset, with 1.111 times the 900 MHz setting to keep the same tick. The longest tick is
+16.8 ms, so a 900 MHz setting above 15,101,004 has no equal.
+
+The core reset minimum stays 32 core_clk cycles, which at 1 GHz is 32 ns, exactly four
+ring_clk cycles. The ring side still sees every core reset, because core_in_reset stays
+high through the 64-cycle clear that follows it (Catmint-FRU specification, section 1 GHz
+speed grade), so the chip needs no longer reset. ring_rst_n keeps its minimum of 4
+ring_clk cycles.

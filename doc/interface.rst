@@ -10,6 +10,9 @@ over the register ring on the south edge.
 
 This document gives what can be seen at the ports and registers. The internal
 design is in the Catmint-FRU specification, which also holds the register map.
+It holds for the 900 MHz block and for the 1 GHz speed grade of release 1.3,
+which behave alike in every cycle. The few times that differ are given where
+they stand.
 
 Conventions
 -----------
@@ -301,7 +304,7 @@ Clocks and resets:
      - in
      - 1
      - clock
-     - 900 MHz core clock, west edge
+     - 900 MHz core clock (1 GHz in the speed grade), west edge
    * - core_rst_n
      - in
      - 1
@@ -350,6 +353,9 @@ a flop.
      - both
      - tied 0
      - tied 1
+
+The 1 GHz speed grade has the same budgets, so the neighbours keep the same
+times outside the block in a shorter cycle.
 
 Ingress
 -------
@@ -732,6 +738,15 @@ at slot ``c`` gets slot ``c + TIMEOUT`` (modulo 64), with TIMEOUT as latched
 at the last tick. It therefore expires between ``TIMEOUT - 1`` and ``TIMEOUT``
 ticks after it was opened, later if expiries or egress backpressure delay the
 wheel. A context that is completed or dropped first never expires.
+
+TICK is counted in core_clk cycles and is 24 bits wide, and a core reset
+returns it to 0x100000 (1,048,576 cycles). At 900 MHz that is a 1.17 ms tick,
+and the longest setting is 18.6 ms. In the 1 GHz speed grade the same setting
+takes 10% less time. The reset value gives a 1.05 ms tick, so the timeout after
+a core reset is about 10% shorter until TICK is written, and the longest setting
+is 16.8 ms. A 900 MHz setting keeps its time when multiplied by 1.111, which
+fits the field only up to 15,101,004. In the grade, software must therefore
+write TICK after every core reset.
 
 Registers
 ---------

@@ -12,7 +12,9 @@ The block is one hardened level, ``catmint_fru``, in ASAP7 with 13 SRAM macros
 and about 88,000 standard cells. It runs on core_clk at 900 MHz (1.111 ns at
 SS, 0.63 V, 100 C), with a register ring on its own 125 MHz ring_clk. The ports,
 record formats and register behaviour as seen from outside are given in the
-Catmint-FRU interface document.
+Catmint-FRU interface document. From release 1.3 the same design is also laid
+out for core_clk at 1 GHz, and section `1 GHz speed grade`_ gives what changes
+with the clock.
 
 Rates and sizes
 ---------------
@@ -50,7 +52,9 @@ there on the wrong parity it waits one cycle for its slot, and D6 comes six
 cycles after the cycle in which the context unit takes it. That gives 8 or 9
 cycles, and 9 is the figure measured on the RTL and on the routed netlist (runs
 route-1 and release-1.1). The plan counted only the 6 cycles from D0 to D6, and
-the release 1.1 text gave that figure as the latency.
+the release 1.1 text gave that figure as the latency. At 900 MHz the 9 cycles
+take 10.0 ns. Every figure of this section is counted in cycles and holds for
+the 1 GHz speed grade too, whose figures in time are in `1 GHz speed grade`_.
 
 Contention is anything else that holds the descriptor before the context unit
 takes it: an expiry taking the slot ahead of it, a full job or metadata queue,
@@ -1006,7 +1010,9 @@ Register map and counters
      - see below
 
 At reset TICK is 1,048,576 cycles (1.17 ms) and TIMEOUT 8 ticks, so a context
-lives 8.2 to 9.3 ms. The longest setting is 63 ticks of 18.6 ms.
+lives 8.2 to 9.3 ms. The longest setting is 63 ticks of 18.6 ms. These times
+are for 900 MHz. The 1 GHz speed grade has shorter ones and needs TICK written
+after every core reset (see `1 GHz speed grade`_).
 
 .. list-table::
    :header-rows: 1
@@ -1094,7 +1100,9 @@ The two clocks are asynchronous. The only paths between them are the crossing
 flags and core_in_reset through fru_sync, and the held buses cross_write,
 cross_addr, cross_wdata and cross_rdata. The buses are constrained with a
 bounded delay of one core_clk period rather than cut, so they settle well before
-the flag that covers them.
+the flag that covers them. The periods are those of the 900 MHz block. The
+1 GHz speed grade runs core_clk at 1.000 ns in func, which makes the bound
+1.000 ns too, and keeps the other periods (see `1 GHz speed grade`_).
 
 core_rst_n and ring_rst_n are asynchronous inputs. Each is synchronized by
 fru_reset_sync in its own domain and then used as a synchronous reset, and each
@@ -1112,7 +1120,8 @@ domain can be reset alone.
      - Covers the 2-flop synchronizer and is longer than 4 ring_clk cycles, so
        the ring side sees core_in_reset even without the 64-cycle clear that
        follows. Meanwhile the ring node keeps forwarding and answers retry to
-       every request for us.
+       every request for us. At 1 GHz the reason rests on the clear (see
+       `1 GHz speed grade`_).
    * - ring_rst_n
      - 4 ring_clk
      - Covers the 2-flop synchronizer and 2 more cycles in which the core side
@@ -1326,7 +1335,8 @@ mesh had 5.4 ohm a square for each rail, and the spread of that current from one
 point dropped 3.6% (run ir-1). The deck allows at most 2 um on M8 and M9, so the
 straps are that wide and three to each 21.6 um, which gives 1.4 ohm a square.
 The block then drops 1.33% on its worse rail under the bump feed and leaves the
-chip 1.67% (run ir-1).
+chip 1.67% (run ir-1). The 1 GHz speed grade keeps this grid and holds its drop
+under the same feed to 1.25% (see `1 GHz speed grade`_).
 
 Clocking
 ~~~~~~~~
@@ -1360,7 +1370,10 @@ Budgets
 
 Figures in this section come from the kit's SS libraries and are estimates. The
 fakeram models are abstract and typical-only, so every SRAM figure is an
-estimate too.
+estimate too. The budgets are worked at 1.111 ns. At the 1 GHz speed grade's
+1.000 ns the same items leave 807 ps for the trim logic and 582 ps for the
+compare at D3, and the grade's worst paths by class at SS are given by the
+Release 1.3 run record.
 
 Trim-and-insert in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1468,3 +1481,103 @@ must be delivered, so the run fails on any drop record.
 Both limits are exactly the design rates (one fragment per two cycles and two
 beats a fragment), so the steady state allows no lost slot on either port. The
 default TICK is far longer than the run, so no expiry takes a slot.
+
+1 GHz speed grade
+-----------------
+
+The chip's next revision runs its ingress pipes at 1 GHz. For it, release 1.3
+lays out release 1.2's design again as layout 11, for core_clk at 1.000 ns at
+SS, 0.63 V, 100 C. The RTL is the frozen RTL with the ECO 1 patch, and the
+model and testbench are those of release 1.2, so every rule of this
+specification and every figure counted in cycles hold unchanged. The grade
+drops into the place of the 900 MHz block. Its outline, pins, pin order, macro
+places and power grid are those of layout 10. ring_clk, the shift mode, the
+clock uncertainties, the 5% OCV, the SRAM derate and the port budgets stay the
+same.
+
+What changes is whatever depends on the length of a core_clk cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - 900 MHz (releases 1.0 to 1.2)
+     - 1 GHz (release 1.3)
+   * - core_clk in func at SS (constraints, sign-off, timing views)
+     - 1.111 ns
+     - 1.000 ns
+   * - bound on the ring crossing buses and the reset pins
+     - 1,111 ps
+     - 1,000 ps
+   * - descriptors, one every 2 cycles
+     - 450 million a second
+     - 500 million a second
+   * - payload, one beat a cycle
+     - 900 million beats a second
+     - 1,000 million beats a second
+   * - fragment accepted to hole list written back, 9 cycles
+     - 10.0 ns
+     - 9.0 ns
+   * - tick at the TICK reset value of 1,048,576 cycles
+     - 1.17 ms
+     - 1.05 ms
+   * - context lifetime at the reset values (TIMEOUT 8)
+     - 8.2 to 9.3 ms
+     - 7.3 to 8.4 ms
+   * - longest tick, 16,777,215 cycles
+     - 18.6 ms
+     - 16.8 ms
+   * - core_rst_n minimum, 32 cycles
+     - 35.6 ns
+     - 32.0 ns
+   * - power on the sustained workload at TT
+     - 98.5 mW (release 1.2, measured)
+     - at most 109 mW (aim)
+   * - static IR drop under the bump feed, worse rail
+     - 1.07% (release 1.2, measured)
+     - at most 1.25%
+
+The rates are the same in cycles, so the grade carries about 11% more
+fragments and beats a second. The sign-off limits of 2,000 cycles per
+kilofragment and 1,000 per kilobeat do not change. The measured power, drop,
+setup slack and latency of layout 11 are given by the Release 1.3 run record.
+
+TICK at 1 GHz
+~~~~~~~~~~~~~
+
+TICK counts core_clk cycles, so a setting gives a tick 10% shorter at 1 GHz. To
+keep a tick's length in time, software writes 1.111 times the 900 MHz setting.
+The 24-bit field reaches 16.8 ms, so a 900 MHz setting above 15,101,004 has no
+equal at 1 GHz. A core reset returns TICK to 0x100000, which is a 1.05 ms tick
+at 1 GHz, and until TICK is written again the timeout after a core reset is
+about 10% shorter than at 900 MHz. Software must therefore write TICK after
+every core reset.
+
+Core reset minimum at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum of 32 core_clk cycles still covers the synchronizer, but at 1 GHz
+it is 32 ns, exactly four 8 ns ring_clk cycles, so the reset alone no longer
+outlasts four ring cycles. The ring side still sees every core reset, because
+core_in_reset does not fall when the reset ends. fru_regs sets it during reset
+and afterwards drives it with the inverse of run, and run rises only when the
+context unit and the timer have both finished their 64-row clear. core_in_reset
+is therefore high for at least 96 core_clk cycles, which is 96 ns or twelve
+ring_clk cycles at 1 GHz. The minimum stays 32 core_clk cycles, and at 1 GHz it
+rests on the synchronizer and on the clear that follows the reset.
+
+Power and IR drop at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade aims at no more than 109 mW on the sustained workload at TT. Of
+release 1.2's 98.5 mW, 36 mW is the stated power of the 13 SRAMs (3 mW for
+each 256-word macro and 1.5 mW for each 64-word one), which does not change
+with the clock. The other 62.5 mW grows to 69.4 mW at the same energy per
+cycle, which makes 105.4 mW, and we allow 3% on top for SLVT leakage and the
+sizing that the shorter period needs (108.6 mW, rounded up to 109 mW).
+
+The drop grows with the power, and the grid and straps are those of layout 10.
+The grade therefore holds its static drop under the chip's assumed bump feed to
+1.25% on each rail, which leaves the chip 1.75% of the 3%. The Catmint-FRU
+integration notes give the shares, in section 1 GHz speed grade.
