@@ -122,26 +122,29 @@ eco-cases: eco-copy
 	$(MAKE) --no-print-directory eco-copy
 
 # Our own checks
+# Each writes build/sim/NAME.log. CHECK_PREFIX keeps apart the logs of layouts checked side by side.
+CHECK_PREFIX ?=
+
 xcheck:
-	python3 scripts/sim_check.py --name xcheck --pass-word "XCHECK PASS" -- \
+	python3 scripts/sim_check.py --name $(CHECK_PREFIX)xcheck --pass-word "XCHECK PASS" -- \
 	  $(call SIM_RUN,catmint_fru_xcheck_tb) $(RTL_FILES) $(SIM_MODELS) tests/xcheck/catmint_fru_xcheck_tb.sv
 
 xcheck-fail:
-	python3 scripts/sim_check.py --name xcheck-fail --expect-fail --pass-word "XCHECK PASS" -- \
+	python3 scripts/sim_check.py --name $(CHECK_PREFIX)xcheck-fail --expect-fail --pass-word "XCHECK PASS" -- \
 	  $(call SIM_RUN,catmint_fru_xcheck_tb) $(RTL_FILES) $(SIM_MODELS) tests/xcheck/catmint_fru_xcheck_tb.sv +check_from_start
 
 latency:
-	python3 scripts/sim_check.py --name latency --pass-word "LATENCY PASS" -- \
+	python3 scripts/sim_check.py --name $(CHECK_PREFIX)latency --pass-word "LATENCY PASS" -- \
 	  $(call SIM_RUN,catmint_fru_latency_tb) $(RTL_FILES) $(SIM_MODELS) tests/latency/catmint_fru_latency_tb.sv
 
 latency-fail:
-	python3 scripts/sim_check.py --name latency-fail --expect-fail --pass-word "LATENCY PASS" -- \
+	python3 scripts/sim_check.py --name $(CHECK_PREFIX)latency-fail --expect-fail --pass-word "LATENCY PASS" -- \
 	  $(call SIM_RUN,catmint_fru_latency_tb) $(RTL_FILES) $(SIM_MODELS) tests/latency/catmint_fru_latency_tb.sv +limit=5
 
 # The same latency test on the routed netlist, with the kit's cell models
 latency-routed:
 	$(SCAN_PREP) --netlist $(SCAN_NETLIST) --out $(SCAN_BUILD)/latency
-	python3 scripts/sim_check.py --name latency-routed --pass-word "LATENCY PASS" -- \
+	python3 scripts/sim_check.py --name $(CHECK_PREFIX)latency-routed --pass-word "LATENCY PASS" -- \
 	  $(SIM_GATE) catmint_fru_latency_tb -DGATE_NETLIST $(SCAN_BUILD)/latency/cells.v $(SIM_MODELS) $(SCAN_NETLIST) \
 	  tests/latency/catmint_fru_latency_tb.sv
 
@@ -162,13 +165,13 @@ SCAN_CUT_LINK ?= 5:800
 
 scan-shift:
 	$(SCAN_PREP) --netlist $(SCAN_NETLIST) --out $(SCAN_BUILD)/shift
-	python3 scripts/sim_check.py --name scan-shift --pass-word "SCAN PASS" -- \
+	python3 scripts/sim_check.py --name $(CHECK_PREFIX)scan-shift --pass-word "SCAN PASS" -- \
 	  $(SIM_GATE) catmint_fru_scan_tb $(SCAN_BUILD)/shift/cells.v $(SIM_MODELS) $(SCAN_NETLIST) $(SCAN_TB) \
 	  +chains=$(SCAN_BUILD)/shift/chains.txt
 
 scan-shift-fail:
 	$(SCAN_PREP) --netlist $(SCAN_NETLIST) --out $(SCAN_BUILD)/shift_fail --cut-link $(SCAN_CUT_LINK)
-	python3 scripts/sim_check.py --name scan-shift-fail --expect-fail --pass-word "SCAN PASS" -- \
+	python3 scripts/sim_check.py --name $(CHECK_PREFIX)scan-shift-fail --expect-fail --pass-word "SCAN PASS" -- \
 	  $(SIM_GATE) catmint_fru_scan_tb $(SCAN_BUILD)/shift_fail/cells.v $(SIM_MODELS) \
 	  $(SCAN_BUILD)/shift_fail/netlist.v $(SCAN_TB) +chains=$(SCAN_BUILD)/shift_fail/chains.txt
 
@@ -224,24 +227,28 @@ pin-order:
 UNIT_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-.PHONY: unit-cells
+.PHONY: unit-cells unit-cells-routed
 
 unit-cells: $(SYNTH_NETLIST)
 	python3 scripts/unit_cells.py --netlist $(SYNTH_NETLIST) --lef $(UNIT_LEFS)
+
+# The same for the routed netlist, with the SLVT share of each unit
+unit-cells-routed: $(LAYOUT_FINAL)/catmint_fru.def
+	python3 scripts/unit_cells.py --routed --netlist $(LAYOUT_FINAL)/catmint_fru.v --lef $(UNIT_LEFS)
 
 # Full sign-off, outside CI
 # The layout from the committed files to GDS, the sign-off command on it, then our own checks of the
 # routed design and the hand-off views. The sign-off command's verdict decides; the own checks are
 # counted after it.
 # SIGNOFF_FLAGS=--release applies the release bars, with which nothing may be open.
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 5
 SIGNOFF_FLAGS ?=
 
 # Sign-off of layout 10 and of the ECO 1 layout, each followed by our own checks of that layout.
 # The ECO's checks run on its copy of the RTL, its routed netlist and chains, and its views.
 ECO_LAYOUT = LAYOUT_FINAL=$(ECO_FINAL) LAYOUT_ODB=$(ECO_R)/6_final.odb LAYOUT_REPORTS=$(ECO_REPORTS) \
   DESIGN_JSON=eco/design.json SCAN_BUILD=build/eco1/scan HANDOFF_DIR=build/eco1/handoff \
-  HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_LAYOUT=$(ECO_FINAL) HANDOFF_VARIANT=eco1
+  HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_LAYOUT=$(ECO_FINAL) HANDOFF_VARIANT=eco1 CHECK_PREFIX=eco1-
 
 signoff_checks = \
   "$(1)signoff=signoff run $(2) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/$(1)signoff.log 2>&1; status=\$$?; \
@@ -257,14 +264,32 @@ signoff_checks = \
   "$(1)xcheck=$(MAKE) --no-print-directory xcheck $(3)" \
   "$(1)handoff=$(MAKE) --no-print-directory handoff $(3)"
 
-signoff: $(PNR_FINAL)/catmint_fru.def $(ECO_FINAL)/catmint_fru.def
-	@python3 scripts/run_checks.py $(call signoff_checks,,$(SIGNOFF_CONFIG),) \
+# The three layouts go side by side in lanes of their own: layout 10 and then the ECO on it, and
+# the 1 GHz grade, each sign-off at SIGNOFF_CORES. A first step builds what all of them read, so
+# that no two lanes write it at once.
+LAYOUT_INPUTS = $(APPROVED_CELLS) $(DONT_USE_CELLS_FILE) $(GATE_LIBERTY) $(ECO_DIR)/copy.done
+
+.PHONY: layout-inputs
+
+layout-inputs: $(LAYOUT_INPUTS)
+
+signoff:
+	@python3 scripts/run_checks.py \
+	  "layout-inputs=$(MAKE) --no-print-directory layout-inputs" \
+	  "layout=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) final" \
+	  $(call signoff_checks,,$(SIGNOFF_CONFIG),) \
+	  --lane --after layout \
+	  "eco1-layout=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) eco1-final" \
 	  $(call signoff_checks,eco1-,$(ECO_CONFIG),$(ECO_LAYOUT)) \
 	  "eco1-scan-en-delay=$(MAKE) --no-print-directory scan-en-delay $(ECO_LAYOUT)" \
 	  "eco1-frozen-table=$(MAKE) --no-print-directory eco1-frozen-check" \
 	  "eco1-cones-fail=$(MAKE) --no-print-directory eco1-cones-fail" \
 	  "eco1-equiv=$(MAKE) --no-print-directory eco1-equiv" \
-	  "eco1-equiv-frozen=$(MAKE) --no-print-directory eco1-equiv-frozen"
+	  "eco1-equiv-frozen=$(MAKE) --no-print-directory eco1-equiv-frozen" \
+	  --lane --after layout-inputs \
+	  "grade-layout=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) grade-final" \
+	  $(call signoff_checks,grade-,signoff/catmint_fru_1ghz.toml,$(GRADE)) \
+	  "grade-scan-en-delay=$(MAKE) --no-print-directory scan-en-delay $(GRADE)"
 
 # 1 GHz speed grade, layout 11
 # The patched copy synthesized for 1.000 ns and laid out in a build folder of its own, with its
@@ -273,7 +298,8 @@ signoff: $(PNR_FINAL)/catmint_fru.def $(ECO_FINAL)/catmint_fru.def
 GRADE = PNR_BUILD=build/grade/flow PNR_NETLIST=$(GRADE_SYNTH_NETLIST) PNR_SDC=$(GRADE_SDC) \
   PNR_SHIFT_SDC=constraints/catmint_fru_1ghz.shift.sdc PNR_CONFIG=flow/config_1ghz.mk \
   SIGNOFF_CONFIG=signoff/catmint_fru_1ghz.toml DESIGN_JSON=grade/design.json SCAN_BUILD=build/grade/scan \
-  HANDOFF_DIR=build/grade/handoff EARLY_OUT=build/signoff/grade_early
+  HANDOFF_DIR=build/grade/handoff EARLY_OUT=build/signoff/grade_early PATHS_BUILD=build/grade/paths \
+  PATHS_SIGNOFF=build/signoff/grade_paths CHECK_PREFIX=grade-
 
 grade-%: FORCE
 	@$(MAKE) --no-print-directory $* $(GRADE)
@@ -292,8 +318,8 @@ check-routed: $(LAYOUT_FINAL)/catmint_fru.def
 # so build/paths and build/signoff/paths must be removed when the layout changes. The scripts
 # refuse outputs that were made from another layout.
 PATHS_LAYOUT ?= $(PNR_FINAL)
-PATHS_BUILD = build/paths
-PATHS_SIGNOFF = build/signoff/paths
+PATHS_BUILD ?= build/paths
+PATHS_SIGNOFF ?= build/signoff/paths
 PATHS_KIT = $(FLOW_HOME)/platforms/asap7
 PATHS_LEFS = $(PATHS_KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL SRAM,$(PATHS_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -315,12 +341,11 @@ $(PATHS_BUILD)/hold_sample.txt: scripts/hold_buffers.py
 
 # The hold buffer sample is reported in the FF sessions only.
 $(PATHS_BUILD)/%.summary: scripts/worst_paths.tcl $(PATHS_SIGNOFF)/parasitics/SS.spef \
-  $(PATHS_SIGNOFF)/parasitics/FF.spef $(PATHS_BUILD)/hold_sample.txt constraints/catmint_fru.func.sdc \
-  constraints/catmint_fru.shift.sdc $(GATE_LIBERTY)
+  $(PATHS_SIGNOFF)/parasitics/FF.spef $(PATHS_BUILD)/hold_sample.txt $(PNR_SDC) $(PNR_SHIFT_SDC) $(GATE_LIBERTY)
 	mode=$(word 1,$(subst _, ,$*)) corner=$(word 2,$(subst _, ,$*)) && \
 	FRU_MODE=$$mode FRU_CORNER=$$corner FRU_OUT=$(PATHS_BUILD) FRU_LEFS="$(PATHS_LEFS)" \
 	  FRU_LIBS="$(call paths_libs,$(word 2,$(subst _, ,$*)))" FRU_NETLIST=$(PATHS_LAYOUT)/catmint_fru.v \
-	  FRU_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef FRU_SDC=constraints/catmint_fru.$$mode.sdc \
+	  FRU_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef FRU_SDC=$(if $(findstring func_,$*),$(PNR_SDC),$(PNR_SHIFT_SDC)) \
 	  FRU_SAMPLE=$(if $(findstring _FF,$*),$(PATHS_BUILD)/hold_sample.txt) \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/worst_paths.tcl > $(PATHS_BUILD)/$*.log 2>&1 || \
 	  { tail -n 20 $(PATHS_BUILD)/$*.log; rm -f $@; exit 1; }
@@ -414,11 +439,11 @@ hold_coverage = env FRU_CORNER=FF FRU_LEFS="$(PATHS_LEFS)" FRU_LIBS="$(1)" FRU_N
   openroad -no_splash -no_init -threads 2 -exit scripts/hold_coverage.tcl
 
 hold-coverage: $(LAYOUT_FINAL)/catmint_fru.def $(GATE_LIBERTY)
-	python3 scripts/sim_check.py --name hold-coverage --pass-word "HOLD COVERAGE PASS" -- \
+	python3 scripts/sim_check.py --name $(CHECK_PREFIX)hold-coverage --pass-word "HOLD COVERAGE PASS" -- \
 	  $(call hold_coverage,$(call paths_libs,FF))
 
 hold-coverage-fail: $(LAYOUT_FINAL)/catmint_fru.def
-	python3 scripts/sim_check.py --name hold-coverage-fail --expect-fail --pass-word "HOLD COVERAGE PASS" -- \
+	python3 scripts/sim_check.py --name $(CHECK_PREFIX)hold-coverage-fail --expect-fail --pass-word "HOLD COVERAGE PASS" -- \
 	  $(call hold_coverage,$(call CORNER_LIBS,FF))
 
 clean:

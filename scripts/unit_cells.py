@@ -1,11 +1,19 @@
 #!/usr/bin/env python3
-"""Standard cells of a flat catmint_fru netlist by RTL unit."""
+"""Standard cells of a flat catmint_fru netlist by RTL unit, with the SLVT share of each.
+
+A synthesized netlist names only registers, clock gates and macros. A routed one also has the
+layout tool's clock, hold and repair buffers under names of their own; with --routed, every
+instance that no unit's prefix matches is placed by what it drives, as the unnamed gates are.
+Physical-only cells (fill, decap, taps) are left out.
+"""
 
 import argparse
 import re
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
+
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+$")
 
 # Unit of a named instance, by the longest matching prefix of its hierarchical name
 UNITS = [
@@ -79,10 +87,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--routed", action="store_true")
     args = parser.parse_args()
 
     outputs = output_pins(args.lef)
     instances, ports = read_instances(args.netlist)
+    instances = [entry for entry in instances if not PHYSICAL.match(entry[0])]
     missing = sorted({master for master, _, _ in instances if master not in outputs})
     if missing:
         sys.exit(f"unit_cells: no LEF for {missing[:5]}")
@@ -103,6 +113,8 @@ def main():
         if re.fullmatch(r"_\d+_", name):
             continue
         unit = unit_of(name, UNITS)
+        if unit is None and args.routed:
+            continue
         if unit is None:
             sys.exit(f"unit_cells: no unit for {name}")
         owner[index] = unit
@@ -137,6 +149,7 @@ def main():
     # Tally, with clock gates and macros apart
     rows = Counter()
     registers = Counter()
+    slvt = Counter()
     for index, (master, name, pins) in enumerate(instances):
         unit = owner.get(index, "drives nothing")
         if master.startswith("fakeram"):
@@ -146,14 +159,18 @@ def main():
             rows["clock gates"] += 1
             continue
         rows[unit] += 1
+        if master.endswith("_SL"):
+            slvt[unit] += 1
         if master.startswith(("DFF", "SDF")):
             registers[unit] += 1
     cells = sum(count for row, count in rows.items() if row != "macros")
     print(f"instances {len(instances)}, standard cells {cells}, macros {rows['macros']}, levels {levels}")
-    print(f"{'unit':32s} {'cells':>7s} {'registers':>9s}")
+    print(f"{'unit':32s} {'cells':>7s} {'registers':>9s} {'SLVT':>7s} {'SLVT %':>7s}")
     for row, count in sorted(rows.items(), key=lambda item: -item[1]):
         if row != "macros":
-            print(f"{row:32s} {count:7d} {registers[row]:9d}")
+            print(f"{row:32s} {count:7d} {registers[row]:9d} {slvt[row]:7d} {100.0 * slvt[row] / count:7.1f}")
+    total_slvt = sum(slvt.values())
+    print(f"{'all standard cells':32s} {cells:7d} {sum(registers.values()):9d} {total_slvt:7d} {100.0 * total_slvt / cells:7.1f}")
 
 
 if __name__ == "__main__":
