@@ -241,8 +241,10 @@ unit-cells-routed: $(LAYOUT_FINAL)/catmint_fru.def
 # routed design and the hand-off views. The sign-off command's verdict decides; the own checks are
 # counted after it.
 # SIGNOFF_FLAGS=--release applies the release bars, with which nothing may be open.
-SIGNOFF_CORES ?= 5
+# SIGNOFF_FLAGS_1GHZ=--record writes the grade's figures to runs/signoff.csv, which is needed once,
+# while that file has none for it.
 SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS_1GHZ ?=
 
 # Sign-off of layout 10 and of the ECO 1 layout, each followed by our own checks of that layout.
 # The ECO's checks run on its copy of the RTL, its routed netlist and chains, and its views.
@@ -250,23 +252,32 @@ ECO_LAYOUT = LAYOUT_FINAL=$(ECO_FINAL) LAYOUT_ODB=$(ECO_R)/6_final.odb LAYOUT_RE
   DESIGN_JSON=eco/design.json SCAN_BUILD=build/eco1/scan HANDOFF_DIR=build/eco1/handoff \
   HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_LAYOUT=$(ECO_FINAL) HANDOFF_VARIANT=eco1 CHECK_PREFIX=eco1-
 
-signoff_checks = \
-  "$(1)signoff=signoff run $(2) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/$(1)signoff.log 2>&1; status=\$$?; \
-    cat build/$(1)signoff.log; test \$$status -eq 0 && tail -n 1 build/$(1)signoff.log | grep -q 'SIGNOFF PASS'" \
-  "$(1)scan-shift=$(MAKE) --no-print-directory scan-shift $(3)" \
-  "$(1)scan-shift-fail=$(MAKE) --no-print-directory scan-shift-fail $(3)" \
-  "$(1)latency-routed=$(MAKE) --no-print-directory latency-routed $(3)" \
-  "$(1)check-routed=$(MAKE) --no-print-directory check-routed $(3)" \
-  "$(1)hold-coverage=$(MAKE) --no-print-directory hold-coverage $(3)" \
-  "$(1)hold-coverage-fail=$(MAKE) --no-print-directory hold-coverage-fail $(3)" \
-  "$(1)scan-links=$(MAKE) --no-print-directory scan-links $(3)" \
-  "$(1)clock-report=$(MAKE) --no-print-directory clock-report $(3)" \
-  "$(1)xcheck=$(MAKE) --no-print-directory xcheck $(3)" \
-  "$(1)handoff=$(MAKE) --no-print-directory handoff $(3)"
+signoff_run = \
+  "$(1)signoff=signoff run $(2) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(3) > build/$(1)signoff.log 2>&1; status=\$$?; \
+    cat build/$(1)signoff.log; test \$$status -eq 0 && tail -n 1 build/$(1)signoff.log | grep -q 'SIGNOFF PASS'"
+own_checks = \
+  "$(1)scan-shift=$(MAKE) --no-print-directory scan-shift $(2)" \
+  "$(1)scan-shift-fail=$(MAKE) --no-print-directory scan-shift-fail $(2)" \
+  "$(1)latency-routed=$(MAKE) --no-print-directory latency-routed $(2)" \
+  "$(1)check-routed=$(MAKE) --no-print-directory check-routed $(2)" \
+  "$(1)hold-coverage=$(MAKE) --no-print-directory hold-coverage $(2)" \
+  "$(1)hold-coverage-fail=$(MAKE) --no-print-directory hold-coverage-fail $(2)" \
+  "$(1)scan-links=$(MAKE) --no-print-directory scan-links $(2)" \
+  "$(1)clock-report=$(MAKE) --no-print-directory clock-report $(2)" \
+  "$(1)xcheck=$(MAKE) --no-print-directory xcheck $(2)" \
+  "$(1)handoff=$(MAKE) --no-print-directory handoff $(2)"
 
-# The three layouts go side by side in lanes of their own: layout 10 and then the ECO on it, and
-# the 1 GHz grade, each sign-off at SIGNOFF_CORES. A first step builds what all of them read, so
-# that no two lanes write it at once.
+# The three layouts are built side by side, the ECO after layout 10 since it starts from it. A
+# sign-off's main process holds about 17 GB and each of its timing sessions about 3 GB, and two
+# sign-offs at once ran this 47 GB machine out of memory (run grade-1). So the sign-offs take
+# turns at SIGNOFF_CORES, the grade's first as it is ready first, and each layout's own checks run
+# beside the next sign-off. The grade's [frozen] table reads layout 10's DEF, so its sign-off
+# also waits for layout 10. SIGNOFF_SIDE_BY_SIDE=1 runs the three sign-offs at once, at 5 cores
+# each, for a machine with about 100 GB. A first step builds what all lanes read, so that no two
+# lanes write it at once.
+SIGNOFF_CORES ?= $(if $(SIGNOFF_SIDE_BY_SIDE),5,12)
+signoff_turn = $(if $(SIGNOFF_SIDE_BY_SIDE),,--wait $(1))
+
 LAYOUT_INPUTS = $(APPROVED_CELLS) $(DONT_USE_CELLS_FILE) $(GATE_LIBERTY) $(ECO_DIR)/copy.done
 
 .PHONY: layout-inputs
@@ -277,19 +288,28 @@ signoff:
 	@python3 scripts/run_checks.py \
 	  "layout-inputs=$(MAKE) --no-print-directory layout-inputs" \
 	  "layout=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) final" \
-	  $(call signoff_checks,,$(SIGNOFF_CONFIG),) \
 	  --lane --after layout \
 	  "eco1-layout=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) eco1-final" \
-	  $(call signoff_checks,eco1-,$(ECO_CONFIG),$(ECO_LAYOUT)) \
+	  --lane --after layout-inputs \
+	  "grade-layout=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) grade-final" \
+	  --lane --after grade-layout --wait layout \
+	  $(call signoff_run,grade-,signoff/catmint_fru_1ghz.toml,$(SIGNOFF_FLAGS_1GHZ)) \
+	  --lane --wait grade-signoff \
+	  $(call own_checks,grade-,$(GRADE)) \
+	  "grade-scan-en-delay=$(MAKE) --no-print-directory scan-en-delay $(GRADE)" \
+	  --lane --after layout $(call signoff_turn,grade-signoff) \
+	  $(call signoff_run,,$(SIGNOFF_CONFIG)) \
+	  --lane --wait signoff \
+	  $(call own_checks,,) \
+	  --lane --after eco1-layout $(call signoff_turn,signoff) \
+	  $(call signoff_run,eco1-,$(ECO_CONFIG)) \
+	  --lane --wait eco1-signoff \
+	  $(call own_checks,eco1-,$(ECO_LAYOUT)) \
 	  "eco1-scan-en-delay=$(MAKE) --no-print-directory scan-en-delay $(ECO_LAYOUT)" \
 	  "eco1-frozen-table=$(MAKE) --no-print-directory eco1-frozen-check" \
 	  "eco1-cones-fail=$(MAKE) --no-print-directory eco1-cones-fail" \
 	  "eco1-equiv=$(MAKE) --no-print-directory eco1-equiv" \
-	  "eco1-equiv-frozen=$(MAKE) --no-print-directory eco1-equiv-frozen" \
-	  --lane --after layout-inputs \
-	  "grade-layout=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) grade-final" \
-	  $(call signoff_checks,grade-,signoff/catmint_fru_1ghz.toml,$(GRADE)) \
-	  "grade-scan-en-delay=$(MAKE) --no-print-directory scan-en-delay $(GRADE)"
+	  "eco1-equiv-frozen=$(MAKE) --no-print-directory eco1-equiv-frozen"
 
 # 1 GHz speed grade, layout 11
 # The patched copy synthesized for 1.000 ns and laid out in a build folder of its own, with its
@@ -356,6 +376,32 @@ worst-paths: $(PATHS_SESSIONS) $(PATHS_SIGNOFF)/report.json
 
 hold-buffers: $(PATHS_BUILD)/func_FF.summary $(PATHS_BUILD)/shift_FF.summary
 	$(HOLD_BUFFERS) --paths $(PATHS_BUILD)/func_FF.sample.json --paths $(PATHS_BUILD)/shift_FF.sample.json
+
+# Worst setup paths by class at SS, in one session on two threads
+# The routed layout in PATHS_LAYOUT as it stands, with the flow's own extraction beside it, and the
+# constraints in PATH_CLASSES_SDC. The report goes to build/path_classes/PATH_CLASSES_NAME, which
+# defaults to the SDC's name. PATH_CLASSES_PATTERNS replaces class patterns (a Tcl dict of role
+# and patterns, as in flow/path_classes.tcl), and the session fails on a pattern that places no
+# endpoint in its class.
+PATH_CLASSES_SDC ?= $(PNR_SDC)
+PATH_CLASSES_NAME ?= $(basename $(notdir $(PATH_CLASSES_SDC)))
+PATH_CLASSES_PATTERNS ?=
+PATH_CLASSES_OUT = build/path_classes/$(PATH_CLASSES_NAME)
+
+.PHONY: path-classes
+
+path-classes: scripts/path_classes.tcl flow/path_classes.tcl $(PATH_CLASSES_SDC) $(GATE_LIBERTY)
+	test -s $(PATHS_LAYOUT)/catmint_fru.v && test -s $(PATHS_LAYOUT)/catmint_fru.spef
+	mkdir -p $(PATH_CLASSES_OUT)
+	rm -f $(PATH_CLASSES_OUT)/path_classes.txt
+	FRU_LEFS="$(PATHS_LEFS)" FRU_LIBS="$(call paths_libs,SS)" FRU_NETLIST=$(PATHS_LAYOUT)/catmint_fru.v \
+	  FRU_SPEF=$(PATHS_LAYOUT)/catmint_fru.spef FRU_SDC=$(PATH_CLASSES_SDC) FRU_OUT=$(PATH_CLASSES_OUT) \
+	  FRU_LABEL="$(PATHS_LAYOUT), SS, the flow's extraction ($(PATHS_LAYOUT)/catmint_fru.spef), $(PATH_CLASSES_SDC)" \
+	  FRU_PATH_PATTERNS='$(PATH_CLASSES_PATTERNS)' \
+	  openroad -no_splash -no_init -threads 2 -exit scripts/path_classes.tcl > $(PATH_CLASSES_OUT)/path_classes.log 2>&1 || \
+	  { tail -n 5 $(PATH_CLASSES_OUT)/path_classes.log; exit 1; }
+	grep -h '^path_classes: ' $(PATH_CLASSES_OUT)/path_classes.log
+	cat $(PATH_CLASSES_OUT)/path_classes.txt
 
 # Hold slack movement from the repair stages to sign-off
 # Each session times one mode and writes the hold slack of every endpoint and of the hold-buffer
@@ -489,6 +535,14 @@ eco1-equiv-frozen: $(ECO_FINAL)/catmint_fru.def
 picture: $(PNR_DEF)
 	klayout -zz -r flow/layout_picture.py -rd def_file=$(PNR_DEF) -rd out=doc/images/catmint_fru_placed.png \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7
+
+# Routed picture of the 1 GHz grade, M6 and M7, for its run record
+.PHONY: picture-1ghz
+
+picture-1ghz:
+	test -s build/grade/flow/final/catmint_fru.def
+	klayout -zz -r flow/layout_picture.py -rd def_file=build/grade/flow/final/catmint_fru.def \
+	  -rd out=doc/images/catmint_fru_1ghz.png -rd platform=$(FLOW_HOME)/platforms/asap7 -rd layers=M6,M7
 
 # Floorplan picture of the routed layout for the README: SRAMs by role, standard-cell area, straps
 .PHONY: floorplan-picture

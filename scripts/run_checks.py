@@ -4,6 +4,8 @@
 Arguments are NAME=COMMAND. A '--lane' argument starts another lane: the checks of one lane run
 in order, and the lanes run side by side. '--after NAME' right after '--lane' holds that lane
 until the check NAME of an earlier lane has ended, and fails its checks unrun unless NAME passed.
+'--wait NAME,...' after '--lane' (and after '--after', if given) holds the lane until those checks
+of earlier lanes have ended, whatever their verdict, so that heavy checks can take turns.
 With more than one lane, each check's output goes to build/checks/NAME.log and is printed whole
 when the check ends.
 
@@ -19,6 +21,7 @@ import time
 class Lane:
     def __init__(self):
         self.after = None
+        self.waits = []
         self.checks = []
 
 
@@ -27,12 +30,18 @@ def read_lanes(arguments):
     words = iter(arguments)
     for argument in words:
         if argument == "--lane":
-            if lanes[-1].checks or lanes[-1].after:
+            if lanes[-1].checks or lanes[-1].after or lanes[-1].waits:
                 lanes.append(Lane())
+            continue
+        if argument == "--wait":
+            awaited = next(words, "")
+            if lanes[-1].checks or lanes[-1].waits or not awaited or "=" in awaited:
+                raise ValueError("'--wait NAME,...' must follow '--lane' or '--after NAME' and name checks")
+            lanes[-1].waits = awaited.split(",")
             continue
         if argument == "--after":
             awaited = next(words, "")
-            if lanes[-1].checks or lanes[-1].after or not awaited or "=" in awaited:
+            if lanes[-1].checks or lanes[-1].after or lanes[-1].waits or not awaited or "=" in awaited:
                 raise ValueError("'--after NAME' must follow '--lane' and name one check")
             lanes[-1].after = awaited
             continue
@@ -47,6 +56,9 @@ def read_lanes(arguments):
     for lane in lanes:
         if lane.after and lane.after not in names:
             raise ValueError(f"'--after {lane.after}' names no check of an earlier lane")
+        for awaited in lane.waits:
+            if awaited not in names:
+                raise ValueError(f"'--wait {awaited}' names no check of an earlier lane")
         for name, _ in lane.checks:
             if name in names:
                 raise ValueError(f"check '{name}' is given twice")
@@ -129,6 +141,8 @@ def main():
                         (log_folder / f"{name}.log").write_text(reason + "\n")
                         report(name, reason, time.monotonic() - run_start, 0)
                     return
+            for awaited in lane.waits:
+                ended[awaited].wait()
             for name, command in lane.checks:
                 run_check(name, command)
         finally:
