@@ -241,10 +241,7 @@ unit-cells-routed: $(LAYOUT_FINAL)/catmint_fru.def
 # routed design and the hand-off views. The sign-off command's verdict decides; the own checks are
 # counted after it.
 # SIGNOFF_FLAGS=--release applies the release bars, with which nothing may be open.
-# SIGNOFF_FLAGS_1GHZ=--record writes the grade's figures to runs/signoff.csv, which is needed once,
-# while that file has none for it.
 SIGNOFF_FLAGS ?=
-SIGNOFF_FLAGS_1GHZ ?=
 
 # Sign-off of layout 10 and of the ECO 1 layout, each followed by our own checks of that layout.
 # The ECO's checks run on its copy of the RTL, its routed netlist and chains, and its views.
@@ -253,7 +250,7 @@ ECO_LAYOUT = LAYOUT_FINAL=$(ECO_FINAL) LAYOUT_ODB=$(ECO_R)/6_final.odb LAYOUT_RE
   HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_LAYOUT=$(ECO_FINAL) HANDOFF_VARIANT=eco1 CHECK_PREFIX=eco1-
 
 signoff_run = \
-  "$(1)signoff=signoff run $(2) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(3) > build/$(1)signoff.log 2>&1; status=\$$?; \
+  "$(1)signoff=signoff run $(2) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/$(1)signoff.log 2>&1; status=\$$?; \
     cat build/$(1)signoff.log; test \$$status -eq 0 && tail -n 1 build/$(1)signoff.log | grep -q 'SIGNOFF PASS'"
 own_checks = \
   "$(1)scan-shift=$(MAKE) --no-print-directory scan-shift $(2)" \
@@ -270,11 +267,12 @@ own_checks = \
 # The three layouts are built side by side, the ECO after layout 10 since it starts from it. A
 # sign-off's main process holds about 17 GB and each of its timing sessions about 3 GB, and two
 # sign-offs at once ran this 47 GB machine out of memory (run grade-1). So the sign-offs take
-# turns at SIGNOFF_CORES, the grade's first as it is ready first, and each layout's own checks run
-# beside the next sign-off. The grade's [frozen] table reads layout 10's DEF, so its sign-off
-# also waits for layout 10. SIGNOFF_SIDE_BY_SIDE=1 runs the three sign-offs at once, at 5 cores
-# each, for a machine with about 100 GB. A first step builds what all lanes read, so that no two
-# lanes write it at once.
+# turns at SIGNOFF_CORES, in the order in which their layouts are ready (the grade, the ECO,
+# layout 10), and each layout's own checks run beside the next sign-off; the two equivalence
+# checks of the ECO, whose memory we have not measured, wait for the last sign-off. The grade's
+# [frozen] table reads layout 10's DEF, so its sign-off also waits for layout 10.
+# SIGNOFF_SIDE_BY_SIDE=1 runs the three sign-offs at once, at 5 cores each, for a machine with
+# about 100 GB. A first step builds what all lanes read, so that no two lanes write it at once.
 SIGNOFF_CORES ?= $(if $(SIGNOFF_SIDE_BY_SIDE),5,12)
 signoff_turn = $(if $(SIGNOFF_SIDE_BY_SIDE),,--wait $(1))
 
@@ -293,21 +291,22 @@ signoff:
 	  --lane --after layout-inputs \
 	  "grade-layout=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) grade-final" \
 	  --lane --after grade-layout --wait layout \
-	  $(call signoff_run,grade-,signoff/catmint_fru_1ghz.toml,$(SIGNOFF_FLAGS_1GHZ)) \
+	  $(call signoff_run,grade-,signoff/catmint_fru_1ghz.toml) \
 	  --lane --wait grade-signoff \
 	  $(call own_checks,grade-,$(GRADE)) \
 	  "grade-scan-en-delay=$(MAKE) --no-print-directory scan-en-delay $(GRADE)" \
-	  --lane --after layout $(call signoff_turn,grade-signoff) \
-	  $(call signoff_run,,$(SIGNOFF_CONFIG)) \
-	  --lane --wait signoff \
-	  $(call own_checks,,) \
-	  --lane --after eco1-layout $(call signoff_turn,signoff) \
+	  --lane --after eco1-layout $(call signoff_turn,grade-signoff) \
 	  $(call signoff_run,eco1-,$(ECO_CONFIG)) \
 	  --lane --wait eco1-signoff \
 	  $(call own_checks,eco1-,$(ECO_LAYOUT)) \
 	  "eco1-scan-en-delay=$(MAKE) --no-print-directory scan-en-delay $(ECO_LAYOUT)" \
 	  "eco1-frozen-table=$(MAKE) --no-print-directory eco1-frozen-check" \
 	  "eco1-cones-fail=$(MAKE) --no-print-directory eco1-cones-fail" \
+	  --lane --after layout $(call signoff_turn,eco1-signoff) \
+	  $(call signoff_run,,$(SIGNOFF_CONFIG)) \
+	  --lane --wait signoff \
+	  $(call own_checks,,) \
+	  --lane --wait $(if $(SIGNOFF_SIDE_BY_SIDE),eco1-signoff,signoff) \
 	  "eco1-equiv=$(MAKE) --no-print-directory eco1-equiv" \
 	  "eco1-equiv-frozen=$(MAKE) --no-print-directory eco1-equiv-frozen"
 
@@ -316,7 +315,7 @@ signoff:
 # own constraints and settings. Every layout and check target of this file runs on the grade as
 # grade-TARGET (make grade-place, grade-final, grade-scan-shift and so on).
 GRADE = PNR_BUILD=build/grade/flow PNR_NETLIST=$(GRADE_SYNTH_NETLIST) PNR_SDC=$(GRADE_SDC) \
-  PNR_SHIFT_SDC=constraints/catmint_fru_1ghz.shift.sdc PNR_CONFIG=flow/config_1ghz.mk \
+  PNR_SHIFT_SDC=constraints/catmint_fru_1ghz.shift.sdc PNR_CONFIG=flow/config_1ghz.mk PNR_SETTINGS=tools/pnr_settings_1ghz.mk \
   SIGNOFF_CONFIG=signoff/catmint_fru_1ghz.toml DESIGN_JSON=grade/design.json SCAN_BUILD=build/grade/scan \
   HANDOFF_DIR=build/grade/handoff EARLY_OUT=build/signoff/grade_early PATHS_BUILD=build/grade/paths \
   PATHS_SIGNOFF=build/signoff/grade_paths CHECK_PREFIX=grade-
