@@ -377,30 +377,45 @@ hold-buffers: $(PATHS_BUILD)/func_FF.summary $(PATHS_BUILD)/shift_FF.summary
 	$(HOLD_BUFFERS) --paths $(PATHS_BUILD)/func_FF.sample.json --paths $(PATHS_BUILD)/shift_FF.sample.json
 
 # Worst setup paths by class at SS, in one session on two threads
-# The routed layout in PATHS_LAYOUT as it stands, with the flow's own extraction beside it, and the
-# constraints in PATH_CLASSES_SDC. The report goes to build/path_classes/PATH_CLASSES_NAME, which
-# defaults to the SDC's name. PATH_CLASSES_PATTERNS replaces class patterns (a Tcl dict of role
-# and patterns, as in flow/path_classes.tcl), and the session fails on a pattern that places no
-# endpoint in its class.
+# The routed layout in PATHS_LAYOUT as it stands, by default with the flow's own extraction beside
+# it, and the constraints in PATH_CLASSES_SDC. The report goes to build/path_classes/PATH_CLASSES_NAME,
+# which defaults to the SDC's name. PATH_CLASSES_PATTERNS replaces class patterns (a Tcl dict of
+# role and patterns, as in flow/path_classes.tcl), and the session fails on a pattern that places
+# no endpoint in its class.
 PATH_CLASSES_SDC ?= $(PNR_SDC)
+PATH_CLASSES_SPEF ?= $(PATHS_LAYOUT)/catmint_fru.spef
 PATH_CLASSES_NAME ?= $(basename $(notdir $(PATH_CLASSES_SDC)))
 PATH_CLASSES_PATTERNS ?=
 PATH_CLASSES_OUT = build/path_classes/$(PATH_CLASSES_NAME)
+PATH_CLASSES_PARASITICS = $(if $(filter $(PATHS_LAYOUT)/catmint_fru.spef,$(PATH_CLASSES_SPEF)),the flow's extraction,SPEF) \
+  $(PATH_CLASSES_SPEF)
 
 .PHONY: path-classes
 
 path-classes: scripts/path_classes.tcl flow/path_classes.tcl $(PATH_CLASSES_SDC) $(GATE_LIBERTY)
-	test -s $(PATHS_LAYOUT)/catmint_fru.v && test -s $(PATHS_LAYOUT)/catmint_fru.spef
+	test -s $(PATHS_LAYOUT)/catmint_fru.v && test -s $(PATH_CLASSES_SPEF)
 	mkdir -p $(PATH_CLASSES_OUT)
 	rm -f $(PATH_CLASSES_OUT)/path_classes.txt
 	FRU_LEFS="$(PATHS_LEFS)" FRU_LIBS="$(call paths_libs,SS)" FRU_NETLIST=$(PATHS_LAYOUT)/catmint_fru.v \
-	  FRU_SPEF=$(PATHS_LAYOUT)/catmint_fru.spef FRU_SDC=$(PATH_CLASSES_SDC) FRU_OUT=$(PATH_CLASSES_OUT) \
-	  FRU_LABEL="$(PATHS_LAYOUT), SS, the flow's extraction ($(PATHS_LAYOUT)/catmint_fru.spef), $(PATH_CLASSES_SDC)" \
+	  FRU_SPEF=$(PATH_CLASSES_SPEF) FRU_SDC=$(PATH_CLASSES_SDC) FRU_OUT=$(PATH_CLASSES_OUT) \
+	  FRU_LABEL="$(PATHS_LAYOUT), SS, $(PATH_CLASSES_PARASITICS), $(PATH_CLASSES_SDC)" \
 	  FRU_PATH_PATTERNS='$(PATH_CLASSES_PATTERNS)' \
 	  openroad -no_splash -no_init -threads 2 -exit scripts/path_classes.tcl > $(PATH_CLASSES_OUT)/path_classes.log 2>&1 || \
 	  { tail -n 5 $(PATH_CLASSES_OUT)/path_classes.log; exit 1; }
 	grep -h '^path_classes: ' $(PATH_CLASSES_OUT)/path_classes.log
 	cat $(PATH_CLASSES_OUT)/path_classes.txt
+
+# Clock structure of the descriptor queue's entry gates in the routed layout at SS, on the flow's
+# extraction: the gates' and their flops' clock arrivals and the slack at each gate's enable
+.PHONY: entry-gates
+
+entry-gates: $(LAYOUT_FINAL)/catmint_fru.def $(GATE_LIBERTY)
+	mkdir -p $(LAYOUT_REPORTS)
+	FRU_LEFS="$(PATHS_LEFS)" FRU_LIBS="$(call paths_libs,SS)" FRU_NETLIST=$(LAYOUT_FINAL)/catmint_fru.v \
+	  FRU_SPEF=$(LAYOUT_FINAL)/catmint_fru.spef FRU_SDC=$(PNR_SDC) \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/entry_gates.tcl > $(LAYOUT_REPORTS)/entry_gates.log 2>&1 || \
+	  { tail -n 20 $(LAYOUT_REPORTS)/entry_gates.log; exit 1; }
+	grep -h -E '^(core_clk registers|entry )' $(LAYOUT_REPORTS)/entry_gates.log
 
 # Hold slack movement from the repair stages to sign-off
 # Each session times one mode and writes the hold slack of every endpoint and of the hold-buffer
