@@ -316,6 +316,7 @@ signoff:
 # grade-TARGET (make grade-place, grade-final, grade-scan-shift and so on).
 GRADE = PNR_BUILD=build/grade/flow PNR_NETLIST=$(GRADE_SYNTH_NETLIST) PNR_SDC=$(GRADE_SDC) \
   PNR_SHIFT_SDC=constraints/catmint_fru_1ghz.shift.sdc PNR_CONFIG=flow/config_1ghz.mk PNR_SETTINGS=tools/pnr_settings_1ghz.mk \
+  PNR_PLACE_EXTRA=flow/rail_ends.tcl \
   SIGNOFF_CONFIG=signoff/catmint_fru_1ghz.toml DESIGN_JSON=grade/design.json SCAN_BUILD=build/grade/scan \
   HANDOFF_DIR=build/grade/handoff EARLY_OUT=build/signoff/grade_early PATHS_BUILD=build/grade/paths \
   PATHS_SIGNOFF=build/signoff/grade_paths CHECK_PREFIX=grade-

@@ -46,6 +46,9 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_BUILD)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+# Rail ends that no strap via feeds get placement blockages: the second layout's worst drop lay on
+# two of them, beside the SRAM halos (flow/rail_ends.tcl).
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/rail_ends.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
