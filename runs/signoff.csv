@@ -16,6 +16,23 @@ catmint_fru,setup_slack_ns,0.057056
 catmint_fru,synth_cells,87763
 catmint_fru,timed_endpoints,108322
 catmint_fru,wire_length_um,1.34185e+06
+catmint_fru_1ghz,bench_cycles_per_kilobeat,1000
+catmint_fru_1ghz,bench_cycles_per_kilofragment,2000
+catmint_fru_1ghz,bench_workload_window_end_ns,5498
+catmint_fru_1ghz,bench_workload_window_start_ns,1099
+catmint_fru_1ghz,cell_area_um2,16556.2
+catmint_fru_1ghz,core_area_um2,67735.2
+catmint_fru_1ghz,die_area_um2,70585.9
+catmint_fru_1ghz,excepted_endpoints,4774
+catmint_fru_1ghz,exceptions,16
+catmint_fru_1ghz,hold_slack_ns,0.003154
+catmint_fru_1ghz,max_delays_ns,1
+catmint_fru_1ghz,period_ns,1
+catmint_fru_1ghz,power_mw,103.914
+catmint_fru_1ghz,setup_slack_ns,0.036399
+catmint_fru_1ghz,synth_cells,87898
+catmint_fru_1ghz,timed_endpoints,108490
+catmint_fru_1ghz,wire_length_um,1.2875e+06
 catmint_fru_eco1,bench_cycles_per_kilobeat,1000
 catmint_fru_eco1,bench_cycles_per_kilofragment,2000
 catmint_fru_eco1,bench_workload_window_end_ns,6108
