@@ -283,7 +283,8 @@ The speed grade of release 1.3 lays release 1.2's design out again for core_clk 
 1.000 ns, which changes every budget, so the plan's speed grade section was read in the
 same way with the released specification, interface, integration notes, constraints and
 run records, looking for failures against the budgets. Its six findings are numbered on
-from the ECO 1 review. The runs that cover them are those of release 1.3.
+from the ECO 1 review. They are covered by run grade-1, the whole sign-off of layout 11,
+and the release bars by the release run of release 1.3, which has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +305,7 @@ from the ECO 1 review. The runs that cover them are those of release 1.3.
        integration notes give the chip 1.75% for the grade. Power is aimed at
        109 mW, from the 36 mW of stated SRAM power, which does not scale, and
        the rest at release 1.2's energy per cycle with 3% added.
-     - the grade's sign-off drop check, and the bump-feed figure in the
-       Release 1.3 run record
+     - the grade's sign-off drop check and its 1.25% goal (0.98%, run grade-1)
    * - 26
      - At 1.000 ns every path loses 111 ps. Layout 7's worst SRAM write path
        had +104 ps and comes to about -7 ps. A later capture clock for a deep
@@ -318,8 +318,8 @@ from the ECO 1 review. The runs that cover them are those of release 1.3.
        the macro clocks left balanced. A later capture clock is taken only
        where the macro-input paths that it launches are shown to have the
        slack.
-     - the grade's worst paths by class at SS in the layout 11 run record,
-       with the SRAM paths marked as estimates
+     - the grade's worst paths by class at SS in run grade-1, with the SRAM
+       paths marked as estimates
    * - 27
      - The grade keeps layout 10's scan plan and tree method. There, 8,772
        scan links between flops behind two clock gates took 6,328 hold

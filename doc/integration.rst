@@ -448,8 +448,8 @@ ring_clk  8 ns     10 ns    250 ps, 8 ps
 The port budgets are those of section `Port budgets`_, counted from the mean clock
 arrival at our port registers as before. Layout 11 has a clock tree of its own, so the
 times at which the top must clock the parser's, the engine's and the ring nodes' boundary
-registers are layout 11's mean arrivals, given by the Release 1.3 run record, not the
-318 ps and 75 ps of layout 10. The bound on the register ring crossing and on the two reset
+registers are layout 11's mean arrivals, 300.3 ps for core_clk and 234.1 ps for ring_clk
+at SS (run grade-1), not the 318 ps and 75 ps of layout 10. The bound on the register ring crossing and on the two reset
 pins is one core_clk period, 1,000 ps.
 
 ``make grade-handoff`` writes the grade's views into ``build/grade/handoff/`` from layout
@@ -458,7 +458,7 @@ pins is one core_clk period, 1,000 ps.
 section `Hand-off views`_). Its ``catmint_fru.sdc`` gives core_clk at 1.000 ns, and the
 models are timed at that period. Because the names are the same, the first line of the
 manifest tells the two sets apart, and for the grade it must name layout 11's signed-off
-database, given by the Release 1.3 run record. Layout 11 keeps layout 10's scan plan, 17 chains stitched by clock
+database, which run grade-1 names. Layout 11 keeps layout 10's scan plan, 17 chains stitched by clock
 gate, but its chains are stitched again, so their lengths and scan-out polarity are those
 of layout 11's own chain list, which must be sent with its views.
 
@@ -468,8 +468,9 @@ same energy per cycle, with 3% more for SLVT leakage and sizing (Catmint-FRU
 specification, section 1 GHz speed grade). Its static drop under the same bump feed stays
 within 1.25% on each rail. The chip therefore keeps 1.75% of the 3% between its supply and
 our M9 straps for the grade, against 1.94% for the 900 MHz block. A chip that may take
-either block at this place must hold its own drop to 1.75%. The measured power and drop
-of layout 11 are given by the Release 1.3 run record.
+either block at this place must hold its own drop to 1.75%. Layout 11 takes 103.9 mW on the workload
+and drops 0.98% on VDD and 0.97% on VSS (run grade-1). Its scan_en tree reaches its last pin
+1.09 ns after the port at SS, against 0.99 ns in layout 10.
 
 TICK counts core_clk cycles, and a core reset returns it to 0x100000, which is a 1.05 ms
 tick at 1 GHz against 1.17 ms at 900 MHz. Until TICK is written, the timeout after a core

@@ -1372,8 +1372,7 @@ Figures in this section come from the kit's SS libraries and are estimates. The
 fakeram models are abstract and typical-only, so every SRAM figure is an
 estimate too. The budgets are worked at 1.111 ns. At the 1 GHz speed grade's
 1.000 ns the same items leave 807 ps for the trim logic and 582 ps for the
-compare at D3, and the grade's worst paths by class at SS are given by the
-Release 1.3 run record.
+compare at D3. The grade's worst paths by class at SS are in run grade-1.
 
 Trim-and-insert in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1540,8 +1539,9 @@ What changes is whatever depends on the length of a core_clk cycle:
 
 The rates are the same in cycles, so the grade carries about 11% more
 fragments and beats a second. The sign-off limits of 2,000 cycles per
-kilofragment and 1,000 per kilobeat do not change. The measured power, drop,
-setup slack and latency of layout 11 are given by the Release 1.3 run record.
+kilofragment and 1,000 per kilobeat do not change. Layout 11 meets 1.000 ns
+with +36.4 ps at SS, takes 103.9 mW, drops 0.98% on its worse rail and keeps
+the latency of 9 cycles on the routed netlist (run grade-1).
 
 TICK at 1 GHz
 ~~~~~~~~~~~~~

@@ -10,7 +10,8 @@ runs/signoff.csv is generated: ``signoff run signoff/catmint_fru.toml --record``
 whole run, and the record check of every later run holds that run's main figures to it. It was
 written on layout 7 by signoff-2 and renewed on layout 10 by the record run of release-1.1. The
 rows of catmint_fru_eco1 were written by run 6 of eco-1, and the record checks of run release-1.2
-held both configurations to their rows.
+held both configurations to their rows. The rows of catmint_fru_1ghz were written by the whole
+sign-off of layout 11 in run grade-1.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +236,13 @@ held both configurations to their rows.
      - 0 (deck; ECO layout 5 draws, 357 of 756 windows)
      - 116,045 (ECO)
      - 16,773 (ECO)
+   * - `grade-1 <grade-1.rst>`_
+     - 5fac93f, d7c32a7
+     - 1 GHz grade, three layouts to GDS; whole sign-off of catmint_fru_1ghz on layout 11 (the third), SIGNOFF PASS without the release bars
+     - +36.4
+     - 0.00
+     - +3.2 (FF)
+     - 116 tracks at global route, 0 after routing
+     - 0 (deck, 152 of 756 windows)
+     - 112,527
+     - 16,556
