@@ -411,6 +411,23 @@ across two gates); the clock report; the four-state check; the scan_en delay (1.
 ``u_drain.u_record_meta_gate.u_icg/SE``); latency 9 cycles on the routed netlist; and the hand-off
 views (1,377 pins, pin order equal to doc/pin_order.csv).
 
+CI
+--
+
+``.ci/run`` in a clean clone of commit d7c32a7 with an empty HOME, alone on the machine, passed
+its 16 checks in 1,137 s. The grade's lane took 67 s for synthesis, 121 s for placement, 924 s for
+the early sign-off and 19 s for the floorplan check.
+The clone's synthesized netlists and placed DEFs of layout 10 and layout 11 are byte for byte
+those of the builds above (layout 10's from release 1.2's build).
+
+.. code-block:: text
+
+   PASS         5       67  grade-synth
+   PASS        72      121  grade-place
+   PASS       193      924  grade-early
+   PASS      1117       19  grade-floorplan
+   16 passed, 0 failed, in 1136 s
+
 Memory
 ------
 

@@ -4,7 +4,8 @@ Catmint-FRU reassembles IPv4 and IPv6 fragments for one 200 Gb/s ingress pipe of
 monitoring ASIC. It takes each fragment from the header parser as a descriptor and a 256-bit
 payload stream, keeps up to 256 datagrams in reassembly in 32 KB of SRAM, and sends every
 completed datagram in offset order, or a drop record, to the flow-analysis engine. It is one
-hardened level, `catmint_fru`, in ASAP7 at 900 MHz, with 13 SRAM macros.
+hardened level, `catmint_fru`, in ASAP7 at 900 MHz, with 13 SRAM macros, and a 1 GHz speed
+grade of the same design that drops into the same place.
 
 <img src="doc/images/catmint_fru_floorplan.png" alt="floorplan of layout 10: SRAM columns A and B, standard cells, supply straps" width="150">
 
@@ -14,6 +15,49 @@ payload banks. The standard-cell area is shaded and the M8 and M9 supply straps 
 lightly. Layout 7 of release 1.0 has the same floorplan.
 
 ## Status
+
+**Release 1.3**, the 1 GHz speed grade, is built but not released. Layout 11 is release 1.2's
+design laid out again for core_clk at 1.000 ns at SS, with layout 10's outline, pins, pin order,
+macro places, power grid and scan plan. Its whole sign-off (`signoff run
+signoff/catmint_fru_1ghz.toml -j 12 --record` on the layout of commit 5fac93f, run grade-1) gave
+SIGNOFF PASS with 29 checks, and its own checks passed. The release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout for all three configurations, has not been made:
+the three sign-offs take turns on this machine (two at once ran it out of memory) and the run
+takes about three and a half hours, more than was left. It is the next step, and until it has
+passed, releases 1.2 and 1.1 below stand as the signed-off block. The grade's figures come from
+run grade-1, on the layout that commit 5fac93f builds (commit d7c32a7, which adds the record, changes no input of the layout).
+
+The grade has its own configuration, `catmint_fru_1ghz` (signoff/catmint_fru_1ghz.toml with the
+locked signoff/catmint_fru_1ghz.limits.toml), constraint pair constraints/catmint_fru_1ghz.*.sdc,
+design description grade/design.json (the locked bench with its ring clock at 8.038 ns, so that
+its edges walk across the 1 ns core period), flow settings flow/config_1ghz.mk and build folder
+build/grade. Every layout and check target runs on it as `make grade-TARGET`. The RTL, patches,
+model and bench are those of release 1.2; only synthesis, placement, the tree and sizing differ.
+Two choices depart from layout 10's settings, both in run grade-1: the tree is held to the LVT
+buffers that layout 10's tree took (left to choose, the tree builder took RVT for the grade, and
+the hold buffers went over 10,000), and placement keeps off the rail ends that no strap via feeds
+(the second layout dropped 1.39% on two of them).
+
+<img src="doc/images/catmint_fru_1ghz.png" alt="layout 11, M6 and M7" width="120">
+
+Layout 11, M6 and M7 (run grade-1).
+
+| 1 GHz target | aim | layout 11 (run grade-1) | layout 10 at 900 MHz (release 1.1) |
+| --- | --- | --- | --- |
+| sign-off of `catmint_fru_1ghz` | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks, without the release bars (the release run is open) | SIGNOFF PASS with the release bars |
+| setup at SS, func | met at 1.000 ns | +36.4 ps (TT +173.4, FF +228.2) | +57.1 ps at 1.111 ns |
+| hold SS / TT / FF, both modes | met | +19.7 / +10.6 / +3.2 ps | +8.1 / +8.8 / +2.2 ps |
+| [frozen] ports, pins, pin order, outline | equal to layout 10 | 0 changes each | - |
+| disallowed instances, SLVT | 0 at every stage, at most 32% | 0; 3.2% synthesis, 7.2% placement, 5.9% tree, 7.6% global route and route | 0, 7.6% |
+| power, workload at TT | at most 109 mW | 103.9 mW | 98.5 mW |
+| static IR drop under the bump feed | within 1.25% on each rail | 0.98% VDD, 0.97% VSS | 1.03% / 1.06% |
+| hold buffers | at most 10,000, at most 6,328 on scan links | 9,011, 6,106 on scan links | 9,739, 6,328 |
+| clock tree at SS | slew within 60 ps at TT | latency 300.3 ps, skew 48.4 ps, port skew 28.9 ps; slew 46.0 ps at TT | 295.9, 52.6, 20.3 ps |
+| latency, routed netlist | at most 10 cycles | 9 cycles | 9 cycles |
+| routed cells, standard-cell area | - | 112,527, 16,556 um2 | 115,082, 16,682 um2 |
+| bench, mutants, coverage (patched copy) | pass, 85% and 70%, 90% | 16 of 16 runs at core 1 ns and ring 8.038 ns; 28 of 30, 19 of 20; 99.4% lines, 99.3% branches | same at 1.111 ns |
+| DRC, LVS, equivalence | pass | pass (DRC in the deck's default 152 of 756 windows) | pass |
+| own checks of the routed design | pass | the 11 of the grade's lane of `make signoff` pass (listed under Closed and open) | pass |
 
 **Release 1.2** is signed off. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
 commit 8e840bf, with an empty HOME, rebuilt layout 10 and the ECO 1 layout to GDS, gave
@@ -114,6 +158,34 @@ byte (database sha256 df366c24...), as run release-1.0 records.
 
 ### Closed and open
 
+Release 1.3 (1 GHz speed grade):
+
+Closed: the grade's constraint pair, settings, synthesis and layout 11 to GDS, its whole
+sign-off with the record written (SIGNOFF PASS, 29 checks), the [frozen] table against layout 10's
+DEF (ports, pins, pin order, outline), its own checks on the routed design (scan shift through
+17 chains and its failing case, floorplan, pins, layers and bump points, hold checks at every
+scan input in both modes and the failing case, scan links, clock report, scan_en delay, latency
+9 cycles on the routed netlist, four-state, hand-off views with the pin order equal to
+doc/pin_order.csv), the worst paths by class, the entry gates' clock structure, SLVT by unit and
+hold buffers by class (run grade-1), and the documents for the grade (specification section 1 GHz
+speed grade, the interface's timeouts, the integration notes' section 1 GHz speed grade, review
+findings 25 to 30).
+
+Open:
+
+- The release run of release 1.3 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout,
+  all three configurations, then `make handoff` for the grade) has not been made, so neither the
+  release bars on the grade nor the byte-for-byte rebuild of layouts 10 and ECO 1 beside it were
+  checked in this form. The grade's record in runs/signoff.csv comes from run grade-1, since the
+  sign-off command refuses to write a record in a release run. `.ci/run` passed (below).
+- The scan-link hold buffers of layout 11 are 6,106, within layout 10's 6,328 but above the
+  6,000 aim of release 1.1, which stays listed.
+- DRC of layout 11 is the deck's default draw of 152 of 756 windows.
+- SRAM timing, power and drop of the grade rest on the macros' typical-only views, as for
+  layout 10.
+- Run grade-1 did not look into why the third layout's scan links took fewer hold buffers than
+  the second's with as many links across two clock gates.
+
 Release 1.2 (ECO 1):
 
 Closed: the interface and specification for OVERLAP, the RTL, model and bench patches with the
@@ -189,11 +261,14 @@ tests, the four-state reset check, the latency test and the ECO 1 front end on t
 (lock, design and bench, and the patched model's tests) in one lane, and synthesis with the cell
 report and placement in another. Once placement has passed, the early sign-off of the placed
 design runs in a lane of its own, beside the floorplan check and the equivalence proof of the
-placed netlist. It ends with a count of the checks that passed and failed. From a clean
+placed netlist. The 1 GHz grade's synthesis, placement, early sign-off and floorplan check take
+lanes of their own beside them. It ends with a count of the checks that passed and failed. From a clean
 checkout with an empty HOME it took 687 s on 15 cores (run release-1.1, commit 56757a5; 819 s
 in run release-1.0). With the ECO 1 front end added, `.ci/run` from a clean checkout of commit
 b15e671 with an empty HOME passed its 11 checks in 1,131 s on an otherwise idle machine (run
-release-1.2; 1,212 s in run eco-1, beside a whole sign-off).
+release-1.2; 1,212 s in run eco-1, beside a whole sign-off). With the grade's lanes added,
+`.ci/run` from a clean clone of commit d7c32a7 with an empty HOME passed its 16 checks in
+1,137 s, alone on the machine (run grade-1).
 
 Other targets: `make synth`, `make place`, `make check-floorplan`, `make bench`, `make early`,
 `make equiv`, `make xcheck`, `make latency`, `make cases` (regenerates tests/cases/ from the
@@ -202,20 +277,30 @@ model), `make unit-cells`, `make pin-order` (regenerates doc/pin_order.csv), the
 `make latency-routed`, `make check-routed`, `make clock-report`, `make worst-paths`,
 `make hold-buffers`, `make hold-movement` (hold slack from the repair stages to sign-off),
 `make hold-coverage` and `make hold-coverage-fail`, `make scan-links`, `make mutant-proofs`,
-`make handoff` and `make signoff`, which rebuilds layout 10 and the ECO 1 layout from the
-committed files, runs the whole sign-off of each and then the project's own checks of each
-routed design (outside CI; `make signoff SIGNOFF_FLAGS=--release` applies the release bars).
+`make handoff` and `make signoff`, which rebuilds layout 10, the ECO 1 layout and layout 11 from
+the committed files, runs the whole sign-off of each in turn and the project's own checks of each
+routed design beside the next sign-off (outside CI; about three and a half hours on 15 cores;
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_SIDE_BY_SIDE=1`
+runs the three sign-offs at once on a machine with about 100 GB).
 ECO 1: `make eco-copy` (the patched copy under build/eco1), `make eco-cases`, `make eco-bench`,
 `make eco-front`, `make eco-model-test`, `make eco-synth`, the ECO stages `make eco1-target`,
 `eco1-cones`, `eco1-update`, `eco1-timing` and `eco1-final`, `make eco1-frozen`,
 `make eco1-picture`, `make eco1-equiv`, `make eco1-equiv-frozen` and `make eco1-cones-fail`.
 The own checks take another layout with `LAYOUT_FINAL=build/eco1/final` and the variables that
-the `ECO_LAYOUT` line of the Makefile sets.
+the `ECO_LAYOUT` line of the Makefile sets. The 1 GHz grade: `make grade-synth`, and any layout or
+check target as `make grade-TARGET` (`grade-place`, `grade-final`, `grade-early`,
+`grade-scan-shift`, `grade-handoff` and so on, with the variables of the `GRADE` line), `make
+path-classes` (worst paths by class), `make entry-gates`, `make unit-cells-routed` and `make
+picture-1ghz`.
 
-Release 1.1 (layout 10) is rebuilt by `make signoff` as it stands, or alone by
-`make build/flow/final/catmint_fru.def`, since its RTL, scripts and settings are unchanged and the
-ECO stages only read its database; a clean clone of commit cf79f53 gives it too, with its own
-release run. Release 1.0 is commit 632859e, rebuilt the same way in a clean clone beside the
+Releases 1.2 and 1.1 are meant to be rebuilt by `make signoff` as it stands (the release run of
+release 1.3 is to show it to GDS; the CI run of commit d7c32a7 in a clean clone rebuilt layout
+10's and layout 11's synthesized netlists and placed DEFs byte for byte, run grade-1), or alone by `make eco1-final`
+(the ECO layout) and `make build/flow/final/catmint_fru.def` (layout 10), since their RTL,
+patches, scripts and settings are unchanged: the grade's recipes are the same ones with other
+folders, settings and constraints, and the ECO stages only read layout 10's database. A clean
+clone of commit 8e840bf (release 1.2) or cf79f53 (release 1.1) gives them too, with their own
+release runs. Release 1.0 is commit 632859e, rebuilt the same way in a clean clone beside the
 project.
 
 ## Documents
