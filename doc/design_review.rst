@@ -330,7 +330,8 @@ and the release bars by the release run of release 1.3, which has not been made 
      - the grade's hold buffer count by class
    * - 28
      - TICK is 24 bits, so at 1 GHz the longest tick is 16.8 ms and a 900 MHz
-       setting above 15,101,004 has no equal. The reset value 0x100000 gives a
+       setting above 15,099,493 (10/9 of the setting must fit; 15,101,004
+       with the factor rounded to 1.111) has no equal. The reset value 0x100000 gives a
        1.05 ms tick, so the timeout after a core reset is about 10% shorter
        until the chip writes TICK.
      - minor

@@ -272,6 +272,10 @@ Analysis                    Feed                                          Drop, 
 =========================== ============================================= ====================
 layout 10, sign-off drop    one point a bump, bumps 50 um apart           1.03% / 1.06%
 check (run release-1.1)     on each rail (the assumption above)           (7.2 / 7.5 mV)
+ECO layout, sign-off drop   one point a bump, bumps 50 um apart           1.03% / 1.07%
+check (run release-1.2)     on each rail
+layout 11 (1 GHz), sign-off one point a bump, bumps 50 um apart           0.985% / 0.965%
+drop check (run grade-1)    on each rail
 layout 7, sign-off drop     one point a bump, bumps 50 um apart           1.19% / 1.33%
 check (run ir-1)            on each rail                                  (8.3 / 9.3 mV)
 layout 7, sign-off drop     ideal supplies over the 36 M9 pin straps      0.79% / 0.94%
@@ -279,7 +283,8 @@ check (run ir-1)                                                          (5.6 /
 =========================== ============================================= ====================
 
 Under the bump feed layout 10 takes 1.06% of the supply on its worse rail, which leaves
-the chip 1.94% between its supply and our M9 straps. The 1 GHz speed grade leaves the
+the chip 1.94% between its supply and our M9 straps, and the ECO layout of release 1.2
+takes 1.07% (run release-1.2), which leaves it 1.93%. The 1 GHz speed grade leaves the
 chip less (see `1 GHz speed grade`_). If the chip's bumps lie elsewhere,
 the block's drop must be analysed again with those points (scripts/bump_sources.py takes
 the pitch). The flow's own drop analysis uses its tool's default feed and is not a figure
@@ -467,7 +472,7 @@ power does not change with the clock, and the rest of release 1.2's power grows 
 same energy per cycle, with 3% more for SLVT leakage and sizing (Catmint-FRU
 specification, section 1 GHz speed grade). Its static drop under the same bump feed stays
 within 1.25% on each rail. The chip therefore keeps 1.75% of the 3% between its supply and
-our M9 straps for the grade, against 1.94% for the 900 MHz block. A chip that may take
+our M9 straps for the grade, against 1.93% for the 900 MHz block of release 1.2. A chip that may take
 either block at this place must hold its own drop to 1.75%. Layout 11 takes 103.9 mW on the workload
 and drops 0.98% on VDD and 0.97% on VSS (run grade-1). Its scan_en tree reaches its last pin
 1.09 ns after the port at SS, against 0.99 ns in layout 10.
@@ -475,8 +480,8 @@ and drops 0.98% on VDD and 0.97% on VSS (run grade-1). Its scan_en tree reaches 
 TICK counts core_clk cycles, and a core reset returns it to 0x100000, which is a 1.05 ms
 tick at 1 GHz against 1.17 ms at 900 MHz. Until TICK is written, the timeout after a core
 reset is therefore about 10% shorter. The chip's software must write TICK after every core
-reset, with 1.111 times the 900 MHz setting to keep the same tick. The longest tick is
-16.8 ms, so a 900 MHz setting above 15,101,004 has no equal.
+reset, with 10/9 of the 900 MHz setting to keep the same tick. The longest tick is
+16.8 ms, so a 900 MHz setting above 15,099,493 has no equal.
 
 The core reset minimum stays 32 core_clk cycles, which at 1 GHz is 32 ns, exactly four
 ring_clk cycles. The ring side still sees every core reset, because core_in_reset stays

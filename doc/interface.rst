@@ -744,8 +744,8 @@ returns it to 0x100000 (1,048,576 cycles). At 900 MHz that is a 1.17 ms tick,
 and the longest setting is 18.6 ms. In the 1 GHz speed grade the same setting
 takes 10% less time. The reset value gives a 1.05 ms tick, so the timeout after
 a core reset is about 10% shorter until TICK is written, and the longest setting
-is 16.8 ms. A 900 MHz setting keeps its time when multiplied by 1.111, which
-fits the field only up to 15,101,004. In the grade, software must therefore
+is 16.8 ms. A 900 MHz setting keeps its time when multiplied by 10/9, which
+fits the field only up to 15,099,493. In the grade, software must therefore
 write TICK after every core reset.
 
 Registers

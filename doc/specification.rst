@@ -1334,8 +1334,9 @@ of the nearest M9 strap. One bump then carries about 6 mA. M8 and M9 have
 mesh had 5.4 ohm a square for each rail, and the spread of that current from one
 point dropped 3.6% (run ir-1). The deck allows at most 2 um on M8 and M9, so the
 straps are that wide and three to each 21.6 um, which gives 1.4 ohm a square.
-The block then drops 1.33% on its worse rail under the bump feed and leaves the
-chip 1.67% (run ir-1). The 1 GHz speed grade keeps this grid and holds its drop
+Layout 7 then dropped 1.33% on its worse rail under the bump feed (run ir-1).
+Layout 10 drops 1.06% (run release-1.1) and the ECO layout 1.07% (run
+release-1.2), which leaves the chip 1.93%. The 1 GHz speed grade keeps this grid and holds its drop
 under the same feed to 1.25% (see `1 GHz speed grade`_).
 
 Clocking
@@ -1547,8 +1548,8 @@ TICK at 1 GHz
 ~~~~~~~~~~~~~
 
 TICK counts core_clk cycles, so a setting gives a tick 10% shorter at 1 GHz. To
-keep a tick's length in time, software writes 1.111 times the 900 MHz setting.
-The 24-bit field reaches 16.8 ms, so a 900 MHz setting above 15,101,004 has no
+keep a tick's length in time, software writes 10/9 of the 900 MHz setting.
+The 24-bit field reaches 16.8 ms, so a 900 MHz setting above 15,099,493 has no
 equal at 1 GHz. A core reset returns TICK to 0x100000, which is a 1.05 ms tick
 at 1 GHz, and until TICK is written again the timeout after a core reset is
 about 10% shorter than at 900 MHz. Software must therefore write TICK after
