@@ -11,7 +11,7 @@ whole run, and the record check of every later run holds that run's main figures
 written on layout 7 by signoff-2 and renewed on layout 10 by the record run of release-1.1. The
 rows of catmint_fru_eco1 were written by run 6 of eco-1, and the record checks of run release-1.2
 held both configurations to their rows. The rows of catmint_fru_1ghz were written by the whole
-sign-off of layout 11 in run grade-1.
+sign-off of layout 11 in run grade-1. The record checks of run release-1.3 held all three configurations to their rows.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +246,13 @@ sign-off of layout 11 in run grade-1.
      - 0 (deck, 152 of 756 windows)
      - 112,527
      - 16,556
+   * - `release-1.3 <release-1.3.rst>`_
+     - dc9e1be
+     - make signoff with the release bars from a clean checkout, SIGNOFF PASS for catmint_fru_1ghz, catmint_fru_eco1 and catmint_fru, own checks pass but the open frozen-RTL equivalence job
+     - +36.4 (layout 11, 1.000 ns), +35.7 (ECO), +57.1 (layout 10)
+     - 0.00
+     - +3.2 (layout 11, FF)
+     - n/a
+     - 0 (deck, 152 of 756 windows each)
+     - 112,527 (layout 11)
+     - 16,556 (layout 11)

@@ -16,16 +16,17 @@ lightly. Layout 7 of release 1.0 has the same floorplan.
 
 ## Status
 
-**Release 1.3**, the 1 GHz speed grade, is built but not released. Layout 11 is release 1.2's
-design laid out again for core_clk at 1.000 ns at SS, with layout 10's outline, pins, pin order,
-macro places, power grid and scan plan. Its whole sign-off (`signoff run
-signoff/catmint_fru_1ghz.toml -j 12 --record` on the layout of commit 5fac93f, run grade-1) gave
-SIGNOFF PASS with 29 checks, and its own checks passed. The release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout for all three configurations, has not been made:
-the three sign-offs take turns on this machine (two at once ran it out of memory) and the run
-takes about three and a half hours, more than was left. It is the next step, and until it has
-passed, releases 1.2 and 1.1 below stand as the signed-off block. The grade's figures come from
-run grade-1, on the layout that commit 5fac93f builds (commit d7c32a7, which adds the record, changes no input of the layout).
+**Release 1.3**, the 1 GHz speed grade, is signed off. Layout 11 is release 1.2's design laid
+out again for core_clk at 1.000 ns at SS, with layout 10's outline, pins, pin order, macro
+places, power grid and scan plan. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit dc9e1be, with an empty HOME, rebuilt layout 10, the ECO layout and layout 11 to GDS byte
+for byte (the GDS files but for their time stamps), gave **SIGNOFF PASS** with the release bars
+for all three configurations, `catmint_fru_1ghz` (30 checks), `catmint_fru_eco1` (30) and
+`catmint_fru` (29), and ran our own checks of the three routed designs: 42 passed and one is open
+and listed below (run release-1.3, 12,437 s). The record checks held every figure to
+runs/signoff.csv, so nothing was recorded again. The grade's figures below come from that run,
+which repeated those of run grade-1 (layout of commit 5fac93f; commit d7c32a7 added the record);
+the release commit dc9e1be changes no input of any layout since then.
 
 The grade has its own configuration, `catmint_fru_1ghz` (signoff/catmint_fru_1ghz.toml with the
 locked signoff/catmint_fru_1ghz.limits.toml), constraint pair constraints/catmint_fru_1ghz.*.sdc,
@@ -42,22 +43,22 @@ the hold buffers went over 10,000), and placement keeps off the rail ends that n
 
 Layout 11, M6 and M7 (run grade-1).
 
-| 1 GHz target | aim | layout 11 (run grade-1) | layout 10 at 900 MHz (release 1.1) |
-| --- | --- | --- | --- |
-| sign-off of `catmint_fru_1ghz` | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks, without the release bars (the release run is open) | SIGNOFF PASS with the release bars |
-| setup at SS, func | met at 1.000 ns | +36.4 ps (TT +173.4, FF +228.2) | +57.1 ps at 1.111 ns |
-| hold SS / TT / FF, both modes | met | +19.7 / +10.6 / +3.2 ps | +8.1 / +8.8 / +2.2 ps |
-| [frozen] ports, pins, pin order, outline | equal to layout 10 | 0 changes each | - |
-| disallowed instances, SLVT | 0 at every stage, at most 32% | 0; 3.2% synthesis, 7.2% placement, 5.9% tree, 7.6% global route and route | 0, 7.6% |
-| power, workload at TT | at most 109 mW | 103.9 mW | 98.5 mW |
-| static IR drop under the bump feed | within 1.25% on each rail | 0.98% VDD, 0.97% VSS | 1.03% / 1.06% |
-| hold buffers | at most 10,000, at most 6,328 on scan links | 9,011, 6,106 on scan links | 9,739, 6,328 |
-| clock tree at SS | slew within 60 ps at TT | latency 300.3 ps, skew 48.4 ps, port skew 28.9 ps; slew 46.0 ps at TT | 295.9, 52.6, 20.3 ps |
-| latency, routed netlist | at most 10 cycles | 9 cycles | 9 cycles |
-| routed cells, standard-cell area | - | 112,527, 16,556 um2 | 115,082, 16,682 um2 |
-| bench, mutants, coverage (patched copy) | pass, 85% and 70%, 90% | 16 of 16 runs at core 1 ns and ring 8.038 ns; 28 of 30, 19 of 20; 99.4% lines, 99.3% branches | same at 1.111 ns |
-| DRC, LVS, equivalence | pass | pass (DRC in the deck's default 152 of 756 windows) | pass |
-| own checks of the routed design | pass | the 11 of the grade's lane of `make signoff` pass (listed under Closed and open) | pass |
+| 1 GHz target | aim | layout 11 (runs release-1.3 and grade-1) | layout 10 at 900 MHz (release 1.1) |ECO layout at 900 MHz (release 1.2) |
+| --- | --- | --- | --- | --- |
+| sign-off of `catmint_fru_1ghz` | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 30 checks (release-1.3) | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars |
+| setup at SS, func | met at 1.000 ns | +36.4 ps (TT +173.4, FF +228.2) | +57.1 ps at 1.111 ns | +35.7 ps at 1.111 ns |
+| hold SS / TT / FF, both modes | met | +19.7 / +10.6 / +3.2 ps | +8.1 / +8.8 / +2.2 ps | +8.4 / +8.8 / +2.2 ps |
+| [frozen] ports, pins, pin order, outline | equal to layout 10 | 0 changes each | - | equal to layout 10 |
+| disallowed instances, SLVT | 0 at every stage, at most 32% | 0; 3.2% synthesis, 7.2% placement, 5.9% tree, 7.6% global route and route | 0, 7.6% | 0, 7.8% |
+| power, workload at TT | at most 109 mW | 103.9 mW | 98.5 mW | 98.5 mW |
+| static IR drop under the bump feed | within 1.25% on each rail | 0.98% VDD, 0.97% VSS | 1.03% / 1.06% | 1.03% / 1.07% |
+| hold buffers | at most 10,000, at most 6,328 on scan links | 9,011, 6,106 on scan links (grade-1) | 9,739, 6,328 | 9,742, 6,331 (release-1.3) |
+| clock tree at SS | slew within 60 ps at TT | latency 300.3 ps, skew 48.4 ps, port skew 28.9 ps; slew 46.0 ps at TT | 295.9, 52.6, 20.3 ps | 296.0, 52.6, 20.1 ps; slew 52.1 ps |
+| latency, routed netlist | at most 10 cycles | 9 cycles | 9 cycles | 9 cycles |
+| routed cells, standard-cell area | - | 112,527, 16,556 um2 | 115,082, 16,682 um2 | 116,045, 16,773 um2 |
+| bench, mutants, coverage (patched copy) | pass, 85% and 70%, 90% | 16 of 16 runs at core 1 ns and ring 8.038 ns; 28 of 30, 19 of 20; 99.4% lines, 99.3% branches | same at 1.111 ns | same at 1.111 ns |
+| DRC, LVS, equivalence | pass | pass (DRC in the deck's default 152 of 756 windows) | pass | pass |
+| own checks of the routed design | pass | the 11 of the grade's lane of `make signoff` pass (release-1.3, listed under Closed and open) | pass | pass |
 
 **Release 1.2** is signed off. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
 commit 8e840bf, with an empty HOME, rebuilt layout 10 and the ECO 1 layout to GDS, gave
@@ -160,31 +161,34 @@ byte (database sha256 df366c24...), as run release-1.0 records.
 
 Release 1.3 (1 GHz speed grade):
 
-Closed: the grade's constraint pair, settings, synthesis and layout 11 to GDS, its whole
-sign-off with the record written (SIGNOFF PASS, 29 checks), the [frozen] table against layout 10's
-DEF (ports, pins, pin order, outline), its own checks on the routed design (scan shift through
-17 chains and its failing case, floorplan, pins, layers and bump points, hold checks at every
-scan input in both modes and the failing case, scan links, clock report, scan_en delay, latency
-9 cycles on the routed netlist, four-state, hand-off views with the pin order equal to
-doc/pin_order.csv), the worst paths by class, the entry gates' clock structure, SLVT by unit and
-hold buffers by class (run grade-1), and the documents for the grade (specification section 1 GHz
-speed grade, the interface's timeouts, the integration notes' section 1 GHz speed grade, review
-findings 25 to 30).
+Closed: the grade's constraint pair, settings, synthesis and layout 11 to GDS, its sign-off with
+the release bars (SIGNOFF PASS, 30 checks), the [frozen] table against layout 10's DEF (ports,
+pins, pin order, outline), its own checks on the routed design (scan shift through 17 chains and
+its failing case, floorplan, pins, layers and bump points, hold checks at every scan input in
+both modes and the failing case, scan links, clock report, scan_en delay, latency 9 cycles on
+the routed netlist, four-state, hand-off views with the pin order equal to doc/pin_order.csv),
+and the release run of all three configurations from a clean checkout with layouts 10 and ECO 1
+rebuilt byte for byte beside it (run release-1.3); the worst paths by class, the entry gates'
+clock structure, SLVT by unit and hold buffers by class (run grade-1); and the documents for the
+grade (specification section 1 GHz speed grade, the interface's timeouts, the integration notes'
+section 1 GHz speed grade, review findings 25 to 30).
 
 Open:
 
-- The release run of release 1.3 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout,
-  all three configurations, then `make handoff` for the grade) has not been made, so neither the
-  release bars on the grade nor the byte-for-byte rebuild of layouts 10 and ECO 1 beside it were
-  checked in this form. The grade's record in runs/signoff.csv comes from run grade-1, since the
-  sign-off command refuses to write a record in a release run. `.ci/run` passed (below).
 - The scan-link hold buffers of layout 11 are 6,106, within layout 10's 6,328 but above the
-  6,000 aim of release 1.1, which stays listed.
-- DRC of layout 11 is the deck's default draw of 152 of 756 windows.
+  6,000 aim of release 1.1, which stays listed in signoff/pending.
+- DRC of layout 11 is the deck's default draw of 152 of 756 windows in the release run.
 - SRAM timing, power and drop of the grade rest on the macros' typical-only views, as for
   layout 10.
+- ring_clk's tree is 5 levels and 234 ps deep in layout 11 against 2 levels and 68 ps in layout
+  10, since the tree's buffer list changes how the tree builder builds it (run release-1.3). Its
+  skew is small and its port budgets count from its own arrival, but it moves the ring nodes'
+  clocking at the top.
 - Run grade-1 did not look into why the third layout's scan links took fewer hold buffers than
   the second's with as many links across two clock gates.
+- Two whole sign-offs side by side ran this machine out of memory in run grade-1, so the release
+  run takes turns at `-j 12` (3 h 27 min); the side-by-side form at `-j 5` each
+  (`SIGNOFF_SIDE_BY_SIDE=1`) was not run to its end.
 
 Release 1.2 (ECO 1):
 
@@ -279,7 +283,7 @@ model), `make unit-cells`, `make pin-order` (regenerates doc/pin_order.csv), the
 `make hold-coverage` and `make hold-coverage-fail`, `make scan-links`, `make mutant-proofs`,
 `make handoff` and `make signoff`, which rebuilds layout 10, the ECO 1 layout and layout 11 from
 the committed files, runs the whole sign-off of each in turn and the project's own checks of each
-routed design beside the next sign-off (outside CI; about three and a half hours on 15 cores;
+routed design beside the next sign-off (outside CI; 3 h 27 min on 15 cores in run release-1.3;
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_SIDE_BY_SIDE=1`
 runs the three sign-offs at once on a machine with about 100 GB).
 ECO 1: `make eco-copy` (the patched copy under build/eco1), `make eco-cases`, `make eco-bench`,
@@ -293,13 +297,14 @@ check target as `make grade-TARGET` (`grade-place`, `grade-final`, `grade-early`
 path-classes` (worst paths by class), `make entry-gates`, `make unit-cells-routed` and `make
 picture-1ghz`.
 
-Releases 1.2 and 1.1 are meant to be rebuilt by `make signoff` as it stands (the release run of
-release 1.3 is to show it to GDS; the CI run of commit d7c32a7 in a clean clone rebuilt layout
-10's and layout 11's synthesized netlists and placed DEFs byte for byte, run grade-1), or alone by `make eco1-final`
+Releases 1.2 and 1.1 are rebuilt by `make signoff` as it stands: in run release-1.3 a clean
+clone of commit dc9e1be rebuilt layout 10 (database sha256 65726e7b..., as in releases 1.1 and
+1.2) and the ECO layout (database, DEF and routed netlist equal to run 6 of eco-1) byte for byte
+and signed both off again with the release bars. Each is also built alone by `make eco1-final`
 (the ECO layout) and `make build/flow/final/catmint_fru.def` (layout 10), since their RTL,
 patches, scripts and settings are unchanged: the grade's recipes are the same ones with other
 folders, settings and constraints, and the ECO stages only read layout 10's database. A clean
-clone of commit 8e840bf (release 1.2) or cf79f53 (release 1.1) gives them too, with their own
+clone of commit dc9e1be (release 1.3), 8e840bf (release 1.2) or cf79f53 (release 1.1) gives them too, with their own
 release runs. Release 1.0 is commit 632859e, rebuilt the same way in a clean clone beside the
 project.
 
