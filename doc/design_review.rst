@@ -284,7 +284,7 @@ The speed grade of release 1.3 lays release 1.2's design out again for core_clk 
 same way with the released specification, interface, integration notes, constraints and
 run records, looking for failures against the budgets. Its six findings are numbered on
 from the ECO 1 review. They are covered by run grade-1, the whole sign-off of layout 11,
-and the release bars by the release run of release 1.3, which has not been made yet.
+and the release bars by run release-1.3, the release run of release 1.3.
 
 .. list-table::
    :header-rows: 1
