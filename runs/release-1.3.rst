@@ -208,6 +208,35 @@ Counted after the run with scripts/hold_buffers.py on the ECO layout's DEF: 9,74
 6,331 of them on scan links, 3 more than layout 10's 6,328 (the links of the ECO's new flops).
 signoff/pending now gives that figure beside layout 10's and layout 11's.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of commit 9a143de (the release commit with the pending list's
+reason text renewed; later commits change only documents and records) with an empty HOME passed
+its 16 checks in 1,358 s, beside the two DRC draws below:
+
+.. code-block:: text
+
+   verdict  start  seconds  check
+   PASS         0      758  front
+   PASS       758        2  model-tests
+   PASS       759        0  xcheck
+   PASS       760        0  latency
+   PASS       760      130  eco1-front
+   PASS       890        4  eco1-model-tests
+   PASS         0        7  cells
+   PASS         7       98  synth
+   PASS       105      155  place
+   PASS       260     1075  early
+   PASS       260       10  floorplan
+   PASS       270      105  equiv-placed
+   PASS         7       96  grade-synth
+   PASS       102      156  grade-place
+   PASS       258     1083  grade-early
+   PASS      1341       16  grade-floorplan
+   0 open and listed in signoff/pending
+   16 passed, 0 failed, in 1358 s
+
 Memory
 ------
 

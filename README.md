@@ -272,7 +272,8 @@ in run release-1.0). With the ECO 1 front end added, `.ci/run` from a clean chec
 b15e671 with an empty HOME passed its 11 checks in 1,131 s on an otherwise idle machine (run
 release-1.2; 1,212 s in run eco-1, beside a whole sign-off). With the grade's lanes added,
 `.ci/run` from a clean clone of commit d7c32a7 with an empty HOME passed its 16 checks in
-1,137 s, alone on the machine (run grade-1).
+1,137 s, alone on the machine (run grade-1). In run release-1.3 it passed the same 16 checks in 1,358 s
+from a clean clone of commit 9a143de, beside two DRC draws.
 
 Other targets: `make synth`, `make place`, `make check-floorplan`, `make bench`, `make early`,
 `make equiv`, `make xcheck`, `make latency`, `make cases` (regenerates tests/cases/ from the
