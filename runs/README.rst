@@ -253,6 +253,6 @@ sign-off of layout 11 in run grade-1. The record checks of run release-1.3 held 
      - 0.00
      - +3.2 (layout 11, FF)
      - n/a
-     - 0 (deck, 152 of 756 windows each)
+     - 0 (deck, 152 of 756 windows each; layout 11 5 draws, 364 of 756)
      - 112,527 (layout 11)
      - 16,556 (layout 11)

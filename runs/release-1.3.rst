@@ -237,6 +237,30 @@ its 16 checks in 1,358 s, beside the two DRC draws below:
    0 open and listed in signoff/pending
    16 passed, 0 failed, in 1358 s
 
+DRC of layout 11
+----------------
+
+The deck draws 152 of the die's 756 windows, and the release run drew the default ones. Four
+more draws of layout 11 (``signoff run signoff/catmint_fru_1ghz.toml --only drc --seed N -v
+--out build/signoff/grade-drc-N``, seeds 3 and 4 at ``-j 2`` from 11,148 s of the release run
+on, seeds 5 and 6 at ``-j 4`` after CI) each passed with no judged marker
+(drc_violations = 0); their stock markers, which the check counts but does not judge, were
+152,061, 145,102, 153,296 and 145,698. scripts/drc_windows.py places each run's windows on the
+grid:
+
+.. code-block:: text
+
+   release run (default draw): 152 windows, 152 new, union 152 of 756
+   seed 3:                     152 windows,  93 new, union 245 of 756
+   seed 4:                     152 windows,  63 new, union 308 of 756
+   seed 5:                     152 windows,  27 new, union 335 of 756
+   seed 6:                     152 windows,  29 new, union 364 of 756
+   union: 364 of 756 windows (48.1%)
+
+Of the 392 windows left out, 293 lie in columns 0 to 3 (over SRAM column A) and 7 to 10 (over
+the payload banks), where the macros are black boxes with empty GDS cells; by column from west
+to east 45, 46, 39, 23, 7, 8, 9, 29, 41, 42, 28, 19, 21 and 35 of the 54 windows were left out.
+
 Memory
 ------
 
@@ -320,7 +344,7 @@ looked into further.
 Not checked
 -----------
 
-DRC of layout 11 ran in the deck's default draw of 152 of 756 windows only. SRAM timing, power
+DRC of layout 11 covers 364 of the 756 windows in five draws; the other 392 were not checked. SRAM timing, power
 and drop rest on typical-only views and are estimates. In the equivalence of RTL and netlist,
 26 of 81,374 compare points rest on 20,000 random cycles, not a proof (the sign-off note of its
 rtl check). The ECO netlist against the frozen RTL gave no answer (listed). The mutant proofs of

@@ -57,7 +57,7 @@ Layout 11, M6 and M7 (run grade-1).
 | latency, routed netlist | at most 10 cycles | 9 cycles | 9 cycles | 9 cycles |
 | routed cells, standard-cell area | - | 112,527, 16,556 um2 | 115,082, 16,682 um2 | 116,045, 16,773 um2 |
 | bench, mutants, coverage (patched copy) | pass, 85% and 70%, 90% | 16 of 16 runs at core 1 ns and ring 8.038 ns; 28 of 30, 19 of 20; 99.4% lines, 99.3% branches | same at 1.111 ns | same at 1.111 ns |
-| DRC, LVS, equivalence | pass | pass (DRC in the deck's default 152 of 756 windows) | pass | pass |
+| DRC, LVS, equivalence | pass | pass (DRC: 364 of 756 windows in five draws, release-1.3) | pass | pass |
 | own checks of the routed design | pass | the 11 of the grade's lane of `make signoff` pass (release-1.3, listed under Closed and open) | pass | pass |
 
 **Release 1.2** is signed off. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
@@ -177,7 +177,8 @@ Open:
 
 - The scan-link hold buffers of layout 11 are 6,106, within layout 10's 6,328 but above the
   6,000 aim of release 1.1, which stays listed in signoff/pending.
-- DRC of layout 11 is the deck's default draw of 152 of 756 windows in the release run.
+- DRC of layout 11 covers 364 of the 756 windows in five draws with no judged marker (run
+  release-1.3); the other 392, most of them over the SRAMs, were not checked.
 - SRAM timing, power and drop of the grade rest on the macros' typical-only views, as for
   layout 10.
 - ring_clk's tree is 5 levels and 234 ps deep in layout 11 against 2 levels and 68 ps in layout
