@@ -474,8 +474,10 @@ specification, section 1 GHz speed grade). Its static drop under the same bump f
 within 1.25% on each rail. The chip therefore keeps 1.75% of the 3% between its supply and
 our M9 straps for the grade, against 1.93% for the 900 MHz block of release 1.2. A chip that may take
 either block at this place must hold its own drop to 1.75%. Layout 11 takes 103.9 mW on the workload
-and drops 0.98% on VDD and 0.97% on VSS (run grade-1). Its scan_en tree reaches its last pin
-1.09 ns after the port at SS, against 0.99 ns in layout 10.
+and drops 0.98% on VDD and 0.97% on VSS (run grade-1). Its scan_en tree reaches the clock gates'
+test enables, its tightest endpoints, 1.09 ns after the port at SS, against 0.99 ns in the
+ECO layout, and the flop enables with the least slack 1.07 to 1.08 ns after it, against
+1.12 ns (run release-1.3).
 
 TICK counts core_clk cycles, and a core reset returns it to 0x100000, which is a 1.05 ms
 tick at 1 GHz against 1.17 ms at 900 MHz. Until TICK is written, the timeout after a core

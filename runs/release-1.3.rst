@@ -184,8 +184,14 @@ none in shift, so the failing case failed. The scan links: 8,963 of 25,959 core_
 flops behind two clock gates, 40,295 um of scan wire. The four-state check passed. The hand-off
 views were built and checked: 1,377 pins in the netlist, LEF and both Liberty models, each model
 written in a session with its corner alone, and the pin order equal to doc/pin_order.csv. The
-views are byte-equal to run grade-1's but for the GDS (above). The scan_en tree reaches its last
-pin, ``u_drain.u_record_meta_gate.u_icg/SE``, 1.09 ns after the port at SS.
+views are byte-equal to run grade-1's but for the GDS (above). The scan_en tree reaches its
+tightest endpoint, the test enable ``u_drain.u_record_meta_gate.u_icg/SE``, 1.09 ns after the
+port at SS. ``make scan-en-delay`` lists endpoints by slack, so the flop enables do not appear
+in its list for layout 11; a session of the same script limited to the 26,127 flop enables
+(run by hand after the release run, not committed) put those with the least slack at 1.07 to
+1.08 ns. In the ECO layout the list shows both: 0.99 ns to the same clock gate and 1.12 ns to
+the flop enable ``u_drain.row_write[4]$_SDFFE_PP0P_/SE``. The integration notes' grade section
+had called the 1.09 ns the last pin, and it is corrected to these figures.
 
 The ECO layout and layout 10
 ----------------------------
@@ -205,7 +211,8 @@ at the end of its wall budget with no relation found between the registers, wher
 the changed registers is expected. It stays listed in signoff/pending, as in run release-1.2.
 
 Counted after the run with scripts/hold_buffers.py on the ECO layout's DEF: 9,742 hold buffers,
-6,331 of them on scan links, 3 more than layout 10's 6,328 (the links of the ECO's new flops).
+6,331 of them on scan links, 3 more than layout 10's 6,328; which links took the three was not
+looked at.
 signoff/pending now gives that figure beside layout 10's and layout 11's.
 
 Continuous integration
