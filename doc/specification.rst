@@ -1470,7 +1470,7 @@ high. Fragments are 40 to 64 bytes (two beats each), with lengths of non-final
 fragments a multiple of 8, and 2 to 8 make a datagram. The fragments of each
 datagram come in random order, and up to 16 datagrams are open at once. The
 measurement window leaves out the first and last 500 fragments. Over the
-window the testbench reports::
+window the testbench reports, rounded up to a whole cycle::
 
     cycles_per_kilofragment = 1000 * (cycle of the last descriptor taken - cycle of the first) / (descriptors - 1)
     cycles_per_kilobeat     = 1000 * (cycle of the last beat taken - cycle of the first) / (beats - 1)

@@ -256,3 +256,13 @@ sign-off of layout 11 in run grade-1. The record checks of run release-1.3 held 
      - 0 (deck, 152 of 756 windows each; layout 11 5 draws, 364 of 756)
      - 112,527 (layout 11)
      - 16,556 (layout 11)
+   * - `rates-1 <rates-1.rst>`_
+     - this record's
+     - front end (lock, design, bench) of catmint_fru, catmint_fru_eco1 and catmint_fru_1ghz with the bench that rounds the rates up: the workload run fails at 2,001 and 1,001 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -1912,8 +1912,8 @@ module catmint_fru_tb;
     end
     fragment_cycles = desc_take_cycles[fragments - 501] - desc_take_cycles[500];
     beat_cycles = beat_take_cycles[last_beat] - beat_take_cycles[first_beat];
-    per_kilofragment = (fragment_cycles * 1000 + (fragments - 1001) / 2) / (fragments - 1001);
-    per_kilobeat = (beat_cycles * 1000 + (last_beat - first_beat) / 2) / (last_beat - first_beat);
+    per_kilofragment = (fragment_cycles * 1000 + (fragments - 1001) - 1) / (fragments - 1001);
+    per_kilobeat = (beat_cycles * 1000 + (last_beat - first_beat) - 1) / (last_beat - first_beat);
     $display("FIGURE cycles_per_kilofragment %0d", per_kilofragment);
     $display("FIGURE cycles_per_kilobeat %0d", per_kilobeat);
     if (per_kilofragment > FRAGMENT_CYCLES_LIMIT) begin

@@ -56,7 +56,7 @@ Layout 11, M6 and M7 (run grade-1).
 | clock tree at SS | slew within 60 ps at TT | latency 300.3 ps, skew 48.4 ps, port skew 28.9 ps; slew 46.0 ps at TT | 295.9, 52.6, 20.3 ps | 296.0, 52.6, 20.1 ps; slew 52.1 ps |
 | latency, routed netlist | at most 10 cycles | 9 cycles | 9 cycles | 9 cycles |
 | routed cells, standard-cell area | - | 112,527, 16,556 um2 | 115,082, 16,682 um2 | 116,045, 16,773 um2 |
-| bench, mutants, coverage (patched copy) | pass, 85% and 70%, 90% | 16 of 16 runs at core 1 ns and ring 8.038 ns; 28 of 30, 19 of 20; 99.4% lines, 99.3% branches | same at 1.111 ns | same at 1.111 ns |
+| bench, mutants, coverage (patched copy) | pass, 85% and 70%, 90% | 16 of 16 runs at core 1 ns and ring 8.038 ns in release-1.3; the workload run now fails at 2,001 and 1,001 cycles (rates-1, open); 28 of 30, 19 of 20; 99.4% lines, 99.3% branches | same at 1.111 ns | same at 1.111 ns |
 | DRC, LVS, equivalence | pass | pass (DRC: 364 of 756 windows in five draws, release-1.3) | pass | pass |
 | own checks of the routed design | pass | the 11 of the grade's lane of `make signoff` pass (release-1.3, listed under Closed and open) | pass | pass |
 
@@ -107,8 +107,8 @@ Layout 10 against the statement of work (release 1.1; release 1.2 leaves it unch
 | core_clk | 900 MHz at SS | setup slack +57.1 ps (func, SS, extracted, 5% derate); TT +220.5, FF +305.3 | +28.1 ps | release-1.1 |
 | hold, both modes, SS/TT/FF | met | func and shift +8.1 / +8.8 / +2.2 ps | func +28.2 / +18.9 / +9.7 ps | release-1.1 |
 | hold buffers | at most 10,000, of which at most 6,000 on scan links | 9,739, of which 6,328 on scan links (open, see below) | 26,983, 22,180 | hold-1 |
-| sustained fragments | one every two cycles | 2,000 cycles per 1,000 fragments | same | release-1.1 (bench) |
-| sustained payload | one beat a cycle | 1,000 cycles per 1,000 beats | same | release-1.1 (bench) |
+| sustained fragments | one every two cycles | missed: 2,001 cycles per 1,000 fragments, rounded up (2,000.45 over the window), open | same | rates-1 (bench) |
+| sustained payload | one beat a cycle | missed: 1,001 cycles per 1,000 beats, rounded up (1,000.45), open | same | rates-1 (bench) |
 | fragment accepted to hole list written | at most 10 cycles | 9, on the RTL and on the routed netlist | same | make latency, release-1.1 |
 | cells | about 50,000 planned, corrected to about 88,000 by the first synthesis | 87,763 after synthesis (HOLES = 6), 115,082 routed | 132,053 routed | release-1.1 |
 | standard-cell area | below release 1.0 | 16,682 um2 | 17,637 um2 | release-1.1, signoff-4 |
@@ -158,6 +158,13 @@ the project and run `make signoff SIGNOFF_FLAGS=--release`. Its flow gives layou
 byte (database sha256 df366c24...), as run release-1.0 records.
 
 ### Closed and open
+
+The sustained rates are missed by releases 1.0 to 1.3, which the sign-offs above counted as met:
+the testbench's workload run measures 2,000.45 cycles per 1,000 fragments and 1,000.45 per 1,000
+beats, and prints 2,001 and 1,001 now that it rounds up (run rates-1). In about one cycle in
+2,200 in_pay_ready falls for a cycle, and releases of finished contexts take about 7 cycles each,
+which on other legal workloads costs far more. The workload run, its netlist runs and the two
+goals are listed in signoff/pending for `catmint_fru`, `catmint_fru_eco1` and `catmint_fru_1ghz`.
 
 Release 1.3 (1 GHz speed grade):
 
