@@ -32,8 +32,11 @@ PNR_PLACED_NETLIST = $(PNR_BUILD)/catmint_fru.placed.v
 
 # laypnr runs the stock stages. The -o options keep the flow from running its own
 # synthesis, since gatesyn's netlist is copied in as 1_2_yosys.v.
+# FLOW_BUILD on the command line puts each layout in its own build folder, whatever its settings
+# file names.
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(PNR_CONFIG) \
+  FLOW_BUILD=$(abspath $(PNR_BUILD)) \
   OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
   SDC_FILE=$(abspath $(PNR_SDC)) \
@@ -169,7 +172,7 @@ $(PNR_REPORTS)/placed.png: $(PNR_DEF) flow/placed_image.tcl
 
 check-floorplan: $(PNR_DEF)
 	python3 scripts/check_floorplan.py --def $(PNR_DEF) --floorplan-def $(PNR_RESULTS)/2_floorplan.odb.def \
-	  --config $(PNR_CONFIG) \
+	  --config $(PNR_CONFIG) --flow-build $(PNR_BUILD) \
 	  --chains $(PNR_BUILD)/scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
 
 clean-place:

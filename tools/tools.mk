@@ -20,6 +20,10 @@ ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/catmint_fru.v
 GRADE_SYNTH_DIR = build/grade/synth
 GRADE_SYNTH_NETLIST = $(GRADE_SYNTH_DIR)/catmint_fru.v
 GRADE_SDC = constraints/catmint_fru_1ghz.func.sdc
+REV2_SYNTH_DIR = build/rev2/synth
+REV2_SYNTH_NETLIST = $(REV2_SYNTH_DIR)/catmint_fru.v
+REV2_1GHZ_SYNTH_DIR = build/rev2_1ghz/synth
+REV2_1GHZ_SYNTH_NETLIST = $(REV2_1GHZ_SYNTH_DIR)/catmint_fru.v
 
 # Set ahead of the layout recipes, which name these netlists as prerequisites
 -include tools/pnr.mk
@@ -100,20 +104,59 @@ $(GRADE_SYNTH_NETLIST): $(GRADE_SYNTH_DIR)/synth.stamp
 	grep -E '^(Note|Warning): \[(FLOW-04[0-2]|PROOF-001)\]' $(GRADE_SYNTH_DIR)/synth.log || true
 	cat $(GRADE_SYNTH_DIR)/stats.txt
 
+# Synthesis of the repaired design's copy, at 900 MHz with the block's constraints and at 1 GHz
+# with the grade's
+.PHONY: rev2-synth rev2-1ghz-synth
+
+rev2-synth: $(REV2_SYNTH_NETLIST)
+	python3 scripts/cell_report.py --approved $(APPROVED_CELLS) --out $(REV2_SYNTH_DIR)/cell_report.txt \
+	  synth=$(REV2_SYNTH_NETLIST)
+
+rev2-1ghz-synth: $(REV2_1GHZ_SYNTH_NETLIST)
+	python3 scripts/cell_report.py --approved $(APPROVED_CELLS) --out $(REV2_1GHZ_SYNTH_DIR)/cell_report.txt \
+	  synth=$(REV2_1GHZ_SYNTH_NETLIST)
+
+$(REV2_SYNTH_DIR)/synth.stamp: $(DONT_USE_CELLS_FILE) build/rev2/copy.done FORCE
+	@python3 scripts/stamp.py $@ tools/synth.tcl constraints/catmint_fru.func.sdc $(DONT_USE_CELLS_FILE) \
+	  rev2/design.json build/rev2/copy.stamp
+
+$(REV2_SYNTH_NETLIST): $(REV2_SYNTH_DIR)/synth.stamp
+	mkdir -p $(REV2_SYNTH_DIR)
+	rm -rf $(REV2_SYNTH_DIR)/stages
+	SYNTH_DESIGN=rev2/design.json SYNTH_OUT=$(REV2_SYNTH_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
+	  $(SYNTH_EXE) tools/synth.tcl > $(REV2_SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -n 20 $(REV2_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	grep -E '^(Note|Warning): \[(FLOW-04[0-2]|PROOF-001)\]' $(REV2_SYNTH_DIR)/synth.log || true
+	cat $(REV2_SYNTH_DIR)/stats.txt
+
+$(REV2_1GHZ_SYNTH_DIR)/synth.stamp: $(DONT_USE_CELLS_FILE) build/rev2/copy.done FORCE
+	@python3 scripts/stamp.py $@ tools/synth.tcl $(GRADE_SDC) $(DONT_USE_CELLS_FILE) \
+	  rev2/design_1ghz.json build/rev2/copy.stamp
+
+$(REV2_1GHZ_SYNTH_NETLIST): $(REV2_1GHZ_SYNTH_DIR)/synth.stamp
+	mkdir -p $(REV2_1GHZ_SYNTH_DIR)
+	rm -rf $(REV2_1GHZ_SYNTH_DIR)/stages
+	SYNTH_DESIGN=rev2/design_1ghz.json SYNTH_OUT=$(REV2_1GHZ_SYNTH_DIR) SYNTH_SDC=$(GRADE_SDC) \
+	  SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) tools/synth.tcl > $(REV2_1GHZ_SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -n 20 $(REV2_1GHZ_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	grep -E '^(Note|Warning): \[(FLOW-04[0-2]|PROOF-001)\]' $(REV2_1GHZ_SYNTH_DIR)/synth.log || true
+	cat $(REV2_1GHZ_SYNTH_DIR)/stats.txt
+
 # Equivalence of a netlist with the RTL
 # The synthesized netlist by default; the flow passes EQUIV_NETLIST and EQUIV_NAME for its own.
 # The checker refuses paths through symbolic links, and build is one, so it runs in the real folder.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_NAME ?= synth
-EQUIV_RTL_LIST ?= $(SYNTH_DIR)/rtl_files.txt
-EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_SYNTH ?= $(SYNTH_NETLIST)
+EQUIV_RTL_LIST ?= $(dir $(EQUIV_SYNTH))rtl_files.txt
+EQUIV_STAGES ?= $(dir $(EQUIV_SYNTH))stages
 EQUIV_WALL ?= 1200
 EQUIV_WORK = $(shell realpath -m build)/eqcheck/$(EQUIV_NAME)
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
 	rm -rf $(EQUIV_WORK)
 	mkdir -p $(EQUIV_WORK)/in
 	$(SYNTH_EXE) ref --top catmint_fru $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
