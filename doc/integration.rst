@@ -148,9 +148,10 @@ Resets
 
 Both resets are asynchronous active-low inputs. Each is synchronized by two flops in its
 own domain and then acts as a synchronous reset, so its clock must run while it is low.
-A transfer in the two cycles after a pin falls can still be taken, and is then lost. The
-pins have no port budget, only a bound of one core_clk period (1,111 ps, or 1,000 ps in
-the 1 GHz speed grade) from the pin to the first synchronizer flop.
+A transfer at any of the first three rising edges of core_clk after core_rst_n falls can
+still be taken, and is then lost in the reset. The pins have no port budget, only a bound
+of one core_clk period (1,111 ps, or 1,000 ps in the 1 GHz speed grade) from the pin to
+the first synchronizer flop.
 
 =========== ================= ================================================================
 Reset       Minimum low       Effect when asserted alone
@@ -161,7 +162,10 @@ core_rst_n  32 core_clk       Clears every context, page, queue and counter and 
                               of the signature and timer SRAMs. Ring requests get retry, and
                               the ring keeps forwarding flits.
 ring_rst_n  4 ring_clk        ring_out_valid is low and ring_in is ignored. Core traffic
-                              carries on. A request in progress gets no response.
+                              carries on. A request in progress gets no response. Flits at
+                              the first two rising edges of ring_clk after ring_rst_n rises
+                              are ignored. From the third they are handled, except that a
+                              request for us at the third or fourth edge gets retry.
 =========== ================= ================================================================
 
 The 32 core_clk cycles cover the synchronizer and are longer than 4 ring_clk cycles, so

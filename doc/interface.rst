@@ -411,9 +411,9 @@ Payload flow control
 ~~~~~~~~~~~~~~~~~~~~
 
 The payload port holds up to two beats that the buffer manager has not yet
-taken. in_pay_ready comes from a flop. It is high in a cycle when the port holds
-fewer than two beats and a taken descriptor still owes beats. Three rules
-follow:
+taken. in_pay_ready comes from a flop. It is high in cycle ``k`` when, at the
+end of cycle ``k - 1``, the port holds fewer than two beats and a descriptor
+taken before cycle ``k - 1`` still owes beats. Three rules follow:
 
 * Outside reset, in_pay_ready falls only in the cycle after a beat is taken,
   because that beat filled the second place or was the last one owed.
@@ -733,11 +733,16 @@ Timeouts
 
 Every context gets an expiry slot when it is opened and is dropped with
 reason EXPIRED if it is still open when the timer wheel reaches that slot. A
-tick lasts at least TICK core_clk cycles. A context opened while the wheel is
-at slot ``c`` gets slot ``c + TIMEOUT`` (modulo 64), with TIMEOUT as latched
-at the last tick. It therefore expires between ``TIMEOUT - 1`` and ``TIMEOUT``
-ticks after it was opened, later if expiries or egress backpressure delay the
-wheel. A context that is completed or dropped first never expires.
+tick comes due every TICK core_clk cycles and takes effect, moving the wheel
+on one slot, once every expiry of the slot before has been taken. A tick that
+comes due while an earlier one still waits is merged with it, so the wheel then
+moves one slot for both. A context opened while the wheel is at slot ``c`` gets
+slot ``c + TIMEOUT`` (modulo 64), with TIMEOUT as latched at the last tick. It
+therefore expires at the ``TIMEOUT``-th tick that takes effect after it was
+opened, which is between ``TIMEOUT - 1`` and ``TIMEOUT`` times TICK cycles
+later when no tick waits. A tick can wait because each expiry takes a pipeline
+slot, at most one every two cycles, and egress backpressure can hold them up. A
+context that is completed or dropped first never expires.
 
 TICK is counted in core_clk cycles and is 24 bits wide, and a core reset
 returns it to 0x100000 (1,048,576 cycles). At 900 MHz that is a 1.17 ms tick,
@@ -770,8 +775,8 @@ rules below hold for all of them.
 * TIMEOUT is latched at each tick. A write applies to contexts opened after
   the next tick, and contexts already open keep their slot.
 * TICK is compared with the tick's cycle count in every cycle. A write changes
-  the tick in progress, which ends when its count reaches the new value, or in
-  the next cycle if the count has already passed it.
+  the tick in progress, which comes due when its count reaches the new value,
+  or in the next cycle if the count has already passed it.
 * The signature mask (SIGMASK_LO, SIGMASK_HI) is copied to the working mask in
   every cycle in which no context is valid (open or closed). While contexts
   exist, a new mask waits. Write both halves while the block is idle, or the
@@ -850,29 +855,33 @@ acknowledgement low. A response can still be waiting for a slot then.
      - no response waiting
      - empty slot
    * - request for us
-     - crossing at rest, core side running
+     - crossing at rest, core side known to be running
      - the waiting response, or else an empty slot, and the crossing starts
    * - request for us
-     - crossing busy, or core side in reset or clearing its memories
+     - crossing busy, or core side in reset, clearing its memories or not yet
+       known after a ring reset (see `Resets`_)
      - ``{3, hop 0, address, data of the request}`` (retry)
    * - any other flit
      - any
      - the flit with hop decreased
 
 The response is ``{2, hop 0, address, data}``, where data is the read value or,
-for a write, the written data. A retried request has no effect, and the master
-must send it again. Every request for us gets exactly one response or one
-retry. A crossing takes about five ring_clk cycles, so two requests on
-consecutive ring cycles give a response to the first and a retry to the
-second.
+for a write, the 32 data bits of the request. A retried request has no effect,
+and the master must send it again. Every request for us gets exactly one
+response or one retry. At the rated clocks, a request for us on ring_in in
+cycle ``n`` has its response ready for the slot of cycle ``n + 4``, so it leaves
+on ring_out in cycle ``n + 5`` when that slot is empty. The crossing is at rest
+again for a request in cycle ``n + 7``, whenever the response leaves, and a
+request for us in cycles ``n + 1`` to ``n + 6`` gets retry.
 
 Resets
 ------
 
 core_rst_n and ring_rst_n are asynchronous. Each is synchronized in its own
-domain by two flops, so the block enters and leaves reset two cycles of that
-clock after the pin changes. A transfer in those two cycles after the pin falls
-can still be taken, and is then lost in the reset.
+domain by two flops, so the logic acts on a change of the pin from the third
+rising edge of that clock after it. The port flops still show their last values
+at that edge, so a transfer at any of the first three rising edges of core_clk
+after core_rst_n falls can still be taken, and is then lost in the reset.
 
 .. list-table::
    :header-rows: 1
@@ -893,9 +902,11 @@ can still be taken, and is then lost in the reset.
 After core_rst_n rises, in_desc_ready stays low for at least 64 core_clk cycles
 and rises no later than 80 cycles after the rising edge. A descriptor offered in
 the first cycle that in_desc_ready is high is taken. in_pay_ready stays low
-until the first descriptor after the reset has been taken. After ring_rst_n
-rises, flits that arrive before the synchronized reset ends
-are ignored, and every flit from then on is handled.
+until the first descriptor after the reset has been taken. Flits at the first
+two rising edges of ring_clk after ring_rst_n rises are ignored. From the third,
+flits are handled as in `Flits`_, except that a request for us at the third or
+fourth edge gets retry, because the node does not yet know the state of the
+core side.
 
 A core reset clears every context, page, queue and counter and returns the
 registers to their reset values. core_rst_n also resets the parser and the

@@ -4,9 +4,11 @@ Catmint-FRU specification
 Catmint-FRU reassembles IPv4 and IPv6 fragments for one 200 Gb/s ingress pipe
 of the appliance's ingress ASIC, which carries four of them. The header parser
 hands us each fragment as a descriptor and a 256-bit payload stream. We keep up
-to 256 datagrams in reassembly and send each completed datagram, in offset
-order, to the flow-analysis engine. Contexts that time out or overflow leave as
-drop records on the same egress.
+to 127 datagrams in reassembly at once, in 256 contexts, and send each
+completed datagram, in offset order, to the flow-analysis engine. The limit is
+127 because each datagram holds at least one of the 128 pages and a new one
+must reserve at least two (see `Reservation and anchor`_). Contexts that time
+out or overflow leave as drop records on the same egress.
 
 The block is one hardened level, ``catmint_fru``, in ASAP7 with 13 SRAM macros
 and about 88,000 standard cells. It runs on core_clk at 900 MHz (1.111 ns at
@@ -573,10 +575,12 @@ is:
      - split
      - [f, a-1] and [b+1, l]
 
-Only one hole can split, so the new list has at most HOLES + 1 entries, and
-HOLES + 1 is an overflow. A valid final fragment then cuts every hole to
-``last <= b`` and removes holes that become empty. The result is compacted and
-sorted, and written back at D6.
+Only one hole can split, so the new list has at most HOLES + 1 entries. A
+valid final fragment then cuts every hole to ``last <= b`` and removes holes
+that become empty. The list overflows when HOLES + 1 entries are left after
+that cut. A final fragment therefore never overflows it, since the upper part
+of a hole that it splits lies past b. The result is compacted and sorted, and
+written back at D6.
 
 The units written are the parts of [a, b] that lay inside a hole under
 first-wins, and all of [a, b] under last-wins. The hole list comes out the same
@@ -903,14 +907,14 @@ out_ready, and every out_* port is a flop of that buffer.
 Timer wheel
 -----------
 
-A prescaler advances the current slot once a tick, every TICK core_clk cycles.
-It compares its count with TICK in every cycle, so a TICK write changes the tick
-in progress. TIMEOUT is latched at each tick. An allocation in a tick at current
-slot c goes into slot ``(c + TIMEOUT) mod 64``, which the timer presents as
-``insert_slot`` and the record keeps. Insertions collect in a 256-bit row
-register, which is merged into its row of the macro (read, OR, write) at the
-next tick. TIMEOUT is at least 2, so the row is merged before the slot comes
-round.
+A prescaler makes a tick due every TICK core_clk cycles, and the tick advances
+the current slot. It compares its count with TICK in every cycle, so a TICK
+write changes the tick in progress. TIMEOUT is latched at each tick. An
+allocation in a tick at current slot c goes into slot ``(c + TIMEOUT) mod 64``,
+which the timer presents as ``insert_slot`` and the record keeps. Insertions
+collect in a 256-bit row register, which is merged into its row of the macro
+(read, OR, write) at the next tick. TIMEOUT is at least 2, so the row is merged
+before the slot comes round.
 
 At each tick the row of the new current slot is read and cleared, and masked
 with the open contexts. Each bit left is kept in a pending row register and
@@ -918,6 +922,8 @@ offered as an expiry op (context, slot), lowest context first. The next tick
 waits until every expiry of the pending row has been taken, and then 5 more
 cycles, which brings the last one to D5. An allocation ahead of it therefore
 still gets its slot from the old current slot, never the slot being expired.
+A tick that comes due while an earlier one still waits is merged with it, so
+the wheel then moves one slot for both.
 
 A release clears its context's bit wherever it is, in the insertion row
 register, in the pending row register, or in the macro row by a read, modify and
@@ -945,10 +951,12 @@ synchronized request, performs the access, and raises ``cross_ack`` with
 captures the read data and lowers the request, and the core side then lowers the
 acknowledgement. The crossing is at rest again when the ring side has seen the
 acknowledgement low. The response leaves in the next empty slot, which can be
-the slot of the next request taken. Each direction has a two-flop synchronizer, so a
-crossing takes about five ring_clk cycles. Only the request and acknowledgement
-flags are synchronized. The data buses are held stable while the flag that
-covers them settles.
+the slot of the next request taken. Each direction has a two-flop synchronizer,
+so at the rated clocks the response is ready four ring_clk cycles after its
+request is taken, and the crossing is at rest three cycles after that, whenever
+the response leaves. Only the request and acknowledgement flags are
+synchronized. The data buses are held stable while the flag that covers them
+settles.
 
 The core side also drives ``core_in_reset``, high during core reset and the
 memory clear after it. The ring side synchronizes it and answers retry to every

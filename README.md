@@ -2,10 +2,12 @@
 
 Catmint-FRU reassembles IPv4 and IPv6 fragments for one 200 Gb/s ingress pipe of a network
 monitoring ASIC. It takes each fragment from the header parser as a descriptor and a 256-bit
-payload stream, keeps up to 256 datagrams in reassembly in 32 KB of SRAM, and sends every
-completed datagram in offset order, or a drop record, to the flow-analysis engine. It is one
-hardened level, `catmint_fru`, in ASAP7 at 900 MHz, with 13 SRAM macros, and a 1 GHz speed
-grade of the same design that drops into the same place.
+payload stream, keeps up to 127 datagrams in reassembly at once, in 256 contexts and 32 KB of
+SRAM, and sends every completed datagram in offset order, or a drop record, to the
+flow-analysis engine. The limit is 127 because each datagram holds at least one of the 128
+pages and a new one must reserve at least two. It is one hardened level, `catmint_fru`, in
+ASAP7 at 900 MHz, with 13 SRAM macros, and a 1 GHz speed grade of the same design that drops
+into the same place.
 
 <img src="doc/images/catmint_fru_floorplan.png" alt="floorplan of layout 10: SRAM columns A and B, standard cells, supply straps" width="150">
 
