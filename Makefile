@@ -26,39 +26,40 @@ SIM_MODELS = $(wildcard sim/*.sv)
   unit signoff clean
 
 # Continuous integration
-# The front-end sign-off checks, the model's tests and our own simulations take one lane (4 cores)
-# beside synthesis and placement. The early sign-off is mostly one single-threaded timing audit, so
-# it starts in a lane of its own as soon as placement has passed, with the floorplan check and the
-# equivalence proof of the placed netlist (2 threads) beside it. The 1 GHz grade's synthesis,
-# placement, early sign-off and floorplan check take lanes of their own in the same way. The cell
-# list is derived once, and every later step keeps it (make -o) instead of deriving it again.
+# The repaired design's copy is made first, since every later step reads it. Its front-end sign-off
+# checks, the model's tests and our own simulations take one lane (4 cores) beside synthesis and
+# placement. The early sign-off is mostly one single-threaded timing audit, so it starts in a lane
+# of its own as soon as placement has passed, with the floorplan check and the equivalence proof of
+# the placed netlist (2 threads) beside it. The 1 GHz grade's synthesis, placement, early sign-off
+# and floorplan check take lanes of their own in the same way. The cell list is derived once, and
+# every later step keeps it (make -o) instead of deriving it again.
 CI_CELLS_KEPT = -o $(APPROVED_CELLS) -o $(DONT_USE_CELLS_FILE)
 
 ci:
 	@python3 scripts/run_checks.py \
-	  "front=$(MAKE) --no-print-directory bench-mutants" \
-	  "model-tests=$(MAKE) --no-print-directory model-test" \
-	  "xcheck=$(MAKE) --no-print-directory xcheck" \
-	  "latency=$(MAKE) --no-print-directory latency" \
-	  "eco1-front=$(MAKE) --no-print-directory eco-bench" \
-	  "eco1-model-tests=$(MAKE) --no-print-directory eco-model-test" \
-	  --lane \
+	  "copy=$(MAKE) --no-print-directory rev2-copy" \
 	  "cells=$(MAKE) --no-print-directory cells" \
-	  "synth=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) synth" \
-	  --lane --after synth \
-	  "place=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) place" \
-	  --lane --after place \
-	  "early=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) early" \
-	  --lane --after place \
-	  "floorplan=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) check-floorplan" \
-	  "equiv-placed=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) equiv-placed TOOL_THREADS=2" \
+	  --lane --after copy \
+	  "front=$(MAKE) --no-print-directory rev2-bench-mutants" \
+	  "model-tests=$(MAKE) --no-print-directory rev2-model-test" \
+	  "xcheck=$(MAKE) --no-print-directory rev2-xcheck" \
+	  "latency=$(MAKE) --no-print-directory rev2-latency" \
 	  --lane --after cells \
-	  "grade-synth=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) grade-synth" \
+	  "synth=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) rev2-synth" \
+	  --lane --after synth \
+	  "place=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) rev2-place" \
+	  --lane --after place \
+	  "early=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) rev2-early" \
+	  --lane --after place \
+	  "floorplan=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) rev2-check-floorplan" \
+	  "equiv-placed=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) rev2-equiv-placed TOOL_THREADS=2" \
+	  --lane --after cells \
+	  "grade-synth=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) rev2-1ghz-synth" \
 	  --lane --after grade-synth \
-	  "grade-place=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) grade-place" \
+	  "grade-place=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) rev2-1ghz-place" \
 	  --lane --after grade-place \
-	  "grade-early=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) grade-early" \
-	  "grade-floorplan=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) grade-check-floorplan"
+	  "grade-early=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) rev2-1ghz-early" \
+	  "grade-floorplan=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) rev2-1ghz-check-floorplan"
 
 test: ci
 
@@ -120,6 +121,39 @@ eco-front: eco-copy
 eco-cases: eco-copy
 	python3 $(ECO_DIR)/model/gen_cases.py --eco --out eco/cases
 	$(MAKE) --no-print-directory eco-copy
+
+# Repaired design
+# The throughput repair's RTL, bench and model changes are patches in rev2/, applied to a copy of
+# the ECO 1 copy under build/rev2, whose cases are ECO 1's and those of rev2/cases. It is laid out
+# at 900 MHz (catmint_fru_rev2) and at 1 GHz (catmint_fru_rev2_1ghz).
+REV2_DIR = build/rev2
+REV2_PATCHES = rev2/rtl.patch rev2/model.patch rev2/tb.patch
+REV2_SOURCES = $(wildcard $(REV2_PATCHES)) rev2/design.json rev2/design_1ghz.json \
+  $(shell find rev2/cases -type f 2>/dev/null)
+
+.PHONY: rev2-copy rev2-model-test rev2-cases
+
+rev2-copy: $(REV2_DIR)/copy.done
+
+$(REV2_DIR)/copy.stamp: $(ECO_DIR)/copy.done FORCE
+	@python3 scripts/stamp.py $@ $(REV2_SOURCES) $(ECO_DIR)/copy.stamp
+
+$(REV2_DIR)/copy.done: $(REV2_DIR)/copy.stamp
+	rm -rf $(REV2_DIR)/rtl $(REV2_DIR)/tb $(REV2_DIR)/model $(REV2_DIR)/tests
+	mkdir -p $(REV2_DIR)
+	cp -r $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests $(REV2_DIR)/
+	for patch in $(REV2_PATCHES); do \
+	  if [ -s $$patch ]; then patch -d $(REV2_DIR) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; fi; done
+	for case in $(wildcard rev2/cases/*/); do cp -r $$case $(REV2_DIR)/tests/cases/ || exit 1; done
+	touch $@
+
+rev2-model-test: rev2-copy
+	python3 -m pytest -q -p no:cacheprovider $(REV2_DIR)/model
+
+# Throughput vectors from the patched generator, then a fresh copy that holds them
+rev2-cases: rev2-copy
+	python3 $(REV2_DIR)/model/gen_cases.py --rev2 --out rev2/cases
+	$(MAKE) --no-print-directory rev2-copy
 
 # Our own checks
 # Each writes build/sim/NAME.log. CHECK_PREFIX keeps apart the logs of layouts checked side by side.
@@ -243,12 +277,8 @@ unit-cells-routed: $(LAYOUT_FINAL)/catmint_fru.def
 # SIGNOFF_FLAGS=--release applies the release bars, with which nothing may be open.
 SIGNOFF_FLAGS ?=
 
-# Sign-off of layout 10 and of the ECO 1 layout, each followed by our own checks of that layout.
-# The ECO's checks run on its copy of the RTL, its routed netlist and chains, and its views.
-ECO_LAYOUT = LAYOUT_FINAL=$(ECO_FINAL) LAYOUT_ODB=$(ECO_R)/6_final.odb LAYOUT_REPORTS=$(ECO_REPORTS) \
-  DESIGN_JSON=eco/design.json SCAN_BUILD=build/eco1/scan HANDOFF_DIR=build/eco1/handoff \
-  HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_LAYOUT=$(ECO_FINAL) HANDOFF_VARIANT=eco1 CHECK_PREFIX=eco1-
-
+# Sign-off of layout 12 (900 MHz) and layout 13 (1 GHz), each followed by our own checks of that
+# layout, on the repaired design's copy of the RTL, its routed netlist and chains, and its views.
 signoff_run = \
   "$(1)signoff=signoff run $(2) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/$(1)signoff.log 2>&1; status=\$$?; \
     cat build/$(1)signoff.log; test \$$status -eq 0 && tail -n 1 build/$(1)signoff.log | grep -q 'SIGNOFF PASS'"
@@ -262,21 +292,17 @@ own_checks = \
   "$(1)scan-links=$(MAKE) --no-print-directory scan-links $(2)" \
   "$(1)clock-report=$(MAKE) --no-print-directory clock-report $(2)" \
   "$(1)xcheck=$(MAKE) --no-print-directory xcheck $(2)" \
-  "$(1)handoff=$(MAKE) --no-print-directory handoff $(2)"
+  "$(1)handoff=$(MAKE) --no-print-directory handoff $(2)" \
+  "$(1)scan-en-delay=$(MAKE) --no-print-directory scan-en-delay $(2)"
 
-# The three layouts are built side by side, the ECO after layout 10 since it starts from it. A
-# sign-off's main process holds about 17 GB and each of its timing sessions about 3 GB, and two
-# sign-offs at once ran this 47 GB machine out of memory (run grade-1). So the sign-offs take
-# turns at SIGNOFF_CORES, in the order in which their layouts are ready (the grade, the ECO,
-# layout 10), and each layout's own checks run beside the next sign-off; the two equivalence
-# checks of the ECO, whose memory we have not measured, wait for the last sign-off. The grade's
-# [frozen] table reads layout 10's DEF, so its sign-off also waits for layout 10.
-# SIGNOFF_SIDE_BY_SIDE=1 runs the three sign-offs at once, at 5 cores each, for a machine with
+# The two layouts are built side by side. A sign-off's main process holds about 17 GB and each of
+# its timing sessions about 3 GB, and two sign-offs at once ran this 47 GB machine out of memory
+# (run grade-1). So the sign-offs take turns at SIGNOFF_CORES, layout 12 first, and each layout's
+# own checks run beside the next sign-off. The grade's [frozen] table reads layout 12's DEF.
+# SIGNOFF_SIDE_BY_SIDE=1 runs the two sign-offs at once, at 6 cores each, for a machine with
 # about 100 GB. A first step builds what all lanes read, so that no two lanes write it at once.
-SIGNOFF_CORES ?= $(if $(SIGNOFF_SIDE_BY_SIDE),5,12)
-signoff_turn = $(if $(SIGNOFF_SIDE_BY_SIDE),,--wait $(1))
-
-LAYOUT_INPUTS = $(APPROVED_CELLS) $(DONT_USE_CELLS_FILE) $(GATE_LIBERTY) $(ECO_DIR)/copy.done
+SIGNOFF_CORES ?= $(if $(SIGNOFF_SIDE_BY_SIDE),6,12)
+LAYOUT_INPUTS = $(APPROVED_CELLS) $(DONT_USE_CELLS_FILE) $(GATE_LIBERTY) $(REV2_DIR)/copy.done
 
 .PHONY: layout-inputs
 
@@ -285,30 +311,18 @@ layout-inputs: $(LAYOUT_INPUTS)
 signoff:
 	@python3 scripts/run_checks.py \
 	  "layout-inputs=$(MAKE) --no-print-directory layout-inputs" \
-	  "layout=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) final" \
-	  --lane --after layout \
-	  "eco1-layout=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) eco1-final" \
 	  --lane --after layout-inputs \
-	  "grade-layout=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) grade-final" \
-	  --lane --after grade-layout --wait layout \
-	  $(call signoff_run,grade-,signoff/catmint_fru_1ghz.toml) \
-	  --lane --wait grade-signoff \
-	  $(call own_checks,grade-,$(GRADE)) \
-	  "grade-scan-en-delay=$(MAKE) --no-print-directory scan-en-delay $(GRADE)" \
-	  --lane --after eco1-layout $(call signoff_turn,grade-signoff) \
-	  $(call signoff_run,eco1-,$(ECO_CONFIG)) \
-	  --lane --wait eco1-signoff \
-	  $(call own_checks,eco1-,$(ECO_LAYOUT)) \
-	  "eco1-scan-en-delay=$(MAKE) --no-print-directory scan-en-delay $(ECO_LAYOUT)" \
-	  "eco1-frozen-table=$(MAKE) --no-print-directory eco1-frozen-check" \
-	  "eco1-cones-fail=$(MAKE) --no-print-directory eco1-cones-fail" \
-	  --lane --after layout $(call signoff_turn,eco1-signoff) \
-	  $(call signoff_run,,$(SIGNOFF_CONFIG)) \
-	  --lane --wait signoff \
-	  $(call own_checks,,) \
-	  --lane --wait $(if $(SIGNOFF_SIDE_BY_SIDE),eco1-signoff,signoff) \
-	  "eco1-equiv=$(MAKE) --no-print-directory eco1-equiv" \
-	  "eco1-equiv-frozen=$(MAKE) --no-print-directory eco1-equiv-frozen"
+	  "rev2-layout=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) rev2-final" \
+	  --lane --after layout-inputs \
+	  "rev2-1ghz-layout=$(MAKE) --no-print-directory $(CI_CELLS_KEPT) rev2-1ghz-final" \
+	  --lane --after rev2-layout \
+	  $(call signoff_run,rev2-,signoff/catmint_fru_rev2.toml) \
+	  --lane --wait rev2-signoff \
+	  $(call own_checks,rev2-,$(REV2)) \
+	  --lane --after rev2-1ghz-layout --wait $(if $(SIGNOFF_SIDE_BY_SIDE),rev2-layout,rev2-signoff) \
+	  $(call signoff_run,rev2-1ghz-,signoff/catmint_fru_rev2_1ghz.toml) \
+	  --lane --wait rev2-1ghz-signoff \
+	  $(call own_checks,rev2-1ghz-,$(REV2_1GHZ))
 
 # 1 GHz speed grade, layout 11
 # The patched copy synthesized for 1.000 ns and laid out in a build folder of its own, with its
@@ -324,10 +338,31 @@ GRADE = PNR_BUILD=build/grade/flow PNR_NETLIST=$(GRADE_SYNTH_NETLIST) PNR_SDC=$(
 grade-%: FORCE
 	@$(MAKE) --no-print-directory $* $(GRADE)
 
+# The repaired design's layouts: layout 12 at 900 MHz with layout 10's settings, and layout 13 at
+# 1 GHz with layout 11's. Every layout and check target runs on them as rev2-TARGET and
+# rev2-1ghz-TARGET; rev2-synth and rev2-1ghz-synth are their synthesis.
+REV2 = PNR_BUILD=build/rev2/flow PNR_NETLIST=$(REV2_SYNTH_NETLIST) EQUIV_SYNTH=$(REV2_SYNTH_NETLIST) \
+  SIGNOFF_CONFIG=signoff/catmint_fru_rev2.toml DESIGN_JSON=rev2/design.json SCAN_BUILD=build/rev2/scan \
+  HANDOFF_DIR=build/rev2/handoff EARLY_OUT=build/signoff/rev2_early PATHS_BUILD=build/rev2/paths \
+  PATHS_SIGNOFF=build/signoff/rev2_paths CHECK_PREFIX=rev2-
+REV2_1GHZ = PNR_BUILD=build/rev2_1ghz/flow PNR_NETLIST=$(REV2_1GHZ_SYNTH_NETLIST) EQUIV_SYNTH=$(REV2_1GHZ_SYNTH_NETLIST) \
+  PNR_SDC=$(GRADE_SDC) \
+  PNR_SHIFT_SDC=constraints/catmint_fru_1ghz.shift.sdc PNR_CONFIG=flow/config_1ghz.mk PNR_SETTINGS=tools/pnr_settings_1ghz.mk \
+  PNR_PLACE_EXTRA=flow/rail_ends.tcl \
+  SIGNOFF_CONFIG=signoff/catmint_fru_rev2_1ghz.toml DESIGN_JSON=rev2/design_1ghz.json SCAN_BUILD=build/rev2_1ghz/scan \
+  HANDOFF_DIR=build/rev2_1ghz/handoff EARLY_OUT=build/signoff/rev2_1ghz_early \
+  PATHS_BUILD=build/rev2_1ghz/paths PATHS_SIGNOFF=build/signoff/rev2_1ghz_paths CHECK_PREFIX=rev2-1ghz-
+
+rev2-1ghz-%: FORCE
+	@$(MAKE) --no-print-directory $* $(REV2_1GHZ)
+
+rev2-%: FORCE
+	@$(MAKE) --no-print-directory $* $(REV2)
+
 # Floorplan, pin, keep-out and scan-chain targets held against the routed DEF
 check-routed: $(LAYOUT_FINAL)/catmint_fru.def
 	python3 scripts/check_floorplan.py --def $(LAYOUT_FINAL)/catmint_fru.def --floorplan-def $(PNR_RESULTS)/2_floorplan.odb.def \
-	  --config $(PNR_CONFIG) --chains $(LAYOUT_FINAL)/catmint_fru.scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
+	  --config $(PNR_CONFIG) --flow-build $(PNR_BUILD) --chains $(LAYOUT_FINAL)/catmint_fru.scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
 	python3 scripts/bump_sources.py --def $(LAYOUT_FINAL)/catmint_fru.def --out signoff/catmint_fru.bumps.toml --check
 
 # Worst paths and hold buffers of the routed layout

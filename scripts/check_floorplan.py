@@ -99,9 +99,10 @@ def read_def(path):
     return design
 
 
-def make_variables(config, names):
+def make_variables(config, flow_build, names):
     rule = "show: ; @" + " ".join(f"echo '{name}='$({name});" for name in names)
-    output = subprocess.run(["make", "-s", "--no-print-directory", "-f", config, "--eval", rule, "show"],
+    output = subprocess.run(["make", "-s", "--no-print-directory", "-f", config, f"FLOW_BUILD={flow_build}",
+                             "--eval", rule, "show"],
                             capture_output=True, text=True, check=True).stdout
     return dict(line.split("=", 1) for line in output.splitlines() if "=" in line)
 
@@ -127,6 +128,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
     parser.add_argument("--floorplan-def", help="the design at the floorplan, for the utilization")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--flow-build", required=True, help="the layout's build folder, as the flow is given it")
     parser.add_argument("--chains", required=True, help="chain list written by the stitch")
     parser.add_argument("--platform", required=True, help="the flow's asap7 platform folder")
     args = parser.parse_args()
@@ -136,7 +138,7 @@ def main():
         platform / f"lef/{master}.lef" for master in floorplan.MACRO_ROLES]
     sizes = floorplan.read_lef_sizes(lefs)
     design = read_def(args.def_file)
-    settings = make_variables(args.config, ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+    settings = make_variables(args.config, Path(args.flow_build).resolve(), ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
                                             "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"])
     report = Report()
     die_x0, die_y0, die_x1, die_y1 = design["die"]
