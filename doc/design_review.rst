@@ -8,8 +8,14 @@ review. Findings 13 to 17 come from a second reading of the plan with worked
 cases, finding 18 from the drop analysis of the first signed-off layout under
 the chip's assumed bump feed, and finding 19 from the hold buffers of that
 layout. Findings 20 to 24 come from the review of ECO 1, and findings 25 to 30 from the
-review of the 1 GHz speed grade, both below. Every one held for the plan, and the fix is now part of the
-specification.
+review of the 1 GHz speed grade, both below. Every one of findings 1 to 30 held for the plan, and
+the fix is now part of the specification.
+
+Findings 31 to 38 come from the review of the throughput repair of release 1.4, whose readers had
+the statement of work, the specification, the interface and the changed text of both, but no RTL.
+Each was then checked against the RTL of release 1.4. Finding 33 describes an order that the RTL
+never allows, and findings 34, 35, 36 and 38 needed only the text. Findings 31, 32 and 37 are open,
+and the table gives the reason.
 
 A finding is serious when it loses or corrupts a datagram, hangs the block or
 misses a target, and minor otherwise. A run named ``test=NAME`` is the
@@ -135,7 +141,7 @@ with the run records.
        buffer overflows, their payload is still taken at full rate, and both
        workload figures pass.
      - serious
-     - Drain reads are queued per bank with a reorder buffer of 8 rows. The
+     - Drain reads are queued per bank with a reorder buffer of 16 rows. The
        workload run fails on any drop record.
      - test=bank_conflict, test=workload
    * - 14
@@ -364,3 +370,112 @@ and the release bars by run release-1.3, the release run of release 1.3.
        500 cycles.
      - every testbench run of the grade's sign-off, at 1.000 ns with the
        8.038 ns ring period
+   * - 31
+     - META_DEPTH = 15 is measured on the workload cases and sized for records
+       that do not wait at the egress. At full egress load, k-fragment
+       datagrams of 64-byte fragments that close back to back hold up to
+       15 + 8(k - 2) metadata credits: 21 for four eight-fragment datagrams
+       followed by two-fragment ones, 63 for sixteen in a row. The context
+       unit then stalls at D0. Sixteen such datagrams give 2,355 cycles per
+       1,000 fragments and 1,177 per 1,000 beats, and another 64-byte seed of
+       the workload gives 2,000.907 with 15 entries.
+     - serious
+     - Not fixed. A queue for the worst case needs about 66 entries, some
+       16,000 flops against 26,085 in the whole frozen RTL, and keeping src
+       and dst out of the queue was not taken up. The specification (Jobs,
+       records and release) says that 15 is measured and names the orders
+       that it does not cover.
+     - test=workload with the workload, workload_pairs and workload_full64
+       cases at 15 entries. The orders above have no test.
+   * - 32
+     - After the plan queue runs empty, the buffer manager takes beats once
+       three plans are queued. In a legal five-fragment order (F0 units 7 to
+       14 at offset 7, F1 units 8 to 12 at offset 8, F2 units 3 to 10 at
+       offset 35 as the final fragment of eight, F3 and F4 units 11 to 16 at
+       offset 11 in two datagrams), bank 5 is written in cycles 2, 3, 6, 7
+       and 9, and three edge reads need it within cycles 2 to 7. With a
+       two-cycle window, three fragments miss their edge read.
+     - serious
+     - None yet. fru_buffer still waits for three plans. A beat whose edge
+       word is not in hand is not taken, so the order can cost payload
+       cycles but never data. The proposed wait for four plans, an
+       exhaustive search of the lead and a directed test are not done. The
+       specification (Payload writes) says that the lead is not shown to be
+       enough.
+     - no test
+   * - 33
+     - A tick comes due between a release's read of a wheel row and its
+       write. The tick merges the insertion row into the same row, and the
+       release then writes back its stale read, so contexts opened in that
+       tick period never expire.
+     - serious as written, not in the RTL
+     - None needed. fru_timer starts a clear only from its idle state and
+       always writes in the next cycle, and a tick also starts only from the
+       idle state, so no tick falls between them. A tick that comes due
+       first goes ahead and holds the clear for at most 4 cycles. The
+       specification (Timer wheel) says so.
+     - no test aims a tick at a clear. The order is excluded by the timer's
+       state machine.
+   * - 34
+     - The text does not say in which release step pages_avail rises. If it
+       rose at the count, a reservation at D5 in the splice cycle could take
+       anchor_page from a free list that is still empty.
+     - minor
+     - None needed. free_count takes the released pages at the end of the
+       splice cycle and pages_avail, which is registered from it, a cycle
+       later, so a reservation counts them only from the second cycle after
+       the splice. The specification (Jobs, records and release) says so.
+     - no test
+   * - 35
+     - A fragment of the old key passes D3 before release_done and reaches
+       D5 after it, when valid and closed are both 0. No rule gives the
+       outcome.
+     - minor
+     - None needed. The open flag is sampled at D4 as valid and not closed,
+       which is false for a closed context and for a released one, so the
+       fragment hits with its key equal, is not open, and is counted
+       ``closed`` without a reservation. The specification (Context states)
+       says so.
+     - no test in the testbench. A short simulation of the release time
+       (finding 36) counted a fragment of the old key ``closed`` when it
+       reached D2 in the cycle of release_done.
+   * - 36
+     - The interface gave the release time as 5 cycles after the last beat
+       is presented, plus 2 for each release queued ahead. That is a cycle
+       short for one-beat records in consecutive cycles. With out_ready low
+       the last beat can wait in the skid buffer while its release finishes,
+       and the text did not say which descriptors, by the cycle in which
+       they are taken, find the way free.
+     - minor
+     - The interface (Where requests meet) gives F = P + 5,
+       F(k) = max(P(k) + 5, F(k - 1) + 2), up to 4 more cycles for a tick,
+       F as an upper bound when the beat waited in the skid buffer, and
+       every descriptor taken in F - 4 or later finding the way free.
+     - no test in the testbench. Checked by short simulations of one record,
+       of 16 one-beat records, and of 16 one-beat records held by out_ready.
+   * - 37
+     - The release queue allows one tick in a burst. With one-fragment
+       datagrams at one every 2 cycles and TICK = 64, 32 releases arrive
+       every 64 cycles and 30 can be taken, so the queue fills and about one
+       descriptor slot in 16 is lost. At one release every 2 cycles the page
+       table never holds three releases, as the text said.
+     - minor, outside the workload
+     - Not fixed. A tick takes 4 cycles of the wheel macro, which releases at
+       that rate use fully, so the queue grows by 2 a tick and then each tick
+       costs about 4 cycles. A short simulation of 2,000 such datagrams at
+       TICK = 64 gave 2,131 cycles per 1,000 fragments, and 2,000 without
+       ticks. At the reset value of TICK the loss is a few cycles in a
+       million. The specification (Drain and egress) states it and says that
+       the page table holds at most two releases.
+     - no test
+   * - 38
+     - The text on payload writes named in_pay_ready for the buffer
+       manager's take, which as a port rule contradicts the interface's
+       Payload flow control. The example of 16 datagrams taken every 2 cycles
+       contradicts the opening burst of 3 or 4 descriptors.
+     - minor
+     - The specification (Payload writes) names the buffer manager's take
+       and refers the port to the interface. The record_train example says
+       that the first four descriptors are taken in consecutive cycles and
+       the rest every 2 cycles.
+     - test=record_train, for the example's records

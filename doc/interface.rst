@@ -426,13 +426,14 @@ taken before cycle ``k - 1`` still owes beats. Three rules follow:
   buffer manager does.
 
 The buffer manager takes no beat of a fragment before the fragment has passed
-the context pipeline, so the first two beats of a fragment can be taken ahead of
-it. For example, take a block that is otherwise idle and a four-beat fragment
-whose descriptor is taken in cycle n, with its payload offered from then on.
-in_pay_ready is high in cycles n+2 and n+3, and the first two beats are taken
-there. in_pay_ready is low from n+4 until the fragment has passed the pipeline,
-and the last two beats are taken in the first two cycles after it rises again.
-A fragment of one or two beats is taken whole by cycle n+3.
+the context pipeline and its pages have been found, so the first two beats of a
+fragment can be taken ahead of it. For example, take a block that is otherwise
+idle and a four-beat fragment of a new key whose descriptor is taken in cycle
+n, with its payload offered from then on. in_pay_ready is high in cycles n+2
+and n+3, and the first two beats are taken there. in_pay_ready is then low, and
+the last two beats are taken in cycles n+16 and n+17, or a cycle later when the
+descriptor waits a cycle for its slot. A fragment of one or two beats is taken
+whole by cycle n+3.
 
 Checks at ingress
 ~~~~~~~~~~~~~~~~~
@@ -509,6 +510,10 @@ dst and ident are those of the key. time is in_desc_time of the fragment that
 opened the context. Once out_valid is high it stays high, and out_* stay
 unchanged, until out_ready is high. The engine may change out_ready at any
 time. Records follow one another with no idle cycle when the next one is ready.
+The last beat of a record also waits while ten releases are queued (see
+`Where requests meet`_), which happens only when records end faster than one
+every 2 cycles for a long time, as with one-fragment datagrams at the full rate
+and TICK near its minimum.
 
 Every context that is opened leaves exactly one record, a datagram or a drop
 record. Records leave in the order in which their contexts were closed in the
@@ -968,6 +973,27 @@ address or resource, or states that the order is free.
      - The way stays taken until the release has finished. A fragment of the
        old key in the meantime is counted ``closed``. A new key takes another
        way or, with none free, counts ``no_context``.
+
+       Let P be the cycle in which the last beat of a datagram record, or a
+       drop record, is first presented on out_*. Its context's way and pages
+       are free from cycle F = P + 5. Releases are taken at most every 2
+       cycles, so for consecutive records k - 1 and k,
+       F(k) = max(P(k) + 5, F(k - 1) + 2), which adds a cycle for one-beat
+       records that end in consecutive cycles. A timer tick can add up to 4
+       cycles to F. The release is asked for when the last beat enters the
+       egress skid buffer. With out_ready low that beat can wait behind an
+       untaken beat while its release finishes, so F is then an upper bound,
+       and the context can be free before its last beat is presented.
+
+       A descriptor finds the way free when it reads the way flags in cycle F
+       or later. It reads them at D2 of the context pipeline (Catmint-FRU
+       specification, section Context pipeline), at least 4 cycles after it
+       is taken at the port. A descriptor taken in cycle F - 4 or later
+       therefore finds the way free. One taken earlier can find the way taken
+       or free, because it may wait for its slot. For example, the last beat of a one-beat datagram
+       presented in cycle 108 frees its way from cycle 113, a fragment of the
+       old key taken in cycle 109 opens a new context, and one taken in cycle
+       108 or earlier is counted ``closed``.
    * - Drain reads and payload writes
      - Order is free between contexts. A datagram is read only after every
        payload write of its context has finished, and its pages are freed only

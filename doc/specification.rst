@@ -725,7 +725,9 @@ oversize or, from release 1.2, overlap) and an expiry each close an open context
 closed one. Every allocation therefore gives exactly one egress record and one
 release. The release clears valid, and only then can the way be allocated
 again, so a way is never reused under a release still in flight. A fragment
-that finds its context closed is dropped and counted ``closed``.
+that finds its context closed is dropped and counted ``closed``. The open flag
+is read at D4, so a fragment that found its way taken at D2 and whose context
+is released before D5 is counted ``closed`` as well.
 
 An expiry op acts at D5 only when its context is open and the record's slot
 equals the slot being expired. A context that was released and allocated again
@@ -854,6 +856,33 @@ Example. A non-final fragment at offset 5 with 64 bytes covers datagram bytes
 All five words are at bank address 2p. The old contents of w2 and w6 are read
 ahead of their writes and merged with them.
 
+The page walker looks up every page that a writing job spans, one page a
+cycle, and a second stage takes the registered result and takes a page from
+the free list on a miss. The walker enters a new context's anchor in the page
+table in the cycle of its first lookup, beside any allocation that the second
+stage makes for the job ahead, which is always on another page. That lookup
+cannot see the anchor yet, so the second stage takes a lookup of page index 0
+in that cycle as a hit on the anchor. A new context therefore costs the walker
+no cycle. The walker holds for one cycle when the context unit takes a page
+from the free list in the cycle in which the second stage needs one. In
+releases 1.0 to 1.3 the anchor took a walker cycle of its own, which was
+refused while the second stage allocated.
+
+The planner turns each beat into a plan (words, unit masks and bank addresses)
+in a plan queue of 8, once the walker has found the beat's pages. It never
+waits for the drain. The buffer manager takes a beat from the ingress for the
+plan that will be at the head in the next cycle, once every edge word of that
+plan is held or is being read from its bank in this cycle, because the write
+stage merges a cycle after the beat is taken. After the plan queue has run
+empty, the take also waits until three plans are queued or the planner has
+nothing to emit, so that the edge read of a young plan gets two more cycles to
+find its bank free of payload writes. A beat whose edge word is not in hand is
+not taken, so a short lead can cost payload cycles but never data. The lead of
+three plans is not shown to be enough for every legal order (Catmint-FRU design
+review, finding 32). The port's in_pay_ready is a separate flop in the ingress
+and follows the rules in the Catmint-FRU interface, section Payload flow
+control.
+
 Jobs, records and release
 -------------------------
 
@@ -864,31 +893,102 @@ before the trim, policy and reservation. The record part, when present, asks for
 a datagram or drop record after the payload. An expiry that closes a context
 pushes a record-only job, and one that does nothing pushes none. The metadata of
 each record (``meta_t``) is pushed at the same time into the drain's metadata
-queue, META_DEPTH = 8 deep.
+queue, META_DEPTH = 15 deep.
 
 The context unit admits an op at D0 only with a job credit and a metadata credit
 in hand. The credits start at JOB_DEPTH and META_DEPTH. The buffer manager
-returns a job credit when it pops a job, and the drain returns a metadata
-credit when it pops an entry. An op that made no record returns its metadata
-credit at D6. Nothing stalls after D0.
+returns a job credit when it pops a job. The drain returns a metadata credit
+when the first beat of the record enters the egress skid buffer, and the
+context unit can use it 2 cycles later. An op that made no record returns its
+metadata credit at D6. Nothing stalls after D0.
 
 The buffer manager hands a record to the drain only after every earlier payload
-write in the queue has finished. The drain never reads a page that is still
-being written.
+write in the queue has finished, so the drain never reads a page that is still
+being written. The drain keeps the record in its record queue until the
+record's last page has been looked up. Every record in that queue still holds
+its metadata credit, except the one whose pages are being looked up, which may
+already have sent its first beat. The queue therefore never overflows, and the
+buffer manager hands records on without waiting for the drain. In releases 1.0
+to 1.3 the record queue held 8 records and the planner waited for a record
+credit before it planned a beat that carried a record.
 
-After the last row of a datagram, or after a drop record, the drain asks the
-buffer manager to release the context on a path of its own, never through the
-job queue. This is safe because the record already followed all the context's
-writes, and a closed context gets no more. A release:
+.. list-table:: Queues between the units
+   :header-rows: 1
+   :widths: 22 22 56
 
-#. splices the context's chain onto the free list,
-#. clears the context's page-table entries in one pass,
-#. asks the timer to clear the context's bit (context and slot) and waits for
-   it,
-#. pulses ``release_done`` with the context, which clears valid and closed.
+   * - queue
+     - entries
+     - size from
+   * - job queue (buffer manager)
+     - JOB_DEPTH = 8
+     - sets the fragments that may run ahead of their payload, JOB_DEPTH + 4
+       = 12
+   * - metadata queue (drain)
+     - META_DEPTH = 15
+     - measured on the sustained workload at full egress load, below
+   * - record queue (drain)
+     - META_DEPTH + 1 = 16
+     - every queued record but one holds a metadata credit
+   * - release queue (drain)
+     - RELEASE_DEPTH = (META_DEPTH + 2) / 2 + 2 = 10
+     - one burst of 16 records, one a cycle, less the 8 releases taken
+       meanwhile, plus 2 held back by one tick (see `Drain and egress`_)
+   * - reorder buffer (drain)
+     - 16 rows
+     - four lanes of four rows (see `Drain and egress`_)
 
-None of this uses a pipeline slot. Releases are served one at a time in the
-order the drain asks for them.
+A record holds its metadata credit from D0 until its first beat leaves. With a
+free egress that is 6 cycles to D6, up to about 14 waiting behind the payload
+that JOB_DEPTH lets run ahead, 7 from the hand-off to the first beat and 2 for
+the credit to come back. These 29 cycles are 15 issue slots, and META_DEPTH
+holds one credit for each. At full egress load (every fragment 64 bytes) a
+record also waits for the beats of the records ahead of it, which the estimate
+leaves out, so the depth of 15 is a measured figure and not a bound. The
+workload_full64 case meets both workload limits with 15 entries and loses 2
+descriptor slots with 14 (2,000.909 cycles per 1,000 fragments).
+
+The depth does not cover every legal order of the sustained workload. It
+covers only the orders in which few records wait at full egress load:
+
+* Another seed with every fragment 64 bytes loses 2 descriptor slots with 15
+  entries (2,000.907 cycles per 1,000 fragments) and needs 16.
+* When datagrams of many fragments close back to back, their records wait at
+  the egress behind each other's beats and hold their credits, and the context
+  unit stalls on metadata credits. With 16 datagrams of eight 64-byte fragments
+  closing back to back the run gives 2,355 cycles per 1,000 fragments and 1,177
+  per 1,000 beats.
+
+After the last row of a datagram, or after a drop record, the drain queues a
+release of the context on a path of its own, never through the job queue. This
+is safe because the record already followed all the context's writes, and a
+closed context gets no more. The buffer manager takes a release when the wheel
+clear of the release ahead is being written, so it takes one every 2 cycles at
+most. Each release then runs two parts side by side:
+
+#. The page table matches the owner over all entries in one cycle, counts the
+   context's pages and clears their entries in the next, and splices the chain
+   onto the free list tail in the third. Each step holds one release, and a new
+   release could enter every cycle, but at one release every 2 cycles the page
+   table holds at most two.
+#. The timer reads the wheel row of the context's slot and writes it back
+   without the context's bit in the next cycle (see `Timer wheel`_). A tick
+   goes ahead of a clear that has not started and holds it back for up to 4
+   cycles.
+
+``release_done`` pulses with the context in the cycle after both parts have
+finished, and valid and closed are cleared at the end of that cycle. free_count
+takes the released pages at the end of the splice cycle, and ``pages_avail``,
+which is registered from it, a cycle later. A reservation at D5 therefore counts
+the released pages only from the second cycle after the splice, when the free
+list already holds them. None of this uses a pipeline slot, and releases finish
+in the order in which the drain asks for them. Releases 1.0 to 1.3 served one
+release at a time, about 7 cycles each.
+
+For example, the record_train case offers 16 datagrams of one 8-byte fragment,
+each on a key of its own, back to back to an idle block. The first four
+descriptors are taken in consecutive cycles and the rest every 2 cycles. The
+records leave every 2 cycles, and each ``release_done`` comes 4 cycles after
+the cycle in which the context's beat is first presented.
 
 Drain and egress
 ----------------
@@ -898,11 +998,36 @@ which is the order in which their contexts were closed. For a datagram it reads
 rows 0 to ``ceil(T/32) - 1`` in order, one row a beat. Row n is row n mod 8 of
 page index n/8.
 
-Drain reads are queued per bank, with a reorder buffer of 8 rows. A row is sent
-when both of its words have arrived, in row order, so one bank held by payload
-writes does not stall reads in the others. Back-to-back records leave no idle
-cycle between them. A two-entry skid buffer at the east edge registers
-out_ready, and every out_* port is a flop of that buffer.
+Drain reads are queued per bank, with a reorder buffer of 16 rows. The rows of
+a record go in turn to four lanes, one for each bank pair, and each lane holds
+four rows, so the 16 rows are as many as the lanes hold. A row is sent when
+both of its words have arrived, in row order, so one bank held by payload
+writes does not stall reads in the others. The depth is not derived from a
+worst case. It holds the sustained rates in the workload cases. Back-to-back
+records leave no idle cycle between them. A two-entry skid buffer at the east
+edge registers out_ready, and every out_* port is a flop of that buffer.
+
+When the last row of a record enters the skid buffer, its context, anchor page
+and wheel slot go into the release queue of RELEASE_DEPTH = 10 entries. The
+last row waits only while that queue is full. Releases are taken every 2
+cycles, and records come no faster while none has waited, because each record
+comes from its own op and ops are 2 cycles apart. The queue grows only while
+records that waited leave one a cycle. When such a burst starts, at most
+META_DEPTH + 1 = 16 records are ready, because each still holds its metadata
+credit except the one being looked up. A record admitted after that needs at
+least 20 cycles from D0 to its last beat, which is longer than the burst. The
+burst therefore sends at most 16 records in 16 cycles while 8 releases are
+taken, and one tick holds back 2 more, which gives 10. For example, 14 one-beat
+records that waited while out_ready was low leave back to back when it rises
+and fill the release queue to 7.
+
+RELEASE_DEPTH allows one tick in a burst. With one-fragment datagrams at the
+full rate, releases use every cycle of the wheel macro, so every tick leaves 2
+more releases queued, and once the queue is full each tick costs about 4 cycles
+of descriptor and egress rate. At TICK = 64 that is about 6% (2,131 cycles per
+1,000 fragments in a simulation of 2,000 such datagrams, against 2,000 without
+ticks). At the reset value of TICK it is a few cycles in a million. This order
+is outside the sustained workload.
 
 Timer wheel
 -----------
@@ -919,20 +1044,27 @@ before the slot comes round.
 At each tick the row of the new current slot is read and cleared, and masked
 with the open contexts. Each bit left is kept in a pending row register and
 offered as an expiry op (context, slot), lowest context first. The next tick
-waits until every expiry of the pending row has been taken, and then 5 more
-cycles, which brings the last one to D5. An allocation ahead of it therefore
-still gets its slot from the old current slot, never the slot being expired.
-A tick that comes due while an earlier one still waits is merged with it, so
-the wheel then moves one slot for both.
+waits until the context unit has taken every expiry of the pending row, and it
+can start in the cycle after the last one is taken, while that expiry is still
+on its way to D5. The expiry carries its slot and acts only when its context is
+open and holds that slot, so the tick does not change its outcome. A tick that
+comes due while an earlier one still waits is merged with it, so the wheel then
+moves one slot for both.
 
-A release clears its context's bit wherever it is, in the insertion row
-register, in the pending row register, or in the macro row by a read, modify and
-write. It then acknowledges. A release therefore removes a pending expiry that
-has not been taken yet, and the slot check at D5 covers one that has.
+A release clears its context's bit wherever it is. The bit is cleared in the
+insertion row register and the pending row register, and in the macro row by a
+read in one cycle and a write of the row without the bit in the next. It then
+acknowledges. A tick starts only while the scheduler is idle, so it never falls
+between a clear's read and its write. A release therefore removes a pending
+expiry that has not been taken yet, and the slot check at D5 covers one that
+has.
 
 The wheel macro has one port, so the merge, the tick's read and clear and the
-release clears take turns under a small scheduler. After core reset the wheel
-is cleared row by row in 64 cycles, alongside the signature macro.
+release clears take turns under a small scheduler. A tick holds the macro for
+4 cycles (read and write of the row of the insertion slot, then read and clear
+of the row of the new current slot) and goes ahead of a clear that has not
+started, so a clear waits at most 4 cycles. After core reset the wheel is
+cleared row by row in 64 cycles, alongside the signature macro.
 
 Register ring
 -------------
