@@ -49,7 +49,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PLACE_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_DONT_USE) $(PNR_APPROVED) $(PNR_CONFIG) \
   flow/floorplan.py flow/pdn.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/placed.tcl \
   flow/placed_report.tcl $(GATE_LIBERTY) $(PNR_PLACE_EXTRA)
-CTS_INPUTS = $(PNR_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl flow/clock_report.tcl \
+CTS_INPUTS = $(PNR_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl flow/late_clock.tcl flow/modes.tcl flow/clock_report.tcl \
   $(PNR_SDC) $(PNR_SHIFT_SDC)
 GROUTE_INPUTS = $(PNR_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl flow/modes.tcl flow/clock_report.tcl
 ROUTE_INPUTS = $(PNR_CONFIG)
