@@ -68,6 +68,13 @@ export FRU_SHIFT_SDC = $(PROJECT_ROOT)/constraints/catmint_fru_1ghz.shift.sdc
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+# The edge-slot planner's read requests take their clock two buffers later (flow/late_clock.tcl).
+# Their paths from shape, which sits behind a clock gate, lose about 33 ps to skew (run paths-1).
+# Layout 13 missed 1.000 ns on them by 15 ps without it, and met it by 5.7 ps with one buffer on
+# edge_read and edge_addr, when edge_bank came next. Their own paths, to the bank macros, had
+# 146 ps or more to spare.
+export FRU_LATE_CLOCK = u_buffer.edge_read* u_buffer.edge_addr* u_buffer.edge_bank*
+export FRU_LATE_CLOCK_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 # Margins for repair, in ps. The hold margin covers how far a repaired end's hold slack moves from
 # the estimate that the clock tree and global route stages repair against to sign-off's
 # extraction (make hold-movement on layout 7, run margin-1). Over 17,003 repaired ends the worst

@@ -9,6 +9,10 @@ source [file join $flow_dir dont_use.tcl]
 source [file join $flow_dir modes.tcl]
 
 fru_read_mode func
+if {[info exists ::env(FRU_LATE_CLOCK)] && $::env(FRU_LATE_CLOCK) ne ""} {
+  source [file join $flow_dir late_clock.tcl]
+  fru_late_clock $::env(FRU_LATE_CLOCK) $::env(FRU_LATE_CLOCK_CELLS)
+}
 fru_repair_scan_enable placement
 fru_check_hold_coverage "func, placement"
 repair_timing_helper {*}[fru_hold_repair_args]
