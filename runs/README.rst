@@ -11,7 +11,9 @@ whole run, and the record check of every later run holds that run's main figures
 written on layout 7 by signoff-2 and renewed on layout 10 by the record run of release-1.1. The
 rows of catmint_fru_eco1 were written by run 6 of eco-1, and the record checks of run release-1.2
 held both configurations to their rows. The rows of catmint_fru_1ghz were written by the whole
-sign-off of layout 11 in run grade-1. The record checks of run release-1.3 held all three configurations to their rows.
+sign-off of layout 11 in run grade-1. The record checks of run release-1.3 held all three configurations to their rows. The rows of
+catmint_fru_rev2 and catmint_fru_rev2_1ghz were written by the sign-offs of layouts 12 and 13 in
+run release-1.4.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +268,23 @@ sign-off of layout 11 in run grade-1. The record checks of run release-1.3 held 
      - n/a
      - n/a
      - n/a
+   * - `rev2-1 <rev2-1.rst>`_
+     - 6ac7681, 747f6dc
+     - throughput repair of the RTL: bench of catmint_fru_rev2 and catmint_fru_rev2_1ghz passes, the workloads at exactly 2,000 and 1,000; synthesis 13,325 um2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 91,923 (synthesis)
+     - 13,325 (synthesis)
+   * - `release-1.4 <release-1.4.rst>`_
+     - 747f6dc, 55c4fbb
+     - layouts 12 and 13 to GDS, whole sign-off of each with --record: SIGNOFF PASS for catmint_fru_rev2 and catmint_fru_rev2_1ghz, own checks 11 of 11 each; release bars not applied
+     - +46.9 (layout 12), +13.3 (layout 13, 1.000 ns)
+     - 0.00
+     - +0.4 (layout 12, FF), +2.3 (layout 13, FF)
+     - n/a
+     - 0 (deck, 152 of 756 windows each)
+     - 119,739 (layout 12), 123,721 (layout 13)
+     - 17,432 (layout 12), 17,732 (layout 13)
