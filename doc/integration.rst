@@ -4,22 +4,24 @@ Catmint-FRU integration notes
 ``catmint_fru`` is one hardened block in ASAP7, 132.84 x 531.36 um, that sits between the
 header parser on its west edge and the flow-analysis engine on its east edge, with the
 register ring on its south edge. It runs on core_clk at 900 MHz and on the ring's own
-125 MHz ring_clk, and holds 13 SRAM macros. Release 1.2 is the ECO 1 layout, layout 10 of
-release 1.1 with the OVERLAP option for IPv6 added by an all-layer ECO (run eco-1), and these
-notes describe it. The ECO kept layout 10's outline, pins, pin order, cell places and clock
-tree, so every figure of layout 10 below holds for it unless a figure names the ECO layout.
-Release 1.0 was layout 7, with the same floorplan, pins and grid.
-Release 1.3 adds a 1 GHz speed grade, layout 11, which drops into the same place,
-and section `1 GHz speed grade`_ gives what differs for it.
+125 MHz ring_clk, and holds 13 SRAM macros. Release 1.4 is the repaired revision of the
+design, which meets the sustained rates that releases 1.0 to 1.3 miss (runs rates-1 and
+rev2-1). It comes as two layouts that drop into the same place: layout 12 for a chip whose
+ingress pipes run at 900 MHz, and layout 13 for one whose pipes run at 1 GHz. These notes
+describe layout 12, and section `1 GHz speed grade`_ gives what differs for layout 13. Both
+keep the outline, pins, pin order, macro places, power grid and scan plan of layout 10.
+Release 1.4 replaces release 1.2 (the ECO 1 layout at 900 MHz) and release 1.3 (layout 11 at
+1 GHz), and a chip that integrated one of them finds what changes in section
+`Changes from releases 1.2 and 1.3`_.
 What the ports do is in the Catmint-FRU interface document.
 
 .. image:: images/catmint_fru_floorplan.png
    :width: 150
    :alt: floorplan of layout 10, SRAMs by role
 
-The picture shows layout 10 with north up: column A of context, hole-list and timer
-memories on the west, the eight payload banks in column B, the standard-cell area in
-green and the M8 and M9 supply straps in grey.
+The picture shows layout 10, whose floorplan layouts 12 and 13 keep, with north up:
+column A of context, hole-list and timer memories on the west, the eight payload banks in
+column B, the standard-cell area in green and the M8 and M9 supply straps in grey.
 
 Placement and neighbours
 ------------------------
@@ -71,7 +73,7 @@ pitch_um     distance from the pin before it on the same edge
 The table is generated from the floorplan code alone, without a layout, by
 ``make pin-order``. ``make handoff`` compares the pin order of the built layout with it and
 fails if any pin differs in edge, order, layer or position (by more than 0.5 nm). For
-layout 10 all 1,377 pins agree. The groups along each edge are:
+layouts 12 and 13 all 1,377 pins agree (run release-1.4). The groups along each edge are:
 
 ===== ========== ============================================== ================== ====== ==========
 Edge  Order      Ports, in order                                Position (um)      Layers Pitch (um)
@@ -115,32 +117,35 @@ phase relation between them. The SRAMs sit on the common core_clk tree, balanced
 registers.
 
 The insertion delays below are the arrivals of the rising edge from the clock pin, with
-the extracted parasitics of layout 10 and the 5% derate of the constraints (late arrivals
+the extracted parasitics of layout 12 and the 5% derate of the constraints (late arrivals
 with the late derate, early ones with the early derate). They come from
-``make clock-report`` on layout 10 (run release-1.1), one corner a session. The skew is the
-spread of the late arrivals.
+``make rev2-clock-report`` on layout 12 (run release-1.4), one corner a session. The skew is
+the spread of the late arrivals. Port registers are those whose data comes from an input or
+reaches an output of the clock's own interface.
 
 ======================== ====== ============== ========= ========= ==============
 Registers                Corner Late (ps)      Mean (ps) Skew (ps) Early (ps)
 ======================== ====== ============== ========= ========= ==============
-core_clk, all 25,946     SS     301.5 to 348.5 319.2     46.9      257.4 to 301.1
-core_clk, all 25,946     FF     166.8 to 220.4 189.4     53.6      144.3 to 190.9
-core_clk, 1,914 at ports SS     303.7 to 339.3 318.0     35.6      260.7 to 296.7
-core_clk, 1,914 at ports FF     169.5 to 197.0 184.4     27.5      146.2 to 172.0
-core_clk, the 13 SRAMs   SS     307.0 to 327.4 316.5     20.4      265.1 to 285.0
-core_clk, the 13 SRAMs   FF     176.3 to 203.7 186.9     27.4      152.6 to 174.7
-ring_clk, all 152        SS     74.6 to 75.8   75.3      1.3       62.3 to 63.5
-ring_clk, all 152        FF     44.3 to 45.7   45.0      1.3       37.4 to 38.6
+core_clk, all 26,873     SS     298.5 to 355.9 314.3     57.5      254.6 to 308.1
+core_clk, all 26,873     FF     169.7 to 232.2 189.1     62.5      147.7 to 202.2
+core_clk, 1,914 at ports SS     302.9 to 337.8 316.6     34.9      258.8 to 294.2
+core_clk, 1,914 at ports FF     178.2 to 211.5 194.3     33.3      153.4 to 181.5
+core_clk, the 13 SRAMs   SS     309.4 to 323.1 316.4     13.7      267.7 to 283.0
+core_clk, the 13 SRAMs   FF     173.4 to 191.8 184.3     18.3      151.9 to 167.6
+ring_clk, all 152        SS     83.7 to 85.4   84.6      1.7       70.6 to 71.9
+ring_clk, all 152        FF     47.5 to 49.4   48.6      1.9       40.6 to 42.0
+ring_clk, 95 at ports    SS     83.7 to 85.4   84.7      1.7       70.8 to 71.9
+ring_clk, 95 at ports    FF     47.7 to 49.4   48.6      1.7       40.8 to 42.0
 ======================== ====== ============== ========= ========= ==============
 
-Sign-off, which takes the arrivals without the derate, measured the core_clk latency at
-295.9 ps at SS and 177.5 ps at FF, with a skew of 52.6 ps and a port skew of 20.3 ps at SS
-(run release-1.1; layout 7: 271.0 ps, 50.6 ps and 21.1 ps).
+Sign-off, which takes the arrivals without the derate, measured the core_clk latency of
+layout 12 at 292.6 ps at SS and 177.8 ps at FF, with a skew of 64.9 ps and a port skew of
+31.8 ps at SS, and the ring_clk latency at 78.3 ps at SS (run release-1.4).
 
 Every port budget counts from the mean clock arrival at our port registers, not from the
 clock pin. The top must therefore clock the parser's and the engine's boundary registers
-about 318 ps (SS) or 184 ps (FF) after core_clk reaches our pin, and the ring nodes next
-to us about 75 ps (SS) or 45 ps (FF) after ring_clk does. Any difference comes out of the
+about 317 ps (SS) or 194 ps (FF) after core_clk reaches our pin, and the ring nodes next
+to us about 85 ps (SS) or 49 ps (FF) after ring_clk does. Any difference comes out of the
 neighbours' budgets (see `Port budgets`_).
 
 Resets
@@ -183,36 +188,28 @@ request that had no response.
 Scan
 ----
 
-Scan is full, with SDFH flops, 26,127 in all in the ECO layout (26,085 in layout 10), in 17
-chains. Chain k runs from scan_in[k] to scan_out[k]. The ECO put its 42 new flops into the
-chains whose strips they lie in, so six chains grew and three of them changed parity:
+Scan is full, with SDFH flops, 27,012 in all in layout 12, in 17 chains. Chain k runs from
+scan_in[k] to scan_out[k]. The lengths come from layout 12's chain list (run release-1.4):
 
-===== ========= ================= ================= ========================
-Chain Clock     Flops, layout 10  Flops, ECO layout Scan-out, ECO layout
-===== ========= ================= ================= ========================
-0     core_clk  1,620             1,620             true
-1-3   core_clk  1,621             1,621             inverted
-4     core_clk  1,621             1,623             inverted
-5     core_clk  1,620             1,627             inverted (was true)
-6, 7  core_clk  1,621             1,623             inverted
-8     core_clk  1,621             1,636             true (was inverted)
-9     core_clk  1,621             1,635             inverted
-10    core_clk  1,620             1,620             true
-11-15 core_clk  1,621             1,621             inverted
-16    ring_clk  152               152               true
-===== ========= ================= ================= ========================
+============================== ========= ====== ========
+Chain                          Clock     Flops  Scan-out
+============================== ========= ====== ========
+0, 4, 8, 12                    core_clk  1,678  true
+1-3, 5-7, 9-11, 13-15          core_clk  1,679  inverted
+16                             ring_clk  152    true
+============================== ========= ====== ========
 
-The longest chain grew by 15 flops (0.9%). The chains are
-stitched by location after the first global placement. Each chain takes a strip of the
-core and starts as a snake north along its west half and back south along its east half,
-so both ends lie near the scan pins on the south edge. The order is then improved so that
-neighbours share a clock gate where the wire allows: 8,772 of the 25,917 core_clk links
-join flops behind two gates, and the scan wire is 41,611 um (make scan-links on layout 10).
+The chains are stitched by location after the first global placement. Each chain takes a
+strip of the core and starts as a snake north along its west half and back south along its
+east half, so both ends lie near the scan pins on the south edge. The order is then improved
+so that neighbours share a clock gate where the wire allows: 8,762 of the 26,844 core_clk
+links join flops behind two gates, and the scan wire of the routed layout is 43,887 um
+(``make rev2-scan-links``, run release-1.4).
 No chain starts or ends on the first flop of a synchronizer.
 
 Each stage takes its scan input from the previous flop's QN, so the data is inverted once
 for every flop it passes. A bit shifted into chain k leaves scan_out[k] after as many
-shift cycles as the chain has flops, inverted when that number is odd (chains of 1,621
+shift cycles as the chain has flops, inverted when that number is odd (chains of 1,679
 flops) and unchanged when it is even. The chain list is ``catmint_fru.scan_chains.txt``
 beside the routed netlist, written when the chains are stitched. It gives chain, clock,
 position from scan_in and flop name, one flop a line, and must be sent with the views.
@@ -220,7 +217,7 @@ position from scan_in and flop name, one flop a line, and must be sent with the 
 Each chain stays inside one clock domain, so no scan path crosses between clocks and no
 lockup latch is needed. Within a domain every scan link is a flop-to-flop path on one
 clock tree, timed for hold in the shift mode like any other path (worst shift hold slack
-+2.2 ps at FF, run release-1.1).
++0.4 ps at FF on layout 12, run release-1.4).
 
 The shift protocol:
 
@@ -236,19 +233,19 @@ The shift protocol:
 #. Lower scan_en before any functional cycle. In the functional mode scan_en must be tied
    low.
 
-scan_en reaches 26,302 enable pins (the 26,085 flops and the 217 clock gates) through a
+scan_en reaches 27,230 enable pins (the 27,012 flops and the 218 clock gates) through a
 buffer tree in three levels, built by location when the chains are stitched and repaired
-for slew and load after the clock tree and after global routing. The ECO's 42 flops take the
-enable net of their nearest scan neighbour. scan_en is held constant in both modes, so no
-mode times it. Timed on the ECO layout's routed netlist and SPEF with OpenSTA, without
-derate (``make scan-en-delay`` with the ECO layout, scripts/scan_en_delay.tcl), scan_en
-reaches the test enables of the clock gates, its tightest endpoints, 0.99 ns after the pin
-at SS and 0.53 ns at FF, and its last flop enable 1.12 ns after it at SS. One shift cycle
-between a change of scan_en and the next clock edge is therefore ample.
+for slew and load after the clock tree and after global routing. scan_en is held constant
+in both modes, so no mode times it. Timed on layout 12's routed netlist and SPEF with
+OpenSTA, without derate (``make rev2-scan-en-delay``, scripts/scan_en_delay.tcl), scan_en
+reaches the test enables of the clock gates, its tightest endpoints, 1.20 ns after the pin
+at SS and 0.63 ns at FF, and the flop enables with the least slack 1.23 ns after it at SS
+(run release-1.4). One shift cycle between a change of scan_en and the next clock edge is
+therefore ample.
 
-A shift simulation of the routed netlist passed through all 17 chains (runs release-1.0,
-release-1.1 and, on the ECO layout with its chain list, eco-1). Of the test modes only shift has constraints, so capture is not timed, and
-the project holds no test patterns.
+A shift simulation of layout 12's routed netlist with its chain list passed through all 17
+chains and failed, as it must, with one link cut (run release-1.4). Of the test modes only
+shift has constraints, so capture is not timed, and the project holds no test patterns.
 
 Power
 -----
@@ -271,32 +268,29 @@ drop check uses exactly these points (signoff/catmint_fru.bumps.toml, written fr
 routed DEF by scripts/bump_sources.py). A chip whose bumps are denser, or whose bump pads
 reach more than one strap, will see less drop in the block.
 
-=========================== ============================================= ====================
-Analysis                    Feed                                          Drop, VDD / VSS
-=========================== ============================================= ====================
-layout 10, sign-off drop    one point a bump, bumps 50 um apart           1.03% / 1.06%
-check (run release-1.1)     on each rail (the assumption above)           (7.2 / 7.5 mV)
-ECO layout, sign-off drop   one point a bump, bumps 50 um apart           1.03% / 1.07%
-check (run release-1.2)     on each rail
-layout 11 (1 GHz), sign-off one point a bump, bumps 50 um apart           0.985% / 0.965%
-drop check (run grade-1)    on each rail
-layout 7, sign-off drop     one point a bump, bumps 50 um apart           1.19% / 1.33%
-check (run ir-1)            on each rail                                  (8.3 / 9.3 mV)
-layout 7, sign-off drop     ideal supplies over the 36 M9 pin straps      0.79% / 0.94%
-check (run ir-1)                                                          (5.6 / 6.6 mV)
-=========================== ============================================= ====================
+============================= ============================================= ====================
+Analysis                      Feed                                          Drop, VDD / VSS
+============================= ============================================= ====================
+layout 12, sign-off drop      one point a bump, bumps 50 um apart           1.19% / 1.07%
+check (run release-1.4)       on each rail (the assumption above)           (8.3 / 7.5 mV)
+layout 13 (1 GHz), sign-off   one point a bump, bumps 50 um apart           1.08% / 1.03%
+drop check (run release-1.4)  on each rail                                  (7.6 / 7.2 mV)
+layout 7, sign-off drop       one point a bump, bumps 50 um apart           1.19% / 1.33%
+check (run ir-1)              on each rail                                  (8.3 / 9.3 mV)
+layout 7, sign-off drop       ideal supplies over the 36 M9 pin straps      0.79% / 0.94%
+check (run ir-1)                                                            (5.6 / 6.6 mV)
+============================= ============================================= ====================
 
-Under the bump feed layout 10 takes 1.06% of the supply on its worse rail, which leaves
-the chip 1.94% between its supply and our M9 straps, and the ECO layout of release 1.2
-takes 1.07% (run release-1.2), which leaves it 1.93%. The 1 GHz speed grade leaves the
-chip less (see `1 GHz speed grade`_). If the chip's bumps lie elsewhere,
-the block's drop must be analysed again with those points (scripts/bump_sources.py takes
-the pitch). The flow's own drop analysis uses its tool's default feed and is not a figure
-for the chip (run ir-1).
+Under the bump feed layout 12 takes 1.19% of the supply on its worse rail (VDD, at the root
+buffer of core_clk), which leaves the chip 1.81% between its supply and our M9 straps. The
+1 GHz speed grade leaves the chip less (see `1 GHz speed grade`_). If the chip's bumps lie
+elsewhere, the block's drop must be analysed again with those points
+(scripts/bump_sources.py takes the pitch). The flow's own drop analysis uses its tool's
+default feed and is not a figure for the chip (run ir-1).
 
-Sign-off put the workload power of layout 10 at TT at 98.5 mW, of which 72.0 mW is in the
-SRAMs (their Liberty power and the stated macro power) and 4.9 mW in the clock tree (run
-release-1.1). Layout 7 took 98.6 mW.
+Sign-off put the workload power of layout 12 at TT at 99.6 mW, of which 72.0 mW is in the
+SRAMs (their Liberty power and the stated macro power) and 5.1 mW in the clock tree (run
+release-1.4).
 
 Port budgets
 ------------
@@ -318,8 +312,8 @@ our port registers (see `Clocks`_). Inputs are assumed driven by a BUFx4_ASAP7_7
 Every output comes straight from a flop, in_desc_ready and in_pay_ready do not depend on
 the valid inputs in the same cycle, and out_ready reaches only a flop.
 
-Hold is where the top has least room. Our worst hold slack is +2.2 ps at FF in both the
-functional and the shift mode, after the 8 ps hold uncertainty (run release-1.1),
+Hold is where the top has least room. Our worst hold slack in layout 12 is +0.4 ps at FF in
+both the functional and the shift mode, after the 8 ps hold uncertainty (run release-1.4),
 and the input ports assume that the parser's data can change right at the mean clock
 arrival. The neighbours' clock-to-output and wire delay count in our favour, but any early
 skew of their clocks against our port registers must be covered at the top. We suggest
@@ -363,10 +357,11 @@ The full rules are in the Catmint-FRU interface document, sections Ingress and E
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed database. The
-router opens the database twice, once with only the SS cell libraries loaded and once
-with only the FF ones, because with both corners in one session the fast model took the
-slow clock-to-output. Each session reads the functional constraints with propagated
+``make rev2-handoff`` writes the views of layout 12 into ``build/rev2/handoff/`` from its
+routed database, and ``make rev2-1ghz-handoff`` those of layout 13 into
+``build/rev2_1ghz/handoff/`` (see `1 GHz speed grade`_). The router opens the database
+twice, once with only the SS cell libraries loaded and once with only the FF ones, because
+with both corners in one session the fast model took the slow clock-to-output. Each session reads the functional constraints with propagated
 clocks and without ``set_driving_cell``, so that no driver delay ends up in the model's
 arcs, and reads the final SPEF.
 
@@ -388,12 +383,23 @@ manifest.tsv           size, sha256 and origin of each file above
 ====================== ===================================================================
 
 The first line of the manifest names the database that the views came from, with its
-time and checksum. Views count as the signed-off block only when that database is
-layout 10 (sha256 beginning 65726e7b, runs hold-1 and release-1.1), so any set made from another database
-must be made again before it is sent. At the end ``make handoff`` checks the views
-against each other, against the routed DEF (outline, pins and layers, FF delays below
-SS) and against the committed pin order. The chain list is not among the views and must
-be sent with them (see `Scan`_).
+time and checksum. Views count as the signed-off block only when that database is one of
+these two (run release-1.4):
+
+========= ===================================================================
+Layout    sha256 of 6_final.odb
+========= ===================================================================
+layout 12 fe83d5c64b82f81cdbd2c36a6db44da3d60275b09408fbb3f88f37c880926d74
+layout 13 c6323f9f4bb991346deaa35113737d3a245ac8e765f1d3b326ce404fa3e6ca4b
+========= ===================================================================
+
+Any set made from another database must be made again before it is sent. At the end the
+hand-off target checks the views against each other, against the routed DEF (outline, pins
+and layers, FF delays below SS) and against the committed pin order. For both layouts all
+1,377 pins are in the netlist, the LEF and both models, the FF delays are 0.48 to 0.70 of
+SS, and the GDS among the views is the one that sign-off checked (run release-1.4). The
+chain list is not among the views and must be sent with
+them (see `Scan`_).
 
 Timing views and their limits
 -----------------------------
@@ -426,26 +432,30 @@ Known limits:
 * The kit's SRAM GDS cells are empty, so the merged GDS has no SRAM contents. The kit has
   no LVS deck, so the metal was traced to the cells' pins and no device was extracted. It
   has no antenna rules either.
-* The sign-off deck runs on a draw of 152 of the die's 756 windows. On layout 10 the default
-  draw passed with no judged marker (run release-1.1). Eight draws on layout 7 passed with
-  none either, and together they covered 411 windows (54.4%, run drc-1). Layout 10's other
-  windows, most of them over the SRAMs, were not checked. Every marker found lies in
-  one of the 14 rules that the kit's stock blocks break too, which the check does not judge
-  (about 148,000 a draw, most of them via arrays under the supply straps).
+* The sign-off deck runs on a draw of 152 of the die's 756 windows. On layouts 12 and 13
+  the default draw passed with no judged marker (run release-1.4), and the other 604
+  windows of each, most of them over the SRAMs, were not checked. Eight draws on layout 7
+  passed with none either, and together they covered 411 windows (54.4%, run drc-1). Every
+  marker found lies in one of the 14 rules that the kit's stock blocks break too, which the
+  check does not judge (144,194 in layout 12's draw and 161,216 in layout 13's, most of
+  them via arrays under the supply straps).
 * Equivalence holds with scan_en low, because scan is stitched in layout. In the RTL
-  comparison 26 of 81,248 compare points rest on 20,000 random cycles rather than proof.
+  comparison of layout 12, 26 of 84,032 compare points rest on 20,000 random cycles rather
+  than proof (run release-1.4), and the same 26 in that of layout 13.
 
 1 GHz speed grade
 -----------------
 
-Release 1.3 adds a speed grade for the chip's next revision, whose ingress pipes run at
-1 GHz. It is release 1.2's design, the frozen RTL with ECO 1, synthesized, placed and
-routed again as layout 11 for core_clk at 1.000 ns at SS. It is a drop-in for the 900 MHz
-block. The outline (132.84 x 531.36 um), the 1,377 signal pins with their order, layers
-and positions, the macro places and the power grid with its 36 M9 supply pins are those
-of layout 10, and the grade's sign-off holds ports, pins, pin order and outline to layout
-10's DEF. The ports behave the same in every cycle. Everything in these notes holds for
-the grade, except what this section gives.
+Layout 13 is release 1.4's block for a chip whose ingress pipes run at 1 GHz. It is layout
+12's design, the repaired RTL, synthesized, placed and routed again for core_clk at 1.000 ns
+at SS with the flow settings of layout 11, and 30 registers of the buffer manager's
+edge-slot planner (``u_buffer.edge_read``, ``edge_addr`` and ``edge_bank``) take their clock
+two buffers later. It is a drop-in for the 900 MHz block. The outline (132.84 x 531.36 um),
+the 1,377 signal pins with their order, layers and positions, the macro places and the power
+grid with its 36 M9 supply pins are those of layout 12, and the grade's sign-off holds
+ports, pins, pin order and outline to layout 12's DEF. The ports behave the same in every
+cycle. Everything in these notes holds for layout 13, except what this section gives.
+Layout 13 replaces layout 11 of release 1.3, which was release 1.2's design at 1 GHz.
 
 ========= ======== ======== =========================
 Clock     func     shift    Uncertainty (setup, hold)
@@ -455,33 +465,60 @@ ring_clk  8 ns     10 ns    250 ps, 8 ps
 ========= ======== ======== =========================
 
 The port budgets are those of section `Port budgets`_, counted from the mean clock
-arrival at our port registers as before. Layout 11 has a clock tree of its own, so the
-times at which the top must clock the parser's, the engine's and the ring nodes' boundary
-registers are layout 11's mean arrivals, 300.3 ps for core_clk and 234.1 ps for ring_clk
-at SS (run grade-1), not the 318 ps and 75 ps of layout 10. The bound on the register ring crossing and on the two reset
-pins is one core_clk period, 1,000 ps.
+arrival at our port registers as before. Layout 13 has a clock tree of its own, so the
+top must clock the parser's, the engine's and the ring nodes' boundary registers at layout
+13's mean arrivals, not at layout 12's. ``make rev2-1ghz-clock-report`` gives them in the
+same way as for layout 12 (run release-1.4):
 
-``make grade-handoff`` writes the grade's views into ``build/grade/handoff/`` from layout
-11, in the same way and with the same file names as for the 900 MHz block
+======================== ====== ============== ========= ========= ==============
+Registers                Corner Late (ps)      Mean (ps) Skew (ps) Early (ps)
+======================== ====== ============== ========= ========= ==============
+core_clk, all 26,873     SS     329.1 to 439.8 354.1     110.7     286.0 to 376.1
+core_clk, all 26,873     FF     188.5 to 251.2 213.8     62.6      164.9 to 217.7
+core_clk, 1,914 at ports SS     333.0 to 376.8 352.6     43.8      290.7 to 326.5
+core_clk, 1,914 at ports FF     201.7 to 243.0 218.1     41.3      176.3 to 210.9
+core_clk, the 13 SRAMs   SS     334.2 to 368.8 350.3     34.7      291.6 to 324.0
+core_clk, the 13 SRAMs   FF     196.9 to 215.1 207.6     18.3      173.2 to 189.6
+ring_clk, all 152        SS     73.4 to 75.2   74.5      1.8       61.6 to 63.0
+ring_clk, all 152        FF     43.3 to 45.4   44.5      2.1       36.8 to 38.4
+ring_clk, 95 at ports    SS     73.4 to 75.2   74.4      1.8       61.6 to 63.0
+ring_clk, 95 at ports    FF     43.3 to 45.4   44.5      2.1       36.8 to 38.4
+======================== ====== ============== ========= ========= ==============
+
+The top must therefore clock the parser's and the engine's boundary registers about 353 ps
+(SS) or 218 ps (FF) after core_clk reaches our pin, and the ring nodes about 74 ps (SS) or
+45 ps (FF) after ring_clk does. Sign-off, without the derate, measured layout 13's
+core_clk latency at 330.0 ps at SS and 201.4 ps at FF, with a skew of 96.2 ps and a port
+skew of 25.0 ps at SS, and the ring_clk latency at 67.9 ps at SS. Its worst hold slack is
++2.3 ps at FF in both modes (run release-1.4). The bound on the register ring crossing and
+on the two reset pins is one core_clk period, 1,000 ps.
+
+``make rev2-1ghz-handoff`` writes the grade's views into ``build/rev2_1ghz/handoff/`` from
+layout 13, in the same way and with the same file names as for the 900 MHz block
 (``catmint_fru_ss.lib``, ``catmint_fru_ff.lib``, ``catmint_fru.lef`` and the rest of
 section `Hand-off views`_). Its ``catmint_fru.sdc`` gives core_clk at 1.000 ns, and the
 models are timed at that period. Because the names are the same, the first line of the
-manifest tells the two sets apart, and for the grade it must name layout 11's signed-off
-database, which run grade-1 names. Layout 11 keeps layout 10's scan plan, 17 chains stitched by clock
-gate, but its chains are stitched again, so their lengths and scan-out polarity are those
-of layout 11's own chain list, which must be sent with its views.
+manifest tells the two sets apart, and for the grade it must name layout 13's database
+(see `Hand-off views`_).
 
-The grade aims at no more than 109 mW on the workload at TT. The 36 mW of stated SRAM
-power does not change with the clock, and the rest of release 1.2's power grows at the
-same energy per cycle, with 3% more for SLVT leakage and sizing (Catmint-FRU
-specification, section 1 GHz speed grade). Its static drop under the same bump feed stays
-within 1.25% on each rail. The chip therefore keeps 1.75% of the 3% between its supply and
-our M9 straps for the grade, against 1.93% for the 900 MHz block of release 1.2. A chip that may take
-either block at this place must hold its own drop to 1.75%. Layout 11 takes 103.9 mW on the workload
-and drops 0.98% on VDD and 0.97% on VSS (run grade-1). Its scan_en tree reaches the clock gates'
-test enables, its tightest endpoints, 1.09 ns after the port at SS, against 0.99 ns in the
-ECO layout, and the flop enables with the least slack 1.07 to 1.08 ns after it, against
-1.12 ns (run release-1.3).
+Layout 13 keeps the scan plan, and its chains have the lengths and scan-out polarity of
+layout 12's in section `Scan`_ (27,012 flops, run release-1.4). They are stitched again,
+so the order of the flops is that of layout 13's own chain list, which must be sent with
+its views. A shift simulation of layout 13's routed netlist with that list passed through
+all 17 chains and failed, as it must, with one link cut. Of its 26,844 core_clk links,
+8,720 join flops behind two gates, and its routed scan wire is 43,422 um. Its scan_en tree
+reaches the test enables of the clock gates 1.67 ns after the pin at SS and 0.88 ns at FF,
+later than in layout 12 but well within a shift cycle. The report lists only clock gates
+among the endpoints with the least slack, so the delay to the flop enables was not measured
+for layout 13 (run release-1.4).
+
+The grade aims at no more than 109 mW on the workload at TT, and its static drop under the
+same bump feed stays within 1.25% on each rail (Catmint-FRU specification, section 1 GHz
+speed grade). The chip therefore keeps 1.75% of the 3% between its supply and our M9 straps
+for the grade, against 1.81% for layout 12. A chip that may take either block at this place
+must hold its own drop to 1.75%. Layout 13 takes 106.7 mW on the workload, of which
+75.7 mW is in the SRAMs and 5.7 mW in the clock tree, and drops 1.08% on VDD and 1.03% on
+VSS (run release-1.4).
 
 TICK counts core_clk cycles, and a core reset returns it to 0x100000, which is a 1.05 ms
 tick at 1 GHz against 1.17 ms at 900 MHz. Until TICK is written, the timeout after a core
@@ -494,3 +531,58 @@ ring_clk cycles. The ring side still sees every core reset, because core_in_rese
 high through the 64-cycle clear that follows it (Catmint-FRU specification, section 1 GHz
 speed grade), so the chip needs no longer reset. ring_rst_n keeps its minimum of 4
 ring_clk cycles.
+
+Changes from releases 1.2 and 1.3
+---------------------------------
+
+A chip that integrated the ECO layout of release 1.2 takes layout 12 in its place, and one
+that integrated layout 11 of release 1.3 takes layout 13. The ports, pins, pin order,
+supply pins, registers, resets and port budgets do not change, so the chip's floorplan,
+connections and constraints stay as they are. The views and the chain list must be
+replaced, test patterns must be made again for the new chains, and these figures differ
+(layouts 12 and 13 from run release-1.4, the earlier ones from runs release-1.1 to
+release-1.3 and grade-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO layout (1.2)
+     - layout 12
+     - layout 11 (1.3)
+     - layout 13
+   * - flops, chain lengths
+     - 26,127, 1,620 to 1,636
+     - 27,012, 1,678 or 1,679
+     - 26,127, 1,623 or 1,624
+     - 27,012, 1,678 or 1,679
+   * - core_clk boundary registers, SS (FF)
+     - 318 (184) ps
+     - 317 (194) ps
+     - 300.3 ps at SS
+     - 353 (218) ps
+   * - ring_clk boundary registers, SS (FF)
+     - 75 (45) ps
+     - 85 (49) ps
+     - 234.1 ps at SS
+     - 74 (45) ps
+   * - drop, worse rail, and the chip's share
+     - 1.07%, 1.93%
+     - 1.19%, 1.81%
+     - 0.985%, 1.75%
+     - 1.08%, 1.75%
+   * - power, workload at TT
+     - 98.5 mW
+     - 99.6 mW
+     - 103.9 mW
+     - 106.7 mW
+   * - scan_en to the clock gates at SS
+     - 0.99 ns
+     - 1.20 ns
+     - 1.09 ns
+     - 1.67 ns
+   * - worst hold slack at FF
+     - +2.2 ps
+     - +0.4 ps
+     - +3.2 ps
+     - +2.3 ps

@@ -1625,15 +1625,20 @@ default TICK is far longer than the run, so no expiry takes a slot.
 1 GHz speed grade
 -----------------
 
-The chip's next revision runs its ingress pipes at 1 GHz. For it, release 1.3
-lays out release 1.2's design again as layout 11, for core_clk at 1.000 ns at
-SS, 0.63 V, 100 C. The RTL is the frozen RTL with the ECO 1 patch, and the
-model and testbench are those of release 1.2, so every rule of this
-specification and every figure counted in cycles hold unchanged. The grade
-drops into the place of the 900 MHz block. Its outline, pins, pin order, macro
-places and power grid are those of layout 10. ring_clk, the shift mode, the
-clock uncertainties, the 5% OCV, the SRAM derate and the port budgets stay the
-same.
+The chip's next revision runs its ingress pipes at 1 GHz. For it, release 1.4
+lays out the repaired design a second time as layout 13, for core_clk at
+1.000 ns at SS, 0.63 V, 100 C, beside layout 12 at 900 MHz. The RTL is the
+frozen RTL with the ECO 1 patch and the throughput repair, and the model and
+testbench are those of layout 12, so every rule of this specification and every
+figure counted in cycles hold unchanged. Layout 13 takes the flow settings of
+layout 11, and 30 registers of the buffer manager's edge-slot planner
+(edge_read, edge_addr and edge_bank) take their clock two buffers later. The
+grade drops into the place of the 900 MHz block. Its outline, pins, pin order,
+macro places and power grid are those of layout 12, which keeps those of layout
+10. ring_clk, the shift mode, the clock uncertainties, the 5% OCV, the SRAM
+derate and the port budgets stay the same. Release 1.3 had laid out release
+1.2's design at 1 GHz as layout 11, which misses the sustained rates as every
+release before 1.4 does.
 
 What changes is whatever depends on the length of a core_clk cycle:
 
@@ -1642,8 +1647,8 @@ What changes is whatever depends on the length of a core_clk cycle:
    :widths: 46 27 27
 
    * - item
-     - 900 MHz (releases 1.0 to 1.2)
-     - 1 GHz (release 1.3)
+     - 900 MHz (layout 12)
+     - 1 GHz (layout 13)
    * - core_clk in func at SS (constraints, sign-off, timing views)
      - 1.111 ns
      - 1.000 ns
@@ -1672,17 +1677,17 @@ What changes is whatever depends on the length of a core_clk cycle:
      - 35.6 ns
      - 32.0 ns
    * - power on the sustained workload at TT
-     - 98.5 mW (release 1.2, measured)
+     - 99.6 mW (measured, run release-1.4)
      - at most 109 mW (aim)
    * - static IR drop under the bump feed, worse rail
-     - 1.07% (release 1.2, measured)
+     - 1.19% (measured, run release-1.4)
      - at most 1.25%
 
 The rates are the same in cycles, so the grade carries about 11% more
 fragments and beats a second. The sign-off limits of 2,000 cycles per
-kilofragment and 1,000 per kilobeat do not change. Layout 11 meets 1.000 ns
-with +36.4 ps at SS, takes 103.9 mW, drops 0.98% on its worse rail and keeps
-the latency of 9 cycles on the routed netlist (run grade-1).
+kilofragment and 1,000 per kilobeat do not change. Layout 13 meets 1.000 ns
+with +13.3 ps at SS, takes 106.7 mW, drops 1.08% on its worse rail and keeps
+the latency of 9 cycles on the routed netlist (run release-1.4).
 
 TICK at 1 GHz
 ~~~~~~~~~~~~~
@@ -1711,12 +1716,14 @@ rests on the synchronizer and on the clear that follows the reset.
 Power and IR drop at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade aims at no more than 109 mW on the sustained workload at TT. Of
-release 1.2's 98.5 mW, 36 mW is the stated power of the 13 SRAMs (3 mW for
-each 256-word macro and 1.5 mW for each 64-word one), which does not change
-with the clock. The other 62.5 mW grows to 69.4 mW at the same energy per
-cycle, which makes 105.4 mW, and we allow 3% on top for SLVT leakage and the
-sizing that the shorter period needs (108.6 mW, rounded up to 109 mW).
+The grade aims at no more than 109 mW on the sustained workload at TT. The aim
+was set from release 1.2's 98.5 mW, of which 36 mW is the stated power of the
+13 SRAMs (3 mW for each 256-word macro and 1.5 mW for each 64-word one), which
+does not change with the clock. The other 62.5 mW grows to 69.4 mW at the same
+energy per cycle, which makes 105.4 mW, and we allow 3% on top for SLVT leakage
+and the sizing that the shorter period needs (108.6 mW, rounded up to 109 mW).
+The aim stays at 109 mW, although the same rule applied to the repaired
+design's 99.6 mW at 900 MHz (layout 12) would give 109.9 mW.
 
 The drop grows with the power, and the grid and straps are those of layout 10.
 The grade therefore holds its static drop under the chip's assumed bump feed to
