@@ -348,7 +348,7 @@ def main():
                     for inst, pin in loads(current):
                         if pin == "SI":
                             shift.append(inst)
-                        elif pin == "A" and re.match(r"(BUF|HB|INV)", design["components"][inst]["master"]):
+                        elif pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", design["components"][inst]["master"]):
                             output = pins_of[inst].get("Y")
                             if output and output not in reached:
                                 reached.add(output)
