@@ -132,6 +132,16 @@ doc/pin_order.csv, and the scan_en delay: 11 of 11 pass.
 
 Layout 13, the same eleven checks after its sign-off had started (568 s): 11 of 11 pass.
 
+CI
+--
+
+``.ci/run`` from a clean clone of commit d8449bd with an empty HOME: 15 checks in 673 s, 14
+passed. The floorplan check failed layout 12's placed design: its chain trace followed BUF, HB
+and INV cells but not the CKINVDCx20 that the repair after placement had put on chain 0 after 291
+flops. Commit 240061d adds CKINV to the trace, and ``make rev2-check-floorplan`` on the same
+placed design then gave 8 of 8 (17 chains, 27,012 flops). The front end there (lock, design,
+bench, mutants, coverage of catmint_fru_rev2) passed in 543 s.
+
 Not met and not checked
 -----------------------
 

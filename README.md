@@ -51,7 +51,7 @@ Layout 13, M6 and M7 (run release-1.4).
 | fragment accepted to hole list written | at most 10 cycles | 9, on the RTL and the routed netlist | 9 |
 | disallowed instances, SLVT | 0 at every stage, at most 32% | 0; 3.2% floorplan, 6.9% placement, 6.4% tree, 4.6% route | 0; 3.8%, 8.9%, 10.7%, 12.0% |
 | outline, pins, pin order | fixed at RTL freeze | 132.84 x 531.36 um, pin order equal to doc/pin_order.csv | equal to layout 12 ([frozen], 0 changes) |
-| starting utilization | 53% | 54.1% of the core at the floorplan; 57.6% routed | 58.1% routed |
+| starting utilization | 53% | 54.5% of the core at the floorplan (the floorplan check holds 53% within 2 points); 57.6% routed | 58.1% routed |
 | cells, standard-cell area | about 50,000 planned, corrected to about 88,000 by the first synthesis | 91,910 after synthesis, 119,739 routed; 17,432 um2 | 92,119, 123,721; 17,732 um2 |
 | power, workload at TT | - (grade: at most 109 mW) | 99.6 mW, of which 72.0 mW in the SRAMs (estimate) | 106.7 mW |
 | static IR drop | at most 3% per rail, shared with the chip (grade: 1.25%) | 1.19% VDD, 1.07% VSS | 1.08%, 1.03% |
@@ -140,8 +140,11 @@ and placement of layout 12 in another. Once placement has passed, the early sign
 placed design runs in a lane of its own, beside the floorplan check and the equivalence proof of
 the placed netlist. The 1 GHz grade's synthesis, placement, early sign-off and floorplan check
 take lanes of their own beside them. It ends with a count of the checks that passed and failed.
-With the repaired design's lanes it has not yet been timed from a clean clone; with release
-1.3's lanes it passed 16 checks in 1,358 s (run release-1.3).
+From a clean clone of commit d8449bd with an empty HOME, `.ci/run` ran its 15 checks in 673 s
+on 15 cores, beside the first minutes of a whole sign-off: 14 passed, and the floorplan check
+failed on a scan link through a clock inverter cell, which its chain trace did not follow.
+Commit 240061d mends the trace, and the check then passed on the same placed design (run
+release-1.4).
 
 `make signoff` rebuilds layouts 12 and 13 from the committed files, runs the whole sign-off of
 each in turn and the project's own checks of each routed design beside the next sign-off
