@@ -64,9 +64,9 @@ Layout 13, M6 and M7 (run release-1.4).
 Releases 1.0 to 1.3 miss the sustained rates. Their workload run measures 2,000.45 cycles per
 1,000 fragments and 1,000.45 per 1,000 beats, which the testbench printed as 2,000 and 1,000
 until it rounded up (run rates-1), and other legal workloads lose far more: two fragments to
-every datagram run at 3,499 cycles per 1,000 fragments. Their sign-offs are now OPEN on the
-workload run and the two rate goals, which signoff/pending lists for `catmint_fru`,
-`catmint_fru_eco1` and `catmint_fru_1ghz`.
+every datagram run at 3,499 cycles per 1,000 fragments. Their front ends now read OPEN on the
+workload run (run rates-1), and signoff/pending lists that run, its netlist runs and the two rate
+goals for `catmint_fru`, `catmint_fru_eco1` and `catmint_fru_1ghz`.
 
 | release | layout | configuration | sign-off when released | record |
 | --- | --- | --- | --- | --- |
