@@ -279,8 +279,8 @@ run release-1.4.
      - 91,923 (synthesis)
      - 13,325 (synthesis)
    * - `release-1.4 <release-1.4.rst>`_
-     - 747f6dc, 55c4fbb
-     - layouts 12 and 13 to GDS, whole sign-off of each with --record: SIGNOFF PASS for catmint_fru_rev2 and catmint_fru_rev2_1ghz, own checks 11 of 11 each; release bars not applied
+     - 747f6dc, 55c4fbb, 240061d
+     - layouts 12 and 13 to GDS, whole sign-off of each with --record, then make signoff with the release bars from a clean checkout: SIGNOFF PASS for catmint_fru_rev2 (29 checks) and catmint_fru_rev2_1ghz (30), own checks 11 of 11 each
      - +46.9 (layout 12), +13.3 (layout 13, 1.000 ns)
      - 0.00
      - +0.4 (layout 12, FF), +2.3 (layout 13, FF)

@@ -58,6 +58,24 @@ Sign-off
 
 Both records are the rows of catmint_fru_rev2 and catmint_fru_rev2_1ghz in runs/signoff.csv.
 
+Release run
+-----------
+
+With both rows recorded, ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of
+commit 240061d with an empty HOME (4,878 s on 15 cores). It built layout 12 in 350 s and layout
+13 in 404 s, side by side, both equal to the layouts above (6_final.odb sha256 fe83d5c6... and
+c6323f9f...; DEF, netlist and SPEF byte for byte). The sign-offs took turns at ``-j 12``, layout
+12 in 1,936 s and layout 13 in 2,001 s, and each layout's own checks ran beside the next::
+
+    SIGNOFF PASS catmint_fru_rev2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS catmint_fru_rev2_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    27 passed, 0 failed, in 4878 s
+    0 open and listed in signoff/pending
+
+The figures equal those of the first sign-offs. The largest memory in use was 35.9 GB of 47.
+
 Figures
 -------
 
@@ -145,8 +163,6 @@ bench, mutants, coverage of catmint_fru_rev2) passed in 543 s.
 Not met and not checked
 -----------------------
 
-- The release bars were not applied: each configuration was signed off with --record. A release
-  run of a later commit, which the record checks can now hold to these rows, is the next step.
 - Hold buffers: layout 12 holds 10,198 (6,389 on scan links), layout 13 12,568 (7,264), against
   the release 1.1 aims of 10,000 and 6,000 (scripts/hold_buffers.py on the routed DEFs; listed in
   signoff/pending). The design has 27,012 flops against 26,127, and neither layout was tuned for

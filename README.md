@@ -28,13 +28,14 @@ pin order and outline to layout 12. The repair is described in
 [doc/specification.rst](doc/specification.rst), sections Payload writes, Jobs, records and release
 and Drain and egress, and in run rev2-1.
 
-Both layouts are signed off: the sign-off command gave **SIGNOFF PASS** for `catmint_fru_rev2`
-(layout 12, 28 checks) and `catmint_fru_rev2_1ghz` (layout 13, 29 checks, with its [frozen] table
-and the grade's power and drop goals), each in a run with --record that wrote its rows of
-runs/signoff.csv, and the eleven own checks of each routed design passed (run release-1.4, in a
-clean clone of commit 55c4fbb with an empty HOME). The release bars were not applied (see Closed
-and open). The figures below come from that run and from run rev2-1, and the layout changes no
-input of either layout since commit 55c4fbb.
+Both layouts are signed off. `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
+240061d, with an empty HOME, rebuilt layouts 12 and 13 (databases sha256 fe83d5c6... and
+c6323f9f..., byte for byte as in their first sign-offs) and gave **SIGNOFF PASS** with the
+release bars for `catmint_fru_rev2` (layout 12, 29 checks) and `catmint_fru_rev2_1ghz` (layout
+13, 30 checks, with its [frozen] table against layout 12 and the grade's power and drop goals),
+whose record checks held every figure to the rows that the first sign-offs wrote to
+runs/signoff.csv. The eleven own checks of each routed design passed beside it (run
+release-1.4). The figures below come from that run and from run rev2-1.
 
 <img src="doc/images/catmint_fru_1ghz.png" alt="layout 13, M6 and M7" width="120">
 
@@ -42,7 +43,7 @@ Layout 13, M6 and M7 (run release-1.4).
 
 | target | specification | layout 12, 900 MHz | layout 13, 1 GHz |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, without the release bars | SIGNOFF PASS, 29 checks, without the release bars |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | SIGNOFF PASS with the release bars, 30 checks |
 | sustained fragments | one every two cycles (at most 2,000 cycles per 1,000) | 2,000 exactly on the workload, on two fragments to every datagram and on every fragment 64 bytes (not on every legal order, see below) | same at 1.000 ns |
 | sustained payload | one beat a cycle (at most 1,000 cycles per 1,000) | 1,000 exactly on the same three workloads | same |
 | records back to back | no idle cycle between ready records | 16 one-fragment datagrams leave one every 2 cycles; 16 held records leave in 16 cycles | same |
@@ -91,16 +92,13 @@ new cases), its bench at both clocks (every run passes; the workload, two fragme
 datagram and every fragment 64 bytes each at exactly 2,000 and 1,000; 16 one-fragment
 datagrams one record every 2 cycles), the design review of the change (findings 31 to 38),
 the specification and interface for the repaired design, layouts 12 and 13 to GDS, the sign-off
-of each (SIGNOFF PASS, runs/signoff.csv recorded), and the eleven own checks of each routed
-design (run release-1.4). The documents' corrections of capacity (127 datagrams at once), the
+of each with the release bars (SIGNOFF PASS), runs/signoff.csv recorded, and the eleven own
+checks of each routed design (run release-1.4). The documents' corrections of capacity (127 datagrams at once), the
 ring node after its reset, transfers at a core reset, ring crossing times, tick length,
 in_pay_ready's timing, the hole-list overflow rule and a write's response.
 
 Open:
 
-- The release bars were not applied to layouts 12 and 13. The record check needs a run with
-  --record first, which sign-off refuses beside --release, so each was signed off once with
-  --record (run release-1.4).
 - Not every legal order of the sustained workload meets the rates. The metadata queue of 15 is
   measured on the bench's workloads, not derived: a further 64-byte seed gives 2,000.907 cycles
   per 1,000 fragments, and 16 datagrams of eight 64-byte fragments that close back to back leave
@@ -148,7 +146,7 @@ release-1.4).
 
 `make signoff` rebuilds layouts 12 and 13 from the committed files, runs the whole sign-off of
 each in turn and the project's own checks of each routed design beside the next sign-off
-(outside CI). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
+(outside CI; 4,878 s on 15 cores with the release bars in run release-1.4). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
 `SIGNOFF_SIDE_BY_SIDE=1` runs the two sign-offs at once on a machine with about 100 GB.
 
 Every layout and check target runs on the repaired design as `make rev2-TARGET` (layout 12) and
