@@ -160,6 +160,9 @@ flops. Commit 240061d adds CKINV to the trace, and ``make rev2-check-floorplan``
 placed design then gave 8 of 8 (17 chains, 27,012 flops). The front end there (lock, design,
 bench, mutants, coverage of catmint_fru_rev2) passed in 543 s.
 
+``.ci/run`` from a clean clone of commit ba9e629 with an empty HOME, alone on the machine: 15
+passed, 0 failed, in 794 s.
+
 Not met and not checked
 -----------------------
 

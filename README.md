@@ -138,11 +138,8 @@ and placement of layout 12 in another. Once placement has passed, the early sign
 placed design runs in a lane of its own, beside the floorplan check and the equivalence proof of
 the placed netlist. The 1 GHz grade's synthesis, placement, early sign-off and floorplan check
 take lanes of their own beside them. It ends with a count of the checks that passed and failed.
-From a clean clone of commit d8449bd with an empty HOME, `.ci/run` ran its 15 checks in 673 s
-on 15 cores, beside the first minutes of a whole sign-off: 14 passed, and the floorplan check
-failed on a scan link through a clock inverter cell, which its chain trace did not follow.
-Commit 240061d mends the trace, and the check then passed on the same placed design (run
-release-1.4).
+From a clean clone of commit ba9e629 with an empty HOME, `.ci/run` passed its 15 checks in
+794 s on 15 cores, alone on the machine (run release-1.4).
 
 `make signoff` rebuilds layouts 12 and 13 from the committed files, runs the whole sign-off of
 each in turn and the project's own checks of each routed design beside the next sign-off
