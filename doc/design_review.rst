@@ -14,8 +14,12 @@ the fix is now part of the specification.
 Findings 31 to 38 come from the review of the throughput repair of release 1.4, whose readers had
 the statement of work, the specification, the interface and the changed text of both, but no RTL.
 Each was then checked against the RTL of release 1.4. Finding 33 describes an order that the RTL
-never allows, and findings 34, 35, 36 and 38 needed only the text. Findings 31, 32 and 37 are open,
-and the table gives the reason.
+never allows, and findings 34, 35, 36 and 38 needed only the text. Finding 31 is fixed by the
+address read-back of release 1.5. Findings 32 and 37 are open, and the table gives the reason.
+
+Findings 39 to 42 come from the review of the address read-back of release 1.5, whose reader had
+the statement of work, the specification and the interface with the change, but no RTL. Findings
+39 and 40 were fixed in the RTL before its layouts, and findings 41 and 42 in the interface.
 
 A finding is serious when it loses or corrupts a datagram, hangs the block or
 misses a target, and minor otherwise. A run named ``test=NAME`` is the
@@ -380,13 +384,15 @@ and the release bars by run release-1.3, the release run of release 1.3.
        1,000 fragments and 1,177 per 1,000 beats, and another 64-byte seed of
        the workload gives 2,000.907 with 15 entries.
      - serious
-     - Not fixed. A queue for the worst case needs about 66 entries, some
-       16,000 flops against 26,085 in the whole frozen RTL, and keeping src
-       and dst out of the queue was not taken up. The specification (Jobs,
-       records and release) says that 15 is measured and names the orders
-       that it does not cover.
-     - test=workload with the workload, workload_pairs and workload_full64
-       cases at 15 entries. The orders above have no test.
+     - Fixed in release 1.5. The metadata queue no longer holds the address
+       pair and has 72 entries of 95 bits, a bound for every order of the
+       sustained workload (specification, Jobs, records and release). A
+       record's pair goes to a 16-entry pair queue, or is read back from the
+       address macro in a cycle that no op needs while the record waits.
+     - test=workload with the cases workload_close16 (16 datagrams of eight
+       64-byte fragments closing back to back, in rounds),
+       workload_close16_small and workload_full64_seeds, each at 2,000 and
+       1,000 (run rev2-2). Release 1.4's RTL fails all three.
    * - 32
      - After the plan queue runs empty, the buffer manager takes beats once
        three plans are queued. In a legal five-fragment order (F0 units 7 to
@@ -463,10 +469,12 @@ and the release bars by run release-1.3, the release run of release 1.3.
      - Not fixed. A tick takes 4 cycles of the wheel macro, which releases at
        that rate use fully, so the queue grows by 2 a tick and then each tick
        costs about 4 cycles. A short simulation of 2,000 such datagrams at
-       TICK = 64 gave 2,131 cycles per 1,000 fragments, and 2,000 without
-       ticks. At the reset value of TICK the loss is a few cycles in a
-       million. The specification (Drain and egress) states it and says that
-       the page table holds at most two releases.
+       TICK = 64 gave 2,131 cycles per 1,000 fragments with 10 entries, and
+       2,000 without ticks. Release 1.5's queue of 39 fills about 20 ticks
+       later, and was not simulated again. At the reset value of TICK the
+       loss is a few cycles in a million. The specification (Drain and
+       egress) states it and says that the page table holds at most two
+       releases.
      - no test
    * - 38
      - The text on payload writes named in_pay_ready for the buffer
@@ -479,3 +487,54 @@ and the release bars by run release-1.3, the release run of release 1.3.
        that the first four descriptors are taken in consecutive cycles and
        the rest every 2 cycles.
      - test=record_train, for the example's records
+   * - 39
+     - The urgent read-back flag rose with more than 8 pair credits in hand,
+       which can leave only 5 pairs queued or being read when up to 2
+       credits are still on their way back. With a 256-beat record at the
+       egress and 71 one-beat records behind it, ops that allocate take the
+       address macro in every second cycle, read-backs get the others, and
+       the pair queue runs empty for a cycle while records are ready.
+     - minor, outside the workload
+     - ADDRESS_URGENT = 10: the flag rises with more than 6 credits in hand,
+       so at least 7 pairs are queued or being read. The specification (Jobs,
+       records and release) gives the loop of 5 cycles from a first beat to
+       the pair back in the queue.
+     - test=record_train, the long record with 71 one-beat records behind it,
+       alone and with 40 more keys offered behind. It passes on the fixed RTL
+       and also on the unfixed one, so it does not show the fault (run
+       rev2-2).
+   * - 40
+     - The held-egress rule looked only at the cycle before a slot. An
+       engine that takes a beat every second cycle, in the phase that is
+       ready in the cycles before slots, is never seen as held. With 16
+       open datagrams of eight 64-byte fragments, 48 records wait after
+       about 1,500 cycles, their 96 pages and the open datagrams' 32 fill
+       the buffer, and datagrams are dropped with BUFFER_OVERFLOW. In the
+       other phase the ingress stops at 15 credits and nothing is lost.
+     - minor, outside the workload
+     - egress_held is set by any held beat and cleared after HELD_CYCLES =
+       32 cycles without one, so the rule acts in either phase. The
+       specification (Jobs, records and release) and the interface
+       (Metadata and handshake) say so.
+     - test=backpressure, out_ready alternating every cycle in both phases.
+       The unfixed RTL drops datagrams with BUFFER_OVERFLOW in one phase
+       (run rev2-2).
+   * - 41
+     - The interface said that in_desc_ready falls once 15 records wait
+       behind a held egress, but the rule counts metadata credits, which a
+       record holds for 2 cycles after its first beat has entered the
+       egress. The block can refuse a descriptor one slot earlier than the
+       text allowed.
+     - minor
+     - The interface (Metadata and handshake) states the rule in credits
+       and says what holds one.
+     - no test
+   * - 42
+     - The interface's Timeouts section gave only pipeline slots and egress
+       backpressure as reasons for a tick to wait. With out_ready high, a
+       long record with every metadata credit out behind it holds expiries
+       too, and so does an urgent read-back.
+     - minor
+     - The interface (Timeouts) lists a full job or metadata queue, an
+       urgent read-back and a held egress.
+     - no test

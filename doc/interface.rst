@@ -379,10 +379,13 @@ after it was taken. From idle (queue and D0 empty) with in_desc_valid held high,
 the block therefore takes four descriptors in consecutive cycles when the first
 one reaches D0 in a slot cycle, and three when it reaches D0 a cycle early. The
 ports do not show the slot parity, so a testbench must accept either. After
-the burst, in_desc_ready is high in every second cycle. An expiry taking the
-slot, or a full job or metadata queue, makes the burst shorter. In any ``2k``
-consecutive cycles the block takes at most ``k + 2`` descriptors. The release
-1.1 text said that the block could take two descriptors in consecutive cycles.
+the burst, in_desc_ready is high in every second cycle. The burst is shorter
+when an expiry takes the slot, when the job or metadata queue is full, when the
+block must first read back the address pairs of records waiting at the egress,
+or when the egress is held with 15 records waiting (see `Metadata and
+handshake`_). In any ``2k`` consecutive cycles the block takes at most
+``k + 2`` descriptors. The release 1.1 text said that the block could take two
+descriptors in consecutive cycles.
 
 The block takes at most one payload beat a cycle, and in_pay_ready is high only
 while the block expects a beat of a descriptor it has already taken.
@@ -510,19 +513,32 @@ dst and ident are those of the key. time is in_desc_time of the fragment that
 opened the context. Once out_valid is high it stays high, and out_* stay
 unchanged, until out_ready is high. The engine may change out_ready at any
 time. Records follow one another with no idle cycle when the next one is ready.
-The last beat of a record also waits while ten releases are queued (see
-`Where requests meet`_), which happens only when records end faster than one
-every 2 cycles for a long time, as with one-fragment datagrams at the full rate
-and TICK near its minimum.
+The last beat of a record also waits while 39 releases are queued (see
+`Where requests meet`_). Releases are taken one every 2 cycles, less 2 for each
+timer tick, so the queue fills only when records end about that fast for a long
+time. That happens with one-fragment datagrams at the full rate and TICK near
+its minimum, or when many one-beat records that waited behind a long record
+leave back to back. Records of 3 beats or more never fill it.
 
 Every context that is opened leaves exactly one record, a datagram or a drop
 record. Records leave in the order in which their contexts were closed in the
 context pipeline. A datagram's context is closed by the fragment that completes
 it, and a dropped context by the fragment or expiry that drops it.
 
-Egress backpressure never loses a record. When out_ready stays low, the
-block's queues fill and in_desc_ready falls. Contexts still open can expire in
-the meantime, and their drop records queue behind the others.
+Egress backpressure never loses a record. Once the egress has held a beat back
+(out_valid high and out_ready low) in any of the last 32 cycles, the block
+takes a new fragment or expiry into its context pipeline only while fewer than
+15 metadata credits are out. A record holds its credit from the pipeline until
+2 cycles after its first beat has entered the egress, and an op in the pipeline
+holds one too, so the 15 count the records waiting behind the egress, the ops
+in the pipeline and any record whose first beat entered the egress in the last
+2 cycles. When out_ready stays low, in_desc_ready therefore falls once 15
+credits are out and D0 and the input queue are full, or sooner when the job
+queue is full. An egress that takes a beat only every second cycle holds beats
+back, so it slows the ingress in the same way whatever the slot parity.
+Contexts still open can expire while fewer than 15 credits are out, and their
+drop records queue behind the others. After that their expiries wait with the
+descriptors until the egress moves again.
 
 IPv6 Next Header
 ~~~~~~~~~~~~~~~~
@@ -746,8 +762,10 @@ slot ``c + TIMEOUT`` (modulo 64), with TIMEOUT as latched at the last tick. It
 therefore expires at the ``TIMEOUT``-th tick that takes effect after it was
 opened, which is between ``TIMEOUT - 1`` and ``TIMEOUT`` times TICK cycles
 later when no tick waits. A tick can wait because each expiry takes a pipeline
-slot, at most one every two cycles, and egress backpressure can hold them up. A
-context that is completed or dropped first never expires.
+slot, at most one every two cycles, and expiries wait like descriptors for a
+full job or metadata queue, an urgent read-back of address pairs or a held
+egress (see `Handshake`_ and `Metadata and handshake`_). A context that is
+completed or dropped first never expires.
 
 TICK is counted in core_clk cycles and is 24 bits wide, and a core reset
 returns it to 0x100000 (1,048,576 cycles). At 900 MHz that is a 1.17 ms tick,

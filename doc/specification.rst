@@ -60,10 +60,11 @@ the 1 GHz speed grade too, whose figures in time are in `1 GHz speed grade`_.
 
 Contention is anything else that holds the descriptor before the context unit
 takes it: an expiry taking the slot ahead of it, a full job or metadata queue,
-or earlier descriptors still waiting in the queue or in D0. The context unit
-takes a descriptor no sooner than two cycles after the one ahead of it, so of
-three descriptors taken in consecutive cycles the third reaches D6 10 or 11
-cycles after it was taken.
+an urgent address read-back or a held egress (see `Jobs, records and
+release`_), or earlier descriptors still waiting in the queue or in D0. The
+context unit takes a descriptor no sooner than two cycles after the one ahead
+of it, so of three descriptors taken in consecutive cycles the third reaches D6
+10 or 11 cycles after it was taken.
 
 Units
 -----
@@ -99,7 +100,7 @@ plan column gives the estimates that the plan started from.
    * - context unit
      - fru_context
      - lookup, key compare, allocation with in-flight bypass, valid and
-       closed flags, expiry, page reservation
+       closed flags, expiry, page reservation, address read-back
      - signature, address pair, context record
      - 9,000
      - 9,067
@@ -129,8 +130,8 @@ plan column gives the estimates that the plan started from.
      - 608
    * - drain unit
      - fru_drain
-     - metadata and record queues, per-bank reorder rows, page reads in
-       offset order, egress skid buffer
+     - metadata, address pair and record queues, per-bank reorder rows, page
+       reads in offset order, egress skid buffer
      -
      - 6,500
      - 23,598
@@ -225,7 +226,10 @@ discards its payload.
      - work
    * - D0
      - Descriptor in the ingress output register. The context unit takes it
-       when it holds a job credit and a metadata credit, and a slot is free.
+       in a free slot when it holds a job credit and a metadata credit, no
+       address read-back is urgent, and, while the egress is held, fewer
+       than HELD_RECORDS = 15 metadata credits are out (see `Jobs,
+       records and release`_).
    * - D1
      - Hash gives the bucket and the signature.
    * - D2
@@ -233,8 +237,9 @@ discards its payload.
    * - D3
      - 4-way masked compare of the row, corrected by the op at D5 when it
        allocates in the same bucket, and qualified by the way-valid flops.
-       Way chosen (the hit, or the lowest free way). Address pair, context
-       record and hole list read at {bucket, way}.
+       Way chosen (the hit, or the lowest free way). Context record and hole
+       list read at {bucket, way}, and the address pair too when a way hits.
+       An expiry reads all three at its own context.
    * - D4
      - Full key compare. Key, record and hole list taken from the op at D6
        instead of the macros when that op is on the same context. Fragment
@@ -245,8 +250,9 @@ discards its payload.
        Signature row written on allocation.
    * - D6
      - Hole list and record written, address pair too on allocation. Valid
-       and closed flags updated. Job and metadata pushed, timer insertion on
-       allocation.
+       and closed flags updated. Job and metadata pushed, and for a record
+       the address pair to the drain or the context to the owed queue. Timer
+       insertion on allocation.
 
 Slot parity
 ~~~~~~~~~~~
@@ -268,9 +274,9 @@ never meets a write.
      - D5
      - reads even, writes odd
    * - address pair
-     - D3
+     - D3 (on a hit or an expiry), read-backs
      - D6 (allocation only)
-     - reads odd, writes even
+     - reads odd, writes even, read-backs in cycles that no op uses
    * - context record
      - D3
      - D6
@@ -279,6 +285,16 @@ never meets a write.
      - D3
      - D6
      - reads odd, writes even
+
+The address pair macro also serves the read-backs of the drain's address pairs
+(see `Jobs, records and release`_). A fragment that misses needs no stored pair,
+because its pair comes from the descriptor, so an op reads the macro at D3 only
+when a way hits or for an expiry, and writes it at D6 only when it allocates. A
+read-back takes the macro in any cycle in which no op reads or writes it. Each
+op of the sustained workload uses the macro at most once, so at the full op
+rate at least half of the cycles are left for read-backs. Only an allocation
+after the op ahead failed its reservation uses it twice, a read at D3 on the
+failed way and the write at D6, and that needs a full buffer.
 
 The timer wheel and the eight banks are not on the pipeline. Each has its own
 scheduler, described below.
@@ -420,7 +436,8 @@ Memories
      - fakeram7_256x256
      - context
      - {src, dst}
-     - read D3, written D6 on allocation
+     - read D3 on a hit or an expiry, read back for waiting records, written
+       D6 on allocation
    * - context record
      - fakeram_256x128
      - context
@@ -892,8 +909,10 @@ whether to write them, with the context, anchor, offset, length, hole list
 before the trim, policy and reservation. The record part, when present, asks for
 a datagram or drop record after the payload. An expiry that closes a context
 pushes a record-only job, and one that does nothing pushes none. The metadata of
-each record (``meta_t``) is pushed at the same time into the drain's metadata
-queue, META_DEPTH = 15 deep.
+each record (``meta_t``, 95 bits) is pushed at the same time into the drain's
+metadata queue, META_DEPTH = 72 deep. The record's address pair is not part of
+the metadata. It goes into the drain's pair queue, which holds ADDRESS_DEPTH =
+16 pairs of 256 bits, either with the metadata or later by a read-back.
 
 The context unit admits an op at D0 only with a job credit and a metadata credit
 in hand. The credits start at JOB_DEPTH and META_DEPTH. The buffer manager
@@ -901,6 +920,43 @@ returns a job credit when it pops a job. The drain returns a metadata credit
 when the first beat of the record enters the egress skid buffer, and the
 context unit can use it 2 cycles later. An op that made no record returns its
 metadata credit at D6. Nothing stalls after D0.
+
+A record's pair goes into the pair queue at D6 when the queue has a credit and
+no earlier pair is owed or on its way back. Otherwise the record owes its pair,
+and the context unit keeps its context number in the owed queue, which has
+META_DEPTH entries because every owing record holds a metadata credit. In any
+cycle in which no op uses the address pair macro (see `Slot parity`_) and a
+pair credit is in hand, the context unit reads the pair of the oldest owing
+record from the macro and pushes it into the pair queue two cycles later.
+Pairs therefore enter the queue in record order. A context is released only
+after its record has left, so its macro entry still holds the record's pair
+when it is read back. The drain returns a pair credit with the metadata credit,
+and a read-back that uses it at once has its pair in the queue 5 cycles after
+the first beat that freed it.
+
+Two more rules hold an op at D0:
+
+* No op is admitted while a read-back is urgent, which is while pairs are owed
+  and more than ADDRESS_DEPTH - ADDRESS_URGENT = 6 pair credits are in hand
+  (ADDRESS_URGENT = 10). Up to 2 credits can be on their way back from the
+  drain, so at least 7 pairs are still queued or being read when the flag
+  rises. The flag,
+  readback_urgent, is a flop. The ops in flight then finish, taking the macro
+  at most 3 more times, and read-backs take every cycle that they leave free. A pair
+  freed by a first beat is back in the queue 5 cycles later, and the flag
+  takes one more, so those pairs keep the queue ahead of records of one beat
+  that leave back to back.
+  Records of the sustained workload have 3 beats or more and leave at most one
+  every 3 cycles, while read-backs come at least one every 2 cycles, so the
+  rule never acts there.
+* While the egress has held a beat back (out_valid high and out_ready low) in
+  any of the last HELD_CYCLES = 32 cycles (egress_held), an op is admitted only
+  while fewer than HELD_RECORDS = 15 metadata credits are out. An op admitted
+  then never takes the credits out above 15, so a slow or stopped egress stops
+  the ingress instead of letting more and more waiting records hold pages. The
+  flag looks back 32 cycles rather than one, so that an egress taking a beat
+  every second cycle is seen as held whatever the slot parity. Records admitted
+  before the egress was held keep their credits.
 
 The buffer manager hands a record to the drain only after every earlier payload
 write in the queue has finished, so the drain never reads a page that is still
@@ -924,14 +980,21 @@ credit before it planned a beat that carried a record.
      - sets the fragments that may run ahead of their payload, JOB_DEPTH + 4
        = 12
    * - metadata queue (drain)
-     - META_DEPTH = 15
-     - measured on the sustained workload at full egress load, below
+     - META_DEPTH = 72
+     - a bound on the records waiting in the sustained workload, below
+   * - address pair queue (drain)
+     - ADDRESS_DEPTH = 16
+     - the pairs of the oldest waiting records, of which the urgent rule
+       keeps at least 7 queued or being read while pairs are owed
+   * - owed queue (context unit)
+     - META_DEPTH = 72 context numbers
+     - every owing record holds a metadata credit
    * - record queue (drain)
-     - META_DEPTH + 1 = 16
+     - META_DEPTH + 1 = 73
      - every queued record but one holds a metadata credit
    * - release queue (drain)
-     - RELEASE_DEPTH = (META_DEPTH + 2) / 2 + 2 = 10
-     - one burst of 16 records, one a cycle, less the 8 releases taken
+     - RELEASE_DEPTH = (META_DEPTH + 2) / 2 + 2 = 39
+     - one burst of 73 records, one a cycle, less the 36 releases taken
        meanwhile, plus 2 held back by one tick (see `Drain and egress`_)
    * - reorder buffer (drain)
      - 16 rows
@@ -940,23 +1003,39 @@ credit before it planned a beat that carried a record.
 A record holds its metadata credit from D0 until its first beat leaves. With a
 free egress that is 6 cycles to D6, up to about 14 waiting behind the payload
 that JOB_DEPTH lets run ahead, 7 from the hand-off to the first beat and 2 for
-the credit to come back. These 29 cycles are 15 issue slots, and META_DEPTH
-holds one credit for each. At full egress load (every fragment 64 bytes) a
-record also waits for the beats of the records ahead of it, which the estimate
-leaves out, so the depth of 15 is a measured figure and not a bound. The
-workload_full64 case meets both workload limits with 15 entries and loses 2
-descriptor slots with 14 (2,000.909 cycles per 1,000 fragments).
+the credit to come back. These 29 cycles are 15 issue slots. At full egress
+load a record also waits for the beats of the records ahead of it, and
+META_DEPTH = 72 bounds the credits that those waits can take in any order of
+the sustained workload.
 
-The depth does not cover every legal order of the sustained workload. It
-covers only the orders in which few records wait at full egress load:
+We count the backlog in beats. A fragment taken into a datagram that is still
+open counts 2, a record of k fragments counts 2k until its first beat leaves,
+and the record being sent counts the beats it has left. While the egress sends
+a beat every cycle this count cannot grow, because the context unit takes at
+most one fragment every 2 cycles and a record of k fragments of at most 64
+bytes has at most 2k beats.
 
-* Another seed with every fragment 64 bytes loses 2 descriptor slots with 15
-  entries (2,000.907 cycles per 1,000 fragments) and needs 16.
-* When datagrams of many fragments close back to back, their records wait at
-  the egress behind each other's beats and hold their credits, and the context
-  unit stalls on metadata credits. With 16 datagrams of eight 64-byte fragments
-  closing back to back the run gives 2,355 cycles per 1,000 fragments and 1,177
-  per 1,000 beats.
+META_DEPTH is sized from that count. When the egress starts to be busy, no
+record has waited for it yet, and the open datagrams count at most 224 beats
+(16 with 7 fragments received). A waiting record counts 2k, at least 4 because
+a datagram has 2 to 8 fragments, so 56 records can wait behind such a backlog.
+With the 15 slots of a free egress and the one record whose first beat is
+leaving, that gives 15 + 56 + 1 = 72.
+
+At that moment the count also holds the records closed in the last 15 slots
+that have not reached the egress yet. Their fragments taken in those slots add
+at most 30 beats, so the count stays within 254, and at most 63 records hold a
+credit before their first beat leaves, the records of the 15 slots among them.
+At most 3 ops in the pipeline hold a credit without making a record, so at most
+3 + 63 + 1 = 67 credits are out, within the 72. A probe on the workload cases
+found at most 63 credits out, on workload_close16 (run rev2-2).
+
+The bound needs the drain to send a beat every cycle while a record waits for
+the egress. The reorder buffer does so on the workload cases, but its depth is
+not derived from a worst case (see `Drain and egress`_). Outside the sustained
+workload, records of one or two beats, longer datagrams or a held egress can
+take every credit. The context unit then waits for credits at D0, which costs
+descriptor rate but loses nothing.
 
 After the last row of a datagram, or after a drop record, the drain queues a
 release of the context on a path of its own, never through the job queue. This
@@ -1007,27 +1086,38 @@ worst case. It holds the sustained rates in the workload cases. Back-to-back
 records leave no idle cycle between them. A two-entry skid buffer at the east
 edge registers out_ready, and every out_* port is a flop of that buffer.
 
+The first beat of a record leaves only when the record's metadata and its
+address pair are both at the heads of their queues, and it takes both out of
+them. The drain holds the pair with the metadata for the rest of the record, so
+every beat of the record carries the same out_meta_* values.
+
 When the last row of a record enters the skid buffer, its context, anchor page
-and wheel slot go into the release queue of RELEASE_DEPTH = 10 entries. The
+and wheel slot go into the release queue of RELEASE_DEPTH = 39 entries. The
 last row waits only while that queue is full. Releases are taken every 2
 cycles, and records come no faster while none has waited, because each record
 comes from its own op and ops are 2 cycles apart. The queue grows only while
-records that waited leave one a cycle. When such a burst starts, at most
-META_DEPTH + 1 = 16 records are ready, because each still holds its metadata
-credit except the one being looked up. A record admitted after that needs at
-least 20 cycles from D0 to its last beat, which is longer than the burst. The
-burst therefore sends at most 16 records in 16 cycles while 8 releases are
-taken, and one tick holds back 2 more, which gives 10. For example, 14 one-beat
-records that waited while out_ready was low leave back to back when it rises
-and fill the release queue to 7.
+records that waited end faster than one every 2 cycles, which takes one-beat
+records. When such a burst starts, at most META_DEPTH + 1 = 73 records are
+ready, because each still holds its metadata credit except the one being looked
+up. If all of them have one beat, they leave in 73 cycles while 36 releases are
+taken, and one tick holds back 2 more, which gives 39. A record admitted during
+the burst needs at least 20 cycles from D0 to its last beat, which is shorter
+than such a burst, so later records can join its end and fill the queue. The
+last row then waits for room, records end one every 2 cycles until the burst is
+over, and nothing is lost. Every record of the sustained workload has 3 beats
+or more, so the queue never grows there. For example, 14 one-beat records that
+waited while out_ready was low leave back to back when it rises and fill the
+release queue to 7.
 
 RELEASE_DEPTH allows one tick in a burst. With one-fragment datagrams at the
 full rate, releases use every cycle of the wheel macro, so every tick leaves 2
-more releases queued, and once the queue is full each tick costs about 4 cycles
-of descriptor and egress rate. At TICK = 64 that is about 6% (2,131 cycles per
-1,000 fragments in a simulation of 2,000 such datagrams, against 2,000 without
-ticks). At the reset value of TICK it is a few cycles in a million. This order
-is outside the sustained workload.
+more releases queued. At TICK = 64 the queue is full after about 20 ticks
+(some 1,250 cycles), and from then on each tick costs about 4 cycles of
+descriptor and egress rate, about 6%. With a release queue of 10 entries a
+simulation of 2,000 such datagrams gave 2,131 cycles per 1,000 fragments,
+against 2,000 without ticks (run release-1.4). With 39 entries the loss starts
+later and was not measured again. At the reset value of TICK it is a few cycles
+in a million. This order is outside the sustained workload.
 
 Timer wheel
 -----------
@@ -1621,6 +1711,15 @@ must be delivered, so the run fails on any drop record.
 Both limits are exactly the design rates (one fragment per two cycles and two
 beats a fragment), so the steady state allows no lost slot on either port. The
 default TICK is far longer than the run, so no expiry takes a slot.
+
+Besides the random workload, the cases workload_close16 and
+workload_close16_small hold the block to the worst orders that we know within
+these rules. In each round, 16 datagrams of eight (or six) 64-byte fragments
+close back to back and leave about 224 (or 160) beats at the egress, and the
+records of 60 short datagrams then wait behind them, which is the order that
+META_DEPTH is sized for (see `Jobs, records and release`_).
+workload_full64_seeds runs the workload with every fragment 64 bytes from six
+more seeds. Every workload case gives exactly 2,000 and 1,000.
 
 1 GHz speed grade
 -----------------
