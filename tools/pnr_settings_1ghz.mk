@@ -10,5 +10,5 @@ export CTS_ARGS = -max_skew 50 -max_slew 60 -buf_list {BUFx2_ASAP7_75t_L BUFx3_A
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
 export HOLD_REPAIR_ARGS = -hold_missed_only
