@@ -13,7 +13,7 @@ rows of catmint_fru_eco1 were written by run 6 of eco-1, and the record checks o
 held both configurations to their rows. The rows of catmint_fru_1ghz were written by the whole
 sign-off of layout 11 in run grade-1. The record checks of run release-1.3 held all three configurations to their rows. The rows of
 catmint_fru_rev2 and catmint_fru_rev2_1ghz were written by the sign-offs of layouts 12 and 13 in
-run release-1.4.
+run release-1.4, and written again by the sign-offs of layouts 14 and 15 in run rev2-2.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +288,13 @@ run release-1.4.
      - 0 (deck, 152 of 756 windows each)
      - 119,739 (layout 12), 123,721 (layout 13)
      - 17,432 (layout 12), 17,732 (layout 13)
+   * - `rev2-2 <rev2-2.rst>`_
+     - 204c1cd, 8a03c5f, 3d0f1ed, 1005200
+     - address read-back; layouts 14 and 15 to GDS (ECO hold margin 10 ps after the first sign-off of layout 14 missed FF hold by 1.66 ps), whole sign-off of each with --record: SIGNOFF PASS for catmint_fru_rev2 (28 checks) and catmint_fru_rev2_1ghz 28 passed, failed: goals (power 112.12 mW against 109); own checks 10 of 11 each (check-routed: utilization)
+     - +20.6 (layout 14), +41.1 (layout 15, 1.000 ns)
+     - 0.00
+     - +3.7 (layout 14, FF), +5.2 (layout 15, FF)
+     - n/a
+     - 0 (deck, 152 of 756 windows each)
+     - 144,229 (layout 14), 144,028 (layout 15)
+     - 21,975 (layout 14), 22,061 (layout 15)
