@@ -4,22 +4,23 @@ Catmint-FRU integration notes
 ``catmint_fru`` is one hardened block in ASAP7, 132.84 x 531.36 um, that sits between the
 header parser on its west edge and the flow-analysis engine on its east edge, with the
 register ring on its south edge. It runs on core_clk at 900 MHz and on the ring's own
-125 MHz ring_clk, and holds 13 SRAM macros. Release 1.4 is the repaired revision of the
-design, which meets the sustained rates that releases 1.0 to 1.3 miss (runs rates-1 and
-rev2-1). It comes as two layouts that drop into the same place: layout 12 for a chip whose
-ingress pipes run at 900 MHz, and layout 13 for one whose pipes run at 1 GHz. These notes
-describe layout 12, and section `1 GHz speed grade`_ gives what differs for layout 13. Both
-keep the outline, pins, pin order, macro places, power grid and scan plan of layout 10.
-Release 1.4 replaces release 1.2 (the ECO 1 layout at 900 MHz) and release 1.3 (layout 11 at
-1 GHz), and a chip that integrated one of them finds what changes in section
-`Changes from releases 1.2 and 1.3`_.
+125 MHz ring_clk, and holds 13 SRAM macros. Release 1.5 is the repaired revision of the
+design. It meets the sustained rates that releases 1.0 to 1.3 miss (runs rates-1 and
+rev2-1), and with the read-back of address pairs it also meets them on the orders of the
+workload that release 1.4 misses (run rev2-2). It comes as two layouts that drop into the
+same place: layout 14 for a chip whose ingress pipes run at 900 MHz, and layout 15 for one
+whose pipes run at 1 GHz. These notes describe layout 14, and section `1 GHz speed grade`_
+gives what differs for layout 15. Both keep the outline, pins, pin order, macro places,
+power grid and scan plan of layout 10. Release 1.5 replaces release 1.4, and a chip that
+integrated release 1.4, or release 1.2 or 1.3 before it, finds what changes in section
+`Changes from releases 1.2 to 1.4`_.
 What the ports do is in the Catmint-FRU interface document.
 
 .. image:: images/catmint_fru_floorplan.png
    :width: 150
-   :alt: floorplan of layout 10, SRAMs by role
+   :alt: floorplan of layout 14, SRAMs by role
 
-The picture shows layout 10, whose floorplan layouts 12 and 13 keep, with north up:
+The picture shows the floorplan of layout 14, which is that of layout 10, with north up:
 column A of context, hole-list and timer memories on the west, the eight payload banks in
 column B, the standard-cell area in green and the M8 and M9 supply straps in grey.
 
@@ -73,7 +74,7 @@ pitch_um     distance from the pin before it on the same edge
 The table is generated from the floorplan code alone, without a layout, by
 ``make pin-order``. ``make handoff`` compares the pin order of the built layout with it and
 fails if any pin differs in edge, order, layer or position (by more than 0.5 nm). For
-layouts 12 and 13 all 1,377 pins agree (run release-1.4). The groups along each edge are:
+layouts 14 and 15 all 1,377 pins agree (run rev2-2). The groups along each edge are:
 
 ===== ========== ============================================== ================== ====== ==========
 Edge  Order      Ports, in order                                Position (um)      Layers Pitch (um)
@@ -117,35 +118,35 @@ phase relation between them. The SRAMs sit on the common core_clk tree, balanced
 registers.
 
 The insertion delays below are the arrivals of the rising edge from the clock pin, with
-the extracted parasitics of layout 12 and the 5% derate of the constraints (late arrivals
+the extracted parasitics of layout 14 and the 5% derate of the constraints (late arrivals
 with the late derate, early ones with the early derate). They come from
-``make rev2-clock-report`` on layout 12 (run release-1.4), one corner a session. The skew is
+``make rev2-clock-report`` on layout 14 (run rev2-2), one corner a session. The skew is
 the spread of the late arrivals. Port registers are those whose data comes from an input or
 reaches an output of the clock's own interface.
 
 ======================== ====== ============== ========= ========= ==============
 Registers                Corner Late (ps)      Mean (ps) Skew (ps) Early (ps)
 ======================== ====== ============== ========= ========= ==============
-core_clk, all 26,873     SS     298.5 to 355.9 314.3     57.5      254.6 to 308.1
-core_clk, all 26,873     FF     169.7 to 232.2 189.1     62.5      147.7 to 202.2
-core_clk, 1,914 at ports SS     302.9 to 337.8 316.6     34.9      258.8 to 294.2
-core_clk, 1,914 at ports FF     178.2 to 211.5 194.3     33.3      153.4 to 181.5
-core_clk, the 13 SRAMs   SS     309.4 to 323.1 316.4     13.7      267.7 to 283.0
-core_clk, the 13 SRAMs   FF     173.4 to 191.8 184.3     18.3      151.9 to 167.6
-ring_clk, all 152        SS     83.7 to 85.4   84.6      1.7       70.6 to 71.9
-ring_clk, all 152        FF     47.5 to 49.4   48.6      1.9       40.6 to 42.0
-ring_clk, 95 at ports    SS     83.7 to 85.4   84.7      1.7       70.8 to 71.9
-ring_clk, 95 at ports    FF     47.7 to 49.4   48.6      1.7       40.8 to 42.0
+core_clk, all 36,171     SS     294.9 to 341.3 316.6     46.4      253.4 to 299.0
+core_clk, all 36,171     FF     184.5 to 227.2 203.5     42.7      161.9 to 198.6
+core_clk, 1,920 at ports SS     294.9 to 326.3 311.3     31.4      253.4 to 282.9
+core_clk, 1,920 at ports FF     184.5 to 212.4 200.7     27.8      161.9 to 184.7
+core_clk, the 13 SRAMs   SS     303.7 to 321.8 313.6     18.1      261.2 to 284.3
+core_clk, the 13 SRAMs   FF     192.4 to 216.0 201.9     23.6      169.2 to 191.0
+ring_clk, all 152        SS     68.5 to 71.0   70.1      2.4       58.8 to 60.4
+ring_clk, all 152        FF     41.1 to 43.1   42.1      2.0       35.7 to 37.0
+ring_clk, 95 at ports    SS     68.6 to 71.0   70.3      2.3       58.8 to 60.4
+ring_clk, 95 at ports    FF     41.2 to 43.1   42.1      1.8       35.7 to 37.0
 ======================== ====== ============== ========= ========= ==============
 
 Sign-off, which takes the arrivals without the derate, measured the core_clk latency of
-layout 12 at 292.6 ps at SS and 177.8 ps at FF, with a skew of 64.9 ps and a port skew of
-31.8 ps at SS, and the ring_clk latency at 78.3 ps at SS (run release-1.4).
+layout 14 at 298.3 ps at SS and 193.8 ps at FF, with a skew of 50.0 ps and a port skew of
+22.0 ps at SS, and the ring_clk latency at 66.6 ps at SS (run rev2-2).
 
 Every port budget counts from the mean clock arrival at our port registers, not from the
 clock pin. The top must therefore clock the parser's and the engine's boundary registers
-about 317 ps (SS) or 194 ps (FF) after core_clk reaches our pin, and the ring nodes next
-to us about 85 ps (SS) or 49 ps (FF) after ring_clk does. Any difference comes out of the
+about 311 ps (SS) or 201 ps (FF) after core_clk reaches our pin, and the ring nodes next
+to us about 70 ps (SS) or 42 ps (FF) after ring_clk does. Any difference comes out of the
 neighbours' budgets (see `Port budgets`_).
 
 Resets
@@ -188,36 +189,36 @@ request that had no response.
 Scan
 ----
 
-Scan is full, with SDFH flops, 27,012 in all in layout 12, in 17 chains. Chain k runs from
-scan_in[k] to scan_out[k]. The lengths come from layout 12's chain list (run release-1.4):
+Scan is full, with SDFH flops, 36,310 in all in layout 14, in 17 chains. Chain k runs from
+scan_in[k] to scan_out[k]. The lengths come from layout 14's chain list (run rev2-2):
 
 ============================== ========= ====== ========
 Chain                          Clock     Flops  Scan-out
 ============================== ========= ====== ========
-0, 4, 8, 12                    core_clk  1,678  true
-1-3, 5-7, 9-11, 13-15          core_clk  1,679  inverted
+0, 8                           core_clk  2,259  inverted
+1-7, 9-15                      core_clk  2,260  true
 16                             ring_clk  152    true
 ============================== ========= ====== ========
 
 The chains are stitched by location after the first global placement. Each chain takes a
 strip of the core and starts as a snake north along its west half and back south along its
 east half, so both ends lie near the scan pins on the south edge. The order is then improved
-so that neighbours share a clock gate where the wire allows: 8,762 of the 26,844 core_clk
-links join flops behind two gates, and the scan wire of the routed layout is 43,887 um
-(``make rev2-scan-links``, run release-1.4).
+so that neighbours share a clock gate where the wire allows: 11,536 of the 36,142 core_clk
+links join flops behind two gates, and the scan wire of the routed layout is 53,695 um
+(``make rev2-scan-links``, run rev2-2).
 No chain starts or ends on the first flop of a synchronizer.
 
 Each stage takes its scan input from the previous flop's QN, so the data is inverted once
 for every flop it passes. A bit shifted into chain k leaves scan_out[k] after as many
-shift cycles as the chain has flops, inverted when that number is odd (chains of 1,679
-flops) and unchanged when it is even. The chain list is ``catmint_fru.scan_chains.txt``
-beside the routed netlist, written when the chains are stitched. It gives chain, clock,
+shift cycles as the chain has flops, inverted when that number is odd (chains 0 and 8, of
+2,259 flops) and unchanged when it is even. The chain list is
+``catmint_fru.scan_chains.txt`` beside the routed netlist, written when the chains are stitched. It gives chain, clock,
 position from scan_in and flop name, one flop a line, and must be sent with the views.
 
 Each chain stays inside one clock domain, so no scan path crosses between clocks and no
 lockup latch is needed. Within a domain every scan link is a flop-to-flop path on one
 clock tree, timed for hold in the shift mode like any other path (worst shift hold slack
-+0.4 ps at FF on layout 12, run release-1.4).
++3.7 ps at FF on layout 14, run rev2-2).
 
 The shift protocol:
 
@@ -233,18 +234,20 @@ The shift protocol:
 #. Lower scan_en before any functional cycle. In the functional mode scan_en must be tied
    low.
 
-scan_en reaches 27,230 enable pins (the 27,012 flops and the 218 clock gates) through a
+scan_en reaches 36,602 enable pins (the 36,310 flops and the 292 clock gates) through a
 buffer tree in three levels, built by location when the chains are stitched and repaired
 for slew and load after the clock tree and after global routing. scan_en is held constant
-in both modes, so no mode times it. Timed on layout 12's routed netlist and SPEF with
+in both modes, so no mode times it. Timed on layout 14's routed netlist and SPEF with
 OpenSTA, without derate (``make rev2-scan-en-delay``, scripts/scan_en_delay.tcl), scan_en
 reaches the test enables of the clock gates, its tightest endpoints, 1.20 ns after the pin
-at SS and 0.63 ns at FF, and the flop enables with the least slack 1.23 ns after it at SS
-(run release-1.4). One shift cycle between a change of scan_en and the next clock edge is
-therefore ample.
+at SS and 0.62 ns at FF (run rev2-2). The report lists only clock gates among the core_clk
+endpoints with the least slack, so the delay to the flop enables was not measured for
+layout 14. The ring_clk flop enables are reached 0.37 ns after the pin at SS. One shift
+cycle between a change of scan_en and the next clock edge is therefore ample for every
+endpoint that was measured.
 
-A shift simulation of layout 12's routed netlist with its chain list passed through all 17
-chains and failed, as it must, with one link cut (run release-1.4). Of the test modes only
+A shift simulation of layout 14's routed netlist with its chain list passed through all 17
+chains and failed, as it must, with one link cut (run rev2-2). Of the test modes only
 shift has constraints, so capture is not timed, and the project holds no test patterns.
 
 Power
@@ -271,26 +274,26 @@ reach more than one strap, will see less drop in the block.
 ============================= ============================================= ====================
 Analysis                      Feed                                          Drop, VDD / VSS
 ============================= ============================================= ====================
-layout 12, sign-off drop      one point a bump, bumps 50 um apart           1.19% / 1.07%
-check (run release-1.4)       on each rail (the assumption above)           (8.3 / 7.5 mV)
-layout 13 (1 GHz), sign-off   one point a bump, bumps 50 um apart           1.08% / 1.03%
-drop check (run release-1.4)  on each rail                                  (7.6 / 7.2 mV)
+layout 14, sign-off drop      one point a bump, bumps 50 um apart           1.17% / 1.56%
+check (run rev2-2)            on each rail (the assumption above)           (8.2 / 10.9 mV)
+layout 15 (1 GHz), sign-off   one point a bump, bumps 50 um apart           1.02% / 0.99%
+drop check (run rev2-2)       on each rail                                  (7.2 / 6.9 mV)
 layout 7, sign-off drop       one point a bump, bumps 50 um apart           1.19% / 1.33%
 check (run ir-1)              on each rail                                  (8.3 / 9.3 mV)
 layout 7, sign-off drop       ideal supplies over the 36 M9 pin straps      0.79% / 0.94%
 check (run ir-1)                                                            (5.6 / 6.6 mV)
 ============================= ============================================= ====================
 
-Under the bump feed layout 12 takes 1.19% of the supply on its worse rail (VDD, at the root
-buffer of core_clk), which leaves the chip 1.81% between its supply and our M9 straps. The
-1 GHz speed grade leaves the chip less (see `1 GHz speed grade`_). If the chip's bumps lie
-elsewhere, the block's drop must be analysed again with those points
-(scripts/bump_sources.py takes the pitch). The flow's own drop analysis uses its tool's
-default feed and is not a figure for the chip (run ir-1).
+Under the bump feed layout 14 takes 1.56% of the supply on its worse rail (VSS, at a hold
+buffer beside the context record SRAM in column A, x = 21.2 um, y = 173.9 um), which leaves
+the chip 1.44% between its supply and our M9 straps. Layout 15 drops less (see
+`1 GHz speed grade`_). If the chip's bumps lie elsewhere, the block's drop must be analysed
+again with those points (scripts/bump_sources.py takes the pitch). The flow's own drop
+analysis uses its tool's default feed and is not a figure for the chip (run ir-1).
 
-Sign-off put the workload power of layout 12 at TT at 99.6 mW, of which 72.0 mW is in the
-SRAMs (their Liberty power and the stated macro power) and 5.1 mW in the clock tree (run
-release-1.4).
+Sign-off put the workload power of layout 14 at TT at 104.9 mW, of which 71.8 mW is in the
+SRAMs (their Liberty power and the stated macro power) and 6.8 mW in the clock tree (run
+rev2-2).
 
 Port budgets
 ------------
@@ -312,8 +315,8 @@ our port registers (see `Clocks`_). Inputs are assumed driven by a BUFx4_ASAP7_7
 Every output comes straight from a flop, in_desc_ready and in_pay_ready do not depend on
 the valid inputs in the same cycle, and out_ready reaches only a flop.
 
-Hold is where the top has least room. Our worst hold slack in layout 12 is +0.4 ps at FF in
-both the functional and the shift mode, after the 8 ps hold uncertainty (run release-1.4),
+Hold is where the top has least room. Our worst hold slack in layout 14 is +3.7 ps at FF in
+both the functional and the shift mode, after the 8 ps hold uncertainty (run rev2-2),
 and the input ports assume that the parser's data can change right at the mean clock
 arrival. The neighbours' clock-to-output and wire delay count in our favour, but any early
 skew of their clocks against our port registers must be covered at the top. We suggest
@@ -357,8 +360,8 @@ The full rules are in the Catmint-FRU interface document, sections Ingress and E
 Hand-off views
 --------------
 
-``make rev2-handoff`` writes the views of layout 12 into ``build/rev2/handoff/`` from its
-routed database, and ``make rev2-1ghz-handoff`` those of layout 13 into
+``make rev2-handoff`` writes the views of layout 14 into ``build/rev2/handoff/`` from its
+routed database, and ``make rev2-1ghz-handoff`` those of layout 15 into
 ``build/rev2_1ghz/handoff/`` (see `1 GHz speed grade`_). The router opens the database
 twice, once with only the SS cell libraries loaded and once with only the FF ones, because
 with both corners in one session the fast model took the slow clock-to-output. Each session reads the functional constraints with propagated
@@ -383,23 +386,25 @@ manifest.tsv           size, sha256 and origin of each file above
 ====================== ===================================================================
 
 The first line of the manifest names the database that the views came from, with its
-time and checksum. Views count as the signed-off block only when that database is one of
-these two (run release-1.4):
+time and checksum. Views count as the released block only when that database is one of
+these two (run rev2-2):
 
 ========= ===================================================================
 Layout    sha256 of 6_final.odb
 ========= ===================================================================
-layout 12 fe83d5c64b82f81cdbd2c36a6db44da3d60275b09408fbb3f88f37c880926d74
-layout 13 c6323f9f4bb991346deaa35113737d3a245ac8e765f1d3b326ce404fa3e6ca4b
+layout 14 677d5afd3670c4ef4f65fb0ca0ff7786e722dcf89ae24620a195c678e7e65a31
+layout 15 3e97cf2255a5dbad768e348a22b47e9e68c8c2b117d6c814473382aa60162205
 ========= ===================================================================
+
+Layout 14 is signed off. Layout 15 passes every sign-off check but the grade's power aim,
+so it is not signed off (see `1 GHz speed grade`_).
 
 Any set made from another database must be made again before it is sent. At the end the
 hand-off target checks the views against each other, against the routed DEF (outline, pins
 and layers, FF delays below SS) and against the committed pin order. For both layouts all
-1,377 pins are in the netlist, the LEF and both models, the FF delays are 0.48 to 0.70 of
-SS, and the GDS among the views is the one that sign-off checked (run release-1.4). The
-chain list is not among the views and must be sent with
-them (see `Scan`_).
+1,377 pins are in the netlist, the LEF and both models, the FF delays are 0.48 to 0.71 of
+SS, and the GDS among the views is the one that sign-off checked (run rev2-2). The chain
+list is not among the views and must be sent with them (see `Scan`_).
 
 Timing views and their limits
 -----------------------------
@@ -432,30 +437,30 @@ Known limits:
 * The kit's SRAM GDS cells are empty, so the merged GDS has no SRAM contents. The kit has
   no LVS deck, so the metal was traced to the cells' pins and no device was extracted. It
   has no antenna rules either.
-* The sign-off deck runs on a draw of 152 of the die's 756 windows. On layouts 12 and 13
-  the default draw passed with no judged marker (run release-1.4), and the other 604
-  windows of each, most of them over the SRAMs, were not checked. Eight draws on layout 7
-  passed with none either, and together they covered 411 windows (54.4%, run drc-1). Every
-  marker found lies in one of the 14 rules that the kit's stock blocks break too, which the
-  check does not judge (144,194 in layout 12's draw and 161,216 in layout 13's, most of
-  them via arrays under the supply straps).
+* The sign-off deck runs on a draw of 152 of the die's 756 windows. On layouts 14 and 15
+  the default draw passed with no judged marker (run rev2-2), and the other 604 windows
+  of each, most of them over the SRAMs, were not checked. Eight draws on layout 7 passed
+  with none either, and together they covered 411 windows (54.4%, run drc-1). Every marker
+  found lies in a rule that the kit's stock blocks break too, which the check does not
+  judge (148,791 markers in 14 rules in layout 14's draw and 152,254 in 15 rules in layout
+  15's, most of them via arrays under the supply straps).
 * Equivalence holds with scan_en low, because scan is stitched in layout. In the RTL
-  comparison of layout 12, 26 of 84,032 compare points rest on 20,000 random cycles rather
-  than proof (run release-1.4), and the same 26 in that of layout 13.
+  comparison of layout 14, 26 of 111,926 compare points rest on 20,000 random cycles rather
+  than proof (run rev2-2), and the same 26 in that of layout 15.
 
 1 GHz speed grade
 -----------------
 
-Layout 13 is release 1.4's block for a chip whose ingress pipes run at 1 GHz. It is layout
-12's design, the repaired RTL, synthesized, placed and routed again for core_clk at 1.000 ns
-at SS with the flow settings of layout 11, and 30 registers of the buffer manager's
-edge-slot planner (``u_buffer.edge_read``, ``edge_addr`` and ``edge_bank``) take their clock
-two buffers later. It is a drop-in for the 900 MHz block. The outline (132.84 x 531.36 um),
-the 1,377 signal pins with their order, layers and positions, the macro places and the power
-grid with its 36 M9 supply pins are those of layout 12, and the grade's sign-off holds
-ports, pins, pin order and outline to layout 12's DEF. The ports behave the same in every
-cycle. Everything in these notes holds for layout 13, except what this section gives.
-Layout 13 replaces layout 11 of release 1.3, which was release 1.2's design at 1 GHz.
+Layout 15 is release 1.5's block for a chip whose ingress pipes run at 1 GHz. It is layout
+14's design, the repaired RTL with the address read-back, synthesized, placed and routed
+again for core_clk at 1.000 ns at SS with the flow settings of layout 11, and 30 registers
+of the buffer manager's edge-slot planner (``u_buffer.edge_read``, ``edge_addr`` and
+``edge_bank``) take their clock two buffers later. It is a drop-in for the 900 MHz block.
+The outline (132.84 x 531.36 um), the 1,377 signal pins with their order, layers and
+positions, the macro places and the power grid with its 36 M9 supply pins are those of
+layout 14, and the grade's sign-off holds ports, pins, pin order and outline to layout 14's
+DEF. The ports behave the same in every cycle. Everything in these notes holds for layout
+15, except what this section gives. Layout 15 replaces layout 13 of release 1.4.
 
 ========= ======== ======== =========================
 Clock     func     shift    Uncertainty (setup, hold)
@@ -465,60 +470,61 @@ ring_clk  8 ns     10 ns    250 ps, 8 ps
 ========= ======== ======== =========================
 
 The port budgets are those of section `Port budgets`_, counted from the mean clock
-arrival at our port registers as before. Layout 13 has a clock tree of its own, so the
+arrival at our port registers as before. Layout 15 has a clock tree of its own, so the
 top must clock the parser's, the engine's and the ring nodes' boundary registers at layout
-13's mean arrivals, not at layout 12's. ``make rev2-1ghz-clock-report`` gives them in the
-same way as for layout 12 (run release-1.4):
+15's mean arrivals, not at layout 14's. ``make rev2-1ghz-clock-report`` gives them in the
+same way as for layout 14 (run rev2-2):
 
 ======================== ====== ============== ========= ========= ==============
 Registers                Corner Late (ps)      Mean (ps) Skew (ps) Early (ps)
 ======================== ====== ============== ========= ========= ==============
-core_clk, all 26,873     SS     329.1 to 439.8 354.1     110.7     286.0 to 376.1
-core_clk, all 26,873     FF     188.5 to 251.2 213.8     62.6      164.9 to 217.7
-core_clk, 1,914 at ports SS     333.0 to 376.8 352.6     43.8      290.7 to 326.5
-core_clk, 1,914 at ports FF     201.7 to 243.0 218.1     41.3      176.3 to 210.9
-core_clk, the 13 SRAMs   SS     334.2 to 368.8 350.3     34.7      291.6 to 324.0
-core_clk, the 13 SRAMs   FF     196.9 to 215.1 207.6     18.3      173.2 to 189.6
-ring_clk, all 152        SS     73.4 to 75.2   74.5      1.8       61.6 to 63.0
-ring_clk, all 152        FF     43.3 to 45.4   44.5      2.1       36.8 to 38.4
-ring_clk, 95 at ports    SS     73.4 to 75.2   74.4      1.8       61.6 to 63.0
-ring_clk, 95 at ports    FF     43.3 to 45.4   44.5      2.1       36.8 to 38.4
+core_clk, all 36,171     SS     326.6 to 427.8 345.5     101.2     282.3 to 361.9
+core_clk, all 36,171     FF     192.3 to 251.1 209.6     58.8      167.9 to 215.2
+core_clk, 1,920 at ports SS     329.1 to 361.9 344.8     32.8      286.5 to 315.5
+core_clk, 1,920 at ports FF     193.0 to 228.6 210.3     35.5      169.3 to 198.9
+core_clk, the 13 SRAMs   SS     334.7 to 364.4 351.9     29.7      292.1 to 319.0
+core_clk, the 13 SRAMs   FF     201.1 to 223.8 212.3     22.8      175.9 to 196.2
+ring_clk, all 152        SS     72.2 to 74.4   73.4      2.2       60.3 to 62.0
+ring_clk, all 152        FF     43.2 to 45.1   44.3      2.0       36.6 to 38.2
+ring_clk, 95 at ports    SS     72.2 to 74.3   73.4      2.1       60.3 to 62.0
+ring_clk, 95 at ports    FF     43.2 to 45.0   44.3      1.9       36.6 to 38.1
 ======================== ====== ============== ========= ========= ==============
 
-The top must therefore clock the parser's and the engine's boundary registers about 353 ps
-(SS) or 218 ps (FF) after core_clk reaches our pin, and the ring nodes about 74 ps (SS) or
-45 ps (FF) after ring_clk does. Sign-off, without the derate, measured layout 13's
-core_clk latency at 330.0 ps at SS and 201.4 ps at FF, with a skew of 96.2 ps and a port
-skew of 25.0 ps at SS, and the ring_clk latency at 67.9 ps at SS. Its worst hold slack is
-+2.3 ps at FF in both modes (run release-1.4). The bound on the register ring crossing and
-on the two reset pins is one core_clk period, 1,000 ps.
+The top must therefore clock the parser's and the engine's boundary registers about 345 ps
+(SS) or 210 ps (FF) after core_clk reaches our pin, and the ring nodes about 73 ps (SS) or
+44 ps (FF) after ring_clk does. Sign-off, without the derate, measured layout 15's
+core_clk latency at 322.7 ps at SS and 197.7 ps at FF, with a skew of 88.2 ps and a port
+skew of 17.3 ps at SS, and the ring_clk latency at 67.5 ps at SS. Its worst hold slack is
++5.2 ps at FF in both modes (run rev2-2). The bound on the register ring crossing and on
+the two reset pins is one core_clk period, 1,000 ps.
 
 ``make rev2-1ghz-handoff`` writes the grade's views into ``build/rev2_1ghz/handoff/`` from
-layout 13, in the same way and with the same file names as for the 900 MHz block
+layout 15, in the same way and with the same file names as for the 900 MHz block
 (``catmint_fru_ss.lib``, ``catmint_fru_ff.lib``, ``catmint_fru.lef`` and the rest of
 section `Hand-off views`_). Its ``catmint_fru.sdc`` gives core_clk at 1.000 ns, and the
 models are timed at that period. Because the names are the same, the first line of the
-manifest tells the two sets apart, and for the grade it must name layout 13's database
+manifest tells the two sets apart, and for the grade it must name layout 15's database
 (see `Hand-off views`_).
 
-Layout 13 keeps the scan plan, and its chains have the lengths and scan-out polarity of
-layout 12's in section `Scan`_ (27,012 flops, run release-1.4). They are stitched again,
-so the order of the flops is that of layout 13's own chain list, which must be sent with
-its views. A shift simulation of layout 13's routed netlist with that list passed through
-all 17 chains and failed, as it must, with one link cut. Of its 26,844 core_clk links,
-8,720 join flops behind two gates, and its routed scan wire is 43,422 um. Its scan_en tree
-reaches the test enables of the clock gates 1.67 ns after the pin at SS and 0.88 ns at FF,
-later than in layout 12 but well within a shift cycle. The report lists only clock gates
-among the endpoints with the least slack, so the delay to the flop enables was not measured
-for layout 13 (run release-1.4).
+Layout 15 keeps the scan plan, and its chains have the lengths and scan-out polarity of
+layout 14's in section `Scan`_ (36,310 flops, run rev2-2). They are stitched again,
+so the order of the flops is that of layout 15's own chain list, which must be sent with
+its views. A shift simulation of layout 15's routed netlist with that list passed through
+all 17 chains and failed, as it must, with one link cut. Of its 36,142 core_clk links,
+12,168 join flops behind two gates, and its routed scan wire is 53,768 um. Its scan_en tree
+reaches the test enables of the clock gates 1.34 ns after the pin at SS and 0.69 ns at FF,
+later than in layout 14 but well within a shift cycle. As for layout 14, the report lists
+only clock gates among the core_clk endpoints with the least slack, so the delay to the flop
+enables was not measured for layout 15 (run rev2-2).
 
 The grade aims at no more than 109 mW on the workload at TT, and its static drop under the
 same bump feed stays within 1.25% on each rail (Catmint-FRU specification, section 1 GHz
-speed grade). The chip therefore keeps 1.75% of the 3% between its supply and our M9 straps
-for the grade, against 1.81% for layout 12. A chip that may take either block at this place
-must hold its own drop to 1.75%. Layout 13 takes 106.7 mW on the workload, of which
-75.7 mW is in the SRAMs and 5.7 mW in the clock tree, and drops 1.08% on VDD and 1.03% on
-VSS (run release-1.4).
+speed grade). Layout 15 takes 112.1 mW on the workload, of which 75.5 mW is in the SRAMs
+and 7.5 mW in the clock tree, so it misses the power aim and is not signed off. The miss
+is listed as pending. Layout 15 drops 1.02% on VDD and 0.99% on VSS, within the aim (run
+rev2-2). The chip keeps 1.75% of the 3% between its supply and our M9 straps for the grade,
+but only 1.44% for layout 14 (see `Power`_), so a chip that may take either block at this
+place must hold its own drop to 1.44%.
 
 TICK counts core_clk cycles, and a core reset returns it to 0x100000, which is a 1.05 ms
 tick at 1 GHz against 1.17 ms at 900 MHz. Until TICK is written, the timeout after a core
@@ -532,57 +538,89 @@ high through the 64-cycle clear that follows it (Catmint-FRU specification, sect
 speed grade), so the chip needs no longer reset. ring_rst_n keeps its minimum of 4
 ring_clk cycles.
 
-Changes from releases 1.2 and 1.3
----------------------------------
+Changes from releases 1.2 to 1.4
+--------------------------------
 
-A chip that integrated the ECO layout of release 1.2 takes layout 12 in its place, and one
-that integrated layout 11 of release 1.3 takes layout 13. The ports, pins, pin order,
-supply pins, registers, resets and port budgets do not change, so the chip's floorplan,
-connections and constraints stay as they are. The views and the chain list must be
-replaced, test patterns must be made again for the new chains, and these figures differ
-(layouts 12 and 13 from run release-1.4, the earlier ones from runs release-1.1 to
-release-1.3 and grade-1):
+A chip that integrated release 1.4 takes layout 14 in the place of layout 12 and layout 15
+in the place of layout 13. One that integrated the ECO layout of release 1.2 or layout 11 of
+release 1.3 takes layout 14 or layout 15 in the same way. The ports, pins, pin order,
+outline, supply pins and power grid, registers, resets and port budgets do not change, so
+the chip's floorplan, connections and constraints stay as they are.
+
+At the ports, release 1.5 changes only the cycles in which the block takes a descriptor or
+starts an expiry. Its metadata queue holds 72 records, and the address pairs of waiting
+records are read back from the address pair SRAM, so the block now also holds descriptors
+back when it must first read back the pairs of records waiting at the egress, and, once the
+egress has held a beat back in the last 32 cycles, while 15 metadata credits are out. The
+rules are in the Catmint-FRU interface document, sections Handshake and Metadata and
+handshake. A parser and an engine that keep to the valid/ready rules of that document need
+no change.
+
+Release 1.5 has 36,310 flops against release 1.4's 27,012. Layout 14 has 144,229 cells
+after routing, and its standard cells take 61.0% of the core at the floorplan (run rev2-2),
+against 54.5% in release 1.4 and the plan's 53%. That miss is listed as pending. The
+outline was kept, because it was fixed at RTL freeze and the chip's floorplan rests on it.
+The views, the database checksums of section `Hand-off views`_ and the chain list must be
+replaced. Test patterns must be made again for the new chains, which are about a third
+longer. These figures differ (layouts 14 and 15 from run rev2-2, layouts 12 and 13 from
+run release-1.4, the earlier ones from runs release-1.1 to release-1.3 and grade-1):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ECO layout (1.2)
-     - layout 12
+     - layout 12 (1.4)
+     - layout 14 (1.5)
      - layout 11 (1.3)
-     - layout 13
+     - layout 13 (1.4)
+     - layout 15 (1.5)
    * - flops, chain lengths
      - 26,127, 1,620 to 1,636
      - 27,012, 1,678 or 1,679
+     - 36,310, 2,259 or 2,260
      - 26,127, 1,623 or 1,624
      - 27,012, 1,678 or 1,679
+     - 36,310, 2,259 or 2,260
    * - core_clk boundary registers, SS (FF)
      - 318 (184) ps
      - 317 (194) ps
+     - 311 (201) ps
      - 300.3 ps at SS
      - 353 (218) ps
+     - 345 (210) ps
    * - ring_clk boundary registers, SS (FF)
      - 75 (45) ps
      - 85 (49) ps
+     - 70 (42) ps
      - 234.1 ps at SS
      - 74 (45) ps
+     - 73 (44) ps
    * - drop, worse rail, and the chip's share
      - 1.07%, 1.93%
      - 1.19%, 1.81%
+     - 1.56%, 1.44%
      - 0.985%, 1.75%
      - 1.08%, 1.75%
+     - 1.02%, 1.75%
    * - power, workload at TT
      - 98.5 mW
      - 99.6 mW
+     - 104.9 mW
      - 103.9 mW
      - 106.7 mW
+     - 112.1 mW (aim 109 mW)
    * - scan_en to the clock gates at SS
      - 0.99 ns
      - 1.20 ns
+     - 1.20 ns
      - 1.09 ns
      - 1.67 ns
+     - 1.34 ns
    * - worst hold slack at FF
      - +2.2 ps
      - +0.4 ps
+     - +3.7 ps
      - +3.2 ps
      - +2.3 ps
+     - +5.2 ps

@@ -10,7 +10,7 @@ over the register ring on the south edge.
 
 This document gives what can be seen at the ports and registers. The internal
 design is in the Catmint-FRU specification, which also holds the register map.
-It holds for the repaired design of release 1.4, at 900 MHz and in the 1 GHz
+It holds for the repaired design of release 1.5, at 900 MHz and in the 1 GHz
 speed grade, which behave alike in every cycle. The few times that differ are
 given where they stand.
 

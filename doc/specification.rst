@@ -1449,6 +1449,14 @@ The outline was fixed at RTL freeze (commit 6e76165), and route-1 placed the
 design at 53.1% of the core. Hold buffers and the clock tree take the routed
 design to 56.5% (layout 10, run release-1.1; layout 7 had 57.9%).
 
+The repaired design of release 1.5 has 36,310 flops. The read-back of address
+pairs and the deeper queues that come with it (see `Jobs, records and
+release`_) added about 9,300 of them to the 27,012 of release 1.4 (run
+release-1.4). The outline stays as it was frozen, so at the floorplan the
+standard cells now take 61.0% of the core, and the plan's 53% is missed (run
+rev2-2). The miss is listed as pending. Layout 14 has 144,229 cells after
+routing, and its routed design stands at 64.4% of the core (run rev2-2).
+
 Regions
 ~~~~~~~
 
@@ -1566,8 +1574,10 @@ point dropped 3.6% (run ir-1). The deck allows at most 2 um on M8 and M9, so the
 straps are that wide and three to each 21.6 um, which gives 1.4 ohm a square.
 Layout 7 then dropped 1.33% on its worse rail under the bump feed (run ir-1).
 Layout 10 drops 1.06% (run release-1.1) and the ECO layout 1.07% (run
-release-1.2), which leaves the chip 1.93%. The 1 GHz speed grade keeps this grid and holds its drop
-under the same feed to 1.25% (see `1 GHz speed grade`_).
+release-1.2). Layout 14 of release 1.5 drops 1.56% on VSS (run rev2-2), which
+leaves the chip 1.44%. The 1 GHz speed grade keeps this grid and aims to hold
+its drop under the same feed to 1.25% (see `1 GHz speed grade`_). Layout 15
+drops 1.02% (run rev2-2).
 
 Clocking
 ~~~~~~~~
@@ -1575,11 +1585,11 @@ Clocking
 core_clk enters at mid-height on the west edge, close to the centre of the
 register load, and ring_clk on the south edge next to the ring node. Wide
 register groups loaded under one enable (queue entries, the page table) are
-gated through fru_clock_gate. The tree builder hangs each of the 217 clock gates
-off the common tree and builds a subtree of three levels below it, so two flops
-behind different gates share only the root buffer and the first levels, and the
-5% derate on the rest is most of the skew that their hold paths see (about 18 ps
-at FF on a scan link, run hold-1).
+gated through fru_clock_gate. The tree builder hangs each clock gate (217 in
+the frozen RTL, 292 in release 1.5) off the common tree and builds a subtree of
+three levels below it, so two flops behind different gates share only the root
+buffer and the first levels, and the 5% derate on the rest is most of the skew
+that their hold paths see (about 18 ps at FF on a scan link, run hold-1).
 
 The SRAM macros sit on the common tree with the flops, each on a clock buffer of
 its own, and the tree balances them with the registers. Their inputs need 50 ps
@@ -1724,20 +1734,20 @@ more seeds. Every workload case gives exactly 2,000 and 1,000.
 1 GHz speed grade
 -----------------
 
-The chip's next revision runs its ingress pipes at 1 GHz. For it, release 1.4
-lays out the repaired design a second time as layout 13, for core_clk at
-1.000 ns at SS, 0.63 V, 100 C, beside layout 12 at 900 MHz. The RTL is the
-frozen RTL with the ECO 1 patch and the throughput repair, and the model and
-testbench are those of layout 12, so every rule of this specification and every
-figure counted in cycles hold unchanged. Layout 13 takes the flow settings of
-layout 11, and 30 registers of the buffer manager's edge-slot planner
-(edge_read, edge_addr and edge_bank) take their clock two buffers later. The
-grade drops into the place of the 900 MHz block. Its outline, pins, pin order,
-macro places and power grid are those of layout 12, which keeps those of layout
-10. ring_clk, the shift mode, the clock uncertainties, the 5% OCV, the SRAM
-derate and the port budgets stay the same. Release 1.3 had laid out release
-1.2's design at 1 GHz as layout 11, which misses the sustained rates as every
-release before 1.4 does.
+The chip's next revision runs its ingress pipes at 1 GHz. For it, release 1.5
+lays out the repaired design a second time as layout 15, for core_clk at
+1.000 ns at SS, 0.63 V, 100 C, beside layout 14 at 900 MHz. The RTL is the
+frozen RTL with the ECO 1 patch, the throughput repair and the read-back of
+address pairs, and the model and testbench are those of layout 14, so every rule
+of this specification and every figure counted in cycles hold unchanged. Layout
+15 takes the flow settings of layout 11, and 30 registers of the buffer
+manager's edge-slot planner (edge_read, edge_addr and edge_bank) take their clock
+two buffers later. The grade drops into the place of the 900 MHz block. Its
+outline, pins, pin order, macro places and power grid are those of layout 14,
+which keeps those of layout 10. ring_clk, the shift mode, the clock
+uncertainties, the 5% OCV, the SRAM derate and the port budgets stay the same.
+Release 1.3 had laid out release 1.2's design at 1 GHz as layout 11, which
+misses the sustained rates as every release before 1.4 does.
 
 What changes is whatever depends on the length of a core_clk cycle:
 
@@ -1746,8 +1756,8 @@ What changes is whatever depends on the length of a core_clk cycle:
    :widths: 46 27 27
 
    * - item
-     - 900 MHz (layout 12)
-     - 1 GHz (layout 13)
+     - 900 MHz (layout 14)
+     - 1 GHz (layout 15)
    * - core_clk in func at SS (constraints, sign-off, timing views)
      - 1.111 ns
      - 1.000 ns
@@ -1776,17 +1786,18 @@ What changes is whatever depends on the length of a core_clk cycle:
      - 35.6 ns
      - 32.0 ns
    * - power on the sustained workload at TT
-     - 99.6 mW (measured, run release-1.4)
+     - 104.9 mW (measured, run rev2-2)
      - at most 109 mW (aim)
    * - static IR drop under the bump feed, worse rail
-     - 1.19% (measured, run release-1.4)
-     - at most 1.25%
+     - 1.56% (measured, run rev2-2)
+     - at most 1.25% (aim)
 
 The rates are the same in cycles, so the grade carries about 11% more
 fragments and beats a second. The sign-off limits of 2,000 cycles per
-kilofragment and 1,000 per kilobeat do not change. Layout 13 meets 1.000 ns
-with +13.3 ps at SS, takes 106.7 mW, drops 1.08% on its worse rail and keeps
-the latency of 9 cycles on the routed netlist (run release-1.4).
+kilofragment and 1,000 per kilobeat do not change. Layout 15 meets 1.000 ns
+with +41.1 ps at SS, drops 1.02% on its worse rail and keeps the latency of 9
+cycles on the routed netlist, but takes 112.1 mW, which misses the aim, so the
+grade is not signed off (run rev2-2).
 
 TICK at 1 GHz
 ~~~~~~~~~~~~~
@@ -1821,10 +1832,13 @@ was set from release 1.2's 98.5 mW, of which 36 mW is the stated power of the
 does not change with the clock. The other 62.5 mW grows to 69.4 mW at the same
 energy per cycle, which makes 105.4 mW, and we allow 3% on top for SLVT leakage
 and the sizing that the shorter period needs (108.6 mW, rounded up to 109 mW).
-The aim stays at 109 mW, although the same rule applied to the repaired
-design's 99.6 mW at 900 MHz (layout 12) would give 109.9 mW.
+The aim stays at 109 mW, although the same rule applied to the 104.9 mW of
+release 1.5 at 900 MHz (layout 14, run rev2-2) would give 115.9 mW. Layout 15
+takes 112.1 mW and misses the aim (run rev2-2).
 
 The drop grows with the power, and the grid and straps are those of layout 10.
 The grade therefore holds its static drop under the chip's assumed bump feed to
-1.25% on each rail, which leaves the chip 1.75% of the 3%. The Catmint-FRU
-integration notes give the shares, in section 1 GHz speed grade.
+1.25% on each rail, which leaves the chip 1.75% of the 3%. Layout 15 drops 1.02%
+(run rev2-2). Layout 14 drops 1.56% and leaves the chip only 1.44% (see `Power
+grid`_). The Catmint-FRU integration notes give the shares, in section 1 GHz
+speed grade.
