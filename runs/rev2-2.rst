@@ -312,9 +312,19 @@ xcheck, handoff and scan-en-delay passed on both. check-routed failed on both, o
 utilization item only (61.0% against 53% within 2 points at the floorplan); the outline, macros,
 orientation, keep-outs, pins, routing layers and scan chains (17 chains, 36,310 flops) passed.
 
+CI
+--
+
+``.ci/run`` from a clean clone of commit e088fa3 with an empty HOME, started while layout 15's
+sign-off was ending: 13 passed, 0 failed, 2 open (floorplan and grade-floorplan, on utilization,
+listed in signoff/pending), in 1,560 s, of which the early sign-offs of the placed designs took
+1,203 s and 1,205 s. The front end (lock, design, bench with the scenarios of findings 39 and 40,
+mutants, coverage) passed in 964 s.
+
 Not met and not checked
 -----------------------
 
+- CI took 1,560 s, above its 20-minute aim.
 - The release bars were not run on release 1.5 (``make signoff SIGNOFF_FLAGS=--release`` from a
   clean clone), and the whole sign-offs above ran in the working tree, not in a clean clone.
 - No test shows the fault of finding 39: its scenario passes on the RTL without the fix too, and

@@ -161,8 +161,11 @@ and placement of layout 14 in another. Once placement has passed, the early sign
 placed design runs in a lane of its own, beside the floorplan check and the equivalence proof of
 the placed netlist. The 1 GHz grade's synthesis, placement, early sign-off and floorplan check
 take lanes of their own beside them. It ends with a count of the checks that passed and failed.
-From a clean clone of commit ba9e629 with an empty HOME, `.ci/run` passed its 15 checks in
-794 s on 15 cores, alone on the machine (run release-1.4).
+From a clean clone of commit e088fa3 with an empty HOME, `.ci/run` passed 13 of its 15 checks
+and left 2 open (the floorplan check of each layout, on utilization, listed in signoff/pending) in
+1,560 s on 15 cores, above the 20-minute aim, while the last sign-off of run rev2-2 was ending on
+the same machine (run rev2-2). The early sign-offs of the two placed designs took 1,203 s and
+1,205 s of it.
 
 `make signoff` rebuilds layouts 14 and 15 from the committed files, runs the whole sign-off of
 each in turn and the project's own checks of each routed design beside the next sign-off
