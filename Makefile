@@ -145,6 +145,7 @@ $(REV2_DIR)/copy.done: $(REV2_DIR)/copy.stamp
 	for patch in $(REV2_PATCHES); do \
 	  if [ -s $$patch ]; then patch -d $(REV2_DIR) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; fi; done
 	for case in $(wildcard rev2/cases/*/); do cp -r $$case $(REV2_DIR)/tests/cases/ || exit 1; done
+	python3 $(REV2_DIR)/model/gen_cases.py --rev2-orders --out $(REV2_DIR)/tests/cases > /dev/null
 	touch $@
 
 rev2-model-test: rev2-copy
