@@ -15,7 +15,9 @@ Findings 31 to 38 come from the review of the throughput repair of release 1.4, 
 the statement of work, the specification, the interface and the changed text of both, but no RTL.
 Each was then checked against the RTL of release 1.4. Finding 33 describes an order that the RTL
 never allows, and findings 34, 35, 36 and 38 needed only the text. Finding 31 is fixed by the
-address read-back of release 1.5. Findings 32 and 37 are open, and the table gives the reason.
+address read-back of release 1.5, and finding 32 by the second write stage and the longer lead
+of release 1.6, which the workload cases support but nothing proves. Finding 37 is open, and
+the table gives the reason.
 
 Findings 39 to 42 come from the review of the address read-back of release 1.5, whose reader had
 the statement of work, the specification and the interface with the change, but no RTL. Findings
@@ -402,13 +404,26 @@ and the release bars by run release-1.3, the release run of release 1.3.
        and 9, and three edge reads need it within cycles 2 to 7. With a
        two-cycle window, three fragments miss their edge read.
      - serious
-     - None yet. fru_buffer still waits for three plans. A beat whose edge
-       word is not in hand is not taken, so the order can cost payload
-       cycles but never data. The proposed wait for four plans, an
-       exhaustive search of the lead and a directed test are not done. The
-       specification (Payload writes) says that the lead is not shown to be
-       enough.
-     - no test
+     - Release 1.6. A beat taken in cycle h is merged and written at h + 2,
+       so an edge read can still be granted in the cycle before its beat is
+       taken. After the plan queue runs empty, fru_buffer waits for
+       PLAN_LEAD = 6 plans, which gives an edge read about 6 cycles to find
+       its bank free (at most 5 when every plan holds an edge slot). A beat
+       whose edge word is not in hand is still not taken, so an order that
+       beats the lead costs payload cycles but never data. The lead is not
+       shown to be enough for every legal order. No exhaustive search was
+       made, and the five-fragment order above was not run as a directed
+       test. The specification (Payload writes) gives the reason for the
+       lead.
+     - test=workload with the cases workload_mix_orders (16 orders of the
+       workload's mix, seeds 2721 to 2736) and workload_56_64 (16 orders of
+       one 56-byte and seven 64-byte fragments to a datagram, seeds 2741 to
+       2756), each order from a core reset with its own window, at 2,000 and
+       1,000 on every order at 1.111 and 1.000 ns (run rev2-3). Release 1.5's
+       RTL loses a payload slot on 2 and 8 of those orders. On copies of the
+       RTL, 96 more orders of the two shapes lost no slot with a lead of 5 or
+       6, and 29 of them lost one with a lead of 3 and the second write
+       stage.
    * - 33
      - A tick comes due between a release's read of a wheel row and its
        write. The tick merges the insertion row into the same row, and the

@@ -556,6 +556,20 @@ rules are in the Catmint-FRU interface document, sections Handshake and Metadata
 handshake. A parser and an engine that keep to the valid/ready rules of that document need
 no change.
 
+Release 1.6 changes only the cycles in which payload beats are taken. After the block has
+run out of planned beats, it waits until six beats are planned, or no more can be planned
+yet, before it takes more than the two beats that its port holds, so in_pay_ready can stay
+low a few cycles longer than in release 1.5 (Catmint-FRU interface, section Payload flow
+control). A parser that keeps to the valid/ready rules needs no change. A ready record can
+wait a cycle or two while payload writes and edge reads take the banks of its first row
+(section Metadata and handshake). Release 1.5 does the same, although its interface promised
+no idle cycle between ready records.
+
+From release 1.4 releases overlap, one starting every 2 cycles at most, and a context's way
+and pages are free 5 cycles after the last beat of its record is presented (section Where
+requests meet). Releases 1.2 and 1.3 served one release at a time, about 7 cycles each, so a
+way could stay taken longer after its record.
+
 Release 1.5 has 36,310 flops against release 1.4's 27,012. Layout 14 has 144,229 cells
 after routing, and its standard cells take 61.0% of the core at the floorplan (run rev2-2),
 against 54.5% in release 1.4 and the plan's 53%. That miss is listed as pending. The

@@ -10,7 +10,7 @@ over the register ring on the south edge.
 
 This document gives what can be seen at the ports and registers. The internal
 design is in the Catmint-FRU specification, which also holds the register map.
-It holds for the repaired design of release 1.5, at 900 MHz and in the 1 GHz
+It holds for the repaired design of release 1.6, at 900 MHz and in the 1 GHz
 speed grade, which behave alike in every cycle. The few times that differ are
 given where they stand.
 
@@ -384,8 +384,7 @@ when an expiry takes the slot, when the job or metadata queue is full, when the
 block must first read back the address pairs of records waiting at the egress,
 or when the egress is held with 15 records waiting (see `Metadata and
 handshake`_). In any ``2k`` consecutive cycles the block takes at most
-``k + 2`` descriptors. The release 1.1 text said that the block could take two
-descriptors in consecutive cycles.
+``k + 2`` descriptors.
 
 The block takes at most one payload beat a cycle, and in_pay_ready is high only
 while the block expects a beat of a descriptor it has already taken.
@@ -430,11 +429,13 @@ taken before cycle ``k - 1`` still owes beats. Three rules follow:
 
 The buffer manager takes no beat of a fragment before the fragment has passed
 the context pipeline and its pages have been found, so the first two beats of a
-fragment can be taken ahead of it. For example, take a block that is otherwise
-idle and a four-beat fragment of a new key whose descriptor is taken in cycle
-n, with its payload offered from then on. in_pay_ready is high in cycles n+2
-and n+3, and the first two beats are taken there. in_pay_ready is then low, and
-the last two beats are taken in cycles n+16 and n+17, or a cycle later when the
+fragment can be taken ahead of it. After it has run out of planned beats, it
+also waits until six beats are planned or no more can be planned yet. For
+example, take a block that is otherwise idle and a four-beat non-final
+fragment of a new key at offset 0, whose descriptor is taken in cycle n, with
+its payload offered from then on. in_pay_ready is high in cycles n+2 and n+3,
+and the first two beats are taken there. in_pay_ready is then low, and the last
+two beats are taken in cycles n+17 and n+18, or a cycle later when the
 descriptor waits a cycle for its slot. A fragment of one or two beats is taken
 whole by cycle n+3.
 
@@ -508,17 +509,20 @@ Codes 6 and 7 are never sent, and releases 1.0 and 1.1 never send code 5.
 Metadata and handshake
 ~~~~~~~~~~~~~~~~~~~~~~
 
-out_meta_* hold the same values on every beat of a record. port, ipv6, src,
-dst and ident are those of the key. time is in_desc_time of the fragment that
-opened the context. Once out_valid is high it stays high, and out_* stay
-unchanged, until out_ready is high. The engine may change out_ready at any
-time. Records follow one another with no idle cycle when the next one is ready.
-The last beat of a record also waits while 39 releases are queued (see
-`Where requests meet`_). Releases are taken one every 2 cycles, less 2 for each
-timer tick, so the queue fills only when records end about that fast for a long
-time. That happens with one-fragment datagrams at the full rate and TICK near
-its minimum, or when many one-beat records that waited behind a long record
-leave back to back. Records of 3 beats or more never fill it.
+out_meta_* hold the same values on every beat of a record. port, ipv6, src, dst
+and ident are those of the key. time is in_desc_time of the fragment that opened
+the context. Once out_valid is high it stays high, and out_* stay unchanged,
+until out_ready is high. The engine may change out_ready at any time. Records
+follow one another with no idle cycle when the next one is ready. A ready record
+can still wait a cycle or two while payload writes and edge reads take the banks
+of its first row. The design sets no bound on that wait, which depends on the
+ingress traffic. Nothing is lost, and the sustained workload keeps both rates.
+The last beat of a record also waits while 39 releases are queued (see `Where
+requests meet`_). Releases are taken one every 2 cycles, less 2 for each timer
+tick, so the queue fills only when records end about that fast for a long time.
+That happens with one-fragment datagrams at the full rate and TICK near its
+minimum, or when many one-beat records that waited behind a long record leave
+back to back. Records of 3 beats or more never fill it.
 
 Every context that is opened leaves exactly one record, a datagram or a drop
 record. Records leave in the order in which their contexts were closed in the
@@ -604,11 +608,7 @@ context that is closed but whose pages are not yet released.
 Step 8 applies from release 1.2. The order of the other steps is that of every
 release. The reservation is made before the fragment's range is judged against
 the hole list, so on a full buffer a fragment that would be a conflict or a
-hole overflow drops its context with BUFFER_OVERFLOW instead. The table of
-release 1.1 put the conflict and the hole overflow ahead of the reservation,
-which the RTL of release 1.1 never did. We kept the RTL's order, because the
-released design is signed off and the ECO of release 1.2 changes only the
-outcome that follows the reservation.
+hole overflow drops its context with BUFFER_OVERFLOW instead.
 
 A fragment that is applied writes its payload as its policy allows. A
 duplicate under first-wins writes nothing. A duplicate under last-wins writes
@@ -746,7 +746,6 @@ first-wins and last-wins alike.
 * Units 0 to 49 and 50 to 99 arrive in non-final fragments, so the list is
   [100, 8191] and ``T`` is unknown. A final fragment on units 90 to 99
   (``E`` = 800) lies in received units but can't be a copy, and abandons the
-  datagram. Release 1.1 took it as a duplicate and completed an 800-byte
   datagram.
 
 Timeouts
@@ -985,8 +984,7 @@ address or resource, or states that the order is free.
      - The second fragment is handled as if the first had not been taken. A
        fragment of the same key opens the context when its own pages can be
        reserved, and a new key in the same bucket can take the way that the
-       first failed to open. The table of release 1.1 said that the fragment
-       of the same key was dropped and that the new key did not get the way.
+       first failed to open.
    * - Release of a context and a new key for its way
      - The way stays taken until the release has finished. A fragment of the
        old key in the meantime is counted ``closed``. A new key takes another

@@ -14,9 +14,8 @@ The block is one hardened level, ``catmint_fru``, in ASAP7 with 13 SRAM macros
 and about 88,000 standard cells. It runs on core_clk at 900 MHz (1.111 ns at
 SS, 0.63 V, 100 C), with a register ring on its own 125 MHz ring_clk. The ports,
 record formats and register behaviour as seen from outside are given in the
-Catmint-FRU interface document. From release 1.3 the same design is also laid
-out for core_clk at 1 GHz, and section `1 GHz speed grade`_ gives what changes
-with the clock.
+Catmint-FRU interface document. The same design is also laid out for core_clk
+at 1 GHz, and section `1 GHz speed grade`_ gives what changes with the clock.
 
 Rates and sizes
 ---------------
@@ -53,10 +52,9 @@ the ingress output register, two cycles after it was taken. When it arrives
 there on the wrong parity it waits one cycle for its slot, and D6 comes six
 cycles after the cycle in which the context unit takes it. That gives 8 or 9
 cycles, and 9 is the figure measured on the RTL and on the routed netlist (runs
-route-1 and release-1.1). The plan counted only the 6 cycles from D0 to D6, and
-the release 1.1 text gave that figure as the latency. At 900 MHz the 9 cycles
-take 10.0 ns. Every figure of this section is counted in cycles and holds for
-the 1 GHz speed grade too, whose figures in time are in `1 GHz speed grade`_.
+route-1 and release-1.1). At 900 MHz the 9 cycles take 10.0 ns. Every figure of
+this section is counted in cycles and holds for the 1 GHz speed grade too, whose
+figures in time are in `1 GHz speed grade`_.
 
 Contention is anything else that holds the descriptor before the context unit
 takes it: an expiry taking the slot ahead of it, a full job or metadata queue,
@@ -246,7 +244,8 @@ discards its payload.
        compared with every hole.
    * - D5
      - Trim-and-insert completed, total length checks, completion, overflow,
-       overlap abandon (from release 1.2), page reservation (with the anchor page on allocation), expiry check.
+       overlap abandon, page reservation (with the anchor page on
+       allocation), expiry check.
        Signature row written on allocation.
    * - D6
      - Hole list and record written, address pair too on allocation. Valid
@@ -358,8 +357,7 @@ the op two cycles behind learns it at D4 from the failed op's D6 flop. It drops
 a hit on that way and chooses again among every way that is not valid, as if
 the failed op had never been taken. A fragment of the same key therefore
 allocates the way with a reservation of its own, and a new key of the bucket
-can take it too. The release 1.1 text said that the fragment of the same key
-was dropped as ``buffer_overflow`` and that another key kept its first choice.
+can take it too.
 
 Key and hash
 ~~~~~~~~~~~~
@@ -653,16 +651,16 @@ is dropped with reason HOLE_OVERFLOW and the fragment is discarded.
 Overlap abandon
 ~~~~~~~~~~~~~~~
 
-From release 1.2 a port whose OVERLAP bit is set abandons an IPv6 datagram at
-the first fragment that overlaps received data. The rules, and the one place
-where the block differs from RFC 8200, section 4.5, are given in the
-Catmint-FRU interface document, section "Overlapping IPv6 fragments". In the
-pipeline the check is a flag formed at D5 beside the trim. It needs no new
-stage and reads registers that D5 already has: the hole bounds and fragment
-units ``a`` and ``b`` of the hole-list engine's D5 register, its compares and
-final flag, and the context unit's D5 copy of the record's total and
-total_valid. The port's bit and the ipv6 flag are read from the configuration
-at D5, so a write applies to every fragment that reaches D5 after it.
+A port whose OVERLAP bit is set abandons an IPv6 datagram at the first fragment
+that overlaps received data. The rules, and the one place where the block
+differs from RFC 8200, section 4.5, are given in the Catmint-FRU interface
+document, section "Overlapping IPv6 fragments". In the pipeline the check is a
+flag formed at D5 beside the trim. It needs no new stage and reads registers
+that D5 already has: the hole bounds and fragment units ``a`` and ``b`` of the
+hole-list engine's D5 register, its compares and final flag, and the context
+unit's D5 copy of the record's total and total_valid. The port's bit and the
+ipv6 flag are read from the configuration at D5, so a write applies to every
+fragment that reaches D5 after it.
 
 A unit is received when it lies in no hole and below ``T``. We don't count
 units to find whether the fragment covers one. It covers none exactly when a
@@ -684,7 +682,7 @@ The flag enters the D6 outcome flops of the hole-list engine and one new flop.
    :widths: 20 80
 
    * - D6 flop
-     - D input from release 1.2
+     - D input
    * - overflow
      - the split overflow, or the flag
    * - conflict
@@ -738,13 +736,13 @@ states.
      - its record is queued or draining, its pages are held
 
 Allocation opens a context. Completion, a drop (hole overflow, buffer overflow,
-oversize or, from release 1.2, overlap) and an expiry each close an open context and do nothing to a
-closed one. Every allocation therefore gives exactly one egress record and one
-release. The release clears valid, and only then can the way be allocated
-again, so a way is never reused under a release still in flight. A fragment
-that finds its context closed is dropped and counted ``closed``. The open flag
-is read at D4, so a fragment that found its way taken at D2 and whose context
-is released before D5 is counted ``closed`` as well.
+oversize or overlap) and an expiry each close an open context and do nothing to
+a closed one. Every allocation therefore gives exactly one egress record and one
+release. The release clears valid, and only then can the way be allocated again,
+so a way is never reused under a release still in flight. A fragment that finds
+its context closed is dropped and counted ``closed``. The open flag is read at
+D4, so a fragment that found its way taken at D2 and whose context is released
+before D5 is counted ``closed`` as well.
 
 An expiry op acts at D5 only when its context is open and the record's slot
 equals the slot being expired. A context that was released and allocated again
@@ -758,12 +756,17 @@ Pages and banks
 ~~~~~~~~~~~~~~~
 
 Pages are placed by datagram offset, so page index k of a context holds bytes
-256k to 256k + 255. Inside a physical page p, 16-byte word w (0 to 15) lies in
-bank ``w mod 8`` at address ``2p + w/8``. A 32-byte row r (0 to 7), which is one
-egress beat, is words 2r and 2r + 1, in banks ``2(r mod 4)`` and
-``2(r mod 4) + 1`` at address ``2p + r/4``. A stream of rows therefore walks the
-four bank pairs in turn, and any run of up to eight consecutive words touches
-each bank at most once.
+256k to 256k + 255. Each context c has a bank rotation
+``rot = c[1:0] ^ c[3:2] ^ c[5:4] ^ c[7:6]``, which spreads the first rows of
+different contexts over the four bank pairs. Inside a physical page p of
+context c, 16-byte word w (0 to 15) lies in bank ``(w + 2 rot) mod 8`` at
+address ``2p + w/8``. A 32-byte row r (0 to 7), which is one egress beat, is
+words 2r and 2r + 1, in bank pair ``(r + rot) mod 4``, that is banks
+``2((r + rot) mod 4)`` and ``2((r + rot) mod 4) + 1``, at address ``2p + r/4``.
+A stream of rows therefore walks the four bank pairs in turn, and any run of up
+to eight consecutive words touches each bank at most once. For example, context
+0x1B has rot = 3 ^ 2 ^ 1 ^ 0 = 0, and context 0x01 has rot = 1, so its word 0
+lies in bank 2.
 
 The page table is held in flops, 128 entries of {valid, owner context[7:0],
 page index[5:0], next[6:0]}. It maps {context, page index} to a physical page
@@ -809,10 +812,7 @@ as one of the pages that an allocating fragment took, so its extra page comes
 back only when the fragment starts in page index 0 and finds the anchor there.
 A fragment that opens a context at byte 256 or above keeps the anchor and its
 own pages. Allocation can therefore never fail in the middle of a payload, and
-``pages_avail`` may rise while a job's payload is still held back. The release
-1.1 text said that a fragment that writes nothing reserves nothing, that the
-anchor is entered at page index ``floor(a/32)`` and that its extra page always
-comes back, none of which the RTL does.
+``pages_avail`` may rise while a job's payload is still held back.
 
 A test that fills the buffer can predict ``pages_avail`` exactly once the
 walker has finished every earlier job. It is then 128 less the pages held by
@@ -845,13 +845,14 @@ crosses a page.
 
 Under first-wins only units that lay inside a hole are written. A word of which
 one 8-byte unit is written is merged with its old contents. The buffer manager
-reads the word ahead of the write (an edge read), and a word still in the write
-pipeline is forwarded instead. Payload writes have first claim on a bank, then
-edge reads, then drain reads.
+reads the old word from its bank ahead of the write (an edge read) into one of
+8 edge slots, and every later write to that word is copied into the slot too,
+so the merge sees the writes of older beats. Payload writes have first claim on
+a bank, then edge reads, then drain reads.
 
 Example. A non-final fragment at offset 5 with 64 bytes covers datagram bytes
-40 to 103 in page index 0, held in physical page p. Its beats carry bytes 40 to
-71 and 72 to 103.
+40 to 103 in page index 0, held in physical page p of a context whose bank
+rotation is 0. Its beats carry bytes 40 to 71 and 72 to 103.
 
 .. list-table::
    :header-rows: 1
@@ -871,7 +872,8 @@ Example. A non-final fragment at offset 5 with 64 bytes covers datagram bytes
      - w4 takes the carry, w6 is half written and merged
 
 All five words are at bank address 2p. The old contents of w2 and w6 are read
-ahead of their writes and merged with them.
+ahead of their writes and merged with them. For a context of rotation 1 every
+bank is 2 higher, modulo 8.
 
 The page walker looks up every page that a writing job spans, one page a
 cycle, and a second stage takes the registered result and takes a page from
@@ -881,24 +883,65 @@ stage makes for the job ahead, which is always on another page. That lookup
 cannot see the anchor yet, so the second stage takes a lookup of page index 0
 in that cycle as a hit on the anchor. A new context therefore costs the walker
 no cycle. The walker holds for one cycle when the context unit takes a page
-from the free list in the cycle in which the second stage needs one. In
-releases 1.0 to 1.3 the anchor took a walker cycle of its own, which was
-refused while the second stage allocated.
+from the free list in the cycle in which the second stage needs one.
 
-The planner turns each beat into a plan (words, unit masks and bank addresses)
-in a plan queue of 8, once the walker has found the beat's pages. It never
-waits for the drain. The buffer manager takes a beat from the ingress for the
-plan that will be at the head in the next cycle, once every edge word of that
-plan is held or is being read from its bank in this cycle, because the write
-stage merges a cycle after the beat is taken. After the plan queue has run
-empty, the take also waits until three plans are queued or the planner has
-nothing to emit, so that the edge read of a young plan gets two more cycles to
-find its bank free of payload writes. A beat whose edge word is not in hand is
-not taken, so a short lead can cost payload cycles but never data. The lead of
-three plans is not shown to be enough for every legal order (Catmint-FRU design
-review, finding 32). The port's in_pay_ready is a separate flop in the ingress
-and follows the rules in the Catmint-FRU interface, section Payload flow
-control.
+The planner turns each beat into a plan (words, unit masks, bank addresses and
+edge slots) in a plan queue of 8, once the walker has found the beat's pages.
+It never waits for the drain. The write stage has two register stages. A beat
+taken in cycle h is registered at h + 1 and merged and written at h + 2. A
+record leaves for the drain with the last write of its job, at h + 2.
+
+Edge reads are granted one cycle ahead of the read, at most two a cycle and on
+different banks, oldest slot first. A slot that the planner fills in a cycle
+can be granted in that cycle. A read granted in cycle g goes to its bank in
+g + 1, which is when the beat now in the first register stage writes, so the
+read is granted only on a bank that this beat will not write. The word arrives
+at g + 2 and is held in the slot from g + 3, in time for the merge of a beat
+taken at g + 1. The buffer manager therefore takes a beat in cycle h (its ready
+flop loaded in h - 1) only when each edge word of the beat's plan is held in
+its slot, is being read, or is granted in h - 1. A plan is offered for the
+take only from the cycle after the planner writes it.
+
+After the plan queue has run empty, the take waits until PLAN_LEAD = 6 plans
+are queued or the planner has nothing to emit. From then on it takes a beat in
+every cycle in which the ingress offers one and the edge words of the head plan
+are in hand, so the lead built up at the start lasts while the planner keeps
+pace. A plan emitted in cycle e and taken in e + L can have its edge reads
+granted in L cycles (e to e + L - 1). With 6 plans queued, a plan emitted in
+cycle e is taken in e + 6 and its edge read has 6 cycles to find its bank
+free. A stall of the planner while the queue fills starts the take with fewer
+plans, and the shorter lead can last for the rest of the stream. An edge slot
+is held from the cycle in which its plan is emitted until its beat is written.
+In the sustained workload a plan has at most one edge word. When every plan has
+one, as with the workload_56_64 case (see `Sustained workload`_), the 8 slots
+hold at most 5 queued plans, the 2 in the write stages and the one being
+emitted, which limits the lead to 5 plans. Plans without an edge word take no
+slot. A beat whose edge word is not in hand is not taken, so a short lead can
+cost payload cycles but never data. The port's in_pay_ready is a separate flop
+in the ingress and follows the rules in the Catmint-FRU interface, section
+Payload flow control.
+
+The lead is long because the edge words of a stream can all fall on two banks
+that its payload writes also use. The bank rotation is an even number of banks,
+so every word keeps the parity of its word index. Take datagrams of one 56-byte
+and seven 64-byte fragments with the 56-byte one first in offset order. Every
+later fragment starts at byte 56 + 64j, half-way through word 3 + 4j, and ends
+half-way through word 7 + 4j, so every edge word of the datagram lies in the
+same two odd banks. The fragment at byte 56, for example, writes words 3 to 7 in
+its two beats, three of them on odd banks, and reads words 3 and 7 ahead. While
+consecutive fragments put their edge words on the same two banks, each of those
+banks takes one write and one edge read in every two cycles, which leaves no
+spare cycle, and a read that meets a write on its bank waits for the next free
+cycle. With a lead of 3 plans and the merge one cycle after the take, such a
+read can miss its beat by a cycle, and in_pay_ready falls for a cycle.
+
+PLAN_LEAD = 6 is not shown to be enough for every legal order. The evidence is
+the workload cases workload_mix_orders and workload_56_64 (see `Sustained
+workload`_), which give 2,000 and 1,000 on each of their 32 orders at 1.111 and
+1.000 ns. On copies of the RTL, 96 more orders of the two shapes from other
+seeds lost no payload slot with a lead of 5 or 6 plans, and 29 of them lost one
+with a lead of 3 and the two write stages (run rev2-3, and Catmint-FRU design
+review, finding 32).
 
 Jobs, records and release
 -------------------------
@@ -958,15 +1001,14 @@ Two more rules hold an op at D0:
   every second cycle is seen as held whatever the slot parity. Records admitted
   before the egress was held keep their credits.
 
-The buffer manager hands a record to the drain only after every earlier payload
-write in the queue has finished, so the drain never reads a page that is still
-being written. The drain keeps the record in its record queue until the
-record's last page has been looked up. Every record in that queue still holds
-its metadata credit, except the one whose pages are being looked up, which may
-already have sent its first beat. The queue therefore never overflows, and the
-buffer manager hands records on without waiting for the drain. In releases 1.0
-to 1.3 the record queue held 8 records and the planner waited for a record
-credit before it planned a beat that carried a record.
+The buffer manager hands a record to the drain with the last payload write of
+its job (see `Payload writes`_), after every earlier write in the queue, so the
+drain never reads a page that is still being written. The drain keeps the record
+in its record queue until the record's last page has been looked up. Every
+record in that queue still holds its metadata credit, except the one whose pages
+are being looked up, which may already have sent its first beat. The queue
+therefore never overflows, and the buffer manager hands records on without
+waiting for the drain.
 
 .. list-table:: Queues between the units
    :header-rows: 1
@@ -1001,12 +1043,14 @@ credit before it planned a beat that carried a record.
      - four lanes of four rows (see `Drain and egress`_)
 
 A record holds its metadata credit from D0 until its first beat leaves. With a
-free egress that is 6 cycles to D6, up to about 14 waiting behind the payload
-that JOB_DEPTH lets run ahead, 7 from the hand-off to the first beat and 2 for
-the credit to come back. These 29 cycles are 15 issue slots. At full egress
-load a record also waits for the beats of the records ahead of it, and
-META_DEPTH = 72 bounds the credits that those waits can take in any order of
-the sustained workload.
+free egress the sizing below takes that as 29 cycles, 15 issue slots: 6 cycles
+to D6, up to about 14 waiting behind the payload that JOB_DEPTH lets run ahead,
+7 from the hand-off to the first beat and 2 for the credit to come back. The two
+write stages and the take's lead of PLAN_LEAD plans (see `Payload writes`_) can
+make the wait behind the payload a few cycles longer, and the count below leaves
+room for that. At full egress load a record also waits for the beats of the
+records ahead of it, and META_DEPTH = 72 bounds the credits that those waits can
+take in any order of the sustained workload.
 
 We count the backlog in beats. A fragment taken into a datagram that is still
 open counts 2, a record of k fragments counts 2k until its first beat leaves,
@@ -1022,20 +1066,29 @@ a datagram has 2 to 8 fragments, so 56 records can wait behind such a backlog.
 With the 15 slots of a free egress and the one record whose first beat is
 leaving, that gives 15 + 56 + 1 = 72.
 
-At that moment the count also holds the records closed in the last 15 slots
-that have not reached the egress yet. Their fragments taken in those slots add
-at most 30 beats, so the count stays within 254, and at most 63 records hold a
+At that moment the count also holds the records closed in the last 15 slots that
+have not reached the egress yet. Their fragments taken in those slots add at
+most 30 beats, so the count stays within 254, and at most 63 records hold a
 credit before their first beat leaves, the records of the 15 slots among them.
 At most 3 ops in the pipeline hold a credit without making a record, so at most
-3 + 63 + 1 = 67 credits are out, within the 72. A probe on the workload cases
-found at most 63 credits out, on workload_close16 (run rev2-2).
+3 + 63 + 1 = 67 credits are out, within the 72. A count of up to 275 beats still
+gives at most 68 records and 72 credits, so the count has 21 beats of room. Each
+issue slot added to a record's wait with a free egress takes 2 of them. A probe
+on the workload cases found at most 63 credits out, on workload_close16 (run
+rev2-2).
 
-The bound needs the drain to send a beat every cycle while a record waits for
-the egress. The reorder buffer does so on the workload cases, but its depth is
-not derived from a worst case (see `Drain and egress`_). Outside the sustained
-workload, records of one or two beats, longer datagrams or a held egress can
-take every credit. The context unit then waits for credits at D0, which costs
-descriptor rate but loses nothing.
+The bound counts on the drain sending a beat every cycle while records wait.
+That holds in the sustained workload's cases, in which the testbench measures
+2,000 and 1,000. Outside the workload a ready record can wait a cycle or two
+while payload writes and edge reads take the banks of its first row (see `Drain
+and egress`_), and the reorder buffer's depth is not derived from a worst case
+either. Each idle egress cycle while records wait lets the count grow by one
+beat. The room above covers some of them, but the design bounds neither the
+waits nor their number, so a record more can then wait than the count allows.
+Once every credit is out, D0 holds the next op, so a descriptor slot is lost and
+nothing is dropped. Records of one or two beats, longer datagrams or a held
+egress can also take every credit outside the sustained workload, with the same
+result.
 
 After the last row of a datagram, or after a drop record, the drain queues a
 release of the context on a path of its own, never through the job queue. This
@@ -1060,8 +1113,7 @@ takes the released pages at the end of the splice cycle, and ``pages_avail``,
 which is registered from it, a cycle later. A reservation at D5 therefore counts
 the released pages only from the second cycle after the splice, when the free
 list already holds them. None of this uses a pipeline slot, and releases finish
-in the order in which the drain asks for them. Releases 1.0 to 1.3 served one
-release at a time, about 7 cycles each.
+in the order in which the drain asks for them.
 
 For example, the record_train case offers 16 datagrams of one 8-byte fragment,
 each on a key of its own, back to back to an idle block. The first four
@@ -1082,9 +1134,20 @@ a record go in turn to four lanes, one for each bank pair, and each lane holds
 four rows, so the 16 rows are as many as the lanes hold. A row is sent when
 both of its words have arrived, in row order, so one bank held by payload
 writes does not stall reads in the others. The depth is not derived from a
-worst case. It holds the sustained rates in the workload cases. Back-to-back
-records leave no idle cycle between them. A two-entry skid buffer at the east
-edge registers out_ready, and every out_* port is a flop of that buffer.
+worst case. It holds the sustained rates in the workload cases. A two-entry
+skid buffer at the east edge registers out_ready, and every out_* port is a
+flop of that buffer.
+
+A record that is ready follows the one ahead with no idle cycle, unless the
+banks of its first row are taken. Drain reads have last claim on a bank, and in
+any cycle payload writes can take up to three banks and edge reads up to two,
+so the first row can wait a cycle or two for its bank pair. The design sets no
+bound on that wait, because a bank stays taken for as long as the ingress keeps
+writing or reading it. Nothing is lost. For example, when a datagram of 2 to
+4 KB in 16 fragments is followed by 10 to 40 one-fragment datagrams of 1 to 32
+bytes and then 20 to 40 two-fragment datagrams of 40 to 64 bytes, all at the
+full rate, 1 to 3% of the records wait 1 or 2 idle cycles. The sustained
+workload keeps both rates, even with every fragment 64 bytes.
 
 The first beat of a record leaves only when the record's metadata and its
 address pair are both at the heads of their queues, and it takes both out of
@@ -1092,32 +1155,31 @@ them. The drain holds the pair with the metadata for the rest of the record, so
 every beat of the record carries the same out_meta_* values.
 
 When the last row of a record enters the skid buffer, its context, anchor page
-and wheel slot go into the release queue of RELEASE_DEPTH = 39 entries. The
-last row waits only while that queue is full. Releases are taken every 2
-cycles, and records come no faster while none has waited, because each record
-comes from its own op and ops are 2 cycles apart. The queue grows only while
-records that waited end faster than one every 2 cycles, which takes one-beat
-records. When such a burst starts, at most META_DEPTH + 1 = 73 records are
-ready, because each still holds its metadata credit except the one being looked
-up. If all of them have one beat, they leave in 73 cycles while 36 releases are
-taken, and one tick holds back 2 more, which gives 39. A record admitted during
-the burst needs at least 20 cycles from D0 to its last beat, which is shorter
-than such a burst, so later records can join its end and fill the queue. The
-last row then waits for room, records end one every 2 cycles until the burst is
-over, and nothing is lost. Every record of the sustained workload has 3 beats
-or more, so the queue never grows there. For example, 14 one-beat records that
-waited while out_ready was low leave back to back when it rises and fill the
-release queue to 7.
+and wheel slot go into the release queue of RELEASE_DEPTH = 39 entries. The last
+row waits only while that queue is full. Releases are taken every 2 cycles, and
+records come no faster while none has waited, because each record comes from its
+own op and ops are 2 cycles apart. The queue grows only while records that
+waited end faster than one every 2 cycles, which takes one-beat records. When
+such a burst starts, at most META_DEPTH + 1 = 73 records are ready, because each
+still holds its metadata credit except the one being looked up. If all of them
+have one beat, they leave in 73 cycles while 36 releases are taken, and one tick
+holds back 2 more, which gives 39. A record admitted during the burst needs at
+least 20 cycles from D0 to its last beat, which is shorter than such a burst, so
+later records can join its end and fill the queue. The last row then waits for
+room, records end one every 2 cycles until the burst is over, and nothing is
+lost. A record that waits for its banks only slows such a burst. Every record of
+the sustained workload has 3 beats or more, so the queue never grows there. For
+example, 14 one-beat records that waited while out_ready was low leave back to
+back when it rises and fill the release queue to 7.
 
 RELEASE_DEPTH allows one tick in a burst. With one-fragment datagrams at the
 full rate, releases use every cycle of the wheel macro, so every tick leaves 2
 more releases queued. At TICK = 64 the queue is full after about 20 ticks
 (some 1,250 cycles), and from then on each tick costs about 4 cycles of
-descriptor and egress rate, about 6%. With a release queue of 10 entries a
-simulation of 2,000 such datagrams gave 2,131 cycles per 1,000 fragments,
-against 2,000 without ticks (run release-1.4). With 39 entries the loss starts
-later and was not measured again. At the reset value of TICK it is a few cycles
-in a million. This order is outside the sustained workload.
+descriptor and egress rate, about 6%. That loss has not been measured with the
+39 entries (Catmint-FRU design review, finding 37, gives the simulation of a
+shorter queue). At the reset value of TICK it is a few cycles in a million.
+This order is outside the sustained workload.
 
 Timer wheel
 -----------
@@ -1299,8 +1361,8 @@ after every core reset (see `1 GHz speed grade`_).
 
 The ingress counts ``accepted``, ``malformed`` and ``framing``, the context unit
 the fragment outcomes and closings, and the drain ``egress_beats``. Each unit
-pulses one bit of ``events_t`` in fru_regs, in the order above. From release
-1.2 ``events_t`` has 15 bits, and bit 14 is the context unit's ``overlap``.
+pulses one bit of ``events_t`` in fru_regs, in the order above. ``events_t``
+has 15 bits, and bit 14 is the context unit's ``overlap``.
 Configuration and counters live in core_clk.
 
 Clocks, resets and modes
@@ -1585,11 +1647,16 @@ Clocking
 core_clk enters at mid-height on the west edge, close to the centre of the
 register load, and ring_clk on the south edge next to the ring node. Wide
 register groups loaded under one enable (queue entries, the page table) are
-gated through fru_clock_gate. The tree builder hangs each clock gate (217 in
-the frozen RTL, 292 in release 1.5) off the common tree and builds a subtree of
-three levels below it, so two flops behind different gates share only the root
-buffer and the first levels, and the 5% derate on the rest is most of the skew
-that their hold paths see (about 18 ps at FF on a scan link, run hold-1).
+gated through fru_clock_gate. The entries of the drain's record queue (73), row
+queue (16), page queue and release queue (39) and of the context unit's owed
+queue (72), the 128 next pointers of the page table and the 15 event counters
+each have a gate of their own, like the entries of the other queues, so they are
+clocked only in a cycle that loads them, which cuts clock power. The tree
+builder hangs each clock gate (217 in the frozen RTL, 292 in release 1.5) off
+the common tree and builds a subtree of three levels below it, so two flops
+behind different gates share only the root buffer and the first levels, and the
+5% derate on the rest is most of the skew that their hold paths see (about 18 ps
+at FF on a scan link, run hold-1).
 
 The SRAM macros sit on the common tree with the flops, each on a clock buffer of
 its own, and the tree balances them with the registers. Their inputs need 50 ps
@@ -1729,7 +1796,14 @@ close back to back and leave about 224 (or 160) beats at the egress, and the
 records of 60 short datagrams then wait behind them, which is the order that
 META_DEPTH is sized for (see `Jobs, records and release`_).
 workload_full64_seeds runs the workload with every fragment 64 bytes from six
-more seeds. Every workload case gives exactly 2,000 and 1,000.
+more seeds. workload_mix_orders and workload_56_64 each run 16 orders of about
+3,200 fragments, every order from a core reset and measured over a window of
+its own. The first takes the workload's mix from seeds 2721 to 2736. The
+second gives every datagram one 56-byte and seven 64-byte fragments, the
+56-byte one at a random place in offset order, from seeds 2741 to 2756, which
+puts the edge words of each datagram from the 56-byte fragment on into two odd
+banks (see `Payload writes`_). Every workload case gives exactly 2,000 and
+1,000.
 
 1 GHz speed grade
 -----------------
@@ -1746,8 +1820,6 @@ two buffers later. The grade drops into the place of the 900 MHz block. Its
 outline, pins, pin order, macro places and power grid are those of layout 14,
 which keeps those of layout 10. ring_clk, the shift mode, the clock
 uncertainties, the 5% OCV, the SRAM derate and the port budgets stay the same.
-Release 1.3 had laid out release 1.2's design at 1 GHz as layout 11, which
-misses the sustained rates as every release before 1.4 does.
 
 What changes is whatever depends on the length of a core_clk cycle:
 
