@@ -23,6 +23,13 @@ Findings 39 to 42 come from the review of the address read-back of release 1.5, 
 the statement of work, the specification and the interface with the change, but no RTL. Findings
 39 and 40 were fixed in the RTL before its layouts, and findings 41 and 42 in the interface.
 
+Findings 43 to 47 come from the review of the write stage of release 1.6, whose reader had the
+statement of work, the specification and the interface with the change, but no RTL, and checked
+the stated rules with a cycle model of the planner, slots and banks of their own. Each was then
+checked against the RTL of release 1.6. Findings 43, 44 and 46 were faults of the text only,
+which the specification now states as the RTL does. Finding 45 did not show in simulation, and
+finding 47 is a cost that the run record gives.
+
 A finding is serious when it loses or corrupts a datagram, hangs the block or
 misses a target, and minor otherwise. A run named ``test=NAME`` is the
 testbench run selected by that plusarg. The table names the run that covers
@@ -553,3 +560,58 @@ and the release bars by run release-1.3, the release run of release 1.3.
      - The interface (Timeouts) lists a full job or metadata queue, an
        urgent read-back and a held egress.
      - no test
+   * - 43
+     - The text copied into an edge slot only the writes that came after the
+       word was held. A beat taken in cycle g writes its word at g + 2, the
+       cycle in which a read granted in g returns, so neither the bank nor the
+       slot would hold that write, and the younger beat's merge would put the
+       old bytes back.
+     - serious
+     - None needed in the RTL, whose slot takes a write in the cycle of the
+       read's return in place of the returned word (the read left the bank a
+       cycle before the write). The specification (Payload writes) now says
+       so.
+     - test=workload, workload_56_64, whose orders meet this timing, with the
+       datagrams compared byte for byte
+   * - 44
+     - The take waited for six queued plans "or until the planner has nothing
+       to emit". A planner that is held only by a lack of free edge slots has
+       something to emit, and two datagrams with many edge words after an
+       idle gap would then never start.
+     - serious
+     - None needed in the RTL, whose wait ends in any cycle in which the
+       planner emits no plan, whatever holds it. The specification and the
+       interface (Payload flow control) now say so.
+     - no test
+   * - 45
+     - In the shape of one 56-byte and seven 64-byte fragments, contexts of
+       even bank rotation put every edge word on banks 3 and 7, which also
+       take a write of every fragment and the drain's reads, so the reviewer's
+       count left the drain too few cycles and predicted about 2,375 cycles
+       per 1,000 fragments.
+     - serious
+     - None. The count took each shared word's edge read twice; counted once,
+       bank 3 carries 16 operations in the 16 cycles of a datagram at
+       rotation 0 and 15 in a mix of rotations 0 and 2. Four orders of the
+       shape with keys chosen so that most contexts have an even rotation
+       (85% of the edge reads on banks 3 and 7) gave 2,000 and 1,000 (run
+       rev2-3). Such keys are not in the bench.
+     - no test in the bench (run rev2-3 on copies)
+   * - 46
+     - The text did not say when the record of a job without payload reaches
+       the drain, and handing it over from the head would let it pass the
+       record of the job ahead.
+     - minor
+     - None needed in the RTL, where every plan, with or without payload,
+       passes both register stages in order. The specification (Payload
+       writes) now says so.
+     - test=workload and test=expiry
+   * - 47
+     - The clock gates added for power (one per entry of the record, row,
+       page, release and owed queues, per page-table link and per counter)
+       add scan links between gated flops, which cost hold buffers.
+     - minor
+     - None. Layout 16 holds 14,693 hold buffers, 10,745 of them on scan
+       links, against 11,645 and 8,540 in layout 14 (run rev2-3). The link
+       and counter gates open in reset too, so both still reset.
+     - run rev2-3

@@ -430,7 +430,8 @@ taken before cycle ``k - 1`` still owes beats. Three rules follow:
 The buffer manager takes no beat of a fragment before the fragment has passed
 the context pipeline and its pages have been found, so the first two beats of a
 fragment can be taken ahead of it. After it has run out of planned beats, it
-also waits until six beats are planned or no more can be planned yet. For
+also waits until six beats are planned or until a cycle in which it can plan no
+further beat, whatever the reason. For
 example, take a block that is otherwise idle and a four-beat non-final
 fragment of a new key at offset 0, whose descriptor is taken in cycle n, with
 its payload offered from then on. in_pay_ready is high in cycles n+2 and n+3,

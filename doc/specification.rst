@@ -889,7 +889,10 @@ The planner turns each beat into a plan (words, unit masks, bank addresses and
 edge slots) in a plan queue of 8, once the walker has found the beat's pages.
 It never waits for the drain. The write stage has two register stages. A beat
 taken in cycle h is registered at h + 1 and merged and written at h + 2. A
-record leaves for the drain with the last write of its job, at h + 2.
+record leaves for the drain with the last write of its job, at h + 2. A plan
+without payload (a record-only job, or a job whose payload is discarded) leaves
+the head without a beat and passes both stages in the same order, so its record
+follows the one ahead by at least a cycle.
 
 Edge reads are granted one cycle ahead of the read, at most two a cycle and on
 different banks, oldest slot first. A slot that the planner fills in a cycle
@@ -897,13 +900,15 @@ can be granted in that cycle. A read granted in cycle g goes to its bank in
 g + 1, which is when the beat now in the first register stage writes, so the
 read is granted only on a bank that this beat will not write. The word arrives
 at g + 2 and is held in the slot from g + 3, in time for the merge of a beat
-taken at g + 1. The buffer manager therefore takes a beat in cycle h (its ready
+taken at g + 1. A payload write to the same word in g + 2 is taken into the slot
+in place of the returned word, because the read left the bank before that write. The buffer manager therefore takes a beat in cycle h (its ready
 flop loaded in h - 1) only when each edge word of the beat's plan is held in
 its slot, is being read, or is granted in h - 1. A plan is offered for the
 take only from the cycle after the planner writes it.
 
 After the plan queue has run empty, the take waits until PLAN_LEAD = 6 plans
-are queued or the planner has nothing to emit. From then on it takes a beat in
+are queued or the planner emits no plan in a cycle, whatever holds it (no job,
+no page, no free edge slot or a full plan queue). From then on it takes a beat in
 every cycle in which the ingress offers one and the edge words of the head plan
 are in hand, so the lead built up at the start lasts while the planner keeps
 pace. A plan emitted in cycle e and taken in e + L can have its edge reads
@@ -1652,7 +1657,7 @@ queue (16), page queue and release queue (39) and of the context unit's owed
 queue (72), the 128 next pointers of the page table and the 15 event counters
 each have a gate of their own, like the entries of the other queues, so they are
 clocked only in a cycle that loads them, which cuts clock power. The tree
-builder hangs each clock gate (217 in the frozen RTL, 292 in release 1.5) off
+builder hangs each clock gate (217 in the frozen RTL, 641 in release 1.6) off
 the common tree and builds a subtree of three levels below it, so two flops
 behind different gates share only the root buffer and the first levels, and the
 5% derate on the rest is most of the skew that their hold paths see (about 18 ps
