@@ -1148,10 +1148,10 @@ banks of its first row are taken. Drain reads have last claim on a bank, and in
 any cycle payload writes can take up to three banks and edge reads up to two,
 so the first row can wait a cycle or two for its bank pair. The design sets no
 bound on that wait, because a bank stays taken for as long as the ingress keeps
-writing or reading it. Nothing is lost. For example, when a datagram of 2 to
-4 KB in 16 fragments is followed by 10 to 40 one-fragment datagrams of 1 to 32
-bytes and then 20 to 40 two-fragment datagrams of 40 to 64 bytes, all at the
-full rate, 1 to 3% of the records wait 1 or 2 idle cycles. The sustained
+writing or reading it. Nothing is lost. For example, two-fragment datagrams
+offered at the full rate behind a burst of one-beat records left 1 or 2 idle
+egress cycles between ready records, since every one-beat record reads banks 0
+and 1 and the payload writes took them first (run rev2-2). The sustained
 workload keeps both rates, even with every fragment 64 bytes.
 
 The first beat of a record leaves only when the record's metadata and its
