@@ -339,8 +339,8 @@ GRADE = PNR_BUILD=build/grade/flow PNR_NETLIST=$(GRADE_SYNTH_NETLIST) PNR_SDC=$(
 grade-%: FORCE
 	@$(MAKE) --no-print-directory $* $(GRADE)
 
-# The repaired design's layouts: layout 12 at 900 MHz with layout 10's settings, and layout 13 at
-# 1 GHz with layout 11's. Every layout and check target runs on them as rev2-TARGET and
+# The repaired design's layouts: the 900 MHz block with layout 10's settings, and the 1 GHz grade
+# with layout 11's. Every layout and check target runs on them as rev2-TARGET and
 # rev2-1ghz-TARGET; rev2-synth and rev2-1ghz-synth are their synthesis.
 REV2 = PNR_BUILD=build/rev2/flow PNR_NETLIST=$(REV2_SYNTH_NETLIST) EQUIV_SYNTH=$(REV2_SYNTH_NETLIST) \
   SIGNOFF_CONFIG=signoff/catmint_fru_rev2.toml DESIGN_JSON=rev2/design.json SCAN_BUILD=build/rev2/scan \

@@ -13,7 +13,8 @@ rows of catmint_fru_eco1 were written by run 6 of eco-1, and the record checks o
 held both configurations to their rows. The rows of catmint_fru_1ghz were written by the whole
 sign-off of layout 11 in run grade-1. The record checks of run release-1.3 held all three configurations to their rows. The rows of
 catmint_fru_rev2 and catmint_fru_rev2_1ghz were written by the sign-offs of layouts 12 and 13 in
-run release-1.4, and written again by the sign-offs of layouts 14 and 15 in run rev2-2.
+run release-1.4, written again by the sign-offs of layouts 14 and 15 in run rev2-2, and again by
+those of layouts 16 and 17 in run rev2-3.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +299,13 @@ run release-1.4, and written again by the sign-offs of layouts 14 and 15 in run 
      - 0 (deck, 152 of 756 windows each)
      - 144,229 (layout 14), 144,028 (layout 15)
      - 21,975 (layout 14), 22,061 (layout 15)
+   * - `rev2-3 <rev2-3.rst>`_
+     - 9ac8756, 000ff0d, e1e16f8
+     - second payload write stage and a lead of six plans, per-entry clock gates; layouts 16 and 17 to GDS, whole sign-off of each with --record: SIGNOFF PASS for catmint_fru_rev2 (28 checks); catmint_fru_rev2_1ghz failed only on a stale pending row, then SIGNOFF PASS (30 checks, record compared); own checks 10 of 11 each (check-routed: utilization)
+     - +74.5 (layout 16), +27.9 (layout 17, 1.000 ns)
+     - 0.00
+     - +2.6 (layout 16, FF), +7.8 (layout 17, FF)
+     - n/a
+     - 0 (deck, 152 of 756 windows each)
+     - 141,522 (layout 16), 136,746 (layout 17)
+     - 22,143 (layout 16), 21,718 (layout 17)

@@ -6,7 +6,7 @@ design = "rev2/design.json"
 # out of time on a loaded machine. Twice the time-outs.
 patience = 2
 
-# layout 12's folder; a kept copy of an earlier run can be named with -D layout=...
+# the layout's folder; a kept copy of an earlier run can be named with -D layout=...
 [vars]
 layout = "build/rev2/flow/final"
 

@@ -6,7 +6,7 @@ design = "rev2/design_1ghz.json"
 # out of time on a loaded machine. Twice the time-outs.
 patience = 2
 
-# layout 13's folder; a kept copy of an earlier run can be named with -D layout=...
+# the layout's folder; a kept copy of an earlier run can be named with -D layout=...
 [vars]
 layout = "build/rev2_1ghz/flow/final"
 
@@ -112,7 +112,7 @@ reason = "held while the request or acknowledge flag is high, and read only afte
 [frozen]
 start = "build/rev2/flow/final/catmint_fru.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "drop-in for the 900 MHz block: layout 13 keeps layout 12's ports, pin shapes, pin order and outline"
+reason = "drop-in for the 900 MHz block: the 1 GHz layout keeps the 900 MHz layout's ports, pin shapes, pin order and outline"
 
 # The grade's power aim: 36 mW of stated macro power, and the rest of release 1.2's 98.5 mW at the
 # same energy per cycle at 1 GHz (69.4 mW), plus 3% for SLVT leakage and sizing. Its static drop
