@@ -1516,13 +1516,14 @@ The outline was fixed at RTL freeze (commit 6e76165), and route-1 placed the
 design at 53.1% of the core. Hold buffers and the clock tree take the routed
 design to 56.5% (layout 10, run release-1.1; layout 7 had 57.9%).
 
-The repaired design of release 1.5 has 36,310 flops. The read-back of address
-pairs and the deeper queues that come with it (see `Jobs, records and
-release`_) added about 9,300 of them to the 27,012 of release 1.4 (run
-release-1.4). The outline stays as it was frozen, so at the floorplan the
-standard cells now take 61.0% of the core, and the plan's 53% is missed (run
-rev2-2). The miss is listed as pending. Layout 14 has 144,229 cells after
-routing, and its routed design stands at 64.4% of the core (run rev2-2).
+The repaired design of release 1.6 has 36,661 flops and 641 clock gates. The
+read-back of address pairs with the deeper queues that come with it (see `Jobs,
+records and release`_) and the second payload write stage (see `Payload
+writes`_) added about 9,650 flops to the 27,012 of release 1.4 (runs
+release-1.4 and rev2-3). The outline stays as it was frozen, so at the
+floorplan the standard cells now take 60.6% of the core, and the plan's 53% is
+missed (run rev2-3). The miss is listed as pending. Layout 16 has 141,522 cells
+after routing, and its routed design stands at 64.6% of the core (run rev2-3).
 
 Regions
 ~~~~~~~
@@ -1641,10 +1642,10 @@ point dropped 3.6% (run ir-1). The deck allows at most 2 um on M8 and M9, so the
 straps are that wide and three to each 21.6 um, which gives 1.4 ohm a square.
 Layout 7 then dropped 1.33% on its worse rail under the bump feed (run ir-1).
 Layout 10 drops 1.06% (run release-1.1) and the ECO layout 1.07% (run
-release-1.2). Layout 14 of release 1.5 drops 1.56% on VSS (run rev2-2), which
-leaves the chip 1.44%. The 1 GHz speed grade keeps this grid and aims to hold
-its drop under the same feed to 1.25% (see `1 GHz speed grade`_). Layout 15
-drops 1.02% (run rev2-2).
+release-1.2). Layout 16 of release 1.6 drops 1.52% on VSS (run rev2-3), which
+leaves the chip 1.48%. The 1 GHz speed grade keeps this grid and aims to hold
+its drop under the same feed to 1.25% (see `1 GHz speed grade`_). Layout 17
+drops 1.19% (run rev2-3).
 
 Clocking
 ~~~~~~~~
@@ -1661,7 +1662,9 @@ builder hangs each clock gate (217 in the frozen RTL, 641 in release 1.6) off
 the common tree and builds a subtree of three levels below it, so two flops
 behind different gates share only the root buffer and the first levels, and the
 5% derate on the rest is most of the skew that their hold paths see (about 18 ps
-at FF on a scan link, run hold-1).
+at FF on a scan link, run hold-1). On layout 16 sign-off puts the core_clk
+latency at 422.0 ps at SS, with a skew of 65.9 ps and a port skew of 25.0 ps,
+and the ring_clk latency at 103.1 ps (run rev2-3).
 
 The SRAM macros sit on the common tree with the flops, each on a clock buffer of
 its own, and the tree balances them with the registers. Their inputs need 50 ps
@@ -1813,16 +1816,17 @@ banks (see `Payload writes`_). Every workload case gives exactly 2,000 and
 1 GHz speed grade
 -----------------
 
-The chip's next revision runs its ingress pipes at 1 GHz. For it, release 1.5
-lays out the repaired design a second time as layout 15, for core_clk at
-1.000 ns at SS, 0.63 V, 100 C, beside layout 14 at 900 MHz. The RTL is the
-frozen RTL with the ECO 1 patch, the throughput repair and the read-back of
-address pairs, and the model and testbench are those of layout 14, so every rule
-of this specification and every figure counted in cycles hold unchanged. Layout
-15 takes the flow settings of layout 11, and 30 registers of the buffer
-manager's edge-slot planner (edge_read, edge_addr and edge_bank) take their clock
-two buffers later. The grade drops into the place of the 900 MHz block. Its
-outline, pins, pin order, macro places and power grid are those of layout 14,
+The chip's next revision runs its ingress pipes at 1 GHz. For it, release 1.6
+lays out the repaired design a second time as layout 17, for core_clk at
+1.000 ns at SS, 0.63 V, 100 C, beside layout 16 at 900 MHz. The RTL is the
+frozen RTL with the ECO 1 patch, the throughput repair, the read-back of
+address pairs, the second payload write stage and the per-entry clock gates,
+and the model and testbench are those of layout 16, so every rule of this
+specification and every figure counted in cycles hold unchanged. Layout 17
+takes the flow settings of layout 11, and 30 registers of the buffer manager's
+edge-slot planner (edge_read, edge_addr and edge_bank) take their clock two
+buffers later. The grade drops into the place of the 900 MHz block. Its
+outline, pins, pin order, macro places and power grid are those of layout 16,
 which keeps those of layout 10. ring_clk, the shift mode, the clock
 uncertainties, the 5% OCV, the SRAM derate and the port budgets stay the same.
 
@@ -1833,8 +1837,8 @@ What changes is whatever depends on the length of a core_clk cycle:
    :widths: 46 27 27
 
    * - item
-     - 900 MHz (layout 14)
-     - 1 GHz (layout 15)
+     - 900 MHz (layout 16)
+     - 1 GHz (layout 17)
    * - core_clk in func at SS (constraints, sign-off, timing views)
      - 1.111 ns
      - 1.000 ns
@@ -1863,18 +1867,18 @@ What changes is whatever depends on the length of a core_clk cycle:
      - 35.6 ns
      - 32.0 ns
    * - power on the sustained workload at TT
-     - 104.9 mW (measured, run rev2-2)
+     - 98.06 mW (measured, run rev2-3)
      - at most 109 mW (aim)
    * - static IR drop under the bump feed, worse rail
-     - 1.56% (measured, run rev2-2)
+     - 1.52% (measured, run rev2-3)
      - at most 1.25% (aim)
 
 The rates are the same in cycles, so the grade carries about 11% more
 fragments and beats a second. The sign-off limits of 2,000 cycles per
-kilofragment and 1,000 per kilobeat do not change. Layout 15 meets 1.000 ns
-with +41.1 ps at SS, drops 1.02% on its worse rail and keeps the latency of 9
-cycles on the routed netlist, but takes 112.1 mW, which misses the aim, so the
-grade is not signed off (run rev2-2).
+kilofragment and 1,000 per kilobeat do not change. Layout 17 meets 1.000 ns
+with +27.9 ps at SS, drops 1.19% on its worse rail, keeps the latency of 9
+cycles on the routed netlist and takes 103.35 mW, within the aim, and the
+grade is signed off (run rev2-3).
 
 TICK at 1 GHz
 ~~~~~~~~~~~~~
@@ -1909,13 +1913,13 @@ was set from release 1.2's 98.5 mW, of which 36 mW is the stated power of the
 does not change with the clock. The other 62.5 mW grows to 69.4 mW at the same
 energy per cycle, which makes 105.4 mW, and we allow 3% on top for SLVT leakage
 and the sizing that the shorter period needs (108.6 mW, rounded up to 109 mW).
-The aim stays at 109 mW, although the same rule applied to the 104.9 mW of
-release 1.5 at 900 MHz (layout 14, run rev2-2) would give 115.9 mW. Layout 15
-takes 112.1 mW and misses the aim (run rev2-2).
+The same rule applied to the 98.06 mW of layout 16 at 900 MHz (run rev2-3)
+gives 108.1 mW, within the aim. Layout 17 takes 103.35 mW, of which 75.5 mW is
+in the SRAMs and 6.2 mW in the clock tree (run rev2-3).
 
 The drop grows with the power, and the grid and straps are those of layout 10.
 The grade therefore holds its static drop under the chip's assumed bump feed to
-1.25% on each rail, which leaves the chip 1.75% of the 3%. Layout 15 drops 1.02%
-(run rev2-2). Layout 14 drops 1.56% and leaves the chip only 1.44% (see `Power
-grid`_). The Catmint-FRU integration notes give the shares, in section 1 GHz
+1.25% on each rail, which leaves the chip 1.75% of the 3%. Layout 17 drops
+1.19% (run rev2-3). Layout 16 drops 1.52% and leaves the chip only 1.48% (see
+`Power grid`_). The Catmint-FRU integration notes give the shares, in section 1 GHz
 speed grade.
