@@ -266,7 +266,10 @@ orientation, keep-outs, pins, routing layers and scan chains (17 chains, 36,661 
 CI
 --
 
-CI_RESULT
+``.ci/run`` from a clean clone of commit 32bc996 with an empty HOME, on a machine with no other
+run: 13 passed, 0 failed, 2 open (floorplan and grade-floorplan, on utilization at 60.6%, listed
+in signoff/pending), in 826 s. The front end (lock, design, bench with the two new cases, mutants,
+coverage) passed in 682 s, and the early sign-offs of the placed designs took 664 s and 668 s.
 
 Not met and not checked
 -----------------------
@@ -278,4 +281,9 @@ Not met and not checked
   above layout 14's 11,645 and 8,540; the new gates add scan links between gated flops.
 - Mutant survivor 10 is an enable stuck at 1 that no test can see; it is not proved equal.
 - The starting utilization stays above the plan (60.6% at the floorplan against 53%).
-- The release bars were not run on release 1.6.
+- The release bars were not run on release 1.6, and the whole sign-offs ran in the working tree,
+  not in a clean clone.
+- Layout 17's clock slew is 58.3 ps against the 60 ps limit, its drop 1.19% against the grade's
+  1.25%, and layout 16's hold at FF +2.6 ps: all pass, with little room.
+- ring_clk's latency rose to 103.1 ps (layout 16) and 167.9 ps (layout 17) from about 67 ps in
+  layouts 14 and 15; the cause was not looked into.

@@ -125,11 +125,11 @@ Open:
 - Hold buffers: layout 16 holds 14,693, 10,745 on scan links, and layout 17 10,433 and 8,028,
   above release 1.1's aims of 10,000 and 6,000 (signoff/pending). The new clock gates add scan
   links between gated flops (design review, finding 47).
-- A ready record can wait a cycle or two while payload writes and edge reads take the banks of
-  its first row, and the design sets no bound on that wait; two-fragment datagrams behind a burst
-  of one-beat records left 1 or 2 idle egress cycles (run rev2-2). META_DEPTH = 72 rests on the
-  drain sending a beat every cycle while records wait, and the reorder buffer's depth is not
-  derived from a worst case.
+- META_DEPTH = 72 rests on the drain sending a beat every cycle while records wait. Outside the
+  sustained workload a ready record can wait a cycle or two for the banks of its first row, a
+  stated behaviour with no bound from the design (interface, Metadata and handshake), and such
+  waits can then cost a descriptor slot, though nothing is dropped. The reorder buffer's depth is
+  not derived from a worst case.
 - The scenario for finding 39 (the urgent read-back flag) passes, but it also passed on the RTL
   without the fix, so no test shows that fault. No bench case makes the urgent flag act.
 - With one-fragment datagrams at the full rate and TICK near its minimum of 64, the release
@@ -169,11 +169,10 @@ and placement of layout 16 in another. Once placement has passed, the early sign
 placed design runs in a lane of its own, beside the floorplan check and the equivalence proof of
 the placed netlist. The 1 GHz grade's synthesis, placement, early sign-off and floorplan check
 take lanes of their own beside them. It ends with a count of the checks that passed and failed.
-From a clean clone of commit e088fa3 with an empty HOME, `.ci/run` passed 13 of its 15 checks
+From a clean clone of commit 32bc996 with an empty HOME, `.ci/run` passed 13 of its 15 checks
 and left 2 open (the floorplan check of each layout, on utilization, listed in signoff/pending) in
-1,560 s on 15 cores, above the 20-minute aim, while the last sign-off of run rev2-2 was ending on
-the same machine (run rev2-2). The early sign-offs of the two placed designs took 1,203 s and
-1,205 s of it.
+826 s on 15 cores, within the 20-minute aim (run rev2-3). The front end took 682 s of it, and the
+early sign-offs of the two placed designs 664 s and 668 s beside it.
 
 `make signoff` rebuilds layouts 16 and 17 from the committed files, runs the whole sign-off of
 each in turn and the project's own checks of each routed design beside the next sign-off
