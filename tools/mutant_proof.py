@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Prove mutants of the RTL equal to the frozen RTL with gatesyn and eqcheck, sequentially from reset.
+"""Prove mutants of the RTL equal to the RTL they were drawn from (rtl/, or with --rtl the repaired
+design's copy) with gatesyn and eqcheck, sequentially from reset.
 
 Each mutant is a patch in tests/mutants whose first line says that it is a deliberate mutant and
 whose second line names the units that the proof leaves as black boxes. For every patch we copy
@@ -105,9 +106,9 @@ def prove(patch, args, rtl_files, libraries):
     inputs = work / "in"
     inputs.mkdir(parents=True)
 
-    sources = rtl_files + [WRAPPER.name]
+    sources = ["rtl/" + Path(file).name for file in rtl_files] + [WRAPPER.name]
     for copy in ("frozen", "mutant"):
-        shutil.copytree("rtl", work / copy / "rtl")
+        shutil.copytree(args.rtl, work / copy / "rtl")
         shutil.copy(WRAPPER, work / copy / WRAPPER.name)
     status = subprocess.run(["patch", "-p1", "--batch", "--forward", "-s", "-d", str(work / "mutant"), "-i",
                              str(patch.resolve())]).returncode
@@ -154,6 +155,10 @@ def main():
     parser.add_argument("--lib", action="append", default=[], help="Liberty file, repeated")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800, help="wall-clock budget of each eqcheck job, in seconds")
+    parser.add_argument("--rtl", type=Path, default=Path("rtl"),
+                        help="RTL folder that the patches apply to, rtl/ or the repaired design's copy")
+    parser.add_argument("--design", type=Path, default=Path("design.json"),
+                        help="design description whose file list gives the RTL's order")
     parser.add_argument("--expect", choices=("equal", "different"), default="equal",
                         help="different: each mutant must be shown to differ, as a check of the proof itself")
     args = parser.parse_args()
@@ -162,7 +167,7 @@ def main():
         fail(f"{args.work} runs through a symbolic link; give its real path")
     if not args.lib:
         fail("no Liberty files given")
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(args.design.read_text())
     rtl_files = design["files"]
 
     passed = True
