@@ -216,10 +216,14 @@ equiv-placed: $(PNR_DEF)
 # Equivalence proofs of the surviving mutants, outside CI. The -fail run must fail, on a mutant
 # that changes the ingress payload port. mutant-lemma is the formal check that stands in for the
 # proof of survivor 16.
-.PHONY: mutant-proofs mutant-proofs-fail mutant-lemma
+.PHONY: mutant-proofs mutant-proofs-fail mutant-lemma mutant-proofs-repaired
 
 mutant-proofs:
 	$(MUTANT_PROOF) $(MUTANT_PATCHES)
+
+# Survivors of the repaired design, proved against its copy under build/rev2
+mutant-proofs-repaired: rev2-copy
+	$(MUTANT_REPAIRED_PROOF) $(MUTANT_REPAIRED_PATCHES)
 
 mutant-proofs-fail:
 	$(MUTANT_PROOF) --expect different $(MUTANT_BAD_PATCH)

@@ -248,8 +248,18 @@ still in signoff/pending. With the row removed, the same layout was signed off a
 
 Survivor 10 holds the clock gate of a counter open in every cycle. The counter then loads its own
 value in the cycles in which no event comes, so the mutant changes only when the register is
-clocked, which no test at the ports can see. It is not proved equal. Survivor 91 is survivor 90 of
-run rev2-2.
+clocked, which no test at the ports can see. ``make mutant-proofs-repaired`` (the mutant proof on
+the copy under build/rev2, with every unit but fru_regs as a black box) did not prove it equal::
+
+    rev2_survivor10_counter_gate synthesis: exit 0 after 1 s; Verdict: EQUIVALENT (exit 0)
+    rev2_survivor10_counter_gate reset: exit 1 after 30 s; Verdict: NOT-EQUIVALENT (exit 1)
+    Found difference for PO: u_dut.u_drain.rst (index 0)
+    diagnosis: registers without partner (merged): golden _421_[0], golden _422_[0]
+    diagnosis: registers without partner (clock gates): golden u_dut.u_regs.g_counter[6].u_gate.u_icg
+
+The difference lies at a black box's reset input in the first frame, away from the mutated
+counter, and was not looked into further, so the survivor stays undecided. Survivor 91 is
+survivor 90 of run rev2-2.
 
 Layout 16's clock latency rose from 298.3 ps (layout 14) to 422.0 ps: the tree builder hangs
 each of the 641 gates off the common tree with a subtree below it.
