@@ -137,7 +137,9 @@ Open:
   finding 37); with 39 entries this was not simulated again.
 - DRC covers the default draw of 152 of the 756 windows of each layout.
 - Mutant survivors 10 and 91 of release 1.6: 10 holds a counter's clock gate open, which changes
-  only the cycles in which the counter is clocked; neither is proved equal (signoff/pending).
+  only the cycles in which the counter is clocked; neither is proved equal, and the proof of 10
+  (`make mutant-proofs-repaired`) reported a difference at a black box's reset input in the first
+  frame that was not settled (signoff/pending, run rev2-3).
 - SRAM timing, power and drop rest on the macros' typical-only views.
 - The equivalence check of the routed netlists rests on 20,000 random cycles for 26 of 112,965
   compare points, the release pipeline's page counts.
