@@ -9,6 +9,8 @@ export CTS_ARGS = -max_skew 50 -max_slew 60 -buf_list {BUFx2_ASAP7_75t_L BUFx3_A
   BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
+# The ECO's hold margin is that of tools/pnr_settings.mk: with 10, sign-off read layout 19's FF
+# hold at +0.7 ps (run rev2-4).
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 15
 export HOLD_REPAIR_ARGS = -hold_missed_only
