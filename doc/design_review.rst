@@ -15,8 +15,9 @@ Findings 31 to 38 come from the review of the throughput repair of release 1.4, 
 the statement of work, the specification, the interface and the changed text of both, but no RTL.
 Each was then checked against the RTL of release 1.4. Finding 33 describes an order that the RTL
 never allows, and findings 34, 35, 36 and 38 needed only the text. Finding 31 is fixed by the
-address read-back of release 1.5, and finding 32 by the second write stage and the longer lead
-of release 1.6, which the workload cases support but nothing proves. Finding 37 is open, and
+address read-back of release 1.5, and finding 32 by the second write stage of release 1.6 and
+the take's wait for a full plan queue of release 1.7, which the workload cases support but
+nothing proves. Finding 37 is open, and
 the table gives the reason.
 
 Findings 39 to 42 come from the review of the address read-back of release 1.5, whose reader had
@@ -29,6 +30,13 @@ the stated rules with a cycle model of the planner, slots and banks of their own
 checked against the RTL of release 1.6. Findings 43, 44 and 46 were faults of the text only,
 which the specification now states as the RTL does. Finding 45 did not show in simulation, and
 finding 47 is a cost that the run record gives.
+
+Findings 48 to 50 come from the review of the take's wait at the start of a stream in release
+1.7, whose reader had the statement of work, the specification and the interface with the change,
+but no RTL. Each was then checked against the RTL of release 1.7. Finding 48 followed from a
+sentence of the specification that the RTL does not bear out, finding 49 was fixed in the RTL
+before its layouts, and finding 50 concerns the bank load of the edge reads, as finding 45 did,
+and is open.
 
 A finding is serious when it loses or corrupts a datagram, hangs the block or
 misses a target, and minor otherwise. A run named ``test=NAME`` is the
@@ -411,11 +419,12 @@ and the release bars by run release-1.3, the release run of release 1.3.
        and 9, and three edge reads need it within cycles 2 to 7. With a
        two-cycle window, three fragments miss their edge read.
      - serious
-     - Release 1.6. A beat taken in cycle h is merged and written at h + 2,
-       so an edge read can still be granted in the cycle before its beat is
-       taken. After the plan queue runs empty, fru_buffer waits for
-       PLAN_LEAD = 6 plans, which gives an edge read about 6 cycles to find
-       its bank free (at most 5 when every plan holds an edge slot). A beat
+     - Releases 1.6 and 1.7. A beat taken in cycle h is merged and written
+       at h + 2, so an edge read can still be granted in the cycle before
+       its beat is taken. After the plan queue runs empty, fru_buffer waits
+       for a full queue of PLAN_LEAD = 8 plans (for at most PLAN_WAIT = 16
+       cycles), which gives an edge read about 7 cycles to find its bank
+       free (5 when every plan holds an edge slot). A beat
        whose edge word is not in hand is still not taken, so an order that
        beats the lead costs payload cycles but never data. The lead is not
        shown to be enough for every legal order. No exhaustive search was
@@ -430,7 +439,9 @@ and the release bars by run release-1.3, the release run of release 1.3.
        RTL loses a payload slot on 2 and 8 of those orders. On copies of the
        RTL, 96 more orders of the two shapes lost no slot with a lead of 5 or
        6, and 29 of them lost one with a lead of 3 and the second write
-       stage.
+       stage. The cases workload_mix_starts and workload_56_first (32 orders
+       that start with a short lead under release 1.6's rule, which loses a
+       slot on 20 of them) give 2,000 and 1,000 on release 1.7 (run rev2-4).
    * - 33
      - A tick comes due between a release's read of a wheel row and its
        write. The tick merges the insertion row into the same row, and the
@@ -615,3 +626,44 @@ and the release bars by run release-1.3, the release run of release 1.3.
        links, against 11,645 and 8,540 in layout 14 (run rev2-3). The link
        and counter gates open in reset too, so both still reset.
      - run rev2-3
+   * - 48
+     - One 64-byte fragment at byte 496 and then six 32-byte fragments at
+       byte 496, all non-final on new keys and without edge words, each
+       spanning page indices 1 and 2. Read as "the walker stops eight pages
+       ahead of the writes", the walker stops after 8 pages, the planner
+       waits for a page with 5 plans queued, none of the take's end
+       conditions holds, and the block hangs.
+     - serious
+     - None needed in the RTL, whose walker fills a page queue of 8 that the
+       planner empties as it emits plans, so writes do not hold the walker.
+       The specification (Payload buffer) now says so, and PLAN_WAIT ends
+       the wait whatever holds the planner. A directed simulation of the
+       case on release 1.7's RTL took all eight beats in cycles n+31 to
+       n+38 (run rev2-4).
+     - no test in the bench (run rev2-4)
+   * - 49
+     - The take's wait was bounded in plans, not in cycles. Behind a
+       64-byte fragment, one-beat fragments whose ops start every 6 cycles
+       keep a fragment op in D1 to D6 in every cycle, and the head beat
+       waits until 8 plans are queued, about 35 cycles.
+     - minor
+     - PLAN_WAIT = 16 in the RTL ends the wait 16 cycles after plans are
+       first queued. A directed simulation took the head beat in cycle n+49
+       without the limit and n+29 with it (run rev2-4).
+     - no test in the bench (run rev2-4)
+   * - 50
+     - In the 56 + 7 x 64 shape with every context of even rotation, banks 3
+       and 7 take a payload write or an edge read in 30 of the 32 cycles of
+       a datagram, so the drain gets too few reads there. Records pile up,
+       their pages fill the buffer before the metadata credits run out, and
+       datagrams are dropped.
+     - serious
+     - Open. The shape itself did not show it: the 4 orders of run rev2-3
+       with 85% of the edge reads on banks 3 and 7, and a probe's orders of
+       the shape with keys that favour even rotations, passed. But the probe
+       found drops (BUFFER_OVERFLOW) within the workload's rules with one
+       56-byte and four 64-byte fragments to a datagram, even positions
+       before odd ones and 16 datagrams opened together, on releases 1.6
+       and 1.7 (specification, Jobs, records and release). The cause is not
+       traced.
+     - no test in the bench (run rev2-4)

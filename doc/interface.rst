@@ -10,7 +10,7 @@ over the register ring on the south edge.
 
 This document gives what can be seen at the ports and registers. The internal
 design is in the Catmint-FRU specification, which also holds the register map.
-It holds for the repaired design of release 1.6, at 900 MHz and in the 1 GHz
+It holds for the repaired design of release 1.7, at 900 MHz and in the 1 GHz
 speed grade, which behave alike in every cycle. The few times that differ are
 given where they stand.
 
@@ -429,9 +429,13 @@ taken before cycle ``k - 1`` still owes beats. Three rules follow:
 
 The buffer manager takes no beat of a fragment before the fragment has passed
 the context pipeline and its pages have been found, so the first two beats of a
-fragment can be taken ahead of it. After it has run out of planned beats, it
-also waits until six beats are planned or until a cycle in which it can plan no
-further beat, whatever the reason. For
+fragment can be taken ahead of it. After it has run out of planned beats, a
+beat that is not the last of its fragment also waits until eight beats (or
+fragments without payload) are planned, until the buffer manager can plan no
+further one for want of room in its plan queue or of free edge slots, or until no fragment waits to be
+planned and none is between D1 and D6 of the context pipeline, and for at most
+16 cycles after its first beat was planned (Catmint-FRU specification, section
+Payload writes). In a stream at the full rate the wait lasts 8 to 10 cycles. For
 example, take a block that is otherwise idle and a four-beat non-final
 fragment of a new key at offset 0, whose descriptor is taken in cycle n, with
 its payload offered from then on. in_pay_ready is high in cycles n+2 and n+3,
@@ -517,7 +521,11 @@ until out_ready is high. The engine may change out_ready at any time. Records
 follow one another with no idle cycle when the next one is ready. A ready record
 can still wait a cycle or two while payload writes and edge reads take the banks
 of its first row. The design sets no bound on that wait, which depends on the
-ingress traffic. Nothing is lost, and the sustained workload keeps both rates.
+ingress traffic. The testbench's workload cases keep both rates and lose
+nothing. Some orders of the sustained workload whose
+datagrams need the egress in every cycle do drop datagrams with reason
+BUFFER_OVERFLOW, an open fault (Catmint-FRU specification, section Jobs,
+records and release).
 The last beat of a record also waits while 39 releases are queued (see `Where
 requests meet`_). Releases are taken one every 2 cycles, less 2 for each timer
 tick, so the queue fills only when records end about that fast for a long time.
@@ -1007,10 +1015,12 @@ address or resource, or states that the order is free.
        specification, section Context pipeline), at least 4 cycles after it
        is taken at the port. A descriptor taken in cycle F - 4 or later
        therefore finds the way free. One taken earlier can find the way taken
-       or free, because it may wait for its slot. For example, the last beat of a one-beat datagram
-       presented in cycle 108 frees its way from cycle 113, a fragment of the
-       old key taken in cycle 109 opens a new context, and one taken in cycle
-       108 or earlier is counted ``closed``.
+       or free, because it may wait for its slot. For example, the last beat
+       of a one-beat datagram presented in cycle 108 frees its way from cycle
+       113. A fragment of the old key taken in cycle 109 or later opens a new
+       context, one taken in cycle 107 or earlier is counted ``closed``, and
+       one taken in cycle 108 can find either, because it may wait a cycle for
+       its slot.
    * - Drain reads and payload writes
      - Order is free between contexts. A datagram is read only after every
        payload write of its context has finished, and its pages are freed only

@@ -803,8 +803,8 @@ the anchor as well while page index 0 is still empty. A completed datagram
 always has data in page index 0, so the anchor costs an extra page only for a
 context that is dropped or expires before its first 256 bytes arrive.
 
-The walker resolves a job's pages ahead of its payload, up to eight pages ahead
-of the writes. As soon as every page that a writing job spans has been found or
+The walker resolves a job's pages ahead of its payload, into a page queue of 8
+from which the planner takes them. As soon as every page that a writing job spans has been found or
 taken, the part of its reservation that it did not take is returned, which can
 be well before the payload arrives. A job that writes nothing gets its whole
 reservation back when the walker reaches it, in queue order. The anchor counts
@@ -821,9 +821,9 @@ walker may not have finished still holds the part of its reservation that it
 will not take, and the test needs that much margin for it: one page for an
 allocating fragment that starts in page index 0, the pages of its range that
 its context already holds, or the whole reservation of a job that writes
-nothing. The walker stops when it is eight pages ahead of the writes, so a job
-queued behind a payload that is held back can stay unfinished for as long as
-that payload is held.
+nothing. The walker stops while 8 pages wait for the planner, and the planner
+stops while its plan queue is full, so a job queued behind a payload that is
+held back can stay unfinished for as long as that payload is held.
 
 For example, three contexts opened by 64-byte fragments at byte 256 hold two
 pages each, which leaves 122. A 16,384-byte fragment of a new key at byte 0
@@ -890,9 +890,10 @@ edge slots) in a plan queue of 8, once the walker has found the beat's pages.
 It never waits for the drain. The write stage has two register stages. A beat
 taken in cycle h is registered at h + 1 and merged and written at h + 2. A
 record leaves for the drain with the last write of its job, at h + 2. A plan
-without payload (a record-only job, or a job whose payload is discarded) leaves
-the head without a beat and passes both stages in the same order, so its record
-follows the one ahead by at least a cycle.
+without payload (a record-only job, or a fragment of length 0) leaves the head
+without a beat and passes both stages in the same order, so its record follows
+the one ahead by at least a cycle. A job whose payload is discarded takes its
+beats like any other and writes none of them.
 
 Edge reads are granted one cycle ahead of the read, at most two a cycle and on
 different banks, oldest slot first. A slot that the planner fills in a cycle
@@ -906,47 +907,73 @@ flop loaded in h - 1) only when each edge word of the beat's plan is held in
 its slot, is being read, or is granted in h - 1. A plan is offered for the
 take only from the cycle after the planner writes it.
 
-After the plan queue has run empty, the take waits until PLAN_LEAD = 6 plans
-are queued or the planner emits no plan in a cycle, whatever holds it (no job,
-no page, no free edge slot or a full plan queue). From then on it takes a beat in
-every cycle in which the ingress offers one and the edge words of the head plan
-are in hand, so the lead built up at the start lasts while the planner keeps
-pace. A plan emitted in cycle e and taken in e + L can have its edge reads
-granted in L cycles (e to e + L - 1). With 6 plans queued, a plan emitted in
-cycle e is taken in e + 6 and its edge read has 6 cycles to find its bank
-free. A stall of the planner while the queue fills starts the take with fewer
-plans, and the shorter lead can last for the rest of the stream. An edge slot
-is held from the cycle in which its plan is emitted until its beat is written.
-In the sustained workload a plan has at most one edge word. When every plan has
-one, as with the workload_56_64 case (see `Sustained workload`_), the 8 slots
-hold at most 5 queued plans, the 2 in the write stages and the one being
-emitted, which limits the lead to 5 plans. Plans without an edge word take no
-slot. A beat whose edge word is not in hand is not taken, so a short lead can
-cost payload cycles but never data. The port's in_pay_ready is a separate flop
-in the ingress and follows the rules in the Catmint-FRU interface, section
-Payload flow control.
+After the plan queue has run empty, the take of a beat that is not the last of
+its job waits until PLAN_LEAD = 8 plans are queued (the whole queue), the
+planner is held by a full queue or by too few free edge slots, no job is on its
+way, or PLAN_WAIT = 16 cycles have passed since plans were first queued. A job
+is on its way while the planner or its job queue holds one, or while the
+context unit has a fragment op anywhere from D1 to D6 (its jobs_coming flag). A
+descriptor still in the input queue or at D0 does not count. A job of one beat does not wait, because a stream of one-beat fragments
+leaves the take idle in every other cycle and builds a lead by itself. The wait
+is armed at reset and whenever the plan queue is empty, and it ends with the
+first cycle in which the head plan may be taken, a one-beat job's included.
+From then on the take takes a beat in every cycle in which the ingress offers
+one and the edge words of the head plan are in hand.
 
-The lead is long because the edge words of a stream can all fall on two banks
-that its payload writes also use. The bank rotation is an even number of banks,
-so every word keeps the parity of its word index. Take datagrams of one 56-byte
-and seven 64-byte fragments with the 56-byte one first in offset order. Every
-later fragment starts at byte 56 + 64j, half-way through word 3 + 4j, and ends
-half-way through word 7 + 4j, so every edge word of the datagram lies in the
-same two odd banks. The fragment at byte 56, for example, writes words 3 to 7 in
-its two beats, three of them on odd banks, and reads words 3 and 7 ahead. While
-consecutive fragments put their edge words on the same two banks, each of those
-banks takes one write and one edge read in every two cycles, which leaves no
-spare cycle, and a read that meets a write on its bank waits for the next free
-cycle. With a lead of 3 plans and the merge one cycle after the take, such a
-read can miss its beat by a cycle, and in_pay_ready falls for a cycle.
+A stream of several-beat fragments at the full rate fills the queue 8 to 10
+cycles after its first plan, so PLAN_WAIT ends only the wait of a sparser
+stream, whose take has idle cycles and builds a lead by itself. A stream that
+keeps a fragment op in D1 to D6 in every cycle but adds plans slowly, such as
+one-beat fragments every 6 cycles behind a 64-byte one, would otherwise hold
+its head beat until 8 plans were queued. The limit bounds the wait to 16 cycles
+after the first plan, whatever holds the planner.
 
-PLAN_LEAD = 6 is not shown to be enough for every legal order. The evidence is
-the workload cases workload_mix_orders and workload_56_64 (see `Sustained
-workload`_), which give 2,000 and 1,000 on each of their 32 orders at 1.111 and
-1.000 ns. On copies of the RTL, 96 more orders of the two shapes from other
-seeds lost no payload slot with a lead of 5 or 6 plans, and 29 of them lost one
-with a lead of 3 and the two write stages (run rev2-3, and Catmint-FRU design
-review, finding 32).
+The planner emits at most one plan a cycle. In a stream that takes a beat every
+cycle the lead built by the wait is therefore the most the stream keeps, and
+every cycle in which the planner emits nothing while a beat is taken shortens it
+for good. The wait lets the descriptors run ahead until the queue is full. With
+the descriptors ahead of the take, the planner did not wait for a page in any of
+the 384 orders of run rev2-4, where a take that started with a short lead waited
+once or twice in most of them. A plan emitted in cycle e and taken in e + L can have its edge reads granted in L
+cycles (e to e + L - 1). L is the number of plans queued at the take, the
+head included. In the workload's mix 7 plans are queued at nearly every take,
+so L is 7.
+
+An edge slot is held from the cycle in which its plan is emitted until its beat
+is written. In the sustained workload a plan has at most one edge word. When
+every plan has one, as in the workload_56_first case (see `Sustained
+workload`_), the 8 slots hold at most 5 queued plans, the 2 in the write stages
+and the one being emitted. The wait still ends with the queue full, since no plan
+is in the write stages yet, but the planner is then held by slots until the
+queue has fallen to 5 plans, and L is 5 at most takes and 6 or 7 at the others.
+Plans without an edge word take no slot. A beat
+whose edge word is not in hand is not taken, so a short lead can cost payload
+cycles but never data. The port's in_pay_ready is a separate flop in the ingress and
+follows the rules in the Catmint-FRU interface, section Payload flow control.
+
+The lead must be long because the edge words of a stream can all fall on two
+banks that its payload writes also use. The bank rotation is an even number of
+banks, so every word keeps the parity of its word index. Take datagrams of one
+56-byte and seven 64-byte fragments with the 56-byte one first in offset order.
+Every later fragment starts at byte 56 + 64j, half-way through word 3 + 4j, and
+ends half-way through word 7 + 4j, so every edge word of the datagram lies in
+the same two odd banks. The fragment at byte 56, for example, writes words 3 to
+7 in its two beats, three of them on odd banks, and reads words 3 and 7 ahead.
+While consecutive fragments put their edge words on the same two banks, each of
+those banks takes one write and one edge read in every two cycles, which leaves
+no spare cycle, and a read that meets a write on its bank waits for the next
+free cycle. With a lead of 4 plans or fewer, the payload writes of the beats in
+the first write stage can refuse such a read until a cycle too late, and
+in_pay_ready falls for a cycle.
+
+PLAN_LEAD = 8 is not shown to be enough for every legal order. The evidence is
+the four workload cases of 16 orders (see `Sustained workload`_), which give
+2,000 and 1,000 on each of their 64 orders at 1.111 and 1.000 ns, and 384
+random orders of the mix and of the 56-first shape, among them the 32 of
+workload_mix_starts and workload_56_first, which all give 2,000 and 1,000 with
+no cycle in which the planner waited for a page (run rev2-4). On the same 384
+orders, a take whose wait ends at the planner's first idle cycle starts with 1
+to 7 plans queued and loses a payload slot on 31 of them.
 
 Jobs, records and release
 -------------------------
@@ -1051,9 +1078,9 @@ A record holds its metadata credit from D0 until its first beat leaves. With a
 free egress the sizing below takes that as 29 cycles, 15 issue slots: 6 cycles
 to D6, up to about 14 waiting behind the payload that JOB_DEPTH lets run ahead,
 7 from the hand-off to the first beat and 2 for the credit to come back. The two
-write stages and the take's lead of PLAN_LEAD plans (see `Payload writes`_) can
-make the wait behind the payload a few cycles longer, and the count below leaves
-room for that. At full egress load a record also waits for the beats of the
+write stages, and the take's wait for a full plan queue after the queue has run
+empty (see `Payload writes`_), can make the wait behind the payload a few cycles
+longer, and the count below leaves room for that. At full egress load a record also waits for the beats of the
 records ahead of it, and META_DEPTH = 72 bounds the credits that those waits can
 take in any order of the sustained workload.
 
@@ -1094,6 +1121,17 @@ Once every credit is out, D0 holds the next op, so a descriptor slot is lost and
 nothing is dropped. Records of one or two beats, longer datagrams or a held
 egress can also take every credit outside the sustained workload, with the same
 result.
+
+The payload buffer can fill before the credits run out, and that case is open.
+Datagrams of one 56-byte and four 64-byte fragments have ten beats for five
+fragments, so the egress must send a beat in every cycle. With each datagram's
+fragments at even positions in offset order sent before those at odd positions,
+and 16 datagrams opened together, some orders of the sustained workload let up
+to about 60 records wait at the egress. Their pages and those of the open
+datagrams then fill the buffer, reservations fail, and datagrams are dropped
+with reason BUFFER_OVERFLOW. A probe found 2 such orders of 3,200 fragments
+among 70, and 3 of 6,400 fragments among 6 (run rev2-4). Where the egress loses
+its cycles has not been traced.
 
 After the last row of a datagram, or after a drop record, the drain queues a
 release of the context on a path of its own, never through the job queue. This
@@ -1148,7 +1186,9 @@ banks of its first row are taken. Drain reads have last claim on a bank, and in
 any cycle payload writes can take up to three banks and edge reads up to two,
 so the first row can wait a cycle or two for its bank pair. The design sets no
 bound on that wait, because a bank stays taken for as long as the ingress keeps
-writing or reading it. Nothing is lost. For example, two-fragment datagrams
+writing or reading it. In the bench's cases nothing is lost, but a long run of
+such waits can fill the payload buffer (see `Jobs, records and release`_). For
+example, two-fragment datagrams
 offered at the full rate behind a burst of one-beat records left 1 or 2 idle
 egress cycles between ready records, since every one-beat record reads banks 0
 and 1 and the payload writes took them first (run rev2-2). The sustained
@@ -1516,14 +1556,14 @@ The outline was fixed at RTL freeze (commit 6e76165), and route-1 placed the
 design at 53.1% of the core. Hold buffers and the clock tree take the routed
 design to 56.5% (layout 10, run release-1.1; layout 7 had 57.9%).
 
-The repaired design of release 1.6 has 36,661 flops and 641 clock gates. The
+The repaired design of release 1.7 has 36,672 flops and 641 clock gates. The
 read-back of address pairs with the deeper queues that come with it (see `Jobs,
 records and release`_) and the second payload write stage (see `Payload
 writes`_) added about 9,650 flops to the 27,012 of release 1.4 (runs
-release-1.4 and rev2-3). The outline stays as it was frozen, so at the
+release-1.4, rev2-3 and rev2-4). The outline stays as it was frozen, so at the
 floorplan the standard cells now take 60.6% of the core, and the plan's 53% is
-missed (run rev2-3). The miss is listed as pending. Layout 16 has 141,522 cells
-after routing, and its routed design stands at 64.6% of the core (run rev2-3).
+missed (run rev2-4). The miss is listed as pending. Layout 18 has 148,342 cells
+after routing, and its routed design stands at 65.1% of the core (run rev2-4).
 
 Regions
 ~~~~~~~
@@ -1642,10 +1682,10 @@ point dropped 3.6% (run ir-1). The deck allows at most 2 um on M8 and M9, so the
 straps are that wide and three to each 21.6 um, which gives 1.4 ohm a square.
 Layout 7 then dropped 1.33% on its worse rail under the bump feed (run ir-1).
 Layout 10 drops 1.06% (run release-1.1) and the ECO layout 1.07% (run
-release-1.2). Layout 16 of release 1.6 drops 1.52% on VSS (run rev2-3), which
-leaves the chip 1.48%. The 1 GHz speed grade keeps this grid and aims to hold
-its drop under the same feed to 1.25% (see `1 GHz speed grade`_). Layout 17
-drops 1.19% (run rev2-3).
+release-1.2). Layout 18 of release 1.7 drops 1.27% on VSS (run rev2-4), which
+leaves the chip 1.73%. The 1 GHz speed grade keeps this grid and aims to hold
+its drop under the same feed to 1.25% (see `1 GHz speed grade`_). Layout 19
+drops 1.09% (run rev2-4).
 
 Clocking
 ~~~~~~~~
@@ -1658,13 +1698,13 @@ queue (16), page queue and release queue (39) and of the context unit's owed
 queue (72), the 128 next pointers of the page table and the 15 event counters
 each have a gate of their own, like the entries of the other queues, so they are
 clocked only in a cycle that loads them, which cuts clock power. The tree
-builder hangs each clock gate (217 in the frozen RTL, 641 in release 1.6) off
+builder hangs each clock gate (217 in the frozen RTL, 641 in release 1.7) off
 the common tree and builds a subtree of three levels below it, so two flops
 behind different gates share only the root buffer and the first levels, and the
 5% derate on the rest is most of the skew that their hold paths see (about 18 ps
-at FF on a scan link, run hold-1). On layout 16 sign-off puts the core_clk
-latency at 422.0 ps at SS, with a skew of 65.9 ps and a port skew of 25.0 ps,
-and the ring_clk latency at 103.1 ps (run rev2-3).
+at FF on a scan link, run hold-1). On layout 18 sign-off puts the core_clk
+latency at 407.8 ps at SS, with a skew of 83.3 ps and a port skew of 28.3 ps,
+and the ring_clk latency at 86.6 ps (run rev2-4).
 
 The SRAM macros sit on the common tree with the flops, each on a clock buffer of
 its own, and the tree balances them with the registers. Their inputs need 50 ps
@@ -1804,29 +1844,32 @@ close back to back and leave about 224 (or 160) beats at the egress, and the
 records of 60 short datagrams then wait behind them, which is the order that
 META_DEPTH is sized for (see `Jobs, records and release`_).
 workload_full64_seeds runs the workload with every fragment 64 bytes from six
-more seeds. workload_mix_orders and workload_56_64 each run 16 orders of about
-3,200 fragments, every order from a core reset and measured over a window of
-its own. The first takes the workload's mix from seeds 2721 to 2736. The
-second gives every datagram one 56-byte and seven 64-byte fragments, the
+more seeds. Four cases run 16 orders of about 3,200 fragments each, every
+order from a core reset and measured over a window of its own.
+workload_mix_orders takes the workload's mix from seeds 2721 to 2736.
+workload_56_64 gives every datagram one 56-byte and seven 64-byte fragments, the
 56-byte one at a random place in offset order, from seeds 2741 to 2756, which
 puts the edge words of each datagram from the 56-byte fragment on into two odd
-banks (see `Payload writes`_). Every workload case gives exactly 2,000 and
-1,000.
+banks (see `Payload writes`_). workload_mix_starts (the mix) and
+workload_56_first (the 56-byte fragment at offset 0) take orders whose streams
+start with few plans queued when the take's wait ends early, and each order
+draws its keys from its own seed. The generator's description of the cases
+gives their seeds. Every workload case gives exactly 2,000 and 1,000.
 
 1 GHz speed grade
 -----------------
 
-The chip's next revision runs its ingress pipes at 1 GHz. For it, release 1.6
-lays out the repaired design a second time as layout 17, for core_clk at
-1.000 ns at SS, 0.63 V, 100 C, beside layout 16 at 900 MHz. The RTL is the
+The chip's next revision runs its ingress pipes at 1 GHz. For it, release 1.7
+lays out the repaired design a second time as layout 19, for core_clk at
+1.000 ns at SS, 0.63 V, 100 C, beside layout 18 at 900 MHz. The RTL is the
 frozen RTL with the ECO 1 patch, the throughput repair, the read-back of
-address pairs, the second payload write stage and the per-entry clock gates,
-and the model and testbench are those of layout 16, so every rule of this
-specification and every figure counted in cycles hold unchanged. Layout 17
-takes the flow settings of layout 11, and 30 registers of the buffer manager's
+address pairs, the second payload write stage, the per-entry clock gates and
+the take's wait for a full plan queue, and the model and testbench are those of
+layout 18, so every rule of this specification and every figure counted in
+cycles hold unchanged. Layout 19 takes the flow settings of layout 11, and 30 registers of the buffer manager's
 edge-slot planner (edge_read, edge_addr and edge_bank) take their clock two
 buffers later. The grade drops into the place of the 900 MHz block. Its
-outline, pins, pin order, macro places and power grid are those of layout 16,
+outline, pins, pin order, macro places and power grid are those of layout 18,
 which keeps those of layout 10. ring_clk, the shift mode, the clock
 uncertainties, the 5% OCV, the SRAM derate and the port budgets stay the same.
 
@@ -1837,8 +1880,8 @@ What changes is whatever depends on the length of a core_clk cycle:
    :widths: 46 27 27
 
    * - item
-     - 900 MHz (layout 16)
-     - 1 GHz (layout 17)
+     - 900 MHz (layout 18)
+     - 1 GHz (layout 19)
    * - core_clk in func at SS (constraints, sign-off, timing views)
      - 1.111 ns
      - 1.000 ns
@@ -1867,18 +1910,18 @@ What changes is whatever depends on the length of a core_clk cycle:
      - 35.6 ns
      - 32.0 ns
    * - power on the sustained workload at TT
-     - 98.06 mW (measured, run rev2-3)
+     - 98.57 mW (measured, run rev2-4)
      - at most 109 mW (aim)
    * - static IR drop under the bump feed, worse rail
-     - 1.52% (measured, run rev2-3)
+     - 1.27% (measured, run rev2-4)
      - at most 1.25% (aim)
 
 The rates are the same in cycles, so the grade carries about 11% more
 fragments and beats a second. The sign-off limits of 2,000 cycles per
-kilofragment and 1,000 per kilobeat do not change. Layout 17 meets 1.000 ns
-with +27.9 ps at SS, drops 1.19% on its worse rail, keeps the latency of 9
-cycles on the routed netlist and takes 103.35 mW, within the aim, and the
-grade is signed off (run rev2-3).
+kilofragment and 1,000 per kilobeat do not change. Layout 19 meets 1.000 ns
+with +39.8 ps at SS, drops 1.09% on its worse rail, keeps the latency of 9
+cycles on the routed netlist and takes 103.87 mW, within the aim, and the
+grade is signed off (run rev2-4).
 
 TICK at 1 GHz
 ~~~~~~~~~~~~~
@@ -1913,13 +1956,13 @@ was set from release 1.2's 98.5 mW, of which 36 mW is the stated power of the
 does not change with the clock. The other 62.5 mW grows to 69.4 mW at the same
 energy per cycle, which makes 105.4 mW, and we allow 3% on top for SLVT leakage
 and the sizing that the shorter period needs (108.6 mW, rounded up to 109 mW).
-The same rule applied to the 98.06 mW of layout 16 at 900 MHz (run rev2-3)
-gives 108.1 mW, within the aim. Layout 17 takes 103.35 mW, of which 75.5 mW is
-in the SRAMs and 6.2 mW in the clock tree (run rev2-3).
+The same rule applied to the 98.57 mW of layout 18 at 900 MHz (run rev2-4)
+gives 108.7 mW, within the aim. Layout 19 takes 103.87 mW, of which 75.7 mW is
+in the SRAMs and 6.1 mW in the clock tree (run rev2-4).
 
 The drop grows with the power, and the grid and straps are those of layout 10.
 The grade therefore holds its static drop under the chip's assumed bump feed to
-1.25% on each rail, which leaves the chip 1.75% of the 3%. Layout 17 drops
-1.19% (run rev2-3). Layout 16 drops 1.52% and leaves the chip only 1.48% (see
+1.25% on each rail, which leaves the chip 1.75% of the 3%. Layout 19 drops
+1.09% (run rev2-4). Layout 18 drops 1.27% and leaves the chip 1.73% (see
 `Power grid`_). The Catmint-FRU integration notes give the shares, in section 1 GHz
 speed grade.

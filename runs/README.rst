@@ -13,8 +13,8 @@ rows of catmint_fru_eco1 were written by run 6 of eco-1, and the record checks o
 held both configurations to their rows. The rows of catmint_fru_1ghz were written by the whole
 sign-off of layout 11 in run grade-1. The record checks of run release-1.3 held all three configurations to their rows. The rows of
 catmint_fru_rev2 and catmint_fru_rev2_1ghz were written by the sign-offs of layouts 12 and 13 in
-run release-1.4, written again by the sign-offs of layouts 14 and 15 in run rev2-2, and again by
-those of layouts 16 and 17 in run rev2-3.
+run release-1.4, written again by the sign-offs of layouts 14 and 15 in run rev2-2, again by
+those of layouts 16 and 17 in run rev2-3, and again by those of layouts 18 and 19 in run rev2-4.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +309,13 @@ those of layouts 16 and 17 in run rev2-3.
      - 0 (deck, 152 of 756 windows each)
      - 141,522 (layout 16), 136,746 (layout 17)
      - 22,143 (layout 16), 21,718 (layout 17)
+   * - `rev2-4 <rev2-4.rst>`_
+     - 9921df1, 679846f, 1f819d8, c8ad2be
+     - the take waits for a full plan queue at the start of a stream (at most 16 cycles); layouts 18 and 19 to GDS (a first pair stopped in sign-off on 13 bench runs and an FF hold of -1.15 ps, rebuilt with the cases in 12 runs and an ECO hold margin of 15 ps), whole sign-off of each with --record: SIGNOFF PASS for catmint_fru_rev2 (28 checks), SIGNOFF PASS for catmint_fru_rev2_1ghz (29 checks); own checks 10 of 11 each (check-routed: utilization)
+     - +39.8 (layout 18), +39.8 (layout 19, 1.000 ns)
+     - 0.00
+     - +3.0 (layout 18, FF), +9.0 (layout 19, FF)
+     - n/a
+     - 0 (deck, 152 of 756 windows each)
+     - 148,342 (layout 18), 141,906 (layout 19)
+     - 22,488 (layout 18), 21,951 (layout 19)

@@ -9,61 +9,60 @@ pages and a new one must reserve at least two. It is one hardened level, `catmin
 ASAP7 at 900 MHz, with 13 SRAM macros, and a 1 GHz speed grade of the same design that drops
 into the same place.
 
-<img src="doc/images/catmint_fru_floorplan.png" alt="floorplan of layout 16: SRAM columns A and B, standard cells, supply straps" width="150">
+<img src="doc/images/catmint_fru_floorplan.png" alt="floorplan of layout 18: SRAM columns A and B, standard cells, supply straps" width="150">
 
-The picture is the routed floorplan of layout 16 (run rev2-3), north up. Column A on the west
+The picture is the routed floorplan of layout 18 (run rev2-4), north up. Column A on the west
 holds the context, hole-list and timer memories, column B the eight payload banks. The
 standard-cell area is shaded and the M8 and M9 supply straps are drawn lightly. Every layout
 since layout 7 of release 1.0 has the same floorplan.
 
 ## Status
 
-**Release 1.6** is the repaired design with a second payload write stage and a lead of six plans
-for edge reads, which keeps every order that the bench runs of the sustained workload at exactly
-one fragment per two cycles and one beat a cycle, and with clock gates on the drain's and the
-context unit's larger queues, which bring the 1 GHz grade under its power aim. The frozen RTL
-with ECO 1's patch (OVERLAP for IPv6), the throughput repair of release 1.4, the address
-read-back of release 1.5 and this change, all in rev2/, is laid out as layout 16 at 900 MHz
-(configuration `catmint_fru_rev2`, layout 10's settings with an ECO hold margin of 10 ps) and as
-layout 17 at 1 GHz (`catmint_fru_rev2_1ghz`, layout 11's settings, the same margin and a later
-clock on 30 registers of the buffer manager). Both keep the outline, pins, pin order, macro
-places, power grid and scan plan of layouts 10 to 15, and layout 17's [frozen] table holds its
-ports, pins, pin order and outline to layout 16. The change is described in
-[doc/specification.rst](doc/specification.rst), section Payload writes, and in run rev2-3.
+**Release 1.7** is the repaired design whose payload take, once its plan queue has run empty,
+waits for a full queue of eight plans before it takes a beat that is not the last of its job, so
+that every stream of the sustained workload starts with the lead that its edge reads need and
+keeps it. This closes the payload slots that release 1.6 lost on some random orders. The frozen
+RTL with ECO 1's patch (OVERLAP for IPv6), the throughput repair of release 1.4, the address
+read-back of release 1.5, the second write stage and clock gates of release 1.6 and this change,
+all in rev2/, is laid out as layout 18 at 900 MHz (configuration `catmint_fru_rev2`, layout 10's
+settings with an ECO hold margin of 15 ps) and as layout 19 at 1 GHz (`catmint_fru_rev2_1ghz`,
+layout 11's settings, the same margin and a later clock on 30 registers of the buffer manager).
+Both keep the outline, pins, pin order, macro places, power grid and scan plan of layouts 10 to
+17, and layout 19's [frozen] table holds its ports, pins, pin order and outline to layout 18. The
+change is described in [doc/specification.rst](doc/specification.rst), section Payload writes,
+and in run rev2-4.
 
 Both layouts are signed off: the whole sign-off of `catmint_fru_rev2` with `--record` gave
-**SIGNOFF PASS** (28 checks), and the whole sign-off of `catmint_fru_rev2_1ghz` gave
-**SIGNOFF PASS** (30 checks, its [frozen] table against layout 16 among them), after a
-first run with `--record` that passed every check and failed only on the pending row of the
-power goal that release 1.6 had closed (run rev2-3). runs/signoff.csv holds the rows of both. The
-project's own checks of each routed design: scan shift through 17 chains, latency, hold checks at
-every scan input, scan links, clock report, four-state, hand-off views and scan_en delay passed
-on both, and the floorplan check failed on both on its utilization item only (listed in
-signoff/pending). The release bars have not been run on release 1.6. The figures below come from
-run rev2-3, from the RTL and settings of commit e1e16f8.
+**SIGNOFF PASS** (28 checks), and the whole sign-off of `catmint_fru_rev2_1ghz` with `--record`
+gave **SIGNOFF PASS** (29 checks, its [frozen] table against layout 18 among them) (run rev2-4). runs/signoff.csv holds the rows of both. The project's own checks
+of each routed design: scan shift through 17 chains, latency, hold checks at every scan input,
+scan links, clock report, four-state, hand-off views and scan_en delay passed on both, and the
+floorplan check failed on both on its utilization item only (listed in signoff/pending). The
+release bars have not been run on release 1.7. The figures below come from run rev2-4, from the
+RTL and settings of commit c8ad2be.
 
-<img src="doc/images/catmint_fru_1ghz.png" alt="layout 17, M6 and M7" width="120">
+<img src="doc/images/catmint_fru_1ghz.png" alt="layout 19, M6 and M7" width="120">
 
-Layout 17, M6 and M7 (run rev2-3).
+Layout 19, M6 and M7 (run rev2-4).
 
-| target | specification | layout 16, 900 MHz | layout 17, 1 GHz |
+| target | specification | layout 18, 900 MHz | layout 19, 1 GHz |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`--record`) | SIGNOFF PASS, 30 checks |
-| sustained fragments | one every two cycles (at most 2,000 cycles per 1,000) | 2,000 on all 37 workload measurements of the bench, among them 32 random orders of the mix and of one 56-byte and seven 64-byte fragments, each from a core reset | same at 1.000 ns |
-| sustained payload | one beat a cycle (at most 1,000 cycles per 1,000) | 1,000 on the same 37 | same |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`--record`) | SIGNOFF PASS, 29 checks (`--record`) |
+| sustained fragments | one every two cycles (at most 2,000 cycles per 1,000) | 2,000 on all 70 workload measurements of the bench, among them 64 random orders of the mix, of one 56-byte and seven 64-byte fragments and of the same with the 56-byte one first, each from a core reset | same at 1.000 ns |
+| sustained payload | one beat a cycle (at most 1,000 cycles per 1,000) | 1,000 on the same 70 | same |
 | records back to back | no idle cycle between ready records, except while payload writes and edge reads take the banks of a record's first row | 16 one-fragment datagrams leave one every 2 cycles; 16 held records leave in 16 cycles; 71 one-beat records behind a 256-beat record leave with no idle cycle | same |
-| core_clk | 900 MHz at SS (1 GHz for the grade) | setup +74.5 ps (TT +240.9, FF +286.4) | setup +27.9 ps (TT +178.6, FF +241.1) at 1.000 ns |
-| hold, both modes, SS/TT/FF | met | +16.4 / +10.3 / +2.6 ps | +17.1 / +15.2 / +7.8 ps |
+| core_clk | 900 MHz at SS (1 GHz for the grade) | setup +39.8 ps (TT +197.2, FF +268.2) | setup +39.8 ps (TT +173.7, FF +230.7) at 1.000 ns |
+| hold, both modes, SS/TT/FF | met | +12.1 / +16.5 / +3.0 ps | +24.0 / +20.0 / +9.0 ps |
 | fragment accepted to hole list written | at most 10 cycles | 9, on the RTL and the routed netlist | 9 |
-| disallowed instances, SLVT | 0 at every stage, at most 32% | 0; 1.1% floorplan, 5.8% placement, 5.8% tree, 5.8% route | 0; 1.4%, 7.1%, 6.6%, 4.5% |
-| outline, pins, pin order | fixed at RTL freeze | 132.84 x 531.36 um, pin order equal to doc/pin_order.csv | equal to layout 16 ([frozen], 0 changes) |
+| disallowed instances, SLVT | 0 at every stage, at most 32% | 0; 2.3% floorplan, 6.4% placement, 5.5% tree, 6.7% route | 0; 2.6%, 7.3%, 7.4%, 6.9% |
+| outline, pins, pin order | fixed at RTL freeze | 132.84 x 531.36 um, pin order equal to doc/pin_order.csv | equal to layout 18 ([frozen]) |
 | starting utilization | 53% | 60.6% of the core at the floorplan (open: the floorplan check holds 53% within 2 points) | 60.6% |
-| cells, standard-cell area | about 50,000 planned, corrected to about 88,000 by the first synthesis | 106,982 after synthesis, 141,522 routed; 22,143 um2 | 107,120, 136,746; 21,718 um2 |
-| power, workload at TT | - (grade: at most 109 mW) | 98.06 mW, of which 71.6 mW in the SRAMs (estimate) | 103.35 mW, under the aim of 109, of which 75.5 mW in the SRAMs |
-| static IR drop | at most 3% per rail, shared with the chip (grade: 1.25%) | 1.24% VDD, 1.52% VSS | 1.16%, 1.19% |
-| clock tree at SS | port registers near the mean, slew within 60 ps at TT | latency 422.0 ps, skew 65.9 ps, port skew 25.0 ps; slew 42.2 ps | 336.0, 89.9, 16.4 ps; 58.3 ps |
-| hold buffers | release 1.1's aims: at most 10,000, 6,000 on scan links | 14,693, 10,745 on scan links (open) | 10,433, 8,028 (open) |
-| line and branch coverage, mutants | 90%; 85% overall, 70% in control logic | 99.4%, 99.3%; 29 of 30, 19 of 20 | same |
+| cells, standard-cell area | about 50,000 planned, corrected to about 88,000 by the first synthesis | 107,227 after synthesis, 148,342 routed; 22,488 um2 | 107,276, 141,906; 21,951 um2 |
+| power, workload at TT | - (grade: at most 109 mW) | 98.57 mW, of which 71.9 mW in the SRAMs (estimate) | 103.87 mW, under the aim of 109, of which 75.7 mW in the SRAMs |
+| static IR drop | at most 3% per rail, shared with the chip (grade: 1.25%) | 1.19% VDD, 1.27% VSS | 1.09%, 1.09% |
+| clock tree at SS | port registers near the mean, slew within 60 ps at TT | latency 407.8 ps, skew 83.3 ps, port skew 28.3 ps; slew 43.0 ps | 326.3, 88.8, 25.0 ps; 43.8 ps |
+| hold buffers | release 1.1's aims: at most 10,000, 6,000 on scan links | 19,877, 15,921 on scan links (open) | 15,614, 12,161 (open) |
+| line and branch coverage, mutants | 90%; 85% overall, 70% in control logic | 99.4%, 99.3%; 28 of 30, 19 of 20 | 99.4%, 99.3%; 28 of 30, 19 of 20 |
 | DRC, LVS, equivalence, crossings, gate-level simulation | pass | pass (DRC: default draw of 152 of 756 windows) | pass |
 | own checks of the routed design | pass | 10 of 11: the floorplan check misses utilization (open) | 10 of 11 (same) |
 
@@ -76,7 +75,8 @@ goals for `catmint_fru`, `catmint_fru_eco1` and `catmint_fru_1ghz`. Release 1.4 
 the bench's first three workload cases but not on every legal order: it runs workload_close16 at
 2,785 and 1,393 (run rev2-2). Release 1.5 loses a payload slot on 2 of the 16 orders of
 workload_mix_orders and on 8 of the 16 of workload_56_64 (1,001 cycles per 1,000 beats, run
-rev2-3).
+rev2-3). Release 1.6 loses one on 20 of the 32 orders of workload_mix_starts and
+workload_56_first (run rev2-4).
 
 | release | layout | configuration | sign-off when released | record |
 | --- | --- | --- | --- | --- |
@@ -87,64 +87,81 @@ rev2-3).
 | 1.4 | layouts 12 (900 MHz) and 13 (1 GHz) | `catmint_fru_rev2`, `catmint_fru_rev2_1ghz` | SIGNOFF PASS, release bars | runs/release-1.4.rst, runs/rev2-1.rst |
 | 1.5 | layouts 14 (900 MHz) and 15 (1 GHz) | `catmint_fru_rev2`, `catmint_fru_rev2_1ghz` | layout 14 SIGNOFF PASS; layout 15 failed the grade's power goal (112.12 mW against 109); no release bars | runs/rev2-2.rst |
 | 1.6 | layouts 16 (900 MHz) and 17 (1 GHz) | `catmint_fru_rev2`, `catmint_fru_rev2_1ghz` | SIGNOFF PASS for both; no release bars | runs/rev2-3.rst |
+| 1.7 | layouts 18 (900 MHz) and 19 (1 GHz) | `catmint_fru_rev2`, `catmint_fru_rev2_1ghz` | SIGNOFF PASS for both; no release bars | runs/rev2-4.rst |
 
 A clean clone of commit d4abd71 rebuilds layout 10, the ECO 1 layout and layout 11 byte for byte
 with `make signoff SIGNOFF_FLAGS=--release` and the bench of their release (run release-1.3).
 Commit 69828b7 is the last whose `make signoff` builds them; with the bench that rounds up their
 sign-offs would read OPEN, which was not run. Commit cae649d is the last whose `make signoff`
-builds layouts 12 and 13 (run release-1.4), and commit 4dc2259 the last that builds layouts 14
-and 15 (run rev2-2); with the bench of release 1.6 the bench of each fails the workload cases
-that its release misses. The ECO 1 stages (tools/eco1_*, flow/eco1_*, the eco1-* targets) and
+builds layouts 12 and 13 (run release-1.4), commit 4dc2259 the last that builds layouts 14
+and 15 (run rev2-2), and commit 2f91922 the last that builds layouts 16 and 17 (run rev2-3); with
+the bench of release 1.7 the bench of each fails the workload cases that its release misses. The ECO 1 stages (tools/eco1_*, flow/eco1_*, the eco1-* targets) and
 the GRADE targets stay in the tree, outside the build and CI from commit 6ac7681 on, since the
 layouts since 12 are laid out from the patched RTL and need no ECO.
 
 ### Closed and open
 
-Release 1.6:
+Release 1.7:
 
-Closed: the lost payload slot of the sustained workload on random orders, by a second write
-stage and a lead of six plans in rev2/rtl.patch, with two bench cases of 16 random orders each
-that release 1.5 fails and release 1.6 passes at both clocks; the clock gates that take the 1 GHz
-grade from 112.12 mW to 103.35 mW, under its aim of 109 mW; the design review of the
-change (findings 43 to 47; the two serious faults were of the text, which now says what the RTL
-does); the specification and interface without the history of earlier releases, and with the
-exception for ready records that wait for their banks (interface, Metadata and handshake;
-specification, Drain and egress, and what the META_DEPTH bound rests on); layouts 16 and 17 to
-GDS; the whole sign-off of each with SIGNOFF PASS and both rows recorded; the own checks of each
-routed design (run rev2-3).
+Closed: the payload slots that release 1.6 still lost on random orders of the sustained
+workload, because the take began with whatever lead the first fragments gave it and the planner's
+pauses shortened it for good; the take now waits for a full plan queue (at most 16 cycles) after
+the queue has run empty (rev2/rtl.patch), with two bench cases of 16 orders each,
+workload_mix_starts and workload_56_first, that release 1.6 fails on 20 orders and release 1.7
+passes at both clocks, and 384 random orders of the two shapes, none of which loses a slot on
+release 1.7 (31 did on release 1.6); the specification (Payload writes) and interface (Payload
+flow control) describe the new rule; the release example of the interface (Where requests meet)
+holds in either slot parity, and the integration notes say that release 1.6 sends records a cycle
+later than release 1.5; the design review of the change (findings 48 to 50); layouts 18 and 19
+to GDS; the whole sign-off of each with its row recorded; the own checks of each routed design
+(run rev2-4).
 
 Open:
 
-- The lead of six plans is supported by the 32 orders of the bench, 96 more orders and 4 with
-  keys chosen so that most contexts have an even bank rotation (run rev2-3), not proved for
-  every legal order (design review, findings 32 and 45). The last 100 orders are not in the bench.
-- The release bars have not been run on releases 1.5 and 1.6 (`make signoff
+- Datagram drops within the workload's rules: a probe found orders of datagrams of one 56-byte
+  and four 64-byte fragments, even positions before odd ones and 16 datagrams opened together,
+  on which records pile up at the egress until the pages run out and datagrams are dropped with
+  reason BUFFER_OVERFLOW, on releases 1.6 and 1.7 (2 of 70 such orders of 3,200 fragments, 3 of
+  6 of 6,400; specification, Jobs, records and release; design review, finding 50; run rev2-4).
+  The cause is not traced, and these orders are not in the bench.
+- PLAN_LEAD = 8 is supported by the 64 orders of the bench, 384 more random orders, the 4 orders
+  with keys chosen for an even bank rotation and a probe's 380 adversarial streams (run rev2-4),
+  not proved for every legal order. The 384 orders and the probe's streams are not in the bench.
+- Outside the workload's rules, a one-beat fragment at the start of a stream, or after a gap in
+  the descriptors, ends the take's wait at once, and the stream then runs with a short lead and
+  loses payload slots (up to 1,032 cycles per 1,000 beats after 8-cycle gaps, as in release 1.6;
+  run rev2-4).
+- The release bars have not been run on releases 1.5 to 1.7 (`make signoff
   SIGNOFF_FLAGS=--release` from a clean clone).
 - Starting utilization: the design stands at 60.6% of the core at the floorplan against the
   plan's 53% on the outline fixed at RTL freeze (floorplan check; signoff/pending).
-- Hold buffers: layout 16 holds 14,693, 10,745 on scan links, and layout 17 10,433 and 8,028,
-  above release 1.1's aims of 10,000 and 6,000 (signoff/pending). The new clock gates add scan
-  links between gated flops (design review, finding 47).
+- Hold buffers: layout 18 holds 19,877, 15,921 on scan links, and layout 19 15,614 and 12,161,
+  above release 1.1's aims of 10,000 and 6,000 (signoff/pending). The ECO's hold margin rose from
+  10 to 15 ps after sign-off read layout 18's FF hold 11 ps below the ECO's own extraction, and
+  the clock gates add scan links between gated flops (design review, finding 47).
 - META_DEPTH = 72 rests on the drain sending a beat every cycle while records wait. Outside the
   sustained workload a ready record can wait a cycle or two for the banks of its first row, a
   stated behaviour with no bound from the design (interface, Metadata and handshake), and such
-  waits can then cost a descriptor slot, though nothing is dropped. The reorder buffer's depth is
-  not derived from a worst case.
+  waits can then cost a descriptor slot, or fill the buffer (the drops above). The reorder
+  buffer's depth is not derived from a worst case.
 - The scenario for finding 39 (the urgent read-back flag) passes, but it also passed on the RTL
   without the fix, so no test shows that fault. No bench case makes the urgent flag act.
 - With one-fragment datagrams at the full rate and TICK near its minimum of 64, the release
   queue fills and each tick costs about 4 cycles, outside the sustained workload (design review,
   finding 37); with 39 entries this was not simulated again.
 - DRC covers the default draw of 152 of the 756 windows of each layout.
-- Mutant survivors 10 and 91 of release 1.6: 10 holds a counter's clock gate open, which changes
-  only the cycles in which the counter is clocked; neither is proved equal, and the proof of 10
-  (`make mutant-proofs-repaired`) reported a difference at a black box's reset input in the first
-  frame that was not settled (signoff/pending, run rev2-3).
+- Mutant survivors of release 1.7: 10 holds a counter's clock gate open, which changes only the
+  cycles in which the counter is clocked; 16 holds the context unit's init-done flag high in the
+  ingress's run enable, where the timer's longer clear decides; 91 is in the expiry logic. None
+  is proved equal, and the proof of 10 (`make mutant-proofs-repaired`) reported a difference at
+  a black box's reset input in the first frame that was not settled (signoff/pending, runs
+  rev2-3 and rev2-4).
 - SRAM timing, power and drop rest on the macros' typical-only views.
-- The equivalence check of the routed netlists rests on 20,000 random cycles for 26 of 112,965
-  compare points, the release pipeline's page counts.
+- The equivalence check of the routed netlists rests on 20,000 random cycles for some
+  compare points, the release pipeline's page counts (26 of 112,983 in release 1.7).
 
-Release 1.5 stays as released (run rev2-2): layout 14 signed off, layout 15 not (power), with its
+Release 1.6 stays as released (run rev2-3): both layouts signed off, with its lost payload slots
+on some random orders (above). Release 1.5 stays as released (run rev2-2): layout 14 signed off, layout 15 not (power), with its
 lost payload slots on some random orders (above). Release 1.4 stays as released (run
 release-1.4), with its orders of the sustained workload that
 miss the rates (above) and its hold-buffer counts (10,198 and 6,389 on scan links for layout 12,
@@ -167,23 +184,21 @@ It makes the repaired design's copy under build/rev2 (`make rev2-copy`: the froz
 model and cases with the patches of eco/ and rev2/ applied), then runs the sign-off front end of
 `catmint_fru_rev2` (lock, design, bench, mutants and coverage), the patched model's unit tests,
 the four-state reset check and the latency test in one lane, and synthesis with the cell report
-and placement of layout 16 in another. Once placement has passed, the early sign-off of the
+and placement of layout 18 in another. Once placement has passed, the early sign-off of the
 placed design runs in a lane of its own, beside the floorplan check and the equivalence proof of
 the placed netlist. The 1 GHz grade's synthesis, placement, early sign-off and floorplan check
 take lanes of their own beside them. It ends with a count of the checks that passed and failed.
-From a clean clone of commit 32bc996 with an empty HOME, `.ci/run` passed 13 of its 15 checks
-and left 2 open (the floorplan check of each layout, on utilization, listed in signoff/pending) in
-826 s on 15 cores, within the 20-minute aim (run rev2-3). The front end took 682 s of it, and the
-early sign-offs of the two placed designs 664 s and 668 s beside it.
+@@CI@@
 
-`make signoff` rebuilds layouts 16 and 17 from the committed files, runs the whole sign-off of
+`make signoff` rebuilds layouts 18 and 19 from the committed files, runs the whole sign-off of
 each in turn and the project's own checks of each routed design beside the next sign-off
 (outside CI; release 1.4's layouts took 4,878 s on 15 cores with the release bars in run
-release-1.4, and the sign-offs of layouts 16 and 17 took 2,889 s and 2,780 s at `-j 12` in run rev2-3). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
+release-1.4, and the sign-offs of layouts 18 and 19 took 2,963 s and 2,664 s at `-j 12` in run
+rev2-4). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
 `SIGNOFF_SIDE_BY_SIDE=1` runs the two sign-offs at once on a machine with about 100 GB.
 
-Every layout and check target runs on the repaired design as `make rev2-TARGET` (layout 16) and
-`make rev2-1ghz-TARGET` (layout 17): `rev2-synth`, `rev2-place`, `rev2-check-floorplan`,
+Every layout and check target runs on the repaired design as `make rev2-TARGET` (layout 18) and
+`make rev2-1ghz-TARGET` (layout 19): `rev2-synth`, `rev2-place`, `rev2-check-floorplan`,
 `rev2-early`, `rev2-equiv-placed`, the layout stages `rev2-cts`, `rev2-groute`, `rev2-route`,
 `rev2-eco` and `rev2-final`, `rev2-scan-shift`, `rev2-latency-routed`, `rev2-check-routed`,
 `rev2-clock-report`, `rev2-scan-links`, `rev2-hold-coverage`, `rev2-scan-en-delay`,
