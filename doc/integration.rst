@@ -4,23 +4,24 @@ Catmint-FRU integration notes
 ``catmint_fru`` is one hardened block in ASAP7, 132.84 x 531.36 um, that sits between the
 header parser on its west edge and the flow-analysis engine on its east edge, with the
 register ring on its south edge. It runs on core_clk at 900 MHz and on the ring's own
-125 MHz ring_clk, and holds 13 SRAM macros. Release 1.6 is the repaired revision of the
+125 MHz ring_clk, and holds 13 SRAM macros. Release 1.7 is the repaired revision of the
 design. It meets the sustained rates that releases 1.0 to 1.3 miss (runs rates-1 and
-rev2-1), also on the orders of the workload that release 1.4 misses (run rev2-2) and on the
-random orders on which release 1.5 loses a payload slot (run rev2-3). It comes as two
-layouts that drop into the same place: layout 16 for a chip whose ingress pipes run at
-900 MHz, and layout 17 for one whose pipes run at 1 GHz. These notes describe layout 16,
-and section `1 GHz speed grade`_ gives what differs for layout 17. Both keep the outline,
-pins, pin order, macro places, power grid and scan plan of layout 10. Release 1.6 replaces
-release 1.5, and a chip that integrated release 1.5, or one of releases 1.2 to 1.4 before
-it, finds what changes in section `Changes from releases 1.2 to 1.5`_.
+rev2-1), also on the orders of the workload that release 1.4 misses (run rev2-2), on the
+random orders on which release 1.5 loses a payload slot (run rev2-3) and on those on which
+release 1.6 still loses one (run rev2-4). It comes as two layouts that drop into the same
+place: layout 18 for a chip whose ingress pipes run at 900 MHz, and layout 19 for one whose
+pipes run at 1 GHz. These notes describe layout 18, and section `1 GHz speed grade`_ gives
+what differs for layout 19. Both keep the outline, pins, pin order, macro places, power grid
+and scan plan of layout 10. Release 1.7 replaces release 1.6, and a chip that integrated
+release 1.6, or one of releases 1.2 to 1.5 before it, finds what changes in section
+`Changes from releases 1.2 to 1.6`_.
 What the ports do is in the Catmint-FRU interface document.
 
 .. image:: images/catmint_fru_floorplan.png
    :width: 150
-   :alt: floorplan of layouts 16 and 17, SRAMs by role
+   :alt: floorplan of layouts 18 and 19, SRAMs by role
 
-The picture shows the floorplan of layouts 16 and 17, which is that of layout 10, with north
+The picture shows the floorplan of layouts 18 and 19, which is that of layout 10, with north
 up: column A of context, hole-list and timer memories on the west, the eight payload banks
 in column B, the standard-cell area in green and the M8 and M9 supply straps in grey.
 
@@ -74,7 +75,7 @@ pitch_um     distance from the pin before it on the same edge
 The table is generated from the floorplan code alone, without a layout, by
 ``make pin-order``. ``make handoff`` compares the pin order of the built layout with it and
 fails if any pin differs in edge, order, layer or position (by more than 0.5 nm). For
-layouts 16 and 17 all 1,377 pins agree (run rev2-3). The groups along each edge are:
+layouts 18 and 19 all 1,377 pins agree (run rev2-4). The groups along each edge are:
 
 ===== ========== ============================================== ================== ====== ==========
 Edge  Order      Ports, in order                                Position (um)      Layers Pitch (um)
@@ -118,35 +119,35 @@ phase relation between them. The SRAMs sit on the common core_clk tree, balanced
 registers.
 
 The insertion delays below are the arrivals of the rising edge from the clock pin, with
-the extracted parasitics of layout 16 and the 5% derate of the constraints (late arrivals
+the extracted parasitics of layout 18 and the 5% derate of the constraints (late arrivals
 with the late derate, early ones with the early derate). They come from
-``make rev2-clock-report`` on layout 16 (run rev2-3), one corner a session. The skew is
+``make rev2-clock-report`` on layout 18 (run rev2-4), one corner a session. The skew is
 the spread of the late arrivals. Port registers are those whose data comes from an input or
 reaches an output of the clock's own interface.
 
 ======================== ====== ============== ========= ========= ==============
 Registers                Corner Late (ps)      Mean (ps) Skew (ps) Early (ps)
 ======================== ====== ============== ========= ========= ==============
-core_clk, all 36,522     SS     432.1 to 495.1 453.4     63.0      368.1 to 433.6
-core_clk, all 36,522     FF     224.8 to 272.1 246.0     47.3      192.6 to 238.6
-core_clk, 1,920 at ports SS     432.1 to 473.9 453.5     41.8      372.4 to 409.5
-core_clk, 1,920 at ports FF     226.8 to 265.1 249.3     38.3      195.2 to 230.1
-core_clk, the 13 SRAMs   SS     444.8 to 477.3 456.3     32.5      380.1 to 414.9
-core_clk, the 13 SRAMs   FF     230.3 to 251.7 242.4     21.4      200.0 to 218.8
-ring_clk, all 152        SS     108.2 to 111.3 110.3     3.1       92.0 to 93.8
-ring_clk, all 152        FF     58.9 to 61.4   60.1      2.5       49.9 to 51.9
-ring_clk, 95 at ports    SS     108.2 to 111.2 110.3     3.0       92.0 to 93.7
-ring_clk, 95 at ports    FF     58.9 to 61.2   60.0      2.3       49.9 to 51.7
+core_clk, all 36,533     SS     414.2 to 503.8 441.8     89.6      354.0 to 436.1
+core_clk, all 36,533     FF     225.5 to 297.9 249.6     72.4      195.4 to 258.2
+core_clk, 1,920 at ports SS     414.2 to 469.5 440.6     55.3      357.1 to 406.9
+core_clk, 1,920 at ports FF     225.5 to 264.5 247.1     39.0      196.2 to 228.7
+core_clk, the 13 SRAMs   SS     418.4 to 451.6 434.1     33.2      362.4 to 391.0
+core_clk, the 13 SRAMs   FF     226.6 to 255.0 239.6     28.4      197.9 to 220.7
+ring_clk, all 152        SS     93.4 to 95.3   94.7      2.0       78.1 to 79.4
+ring_clk, all 152        FF     51.0 to 52.5   51.8      1.6       43.1 to 44.3
+ring_clk, 95 at ports    SS     93.4 to 95.3   94.6      2.0       78.1 to 79.4
+ring_clk, 95 at ports    FF     51.0 to 52.5   51.8      1.6       43.1 to 44.3
 ======================== ====== ============== ========= ========= ==============
 
 Sign-off, which takes the arrivals without the derate, measured the core_clk latency of
-layout 16 at 422.0 ps at SS and 230.6 ps at FF, with a skew of 65.9 ps and a port skew of
-25.0 ps at SS, and the ring_clk latency at 103.1 ps at SS (run rev2-3).
+layout 18 at 407.8 ps at SS and 232.6 ps at FF, with a skew of 83.3 ps and a port skew of
+28.3 ps at SS, and the ring_clk latency at 86.6 ps at SS (run rev2-4).
 
 Every port budget counts from the mean clock arrival at our port registers, not from the
 clock pin. The top must therefore clock the parser's and the engine's boundary registers
-about 454 ps (SS) or 249 ps (FF) after core_clk reaches our pin, and the ring nodes next
-to us about 110 ps (SS) or 60 ps (FF) after ring_clk does. Any difference comes out of the
+about 441 ps (SS) or 247 ps (FF) after core_clk reaches our pin, and the ring nodes next
+to us about 95 ps (SS) or 52 ps (FF) after ring_clk does. Any difference comes out of the
 neighbours' budgets (see `Port budgets`_).
 
 Resets
@@ -189,36 +190,36 @@ request that had no response.
 Scan
 ----
 
-Scan is full, with SDFH flops, 36,661 in all in layout 16, in 17 chains. Chain k runs from
-scan_in[k] to scan_out[k]. The lengths come from layout 16's chain list (run rev2-3):
+Scan is full, with SDFH flops, 36,672 in all in layout 18, in 17 chains. Chain k runs from
+scan_in[k] to scan_out[k]. The lengths come from layout 18's chain list (run rev2-4):
 
 ============================== ========= ====== ========
 Chain                          Clock     Flops  Scan-out
 ============================== ========= ====== ========
-0, 5, 10                       core_clk  2,281  inverted
-1-4, 6-9, 11-15                core_clk  2,282  true
+0, 2, 4, 6, 8, 10, 12, 14      core_clk  2,282  true
+1, 3, 5, 7, 9, 11, 13, 15      core_clk  2,283  inverted
 16                             ring_clk  152    true
 ============================== ========= ====== ========
 
 The chains are stitched by location after the first global placement. Each chain takes a
 strip of the core and starts as a snake north along its west half and back south along its
 east half, so both ends lie near the scan pins on the south edge. The order is then improved
-so that neighbours share a clock gate where the wire allows: 13,325 of the 36,493 core_clk
-links join flops behind two gates, and the scan wire of the routed layout is 54,963 um
-(``make rev2-scan-links``, run rev2-3).
+so that neighbours share a clock gate where the wire allows: 13,479 of the 36,504 core_clk
+links join flops behind two gates, and the scan wire of the routed layout is 55,827 um
+(``make rev2-scan-links``, run rev2-4).
 No chain starts or ends on the first flop of a synchronizer.
 
 Each stage takes its scan input from the previous flop's QN, so the data is inverted once
 for every flop it passes. A bit shifted into chain k leaves scan_out[k] after as many
-shift cycles as the chain has flops, inverted when that number is odd (chains 0, 5 and 10,
-of 2,281 flops) and unchanged when it is even. The chain list is
+shift cycles as the chain has flops, inverted when that number is odd (the odd-numbered
+core_clk chains, of 2,283 flops) and unchanged when it is even. The chain list is
 ``catmint_fru.scan_chains.txt`` beside the routed netlist, written when the chains are stitched. It gives chain, clock,
 position from scan_in and flop name, one flop a line, and must be sent with the views.
 
 Each chain stays inside one clock domain, so no scan path crosses between clocks and no
 lockup latch is needed. Within a domain every scan link is a flop-to-flop path on one
 clock tree, timed for hold in the shift mode like any other path (worst shift hold slack
-+2.6 ps at FF on layout 16, run rev2-3).
++3.0 ps at FF on layout 18, run rev2-4).
 
 The shift protocol:
 
@@ -234,21 +235,20 @@ The shift protocol:
 #. Lower scan_en before any functional cycle. In the functional mode scan_en must be tied
    low.
 
-scan_en reaches 37,302 enable pins (the 36,661 flops and the 641 clock gates) through a
+scan_en reaches 37,313 enable pins (the 36,672 flops and the 641 clock gates) through a
 buffer tree in three levels, built by location when the chains are stitched and repaired
 for slew and load after the clock tree and after global routing. scan_en is held constant
-in both modes, so no mode times it. Timed on layout 16's routed netlist and SPEF with
+in both modes, so no mode times it. Timed on layout 18's routed netlist and SPEF with
 OpenSTA, without derate (``make rev2-scan-en-delay``, scripts/scan_en_delay.tcl), scan_en
-reaches the test enables of the clock gates, its tightest core_clk endpoints at SS,
-0.91 ns after the pin (run rev2-3). At FF the tightest core_clk endpoints are flop
-enables, reached 0.58 ns after the pin. The report lists only the endpoints with the least
-slack, so for layout 16 the delay to the flop enables at SS and to the clock gates at FF
-was not measured. The ring_clk flop enables are reached 0.35 ns after the pin at SS. One
+reaches the test enables of the clock gates, its tightest core_clk endpoints at both
+corners, 1.87 ns after the pin at SS and 0.95 ns at FF (run rev2-4). The report lists only
+the endpoints with the least slack, so for layout 18 the delay to the core_clk flop enables
+was not measured. The ring_clk flop enables are reached 0.73 ns after the pin at SS. One
 shift cycle between a change of scan_en and the next clock edge is therefore ample for
 every endpoint that was measured.
 
-A shift simulation of layout 16's routed netlist with its chain list passed through all 17
-chains and failed, as it must, with one link cut (run rev2-3). Of the test modes only
+A shift simulation of layout 18's routed netlist with its chain list passed through all 17
+chains and failed, as it must, with one link cut (run rev2-4). Of the test modes only
 shift has constraints, so capture is not timed, and the project holds no test patterns.
 
 Power
@@ -275,27 +275,27 @@ reach more than one strap, will see less drop in the block.
 ============================= ============================================= ====================
 Analysis                      Feed                                          Drop, VDD / VSS
 ============================= ============================================= ====================
-layout 16, sign-off drop      one point a bump, bumps 50 um apart           1.24% / 1.52%
-check (run rev2-3)            on each rail (the assumption above)           (8.7 / 10.7 mV)
-layout 17 (1 GHz), sign-off   one point a bump, bumps 50 um apart           1.16% / 1.19%
-drop check (run rev2-3)       on each rail                                  (8.1 / 8.3 mV)
+layout 18, sign-off drop      one point a bump, bumps 50 um apart           1.19% / 1.27%
+check (run rev2-4)            on each rail (the assumption above)           (8.3 / 8.9 mV)
+layout 19 (1 GHz), sign-off   one point a bump, bumps 50 um apart           1.09% / 1.09%
+drop check (run rev2-4)       on each rail                                  (7.6 / 7.7 mV)
 layout 7, sign-off drop       one point a bump, bumps 50 um apart           1.19% / 1.33%
 check (run ir-1)              on each rail                                  (8.3 / 9.3 mV)
 layout 7, sign-off drop       ideal supplies over the 36 M9 pin straps      0.79% / 0.94%
 check (run ir-1)                                                            (5.6 / 6.6 mV)
 ============================= ============================================= ====================
 
-Under the bump feed layout 16 takes 1.52% of the supply on its worse rail (VSS, at the input
-buffer of in_pay_data[79] beside the context record SRAM in column A, x = 21.1 um,
-y = 173.9 um), which leaves the chip 1.48% between its supply and our M9 straps. Layout 17
-drops less (see `1 GHz speed grade`_). If the chip's bumps lie elsewhere, the block's drop
+Under the bump feed layout 18 takes 1.27% of the supply on its worse rail (VSS, at a
+core_clk leaf buffer just west of payload bank 6 of column B, x = 65.2 um, y = 158.2 um),
+which leaves the chip 1.73% between its supply and our M9 straps. Layout 19 drops less
+(see `1 GHz speed grade`_). If the chip's bumps lie elsewhere, the block's drop
 must be analysed again with those points (scripts/bump_sources.py takes the pitch). The
 flow's own drop analysis uses its tool's default feed and is not a figure for the chip (run
 ir-1).
 
-Sign-off put the workload power of layout 16 at TT at 98.06 mW, of which 71.6 mW is in the
-SRAMs (their Liberty power and the stated macro power) and 6.1 mW in the clock tree (run
-rev2-3).
+Sign-off put the workload power of layout 18 at TT at 98.57 mW, of which 71.9 mW is in the
+SRAMs (their Liberty power and the stated macro power) and 6.0 mW in the clock tree (run
+rev2-4).
 
 Port budgets
 ------------
@@ -317,8 +317,8 @@ our port registers (see `Clocks`_). Inputs are assumed driven by a BUFx4_ASAP7_7
 Every output comes straight from a flop, in_desc_ready and in_pay_ready do not depend on
 the valid inputs in the same cycle, and out_ready reaches only a flop.
 
-Hold is where the top has least room. Our worst hold slack in layout 16 is +2.6 ps at FF in
-both the functional and the shift mode, after the 8 ps hold uncertainty (run rev2-3),
+Hold is where the top has least room. Our worst hold slack in layout 18 is +3.0 ps at FF in
+both the functional and the shift mode, after the 8 ps hold uncertainty (run rev2-4),
 and the input ports assume that the parser's data can change right at the mean clock
 arrival. The neighbours' clock-to-output and wire delay count in our favour, but any early
 skew of their clocks against our port registers must be covered at the top. We suggest
@@ -362,8 +362,8 @@ The full rules are in the Catmint-FRU interface document, sections Ingress and E
 Hand-off views
 --------------
 
-``make rev2-handoff`` writes the views of layout 16 into ``build/rev2/handoff/`` from its
-routed database, and ``make rev2-1ghz-handoff`` those of layout 17 into
+``make rev2-handoff`` writes the views of layout 18 into ``build/rev2/handoff/`` from its
+routed database, and ``make rev2-1ghz-handoff`` those of layout 19 into
 ``build/rev2_1ghz/handoff/`` (see `1 GHz speed grade`_). The router opens the database
 twice, once with only the SS cell libraries loaded and once with only the FF ones, because
 with both corners in one session the fast model took the slow clock-to-output. Each session reads the functional constraints with propagated
@@ -389,22 +389,22 @@ manifest.tsv           size, sha256 and origin of each file above
 
 The first line of the manifest names the database that the views came from, with its
 time and checksum. Views count as the released block only when that database is one of
-these two (run rev2-3):
+these two (run rev2-4):
 
 ========= ===================================================================
 Layout    sha256 of 6_final.odb
 ========= ===================================================================
-layout 16 bd92319d925249ba2c7b26f2fafa0b480c407f5fd48efd30f57be60724437068
-layout 17 d697498d524925bc2066efb61cc35c65077d667389f847f032bf9e7aeac53b07
+layout 18 d3cbc594c77f55a0eb9fe0c0014e8e22d3d6f3eb0a7e33909f735ee08c1c8e24
+layout 19 118761e732529c0e65b8292c88bfa332283c4e403ead35a332389d9a18503444
 ========= ===================================================================
 
-Layouts 16 and 17 are both signed off (run rev2-3).
+Layouts 18 and 19 are both signed off (run rev2-4).
 
 Any set made from another database must be made again before it is sent. At the end the
 hand-off target checks the views against each other, against the routed DEF (outline, pins
 and layers, FF delays below SS) and against the committed pin order. For both layouts all
-1,377 pins are in the netlist, the LEF and both models, the FF delays are 0.49 to 0.64 of
-SS, and the GDS among the views is the one that sign-off checked (run rev2-3). The chain
+1,377 pins are in the netlist, the LEF and both models, the FF delays are 0.48 to 0.66 of
+SS, and the GDS among the views is the one that sign-off checked (run rev2-4). The chain
 list is not among the views and must be sent with them (see `Scan`_).
 
 Timing views and their limits
@@ -438,30 +438,30 @@ Known limits:
 * The kit's SRAM GDS cells are empty, so the merged GDS has no SRAM contents. The kit has
   no LVS deck, so the metal was traced to the cells' pins and no device was extracted. It
   has no antenna rules either.
-* The sign-off deck runs on a draw of 152 of the die's 756 windows. On layouts 16 and 17
-  the default draw passed with no judged marker (run rev2-3), and the other 604 windows
+* The sign-off deck runs on a draw of 152 of the die's 756 windows. On layouts 18 and 19
+  the default draw passed with no judged marker (run rev2-4), and the other 604 windows
   of each, most of them over the SRAMs, were not checked. Eight draws on layout 7 passed
   with none either, and together they covered 411 windows (54.4%, run drc-1). Every marker
   found lies in a rule that the kit's stock blocks break too, which the check does not
-  judge (150,151 markers in 13 rules in layout 16's draw and 153,021 in 14 rules in
-  layout 17's, most of them via arrays under the supply straps).
+  judge (151,155 markers in 13 rules in layout 18's draw and 145,558 in 14 rules in
+  layout 19's, most of them via arrays under the supply straps).
 * Equivalence holds with scan_en low, because scan is stitched in layout. In the RTL
-  comparison of layout 16, 26 of 112,965 compare points rest on 20,000 random cycles rather
-  than proof (run rev2-3), and the same 26 in that of layout 17.
+  comparison of layout 18, 26 of 112,998 compare points rest on 20,000 random cycles rather
+  than proof (run rev2-4), and 26 of 112,998 in that of layout 19.
 
 1 GHz speed grade
 -----------------
 
-Layout 17 is release 1.6's block for a chip whose ingress pipes run at 1 GHz. It is layout
-16's design, the repaired RTL of release 1.6, synthesized, placed and routed again for
+Layout 19 is release 1.7's block for a chip whose ingress pipes run at 1 GHz. It is layout
+18's design, the repaired RTL of release 1.7, synthesized, placed and routed again for
 core_clk at 1.000 ns at SS with the flow settings of layout 11, and 30 registers of the
 buffer manager's edge-slot planner (``u_buffer.edge_read``, ``edge_addr`` and
 ``edge_bank``) take their clock two buffers later. It is a drop-in for the 900 MHz block.
 The outline (132.84 x 531.36 um), the 1,377 signal pins with their order, layers and
 positions, the macro places and the power grid with its 36 M9 supply pins are those of
-layout 16, and the grade's sign-off holds ports, pins, pin order and outline to layout 16's
+layout 18, and the grade's sign-off holds ports, pins, pin order and outline to layout 18's
 DEF. The ports behave the same in every cycle. Everything in these notes holds for layout
-17, except what this section gives. Layout 17 replaces layout 15 of release 1.5.
+19, except what this section gives. Layout 19 replaces layout 17 of release 1.6.
 
 ========= ======== ======== =========================
 Clock     func     shift    Uncertainty (setup, hold)
@@ -471,63 +471,63 @@ ring_clk  8 ns     10 ns    250 ps, 8 ps
 ========= ======== ======== =========================
 
 The port budgets are those of section `Port budgets`_, counted from the mean clock
-arrival at our port registers as before. Layout 17 has a clock tree of its own, so the
+arrival at our port registers as before. Layout 19 has a clock tree of its own, so the
 top must clock the parser's, the engine's and the ring nodes' boundary registers at layout
-17's mean arrivals, not at layout 16's. ``make rev2-1ghz-clock-report`` gives them in the
-same way as for layout 16 (run rev2-3):
+19's mean arrivals, not at layout 18's. ``make rev2-1ghz-clock-report`` gives them in the
+same way as for layout 18 (run rev2-4):
 
 ======================== ====== ============== ========= ========= ==============
 Registers                Corner Late (ps)      Mean (ps) Skew (ps) Early (ps)
 ======================== ====== ============== ========= ========= ==============
-core_clk, all 36,522     SS     339.8 to 443.6 361.0     103.9     294.2 to 379.3
-core_clk, all 36,522     FF     197.2 to 253.3 214.9     56.1      172.1 to 218.3
-core_clk, 1,920 at ports SS     345.0 to 375.2 363.5     30.1      300.6 to 326.0
-core_clk, 1,920 at ports FF     206.4 to 229.4 217.3     23.0      180.7 to 199.6
-core_clk, the 13 SRAMs   SS     360.3 to 377.8 368.3     17.5      311.9 to 327.3
-core_clk, the 13 SRAMs   FF     210.9 to 231.0 217.3     20.0      184.4 to 200.1
-ring_clk, all 152        SS     174.9 to 179.4 177.2     4.4       151.8 to 156.8
-ring_clk, all 152        FF     105.9 to 111.7 108.5     5.8       92.5 to 98.0
-ring_clk, 95 at ports    SS     174.9 to 179.4 177.1     4.4       151.8 to 156.8
-ring_clk, 95 at ports    FF     105.9 to 111.7 108.5     5.8       92.5 to 98.0
+core_clk, all 36,533     SS     320.4 to 415.7 349.4     95.2      270.2 to 359.0
+core_clk, all 36,533     FF     190.4 to 236.8 205.0     46.4      160.8 to 206.0
+core_clk, 1,920 at ports SS     335.0 to 372.1 354.7     37.0      290.8 to 324.4
+core_clk, 1,920 at ports FF     194.8 to 213.6 205.9     18.7      169.9 to 186.5
+core_clk, the 13 SRAMs   SS     339.3 to 365.3 354.7     26.0      297.3 to 318.9
+core_clk, the 13 SRAMs   FF     197.2 to 209.4 204.1     12.2      173.1 to 183.4
+ring_clk, all 152        SS     157.0 to 160.7 158.9     3.7       136.8 to 140.3
+ring_clk, all 152        FF     88.6 to 94.1   91.5      5.5       78.0 to 82.1
+ring_clk, 95 at ports    SS     157.0 to 160.7 159.2     3.7       136.8 to 140.3
+ring_clk, 95 at ports    FF     88.6 to 94.1   91.5      5.5       78.0 to 82.1
 ======================== ====== ============== ========= ========= ==============
 
-The top must therefore clock the parser's and the engine's boundary registers about 364 ps
-(SS) or 217 ps (FF) after core_clk reaches our pin, and the ring nodes about 177 ps (SS) or
-109 ps (FF) after ring_clk does. Sign-off, without the derate, measured layout 17's
-core_clk latency at 336.0 ps at SS and 202.1 ps at FF, with a skew of 89.9 ps and a port
-skew of 16.4 ps at SS, and the ring_clk latency at 167.9 ps at SS. Its worst hold slack is
-+7.8 ps at FF in both modes (run rev2-3). The bound on the register ring crossing and on
+The top must therefore clock the parser's and the engine's boundary registers about 355 ps
+(SS) or 206 ps (FF) after core_clk reaches our pin, and the ring nodes about 159 ps (SS) or
+92 ps (FF) after ring_clk does. Sign-off, without the derate, measured layout 19's
+core_clk latency at 326.3 ps at SS and 194.0 ps at FF, with a skew of 88.8 ps and a port
+skew of 25.0 ps at SS, and the ring_clk latency at 152.7 ps at SS. Its worst hold slack is
++9.0 ps at FF in both modes (run rev2-4). The bound on the register ring crossing and on
 the two reset pins is one core_clk period, 1,000 ps.
 
 ``make rev2-1ghz-handoff`` writes the grade's views into ``build/rev2_1ghz/handoff/`` from
-layout 17, in the same way and with the same file names as for the 900 MHz block
+layout 19, in the same way and with the same file names as for the 900 MHz block
 (``catmint_fru_ss.lib``, ``catmint_fru_ff.lib``, ``catmint_fru.lef`` and the rest of
 section `Hand-off views`_). Its ``catmint_fru.sdc`` gives core_clk at 1.000 ns, and the
 models are timed at that period. Because the names are the same, the first line of the
-manifest tells the two sets apart, and for the grade it must name layout 17's database
+manifest tells the two sets apart, and for the grade it must name layout 19's database
 (see `Hand-off views`_).
 
-Layout 17 keeps the scan plan, and its chains have the lengths and scan-out polarity of
-layout 16's in section `Scan`_ (36,661 flops, run rev2-3). They are stitched again,
-so the order of the flops is that of layout 17's own chain list, which must be sent with
-its views. A shift simulation of layout 17's routed netlist with that list passed through
-all 17 chains and failed, as it must, with one link cut. Of its 36,493 core_clk links,
-14,424 join flops behind two gates, and its routed scan wire is 55,159 um. Its scan_en tree
-reaches the test enables of the clock gates 1.28 ns after the pin at SS (0.91 ns in layout
-16) and 0.61 ns at FF, and at SS the report also lists a flop enable reached 1.39 ns after
-the pin. The ring_clk flop enables are reached 1.14 ns after the pin at SS, against 0.35 ns
-in layout 16. All of these are well within a shift cycle. The report lists only the
-endpoints with the least slack, so the delay to the other flop enables was not measured for
-layout 17 (run rev2-3).
+Layout 19 keeps the scan plan, and its chains have the lengths and scan-out polarity of
+layout 18's in section `Scan`_ (36,672 flops, run rev2-4). They are stitched again,
+so the order of the flops is that of layout 19's own chain list, which must be sent with
+its views. A shift simulation of layout 19's routed netlist with that list passed through
+all 17 chains and failed, as it must, with one link cut. Of its 36,504 core_clk links,
+14,443 join flops behind two gates, and its routed scan wire is 55,593 um. Its scan_en tree
+reaches the test enables of the clock gates 1.73 ns after the pin at SS (1.87 ns in layout
+18) and 0.82 ns at FF, and the report also lists flop enables reached 1.84 ns after the pin
+at SS and 0.86 ns at FF. The ring_clk flop enables are reached 1.59 ns after the pin at SS,
+against 0.73 ns in layout 18. All of these are well within a shift cycle. The report lists
+only the endpoints with the least slack, so the delay to the other flop enables was not
+measured for layout 19 (run rev2-4).
 
 The grade aims at no more than 109 mW on the workload at TT, and its static drop under the
 same bump feed stays within 1.25% on each rail (Catmint-FRU specification, section 1 GHz
-speed grade). Layout 17 takes 103.35 mW on the workload, of which 75.5 mW is in the SRAMs
-and 6.2 mW in the clock tree, and drops 1.16% on VDD and 1.19% on VSS, at a clock buffer
-beside the context record SRAM (x = 21.9 um, y = 173.3 um), so it meets both aims (run
-rev2-3). The chip keeps 1.75% of the 3% between its supply and our M9 straps for the grade,
-but only 1.48% for layout 16 (see `Power`_), so a chip that may take either block at this
-place must hold its own drop to 1.48%.
+speed grade). Layout 19 takes 103.87 mW on the workload, of which 75.7 mW is in the SRAMs
+and 6.1 mW in the clock tree, and drops 1.09% on each rail (7.6 mV on VDD and 7.7 mV on
+VSS), at a clock buffer beside the context record SRAM (x = 21.8 um, y = 173.3 um), so it
+meets both aims (run rev2-4). The chip keeps 1.75% of the 3% between its supply and our M9
+straps for the grade, but only 1.73% for layout 18 (see `Power`_), so a chip that may take
+either block at this place must hold its own drop to 1.73%.
 
 TICK counts core_clk cycles, and a core reset returns it to 0x100000, which is a 1.05 ms
 tick at 1 GHz against 1.17 ms at 900 MHz. Until TICK is written, the timeout after a core
@@ -541,30 +541,43 @@ high through the 64-cycle clear that follows it (Catmint-FRU specification, sect
 speed grade), so the chip needs no longer reset. ring_rst_n keeps its minimum of 4
 ring_clk cycles.
 
-Changes from releases 1.2 to 1.5
+Changes from releases 1.2 to 1.6
 --------------------------------
 
-A chip that integrated release 1.5 takes layout 16 in the place of layout 14 and layout 17
-in the place of layout 15. One that integrated layout 12 or 13 of release 1.4, the ECO
-layout of release 1.2 or layout 11 of release 1.3 takes layout 16 or layout 17 in the same
-way. The ports, pins, pin order, outline, supply pins and power grid, registers, resets and
-port budgets do not change, so the chip's floorplan, connections and constraints stay as
-they are.
+A chip that integrated release 1.6 takes layout 18 in the place of layout 16 and layout 19
+in the place of layout 17. One that integrated layout 14 or 15 of release 1.5, layout 12 or
+13 of release 1.4, the ECO layout of release 1.2 or layout 11 of release 1.3 takes layout 18
+or layout 19 in the same way. The ports, pins, pin order, outline, supply pins and power
+grid, registers, resets and port budgets do not change, so the chip's floorplan,
+connections and constraints stay as they are.
 
-For a chip that integrated release 1.5, the only change at the ports is in the cycles in
-which payload beats are taken, as the paragraph on release 1.6 below says. The views, the
-database checksums of section `Hand-off views`_ and the chain list must be replaced. The
-core_clk tree is longer, because the tree builder hangs each clock gate off the common tree
-with a subtree below it, and release 1.6 has 641 gates against 292. Sign-off measured the
-core_clk latency of layout 16 at 422.0 ps at SS, against 298.3 ps for layout 14, and its
-ring_clk latency at 103.1 ps, against 66.6 ps (runs rev2-3 and rev2-2). The top must
-therefore clock the parser's and the engine's boundary registers about 454 ps (SS) after
-core_clk reaches our pin rather than about 311 ps, and the ring nodes about 110 ps after
-ring_clk rather than about 70 ps (see `Clocks`_). For layout 17 against layout 15 these
-become about 364 ps rather than 345 ps and about 177 ps rather than 73 ps (see
-`1 GHz speed grade`_). The core_clk chains now hold 2,281 or 2,282 flops, against 2,259 or
-2,260, and chains 0, 5 and 10 invert their scan-out where chains 0 and 8 did, so test
-patterns must be made again.
+For a chip that integrated release 1.6, the only change at the ports is in the cycles in
+which payload beats are taken, as the paragraph on release 1.7 below says. The views, the
+database checksums of section `Hand-off views`_ and the chain list must be replaced. Each
+layout has a clock tree of its own, so the mean arrivals at our port registers move. The top
+must clock the parser's and the engine's boundary registers about 441 ps (SS) after core_clk
+reaches our pin rather than about 454 ps, and the ring nodes about 95 ps after ring_clk
+rather than about 110 ps (see `Clocks`_). For layout 19 against layout 17 these become about
+355 ps rather than 364 ps and about 159 ps rather than 177 ps (see `1 GHz speed grade`_).
+Layout 18 drops 1.27% on its worse rail, against 1.52% for layout 16, so the chip's share of
+the 3% grows from 1.48% to 1.73% (see `Power`_). Release 1.7 has 11 more flops, so the
+core_clk chains now hold 2,282 or 2,283 flops, against 2,281 or 2,282, and the odd-numbered
+chains 1 to 15 invert their scan-out where chains 0, 5 and 10 did. Test patterns must
+therefore be made again.
+
+For a chip that integrated release 1.5, the ports change in the cycles in which payload
+beats are taken and in which records leave, as the paragraphs on releases 1.6 and 1.7 below
+say. The views, the checksums and the chain list must be replaced here too. The core_clk
+tree is longer, because the tree builder hangs each clock gate off the common tree with a
+subtree below it, and releases 1.6 and 1.7 have 641 gates against 292. Sign-off measured
+the core_clk latency of layout 18 at 407.8 ps at SS, against 298.3 ps for layout 14, and
+its ring_clk latency at 86.6 ps, against 66.6 ps (runs rev2-4 and rev2-2). The top must
+therefore clock the parser's and the engine's boundary registers about 441 ps (SS) after
+core_clk reaches our pin rather than about 311 ps, and the ring nodes about 95 ps after
+ring_clk rather than about 70 ps. For layout 19 against layout 15 these become about
+355 ps rather than 345 ps and about 159 ps rather than 73 ps. The core_clk chains
+now hold 2,282 or 2,283 flops, against 2,259 or 2,260, and the odd-numbered chains invert
+their scan-out where chains 0 and 8 did, so test patterns must be made again.
 
 At the ports, release 1.5 changes only the cycles in which the block takes a descriptor or
 starts an expiry. Its metadata queue holds 72 records, and the address pairs of waiting
@@ -575,32 +588,54 @@ rules are in the Catmint-FRU interface document, sections Handshake and Metadata
 handshake. A parser and an engine that keep to the valid/ready rules of that document need
 no change.
 
-Release 1.6 changes only the cycles in which payload beats are taken. After the block has
+Release 1.6 changes only the cycles in which payload beats are taken and in which records
+leave. After the block has
 run out of planned beats, it waits until six beats are planned, or no more can be planned
 yet, before it takes more than the two beats that its port holds, so in_pay_ready can stay
 low a few cycles longer than in release 1.5 (Catmint-FRU interface, section Payload flow
 control). In that section's example, a four-beat fragment offered to an otherwise idle
 block, the last two beats are now taken in cycles n+17 and n+18, a cycle later than in
-release 1.5. A parser that keeps to the valid/ready rules needs no change. A ready record
+release 1.5. A record also leaves a cycle later after the last payload write of its
+datagram, because it goes to the drain with that write, which is now made two cycles after
+the beat is taken (Catmint-FRU specification, section Payload writes). With the same input
+and the same clock phases, a one-beat datagram whose descriptor is taken in cycle n by an
+idle block leaves in cycle n+23 or n+24, depending on the slot parity of its descriptor,
+where release 1.5 sends it in n+22 or n+23, and the example of the release of a context
+(Catmint-FRU interface, section Where requests meet) moves by the same cycle.
+A parser that keeps to the valid/ready rules needs no change. A ready record
 can wait a cycle or two while payload writes and edge reads take the banks of its first row
 (section Metadata and handshake). Release 1.5 does the same, although its interface promised
 no idle cycle between ready records.
+
+Release 1.7 changes only the cycles in which payload beats are taken. After the block has
+run out of planned beats, a beat that is not the last of its fragment now waits until eight
+beats are planned (the whole plan queue), until no more can be planned for want of room in
+the plan queue or of free edge slots, or until no fragment waits to be planned and none is
+between D1 and D6 of the context pipeline, and for at most 16 cycles after the first of
+those beats was planned (Catmint-FRU specification, section Payload writes). At the start of
+a stream of several-beat fragments in_pay_ready can therefore stay low a few cycles longer
+than in release 1.6. The wait lasts 8 to 10 cycles in a stream at the full rate and at most
+16 cycles in a sparser one (Catmint-FRU interface, section Payload flow control). Fragments
+of one beat do not wait. The example of that section is unchanged, with the last two beats
+taken in cycles n+17 and n+18, and a one-beat datagram's record leaves in the same cycle as
+in release 1.6. A parser that keeps to the valid/ready rules needs no change.
 
 From release 1.4 releases overlap, one starting every 2 cycles at most, and a context's way
 and pages are free 5 cycles after the last beat of its record is presented (section Where
 requests meet). Releases 1.2 and 1.3 served one release at a time, about 7 cycles each, so a
 way could stay taken longer after its record.
 
-Release 1.6 has 36,661 flops and 641 clock gates, against release 1.5's 36,310 flops and
-292 gates and release 1.4's 27,012 flops. Layout 16 has 141,522 cells after routing, and
-its standard cells take 60.6% of the core at the floorplan (run rev2-3), against 61.0% in
-release 1.5, 54.5% in release 1.4 and the plan's 53%. That miss is listed as pending. The
-outline was kept, because it was fixed at RTL freeze and the chip's floorplan rests on it.
-A chip that integrated release 1.4 or an earlier one must also replace the views, the
-checksums and the chain list, and make test patterns again for chains that are about a
-third longer than its own. These figures differ (layouts 16 and 17 from run rev2-3,
-layouts 14 and 15 from run rev2-2, layouts 12 and 13 from run release-1.4, the earlier ones
-from runs release-1.1 to release-1.3 and grade-1):
+Release 1.7 has 36,672 flops and 641 clock gates, against release 1.6's 36,661 flops,
+release 1.5's 36,310 flops and 292 gates and release 1.4's 27,012 flops. Layout 18 has
+148,342 cells after routing, and its standard cells take 60.6% of the core at the
+floorplan (run rev2-4), as in release 1.6, against 61.0% in release 1.5, 54.5% in release
+1.4 and the plan's 53%. That miss is listed as pending. The outline was kept, because it
+was fixed at RTL freeze and the chip's floorplan rests on it. A chip that integrated
+release 1.4 or an earlier one must also replace the views, the checksums and the chain
+list, and make test patterns again for chains that are about a third longer than its own.
+These figures differ (layouts 18 and 19 from run rev2-4, layouts 16 and 17 from run
+rev2-3, layouts 14 and 15 from run rev2-2, layouts 12 and 13 from run release-1.4, the
+earlier ones from runs release-1.1 to release-1.3 and grade-1):
 
 .. list-table::
    :header-rows: 1
@@ -610,70 +645,86 @@ from runs release-1.1 to release-1.3 and grade-1):
      - layout 12 (1.4)
      - layout 14 (1.5)
      - layout 16 (1.6)
+     - layout 18 (1.7)
      - layout 11 (1.3)
      - layout 13 (1.4)
      - layout 15 (1.5)
      - layout 17 (1.6)
+     - layout 19 (1.7)
    * - flops, chain lengths
      - 26,127, 1,620 to 1,636
      - 27,012, 1,678 or 1,679
      - 36,310, 2,259 or 2,260
      - 36,661, 2,281 or 2,282
+     - 36,672, 2,282 or 2,283
      - 26,127, 1,623 or 1,624
      - 27,012, 1,678 or 1,679
      - 36,310, 2,259 or 2,260
      - 36,661, 2,281 or 2,282
+     - 36,672, 2,282 or 2,283
    * - core_clk boundary registers, SS (FF)
      - 318 (184) ps
      - 317 (194) ps
      - 311 (201) ps
      - 454 (249) ps
+     - 441 (247) ps
      - 300.3 ps at SS
      - 353 (218) ps
      - 345 (210) ps
      - 364 (217) ps
+     - 355 (206) ps
    * - ring_clk boundary registers, SS (FF)
      - 75 (45) ps
      - 85 (49) ps
      - 70 (42) ps
      - 110 (60) ps
+     - 95 (52) ps
      - 234.1 ps at SS
      - 74 (45) ps
      - 73 (44) ps
      - 177 (109) ps
+     - 159 (92) ps
    * - drop, worse rail, and the chip's share
      - 1.07%, 1.93%
      - 1.19%, 1.81%
      - 1.56%, 1.44%
      - 1.52%, 1.48%
+     - 1.27%, 1.73%
      - 0.985%, 1.75%
      - 1.08%, 1.75%
      - 1.02%, 1.75%
      - 1.19%, 1.75%
+     - 1.09%, 1.75%
    * - power, workload at TT
      - 98.5 mW
      - 99.6 mW
      - 104.9 mW
      - 98.06 mW
+     - 98.57 mW
      - 103.9 mW
      - 106.7 mW
      - 112.1 mW (aim 109 mW)
      - 103.35 mW (aim 109 mW)
+     - 103.87 mW (aim 109 mW)
    * - scan_en to the clock gates at SS
      - 0.99 ns
      - 1.20 ns
      - 1.20 ns
      - 0.91 ns
+     - 1.87 ns
      - 1.09 ns
      - 1.67 ns
      - 1.34 ns
      - 1.28 ns
+     - 1.73 ns
    * - worst hold slack at FF
      - +2.2 ps
      - +0.4 ps
      - +3.7 ps
      - +2.6 ps
+     - +3.0 ps
      - +3.2 ps
      - +2.3 ps
      - +5.2 ps
      - +7.8 ps
+     - +9.0 ps

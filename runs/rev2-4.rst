@@ -282,7 +282,11 @@ both on its utilization item only (60.6% against 53% within 2 points at the floo
 CI
 --
 
-@@CIRUN@@
+``.ci/run`` from a clean clone of commit 92c37f6 with an empty HOME, on a machine with no other
+run: 13 passed, 0 failed, 2 open (floorplan and grade-floorplan, on utilization at 60.6%, listed
+in signoff/pending), in 973 s. The front end (lock, design, bench with the new cases in its last
+run, mutants, coverage) passed in 793 s, and the early sign-offs of the placed designs took 786 s
+and 780 s.
 
 Not met and not checked
 -----------------------
