@@ -34,7 +34,8 @@ and in run rev2-4.
 
 Both layouts are signed off: the whole sign-off of `catmint_fru_rev2` with `--record` gave
 **SIGNOFF PASS** (28 checks), and the whole sign-off of `catmint_fru_rev2_1ghz` with `--record`
-gave **SIGNOFF PASS** (29 checks, its [frozen] table against layout 18 among them) (run rev2-4). runs/signoff.csv holds the rows of both. The project's own checks
+gave **SIGNOFF PASS** (29 checks, its [frozen] table against layout 18 among them), in run
+rev2-4. runs/signoff.csv holds the rows of both. The project's own checks
 of each routed design: scan shift through 17 chains, latency, hold checks at every scan input,
 scan links, clock report, four-state, hand-off views and scan_en delay passed on both, and the
 floorplan check failed on both on its utilization item only (listed in signoff/pending). The
