@@ -68,7 +68,7 @@
       "+test=review +case_root=build/rev2/tests/cases",
       "+test=bank_conflict +case_root=build/rev2/tests/cases",
       "+test=record_train +case_root=build/rev2/tests/cases",
-      "+test=workload +cases=workload_pairs,workload_full64,workload_close16,workload_close16_small,workload_full64_seeds,workload_mix_orders,workload_56_64,workload_mix_starts,workload_56_first +case_root=build/rev2/tests/cases +max_cycles=700000"
+      "+test=workload +cases=workload_pairs,workload_full64,workload_close16,workload_close16_small,workload_full64_seeds,workload_mix_orders,workload_56_64,workload_mix_starts,workload_56_first,workload_even_first +case_root=build/rev2/tests/cases +max_cycles=700000"
     ]
   },
   "spec": "doc/specification.rst",
