@@ -36,7 +36,7 @@ Findings 48 to 50 come from the review of the take's wait at the start of a stre
 but no RTL. Each was then checked against the RTL of release 1.7. Finding 48 followed from a
 sentence of the specification that the RTL does not bear out, finding 49 was fixed in the RTL
 before its layouts, and finding 50 concerns the bank load of the edge reads, as finding 45 did,
-and is open.
+and is open in part after the deeper drain lanes of release 1.8.
 
 A finding is serious when it loses or corrupts a datagram, hangs the block or
 misses a target, and minor otherwise. A run named ``test=NAME`` is the
@@ -162,8 +162,8 @@ with the run records.
        buffer overflows, their payload is still taken at full rate, and both
        workload figures pass.
      - serious
-     - Drain reads are queued per bank with a reorder buffer of 16 rows. The
-       workload run fails on any drop record.
+     - Drain reads are queued per bank with a reorder buffer of 16 rows (32
+       from release 1.8). The workload run fails on any drop record.
      - test=bank_conflict, test=workload
    * - 14
      - Short datagrams complete while out_ready is low, and the drain's record
@@ -658,12 +658,16 @@ and the release bars by run release-1.3, the release run of release 1.3.
        their pages fill the buffer before the metadata credits run out, and
        datagrams are dropped.
      - serious
-     - Open. The shape itself did not show it: the 4 orders of run rev2-3
-       with 85% of the edge reads on banks 3 and 7, and a probe's orders of
-       the shape with keys that favour even rotations, passed. But the probe
-       found drops (BUFFER_OVERFLOW) within the workload's rules with one
-       56-byte and four 64-byte fragments to a datagram, even positions
-       before odd ones and 16 datagrams opened together, on releases 1.6
-       and 1.7 (specification, Jobs, records and release). The cause is not
-       traced.
-     - no test in the bench (run rev2-4)
+     - Open in part. Elided edge reads make the load 22 of 32 cycles, plus
+       8 drain reads, but a bank can still be taken for a long run of
+       cycles, and the drain then lets the egress wait (specification, Drain
+       and egress). Release 1.8 gives the lanes 8 rows each. In this shape
+       with keys that favour even rotations, over 64,000 fragments, release
+       1.7 dropped a datagram and release 1.8 lost 72 egress cycles early and
+       dropped none. The same cause drops datagrams within the workload's
+       rules with one 56-byte and four 64-byte fragments to a datagram and
+       even places first: release 1.8 passes the 4 orders of 6,400 fragments
+       in the bench but drops after about 40,000 fragments, and with every
+       context on an even rotation after about 5,000 (run rev2-5).
+     - test=workload (workload_even_first, the order with random keys);
+       no test of this finding's shape (run rev2-5)

@@ -518,14 +518,15 @@ out_meta_* hold the same values on every beat of a record. port, ipv6, src, dst
 and ident are those of the key. time is in_desc_time of the fragment that opened
 the context. Once out_valid is high it stays high, and out_* stay unchanged,
 until out_ready is high. The engine may change out_ready at any time. Records
-follow one another with no idle cycle when the next one is ready. A ready record
-can still wait a cycle or two while payload writes and edge reads take the banks
-of its first row. The design sets no bound on that wait, which depends on the
-ingress traffic. The testbench's workload cases keep both rates and lose
-nothing. Some orders of the sustained workload whose
-datagrams need the egress in every cycle do drop datagrams with reason
-BUFFER_OVERFLOW, an open fault (Catmint-FRU specification, section Jobs,
-records and release).
+follow one another with no idle cycle when the next one is ready, and the beats
+of a record follow one another, except while payload writes and edge reads take
+the banks of the next row. The design sets no bound on such a wait, which
+depends on the ingress traffic. The testbench's workload cases keep both rates
+and drop nothing. Orders of the sustained workload whose datagrams need the
+egress in every cycle, and whose fragments keep two banks taken for long runs,
+lose egress cycles that are never made up and can drop datagrams with reason
+BUFFER_OVERFLOW. That fault is open (Catmint-FRU specification, section Drain
+and egress).
 The last beat of a record also waits while 39 releases are queued (see `Where
 requests meet`_). Releases are taken one every 2 cycles, less 2 for each timer
 tick, so the queue fills only when records end about that fast for a long time.

@@ -844,15 +844,17 @@ cycle beyond its beats. The page lookup runs one beat early for a beat that
 crosses a page.
 
 Under first-wins only units that lay inside a hole are written. A word of which
-one 8-byte unit is written is merged with its old contents. The buffer manager
-reads the old word from its bank ahead of the write (an edge read) into one of
-8 edge slots, and every later write to that word is copied into the slot too,
-so the merge sees the writes of older beats. Payload writes have first claim on
-a bank, then edge reads, then drain reads.
+one 8-byte unit is written is merged with its old contents, unless its other
+unit is still in a hole. That unit has never been written, so the word is then
+written whole. The buffer manager reads the old word from its bank ahead of the
+write (an edge read) into one of 8 edge slots, and every later write to that
+word is copied into the slot too, so the merge sees the writes of older beats.
+Payload writes have first claim on a bank, then edge reads, then drain reads.
 
 Example. A non-final fragment at offset 5 with 64 bytes covers datagram bytes
 40 to 103 in page index 0, held in physical page p of a context whose bank
-rotation is 0. Its beats carry bytes 40 to 71 and 72 to 103.
+rotation is 0, and bytes 32 to 39 and 104 to 111 arrived earlier. Its beats
+carry bytes 40 to 71 and 72 to 103.
 
 .. list-table::
    :header-rows: 1
@@ -958,13 +960,13 @@ banks, so every word keeps the parity of its word index. Take datagrams of one
 Every later fragment starts at byte 56 + 64j, half-way through word 3 + 4j, and
 ends half-way through word 7 + 4j, so every edge word of the datagram lies in
 the same two odd banks. The fragment at byte 56, for example, writes words 3 to
-7 in its two beats, three of them on odd banks, and reads words 3 and 7 ahead.
-While consecutive fragments put their edge words on the same two banks, each of
-those banks takes one write and one edge read in every two cycles, which leaves
-no spare cycle, and a read that meets a write on its bank waits for the next
-free cycle. With a lead of 4 plans or fewer, the payload writes of the beats in
-the first write stage can refuse such a read until a cycle too late, and
-in_pay_ready falls for a cycle.
+7 in its two beats, three of them on odd banks, and reads words 3 and 7 ahead
+once the fragments beside it have arrived. While consecutive fragments put their
+edge words on the same two banks, each of those banks takes one write and one
+edge read in every two cycles, which leaves no spare cycle, and a read that
+meets a write on its bank waits for the next free cycle. With a lead of 4 plans
+or fewer, the payload writes of the beats in the first write stage can refuse
+such a read until a cycle too late, and in_pay_ready falls for a cycle.
 
 PLAN_LEAD = 8 is not shown to be enough for every legal order. The evidence is
 the four workload cases of 16 orders (see `Sustained workload`_), which give
@@ -1071,8 +1073,9 @@ waiting for the drain.
      - one burst of 73 records, one a cycle, less the 36 releases taken
        meanwhile, plus 2 held back by one tick (see `Drain and egress`_)
    * - reorder buffer (drain)
-     - 16 rows
-     - four lanes of four rows (see `Drain and egress`_)
+     - 32 rows
+     - four lanes of LANE_DEPTH = 8 rows, from measurement (see `Drain and
+       egress`_)
 
 A record holds its metadata credit from D0 until its first beat leaves. With a
 free egress the sizing below takes that as 29 cycles, 15 issue slots: 6 cycles
@@ -1109,29 +1112,24 @@ issue slot added to a record's wait with a free egress takes 2 of them. A probe
 on the workload cases found at most 63 credits out, on workload_close16 (run
 rev2-2).
 
-The bound counts on the drain sending a beat every cycle while records wait.
-That holds in the sustained workload's cases, in which the testbench measures
-2,000 and 1,000. Outside the workload a ready record can wait a cycle or two
-while payload writes and edge reads take the banks of its first row (see `Drain
-and egress`_), and the reorder buffer's depth is not derived from a worst case
-either. Each idle egress cycle while records wait lets the count grow by one
-beat. The room above covers some of them, but the design bounds neither the
-waits nor their number, so a record more can then wait than the count allows.
-Once every credit is out, D0 holds the next op, so a descriptor slot is lost and
-nothing is dropped. Records of one or two beats, longer datagrams or a held
-egress can also take every credit outside the sustained workload, with the same
-result.
+The bound counts on the drain sending a beat every cycle while records wait,
+which holds in every workload case of the testbench but which the design does
+not guarantee. A row of a ready record waits while payload writes and edge reads
+take its banks, and the reorder buffer covers such a wait only up to the lead
+that it has built (see `Drain and egress`_). Each idle egress cycle while
+records wait lets the count grow by one beat. The room above covers some of
+them. Once every credit is out, D0 holds the next op, so a descriptor slot is
+lost and nothing is dropped. Records of one or two beats, longer datagrams or a
+held egress can also take every credit outside the sustained workload, with the
+same result.
 
 The payload buffer can fill before the credits run out, and that case is open.
-Datagrams of one 56-byte and four 64-byte fragments have ten beats for five
-fragments, so the egress must send a beat in every cycle. With each datagram's
-fragments at even positions in offset order sent before those at odd positions,
-and 16 datagrams opened together, some orders of the sustained workload let up
-to about 60 records wait at the egress. Their pages and those of the open
-datagrams then fill the buffer, reservations fail, and datagrams are dropped
-with reason BUFFER_OVERFLOW. A probe found 2 such orders of 3,200 fragments
-among 70, and 3 of 6,400 fragments among 6 (run rev2-4). Where the egress loses
-its cycles has not been traced.
+Where every datagram needs the egress in every cycle, as datagrams of one
+56-byte and four 64-byte fragments do, each lost egress cycle leaves one more
+beat waiting for good. The waiting records hold two pages each, so with the 16
+open datagrams they fill the 128 pages at about 48 records, before the 72
+credits are out. Reservations then fail and datagrams are dropped with reason
+BUFFER_OVERFLOW. `Drain and egress`_ gives the orders that lose such cycles.
 
 After the last row of a datagram, or after a drop record, the drain queues a
 release of the context on a path of its own, never through the job queue. This
@@ -1172,27 +1170,69 @@ which is the order in which their contexts were closed. For a datagram it reads
 rows 0 to ``ceil(T/32) - 1`` in order, one row a beat. Row n is row n mod 8 of
 page index n/8.
 
-Drain reads are queued per bank, with a reorder buffer of 16 rows. The rows of
+Drain reads are queued per bank, with a reorder buffer of 32 rows. The rows of
 a record go in turn to four lanes, one for each bank pair, and each lane holds
-four rows, so the 16 rows are as many as the lanes hold. A row is sent when
-both of its words have arrived, in row order, so one bank held by payload
-writes does not stall reads in the others. The depth is not derived from a
-worst case. It holds the sustained rates in the workload cases. A two-entry
-skid buffer at the east edge registers out_ready, and every out_* port is a
-flop of that buffer.
+LANE_DEPTH = 8 rows. A row is sent when both of its words have arrived, in row
+order, so one bank held by payload writes does not stall reads in the others. A
+two-entry skid buffer at the east edge registers out_ready, and every out_*
+port is a flop of that buffer.
+
+Drain reads have last claim on a bank, and in any cycle payload writes can take
+up to three banks and edge reads up to two. The drain hands out rows in order,
+one a cycle, and stops at a row whose lane is full. We call the rows handed out
+and not yet sent the lead. While records wait and the egress sends a beat every
+cycle, the lead stays as it is. It grows by one in each cycle in which the
+egress waits for its head row, and it falls only while the next row's lane is
+full. A row can be read from the cycle after it is handed out, and its word
+reaches it 2 cycles after the bank is given to the read, so a row handed out n
+cycles before the egress needs it can wait n - 3 cycles for its banks. The
+egress waits only when one of the head row's banks has been taken in every one
+of those cycles, and at full egress load a cycle lost in this way is never made
+up.
+
+The lead that the egress needs is therefore the longest run of cycles in which
+payload writes and edge reads take one bank, and the workload's rules do not
+bound it. A fragment of the sustained workload writes a bank at most once and
+reads at most one edge word on it, so a bank is taken in every cycle only across
+consecutive fragments that each write it and read an edge word on it, two cycles
+a fragment. A fragment reads an edge word only where the fragment that shares
+the word arrived first (see `Payload writes`_). Fragments that start at byte 56
++ 64j have their edge words at words 3 + 4j and 7 + 4j, which a context of even
+rotation puts in banks 3 and 7 and one of odd rotation in banks 1 and 5. Take
+datagrams of one 56-byte fragment at offset 0 and four 64-byte fragments, opened
+16 at a time, with the fragments at even places in offset order sent before
+those at odd places, as in workload_even_first (see `Sustained workload`_). Each
+of the 32 fragments at odd places reads two edge words. If every context has an
+even rotation, they take banks 3 and 7 in all 64 of their cycles, while half of
+the 64 rows sent meanwhile need one of those banks, so the egress keeps sending
+only with a lead of at least 64 rows, 16 of them in each of lanes 1 and 3.
+Datagrams of one 56-byte and seven 64-byte fragments in the same order need
+about 100. No reorder buffer that fits the block covers the rules in full, and
+orders like these are an open fault. They lose egress cycles until the waiting
+records and the open datagrams hold every page, and datagrams are then dropped
+with reason BUFFER_OVERFLOW (see `Jobs, records and release`_).
+
+LANE_DEPTH = 8 rests on measurement, not on the rules. A record of ten rows
+gives three rows to two lanes and two to the others, so the lanes fill unevenly
+and the lead reaches 24 to 32 rows. With random keys the two rotation classes
+mix in every group, and the runs are shorter. On the 4 orders of
+workload_even_first, each of 6,400 fragments, the egress loses 38 to 106 cycles
+at 1.000 ns and nothing is dropped, where lanes of four rows lost 431 to 572
+cycles and dropped datagrams in every order (run rev2-5). Over 64,000 fragments
+of the same construction, lanes of eight rows still lose about 500 cycles,
+spread over the whole order, and datagrams are dropped after about 40,000
+fragments. A trial with lanes of 32 rows kept a lead of at most 52 rows on those
+orders and lost no cycle after cycle 72,180. In the 56 + 7 x 64 shape with keys
+that favour even rotations, lanes of eight rows lost 72 cycles in the first
+13,308 and none in the rest of 64,000 fragments.
 
 A record that is ready follows the one ahead with no idle cycle, unless the
-banks of its first row are taken. Drain reads have last claim on a bank, and in
-any cycle payload writes can take up to three banks and edge reads up to two,
-so the first row can wait a cycle or two for its bank pair. The design sets no
-bound on that wait, because a bank stays taken for as long as the ingress keeps
-writing or reading it. In the bench's cases nothing is lost, but a long run of
-such waits can fill the payload buffer (see `Jobs, records and release`_). For
-example, two-fragment datagrams
+banks of its first row are taken, and the rows of a record follow one another
+unless the banks of a row are taken. For example, two-fragment datagrams
 offered at the full rate behind a burst of one-beat records left 1 or 2 idle
 egress cycles between ready records, since every one-beat record reads banks 0
-and 1 and the payload writes took them first (run rev2-2). The sustained
-workload keeps both rates, even with every fragment 64 bytes.
+and 1 and the payload writes took them first (run rev2-2). The workload cases
+of the testbench keep both rates and drop nothing.
 
 The first beat of a record leaves only when the record's metadata and its
 address pair are both at the heads of their queues, and it takes both out of
@@ -1853,8 +1893,12 @@ puts the edge words of each datagram from the 56-byte fragment on into two odd
 banks (see `Payload writes`_). workload_mix_starts (the mix) and
 workload_56_first (the 56-byte fragment at offset 0) take orders whose streams
 start with few plans queued when the take's wait ends early, and each order
-draws its keys from its own seed. The generator's description of the cases
-gives their seeds. Every workload case gives exactly 2,000 and 1,000.
+draws its keys from its own seed. workload_even_first takes 4 orders of 6,400
+fragments of one 56-byte fragment at offset 0 and four 64-byte fragments, 16
+datagrams opened together, with the fragments at even places in offset order of
+all 16 sent before those at odd places (see `Drain and egress`_). The
+generator's description of the cases gives their seeds. Every workload case
+gives exactly 2,000 and 1,000 and drops nothing.
 
 1 GHz speed grade
 -----------------
