@@ -1596,14 +1596,15 @@ The outline was fixed at RTL freeze (commit 6e76165), and route-1 placed the
 design at 53.1% of the core. Hold buffers and the clock tree take the routed
 design to 56.5% (layout 10, run release-1.1; layout 7 had 57.9%).
 
-The repaired design of release 1.7 has 36,672 flops and 641 clock gates. The
+The repaired design of release 1.8 has 41,546 flops and 689 clock gates. The
 read-back of address pairs with the deeper queues that come with it (see `Jobs,
 records and release`_) and the second payload write stage (see `Payload
-writes`_) added about 9,650 flops to the 27,012 of release 1.4 (runs
-release-1.4, rev2-3 and rev2-4). The outline stays as it was frozen, so at the
-floorplan the standard cells now take 60.6% of the core, and the plan's 53% is
-missed (run rev2-4). The miss is listed as pending. Layout 18 has 148,342 cells
-after routing, and its routed design stands at 65.1% of the core (run rev2-4).
+writes`_) added about 9,650 flops to the 27,012 of release 1.4, and the drain's
+lanes of 8 rows (see `Drain and egress`_) 4,874 more (runs release-1.4, rev2-3
+to rev2-5). The outline stays as it was frozen, so at the floorplan the
+standard cells now take 64.0% of the core, and the plan's 53% is missed (run
+rev2-5). The miss is listed as pending. Layout 20 has 161,124 cells after
+routing, and its routed design stands at 68.5% of the core (run rev2-5).
 
 Regions
 ~~~~~~~
@@ -1722,10 +1723,10 @@ point dropped 3.6% (run ir-1). The deck allows at most 2 um on M8 and M9, so the
 straps are that wide and three to each 21.6 um, which gives 1.4 ohm a square.
 Layout 7 then dropped 1.33% on its worse rail under the bump feed (run ir-1).
 Layout 10 drops 1.06% (run release-1.1) and the ECO layout 1.07% (run
-release-1.2). Layout 18 of release 1.7 drops 1.27% on VSS (run rev2-4), which
-leaves the chip 1.73%. The 1 GHz speed grade keeps this grid and aims to hold
-its drop under the same feed to 1.25% (see `1 GHz speed grade`_). Layout 19
-drops 1.09% (run rev2-4).
+release-1.2). Layout 20 of release 1.8 drops 1.34% on VSS (run rev2-5), which
+leaves the chip 1.66%. The 1 GHz speed grade keeps this grid and aims to hold
+its drop under the same feed to 1.25% (see `1 GHz speed grade`_). Layout 21
+drops 1.24% (run rev2-5).
 
 Clocking
 ~~~~~~~~
@@ -1738,13 +1739,13 @@ queue (16), page queue and release queue (39) and of the context unit's owed
 queue (72), the 128 next pointers of the page table and the 15 event counters
 each have a gate of their own, like the entries of the other queues, so they are
 clocked only in a cycle that loads them, which cuts clock power. The tree
-builder hangs each clock gate (217 in the frozen RTL, 641 in release 1.7) off
+builder hangs each clock gate (217 in the frozen RTL, 689 in release 1.8) off
 the common tree and builds a subtree of three levels below it, so two flops
 behind different gates share only the root buffer and the first levels, and the
 5% derate on the rest is most of the skew that their hold paths see (about 18 ps
-at FF on a scan link, run hold-1). On layout 18 sign-off puts the core_clk
-latency at 407.8 ps at SS, with a skew of 83.3 ps and a port skew of 28.3 ps,
-and the ring_clk latency at 86.6 ps (run rev2-4).
+at FF on a scan link, run hold-1). On layout 20 sign-off puts the core_clk
+latency at 338.0 ps at SS, with a skew of 38.3 ps and a port skew of 12.4 ps,
+and the ring_clk latency at 214.7 ps (run rev2-5).
 
 The SRAM macros sit on the common tree with the flops, each on a clock buffer of
 its own, and the tree balances them with the registers. Their inputs need 50 ps
@@ -1903,17 +1904,17 @@ gives exactly 2,000 and 1,000 and drops nothing.
 1 GHz speed grade
 -----------------
 
-The chip's next revision runs its ingress pipes at 1 GHz. For it, release 1.7
-lays out the repaired design a second time as layout 19, for core_clk at
-1.000 ns at SS, 0.63 V, 100 C, beside layout 18 at 900 MHz. The RTL is the
+The chip's next revision runs its ingress pipes at 1 GHz. For it, release 1.8
+lays out the repaired design a second time as layout 21, for core_clk at
+1.000 ns at SS, 0.63 V, 100 C, beside layout 20 at 900 MHz. The RTL is the
 frozen RTL with the ECO 1 patch, the throughput repair, the read-back of
-address pairs, the second payload write stage, the per-entry clock gates and
-the take's wait for a full plan queue, and the model and testbench are those of
-layout 18, so every rule of this specification and every figure counted in
-cycles hold unchanged. Layout 19 takes the flow settings of layout 11, and 30 registers of the buffer manager's
+address pairs, the second payload write stage, the per-entry clock gates, the
+take's wait for a full plan queue and the drain's lanes of 8 rows, and the
+model and testbench are those of layout 20, so every rule of this specification and every figure counted in
+cycles hold unchanged. Layout 21 takes the flow settings of layout 11, and 30 registers of the buffer manager's
 edge-slot planner (edge_read, edge_addr and edge_bank) take their clock two
 buffers later. The grade drops into the place of the 900 MHz block. Its
-outline, pins, pin order, macro places and power grid are those of layout 18,
+outline, pins, pin order, macro places and power grid are those of layout 20,
 which keeps those of layout 10. ring_clk, the shift mode, the clock
 uncertainties, the 5% OCV, the SRAM derate and the port budgets stay the same.
 
@@ -1924,8 +1925,8 @@ What changes is whatever depends on the length of a core_clk cycle:
    :widths: 46 27 27
 
    * - item
-     - 900 MHz (layout 18)
-     - 1 GHz (layout 19)
+     - 900 MHz (layout 20)
+     - 1 GHz (layout 21)
    * - core_clk in func at SS (constraints, sign-off, timing views)
      - 1.111 ns
      - 1.000 ns
@@ -1954,18 +1955,18 @@ What changes is whatever depends on the length of a core_clk cycle:
      - 35.6 ns
      - 32.0 ns
    * - power on the sustained workload at TT
-     - 98.57 mW (measured, run rev2-4)
+     - 100.75 mW (measured, run rev2-5)
      - at most 109 mW (aim)
    * - static IR drop under the bump feed, worse rail
-     - 1.27% (measured, run rev2-4)
+     - 1.34% (measured, run rev2-5)
      - at most 1.25% (aim)
 
 The rates are the same in cycles, so the grade carries about 11% more
 fragments and beats a second. The sign-off limits of 2,000 cycles per
-kilofragment and 1,000 per kilobeat do not change. Layout 19 meets 1.000 ns
-with +39.8 ps at SS, drops 1.09% on its worse rail, keeps the latency of 9
-cycles on the routed netlist and takes 103.87 mW, within the aim, and the
-grade is signed off (run rev2-4).
+kilofragment and 1,000 per kilobeat do not change. Layout 21 meets 1.000 ns
+with +18.0 ps at SS, drops 1.24% on its worse rail, keeps the latency of 9
+cycles on the routed netlist and takes 108.16 mW, within the aim, and the
+grade is signed off (run rev2-5).
 
 TICK at 1 GHz
 ~~~~~~~~~~~~~
@@ -2000,13 +2001,14 @@ was set from release 1.2's 98.5 mW, of which 36 mW is the stated power of the
 does not change with the clock. The other 62.5 mW grows to 69.4 mW at the same
 energy per cycle, which makes 105.4 mW, and we allow 3% on top for SLVT leakage
 and the sizing that the shorter period needs (108.6 mW, rounded up to 109 mW).
-The same rule applied to the 98.57 mW of layout 18 at 900 MHz (run rev2-4)
-gives 108.7 mW, within the aim. Layout 19 takes 103.87 mW, of which 75.7 mW is
-in the SRAMs and 6.1 mW in the clock tree (run rev2-4).
+The same rule applied to the 100.75 mW of layout 20 at 900 MHz (run rev2-5)
+gives 111.2 mW, above the aim. Layout 21 takes 108.16 mW, of which 75.3 mW is
+in the SRAMs and 6.9 mW in the clock tree (run rev2-5), within the aim by
+0.84 mW.
 
 The drop grows with the power, and the grid and straps are those of layout 10.
 The grade therefore holds its static drop under the chip's assumed bump feed to
-1.25% on each rail, which leaves the chip 1.75% of the 3%. Layout 19 drops
-1.09% (run rev2-4). Layout 18 drops 1.27% and leaves the chip 1.73% (see
+1.25% on each rail, which leaves the chip 1.75% of the 3%. Layout 21 drops
+1.24% (run rev2-5). Layout 20 drops 1.34% and leaves the chip 1.66% (see
 `Power grid`_). The Catmint-FRU integration notes give the shares, in section 1 GHz
 speed grade.

@@ -14,7 +14,8 @@ held both configurations to their rows. The rows of catmint_fru_1ghz were writte
 sign-off of layout 11 in run grade-1. The record checks of run release-1.3 held all three configurations to their rows. The rows of
 catmint_fru_rev2 and catmint_fru_rev2_1ghz were written by the sign-offs of layouts 12 and 13 in
 run release-1.4, written again by the sign-offs of layouts 14 and 15 in run rev2-2, again by
-those of layouts 16 and 17 in run rev2-3, and again by those of layouts 18 and 19 in run rev2-4.
+those of layouts 16 and 17 in run rev2-3, again by those of layouts 18 and 19 in run rev2-4, and
+again by those of layouts 20 and 21 in run rev2-5.
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +320,13 @@ those of layouts 16 and 17 in run rev2-3, and again by those of layouts 18 and 1
      - 0 (deck, 152 of 756 windows each)
      - 148,342 (layout 18), 141,906 (layout 19)
      - 22,488 (layout 18), 21,951 (layout 19)
+   * - `rev2-5 <rev2-5.rst>`_
+     - 00285b3
+     - the drain's lanes hold 8 rows each (reorder buffer of 32 rows); workload_even_first joins the last bench run; layouts 20 and 21 to GDS, whole sign-off of each with --record: SIGNOFF PASS for catmint_fru_rev2 (28 checks), SIGNOFF PASS for catmint_fru_rev2_1ghz (29 checks); own checks 10 of 11 each (check-routed: utilization); datagram drops on longer orders still open
+     - +45.8 (layout 20), +18.0 (layout 21, 1.000 ns)
+     - 0.00
+     - +11.7 (layout 20, FF), +9.1 (layout 21, FF)
+     - n/a
+     - 0 (deck, 152 of 756 windows each)
+     - 161,124 (layout 20), 159,924 (layout 21)
+     - 24,770 (layout 20), 24,792 (layout 21)

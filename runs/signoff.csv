@@ -54,33 +54,33 @@ catmint_fru_rev2,bench_cycles_per_kilobeat,1000
 catmint_fru_rev2,bench_cycles_per_kilofragment,2000
 catmint_fru_rev2,bench_workload_window_end_ns,6107
 catmint_fru_rev2,bench_workload_window_start_ns,1220
-catmint_fru_rev2,cell_area_um2,22488.4
+catmint_fru_rev2,cell_area_um2,24770.1
 catmint_fru_rev2,core_area_um2,67735.2
 catmint_fru_rev2,die_area_um2,70585.9
-catmint_fru_rev2,excepted_endpoints,4840
+catmint_fru_rev2,excepted_endpoints,4841
 catmint_fru_rev2,exceptions,16
-catmint_fru_rev2,hold_slack_ns,0.002979
+catmint_fru_rev2,hold_slack_ns,0.011724
 catmint_fru_rev2,max_delays_ns,1.111
 catmint_fru_rev2,period_ns,1.111
-catmint_fru_rev2,power_mw,98.573
-catmint_fru_rev2,setup_slack_ns,0.039837
-catmint_fru_rev2,synth_cells,107227
-catmint_fru_rev2,timed_endpoints,151518
-catmint_fru_rev2,wire_length_um,1.57785e+06
+catmint_fru_rev2,power_mw,100.754
+catmint_fru_rev2,setup_slack_ns,0.045751
+catmint_fru_rev2,synth_cells,119207
+catmint_fru_rev2,timed_endpoints,171110
+catmint_fru_rev2,wire_length_um,1.58417e+06
 catmint_fru_rev2_1ghz,bench_cycles_per_kilobeat,1000
 catmint_fru_rev2_1ghz,bench_cycles_per_kilofragment,2000
 catmint_fru_rev2_1ghz,bench_workload_window_end_ns,5497
 catmint_fru_rev2_1ghz,bench_workload_window_start_ns,1099
-catmint_fru_rev2_1ghz,cell_area_um2,21951.1
+catmint_fru_rev2_1ghz,cell_area_um2,24792.2
 catmint_fru_rev2_1ghz,core_area_um2,67735.2
 catmint_fru_rev2_1ghz,die_area_um2,70585.9
 catmint_fru_rev2_1ghz,excepted_endpoints,4840
 catmint_fru_rev2_1ghz,exceptions,16
-catmint_fru_rev2_1ghz,hold_slack_ns,0.008987
+catmint_fru_rev2_1ghz,hold_slack_ns,0.009122
 catmint_fru_rev2_1ghz,max_delays_ns,1
 catmint_fru_rev2_1ghz,period_ns,1
-catmint_fru_rev2_1ghz,power_mw,103.871
-catmint_fru_rev2_1ghz,setup_slack_ns,0.039776
-catmint_fru_rev2_1ghz,synth_cells,107276
-catmint_fru_rev2_1ghz,timed_endpoints,151518
-catmint_fru_rev2_1ghz,wire_length_um,1.39498e+06
+catmint_fru_rev2_1ghz,power_mw,108.163
+catmint_fru_rev2_1ghz,setup_slack_ns,0.018031
+catmint_fru_rev2_1ghz,synth_cells,116147
+catmint_fru_rev2_1ghz,timed_endpoints,171110
+catmint_fru_rev2_1ghz,wire_length_um,1.59437e+06
