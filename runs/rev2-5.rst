@@ -110,8 +110,9 @@ while half of the 64 rows sent meanwhile need one of them, which needs a lead of
 rows, and datagrams of eight fragments in the same order need about 100. So the depth rests on
 measurement, and the specification (Drain and egress) says so.
 
-A trial placement with lanes of 16 rows (64 in all), in a copy outside the repository with the
-settings of layout 20, shows the cost of the next step. It was not routed.
+A trial with lanes of 16 rows (64 in all), in a copy outside the repository with the settings of
+layout 20, shows the cost of the next step. After the release had landed it was also routed and
+its timing signed (``signoff run ... --only slack`` on the copy), and nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +132,18 @@ settings of layout 20, shows the cost of the next step. It was not routed.
    * - setup at placement, ideal clocks
      - +26.6 ps
      - -10.8 ps, repair left violations
+   * - utilization at the floorplan (floorplan check)
+     - 64.0%
+     - 70.0%
+   * - cells routed, hold buffers (scan links)
+     - 161,124, 19,471 (15,245)
+     - 191,150, 32,156 (25,812)
+   * - sign-off setup, func, SS / hold, FF
+     - +45.8 / +11.7 ps
+     - -5.2 / +3.3 ps, 3 endpoints miss::
+
+           fail setup/func/SS: -0.005243 ns (at least 0), u_drain.row_read[4]$_SDFFE_PP0P_/QN
+           to u_drain.u_output_gate.u_icg/ENA; 3 of 105235 endpoints miss
 
 With lanes of 16 the probe's random-key orders of 64,000 fragments and the 4 orders with keys
 that favour even rotations of 6,400 behaved as with lanes of 32 (no drop), but the order of

@@ -128,12 +128,13 @@ Open:
   cycle, release 1.8 still loses egress cycles wherever a bank stays taken for longer than the
   drain runs ahead (24 to 32 rows), and the workload's rules do not bound that run: a probe
   dropped datagrams on all 4 orders of 64,000 fragments of the workload_even_first kind after
-  about 40,000 fragments, and within about 5,000 with keys that favour even rotations (run
-  rev2-5; specification, Drain and egress; design review, finding 50). With every context on an
-  even rotation such orders need a lead of 64 rows or more. In trials on copies, lanes of 32
-  rows (128 in all) held every such order that the probe ran, and lanes of 16 placed at 63.9%
-  effective utilization with 10.8 ps of setup missed at placement; neither was laid out. Only
-  the 4 orders of 6,400 fragments are in the bench.
+  about 40,000 fragments, and within about 5,000 with keys that favour even rotations (run rev2-5;
+  specification, Drain and egress; design review, finding 50). With every context on an even
+  rotation such orders need a lead of 64 rows or more. In trials on copies, lanes of 32 rows (128
+  in all) held every such order that the probe ran, and lanes of 16 held the random-key ones;
+  lanes of 16 routed at 70.0% utilization with 32,156 hold buffers and missed setup by 5.2 ps at
+  sign-off on the drain's output clock gate. Only the 4 orders of 6,400 fragments are in the
+  bench.
 - PLAN_LEAD = 8 is supported by the 64 orders of the bench, 384 more random orders, the 4 orders
   with keys chosen for an even bank rotation and a probe's 380 adversarial streams (run rev2-4),
   not proved for every legal order. The 384 orders and the probe's streams are not in the bench.
